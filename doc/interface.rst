@@ -1,0 +1,526 @@
+=====================================
+Ohio-GDM Interface Specification
+=====================================
+
+1. Overview
+===========
+
+Ohio-GDM presents four x16 GDDR6 channels to a memory controller through an
+abutting PHY and keeps the memory image in an emulator reached over a 128-bit
+host link. Each channel accepts one 40-bit command word and one 256-bit burst
+in every ``ck_core`` cycle. The device holds the open row of each bank in a
+resident-row macro, loads a row over the host link when another row is
+activated, and writes a modified row back before it is replaced.
+
+This document specifies what is seen at every port and register of the two
+levels, ``gdm_top`` and the channel partition ``gdm_channel``. Cycle numbers
+count ``ck_core`` rising edges. A word is "in cycle n" when it is sampled by the
+rising edge that ends cycle n. Every output is driven from a register, so an
+output "in cycle m" is the value set by the rising edge that ends cycle m-1.
+
+2. Clocks and resets
+====================
+
+The three clocks are asynchronous to each other.
+
+============  ==========  ============================================
+Clock         Period      Domain
+============  ==========  ============================================
+``ck_core``   888.9 ps    PHY, partitions, macros, row table, engine
+``ck_host``   3.2 ns      host link
+``ck_apb``    10 ns       APB4 slave
+============  ==========  ============================================
+
+Each reset is active low, asserted asynchronously and released through a
+synchronizer in the top. The released reset passes two more flip-flops without
+asynchronous reset before it reaches the logic, so that both its assertion
+and its release reach every register on one clock edge. Every register behind
+it takes the reset through its data input.
+
+2.1 Release latency
+-------------------
+
+Let edge 0 be the first rising edge of a clock that samples its reset port
+high. Logic of that domain runs normally from edge 4 on. For ``ck_core`` the
+command word sampled at edge 4 is the first one executed, and words sampled
+at edges 0 to 3 are ignored. The same count applies to the first APB setup
+phase after ``rst_apb_n`` and to the first host beat after ``rst_host_n``.
+
+2.2 Reset of one domain alone
+-----------------------------
+
+The following table gives the effect of each reset asserted alone. No port
+accepts a transfer while the logic behind it is in reset.
+
+==============  ============================================================
+Reset           Effect
+==============  ============================================================
+``rst_core_n``  Every ``ck_core`` register returns to its reset value.
+                Staging is emptied and its uncommitted writes are lost. Every
+                bank is closed, counters are cleared and the configuration
+                returns to its defaults. The row table marks every bank
+                empty, so modified rows that were not yet unloaded are lost.
+                The transfer in flight is aborted at both ends and the host
+                link restarts (section 6.4). PHY outputs are zero during
+                reset, ``phy_ca`` is ignored, and APB accesses to core
+                registers complete with an error.
+``rst_host_n``  The host end of the link and both ends of each crossing FIFO
+                are cleared. The emulator resets its own end with the same
+                signal. The transfer in flight is aborted: a bank being
+                unloaded returns to dirty and is unloaded again, a bank being
+                loaded becomes empty and its open row is loaded again once
+                the link has restarted. Staging, bank state and PHY traffic
+                are not affected. ``host_in_credit`` and ``host_out_valid``
+                stay low during reset.
+``rst_apb_n``   The APB slave and its half of the register handshake are
+                reset. Core configuration and counters keep their values.
+                An access in flight is abandoned and has no effect.
+                ``apb_pready`` stays low during reset.
+==============  ============================================================
+
+3. PHY interface
+================
+
+The PHY ports of channel n are ``phy<n>_`` at the top and ``phy_`` at the
+partition.
+
+=============  =====  =========  ==========================================
+Port           Dir    Width      Function
+=============  =====  =========  ==========================================
+``ca``         in     40         command word, two 20-bit slots
+``wdata``      in     256        write burst
+``wdbi``       in     32         write DBI, one bit a byte
+``rdata``      out    256        read burst
+``rdbi``       out    32         read DBI, one bit a byte
+``edc``        out    32         CRC of the read or write burst
+=============  =====  =========  ==========================================
+
+3.1 Command word
+----------------
+
+The word holds two command slots, one for each CK cycle of the device clock.
+Slot 0 is ``ca[39:20]`` and slot 1 is ``ca[19:0]``. Each slot has the fields
+of the following table.
+
+=========  ========  =================================================
+Bits       Field     Meaning
+=========  ========  =================================================
+[19:16]    opcode    command
+[15:12]    bank      bank 0 to 15, bank group ``bank[3:2]``
+[11:0]     operand   row for ACT, column in ``[5:0]`` for RD, WR, WRM
+=========  ========  =================================================
+
+The opcodes are listed in the following table. Other values are reserved.
+
+======  =======  =========================================================
+Code    Name     Function
+======  =======  =========================================================
+0x0     NOP      no operation
+0x1     ACT      open row ``operand[11:0]`` in the bank
+0x2     PRE      close the bank's row
+0x4     RD       read column ``operand[5:0]`` of the open row
+0x5     WR       write all 32 bytes of the column
+0x6     WRM      write the bytes that the byte mask enables
+======  =======  =========================================================
+
+A WRM is legal only in slot 0. Its 32-bit byte mask is carried in the next
+two slots: slot 1 of the same word holds ``mask[19:0]`` in all its bits, and
+slot 0 of the next word holds ``mask[31:20]`` in its bits [11:0]. Neither
+mask slot is decoded as a command. Mask bit i set enables byte i. Slot 1 of
+the next word is decoded normally.
+
+A word can hold one column command (RD, WR or WRM) and one row command (ACT
+or PRE), or two row commands, to different banks. The following cases are
+violations. Each is counted once in ``VIOL`` and the named command is
+ignored.
+
+=====================================================  ===================
+Case                                                   Ignored
+=====================================================  ===================
+two commands to one bank in one word                   slot 1 command
+two column commands in one word                        slot 1 command
+WRM in slot 1                                          the WRM
+reserved opcode                                        that slot
+ACT to an open bank                                    the ACT
+=====================================================  ===================
+
+3.2 Bursts
+----------
+
+A burst is 16 beats on 16 pins. Byte i of ``wdata`` or ``rdata`` is bits
+[8i+7:8i]. It is beat ``i/2`` on lane ``i%2`` (pins 8 to 15 for lane 1), and
+its DBI bit is bit i of ``wdbi`` or ``rdbi``. Row bytes follow the same
+numbering, so byte i of column c is byte 32c+i of the 2 KB row.
+
+The write burst of a WR or WRM in cycle n is on ``wdata`` and ``wdbi`` in
+cycle n+7 (WL = 7). The read burst of a RD in cycle n is on ``rdata`` and
+``rdbi`` in cycle n+11 (RL = 11). In every other cycle ``rdata`` and ``rdbi``
+are zero.
+
+3.3 Data bus inversion
+----------------------
+
+A write byte whose DBI bit is set is inverted by the device before it is
+used. The device inverts a read byte that has five or more bits at zero and
+sets its DBI bit, so a byte with exactly four zeros is sent as it is.
+
+3.4 EDC
+-------
+
+The CRC is CRC-8 with polynomial x^8+x^2+x+1, initial value zero and no final
+inversion. One CRC covers one lane and one half burst: 8 beats of 8 data pins
+and the DBI pin, 72 bits. For lane l and half h, the message is taken beat by
+beat for beats 8h to 8h+7, and within a beat as data pins 0 to 7 of the lane
+followed by its DBI pin. Bit k of the message enters as below.
+
+::
+
+   feedback = crc[7] ^ message[k]
+   crc      = {crc[6:0], 1'b0} ^ (feedback ? 8'h07 : 8'h00)
+
+The result goes to ``edc[8(2h+l)+7 : 8(2h+l)]``. Both CRCs are taken over the
+pins as they are on the port: the received write burst (after any injected
+error) and the sent read burst (after DBI encoding).
+
+The EDC of any column command in cycle n is on ``edc`` in cycle n+12. For a
+read this is one cycle after its data, and for a write it is 5 cycles after
+its burst. The EDC of a read or write that returns error data or is dropped
+is computed in the same way. In other cycles ``edc`` is zero.
+
+4. Bank state and timing
+========================
+
+4.1 Programmed timings
+----------------------
+
+Each channel keeps the open row and timers of its 16 banks. Timings are
+counted in cycles between command words, and both slots of a word count as
+the same cycle. A command that breaks a timing is counted once in ``VIOL``
+and then executed normally.
+
+==========  ==========================  =====  =========  =========
+Timing      From, to                    Bits   Range      Reset
+==========  ==========================  =====  =========  =========
+tRCD        ACT to RD, WR, WRM          11     8..2047    1200
+tRP         PRE to ACT                  6      2..63      12
+tRAS        ACT to PRE                  7      2..127     24
+tCCDL       column to column, group     3      2..7       2
+tWRM        WRM to WRM, group           4      4..15      4
+==========  ==========================  =====  =========  =========
+
+tRCD, tRP and tRAS are checked per bank, tCCDL and tWRM per bank group. tRCD
+is the bridge's activate-to-column minimum. It must cover the row swaps that
+the controller can have outstanding (section 6.3).
+
+4.2 Column commands to a bank that is not ready
+-----------------------------------------------
+
+A bank is ready when it is open and the row table reports its open row as
+resident (``row_ready``). A row that is already resident is ready at most
+6 cycles after its ACT, so the minimum tRCD covers it. A column command to a
+closed or not-ready bank is counted in ``NOTREADY``. A read returns error
+data, which is all zero bytes before DBI encoding (``rdata`` all ones,
+``rdbi`` all ones) with its EDC. A write is staged poisoned (section 5.3)
+and never reaches a row.
+
+5. Staging
+==========
+
+5.1 Entries and the replay window
+---------------------------------
+
+Every executed write takes one staging entry in cycle n+3, for a command in
+cycle n. Staging holds ``STAGING_DEPTH`` (D) entries, 64 in this design. An
+entry stays uncommitted for a replay window of W cycles, programmed in
+``WINDOW``. The value in use is ``WINDOW`` limited to the range 8 to D-16,
+which is 8 to 48 for D = 64. The margin of 16 cycles covers the worst commit
+delay (section 5.5).
+
+A write that finds every entry in use is an overflow. It is counted in
+``OVERFLOW``, takes no entry and changes no row. Its EDC is returned as
+usual.
+
+5.2 Fold
+--------
+
+A clean write finds the youngest older entry of the same bank and column
+that is clean, not retired and not of an old row. If there is one, the new
+entry holds that entry's bytes with its own enabled bytes on top, and its
+mask is the union of both masks. The older entry is retired: it is dropped
+when its window closes, because the younger entry carries its bytes.
+
+5.3 Poisoned entries
+--------------------
+
+A write is poisoned when the error-injection unit corrupted its burst
+(section 7.4) or when its bank was not ready (section 4.2). A poisoned entry
+folds nothing, retires nothing, is never folded into a younger write, never
+returned by a read, and is dropped when its window closes. The row keeps its
+old data until the controller's replay lands.
+
+5.4 Reads
+---------
+
+A read returns, for every byte, the value of the youngest clean write in an
+earlier cycle to the same bank, row and column whose mask enables that byte,
+and the byte of the resident row where there is none. Overflowed and
+poisoned writes are never returned. This holds at any distance between the
+write and the read, including one cycle (which breaks tCCDL) and every cycle
+around the close of a window.
+
+5.5 Commit and drop
+-------------------
+
+Windows close in age order: only the oldest entry is compared with W. A
+clean entry is committed into its bank's row (its enabled bytes replace the
+row's bytes) and a poisoned or retired one is dropped. An entry stays visible
+to later reads and writes until the cycle after its commit reaches the
+macro, and its place is freed only then. A change of ``WINDOW`` in
+mid-traffic keeps the order of commits. An entry is committed or dropped at
+most 16 cycles after its window closes, so ``STAGE_OCCUPANCY`` never exceeds
+W+16 and a write never overflows while W is within its range.
+
+5.6 Precharge
+-------------
+
+When a PRE in cycle n is executed, every entry of that bank allocated before
+cycle n+4 is marked old-row. Old-row entries no longer fold or hit, and still
+commit or drop into the row that was open when they were written. The row
+table starts no unload or load of that bank until all of them are freed
+(``row_old_busy``).
+
+5.7 Outcomes where requests meet
+--------------------------------
+
+The following table gives the outcome wherever two requests meet on one
+address or resource.
+
+==============================================  ============================================
+Case                                            Outcome
+==============================================  ============================================
+read after write, any distance                  read returns the write's bytes (section 5.4)
+two writes to one address at tCCDL              the second folds the first
+read on each cycle around a window close        every read returns the committed bytes
+poisoned write between two clean ones           the third folds the first, skips the second
+write to a full staging                         overflow, counted, no effect on the row
+PRE and ACT with writes still staged            old-row entries commit into the old row
+                                                before its unload
+commit against a read of the same word          the read returns the same bytes either way
+load or unload against a read or commit         order is free, they never share a bank
+same-edge read and write of a staging word      the read returns the old word, and the
+                                                design forwards the new one
+APB write to a field in use                     takes effect from one cycle on, with no
+                                                reordering of windows
+==============================================  ============================================
+
+6. Partition ports to the top
+=============================
+
+The following ports connect each partition to the top. All are ``ck_core``
+signals driven from registers.
+
+6.1 Resident-row macros
+-----------------------
+
+Each channel has four ``fakeram7_256x256`` macros in the top, one for each
+bank group. Macro g holds banks 4g to 4g+3, and its word address is
+``{bank[1:0], column[5:0]}``.
+
+===============  =====  =====  ===================================================
+Port             Dir    Width  Function
+===============  =====  =====  ===================================================
+``rr_addr``      out    32     address of macro g in bits [8g+7:8g]
+``rr_ce``        out    4      chip enable of macro g
+``rr_we``        out    4      write enable of macro g
+``rr_ld_sel``    out    4      macro g takes its write data from the load word
+``rr_wdata``     out    256    write data shared by the four macros
+``rr_rdata``     in     1024   read data of macro g in bits [256g+255:256g]
+===============  =====  =====  ===================================================
+
+A macro samples its inputs at the rising edge that ends the cycle in which
+they are driven, and its read data is on ``rr_rdata`` in the next cycle.
+
+6.2 Load and unload access
+--------------------------
+
+The engine in the top asks for one word access at a time.
+
+=============  =====  =====  =====================================================
+Port           Dir    Width  Function
+=============  =====  =====  =====================================================
+``ld_req``     in     1      a word access is wanted
+``ld_write``   in     1      1 for a load (macro write), 0 for an unload (read)
+``ld_bank``    in     4      bank
+``ld_col``     in     6      column
+``ld_grant``   out    1      the access is driven to the macro in this cycle
+=============  =====  =====  =====================================================
+
+The request is held until ``ld_grant``. In the cycle of the grant the
+partition drives ``rr_ce`` and ``rr_addr`` of the bank's macro with
+``rr_we`` and ``rr_ld_sel`` equal to ``ld_write``, and the top drives the
+load word to that macro. Unload data is on ``rr_rdata`` in the next cycle.
+The top changes the request only after it has seen the grant, and the
+partition ignores ``ld_req`` in the cycle after a grant. On each macro, reads
+are served first, then a load or unload access, then commits. The engine
+spaces its requests at least 8 cycles apart, so an access waits at most
+2 cycles and a commit loses at most one slot in eight.
+
+6.3 Row table
+-------------
+
+===================  =====  =====  =================================================
+Port                 Dir    Width  Function
+===================  =====  =====  =================================================
+``row_open``         out    16     bank is open
+``row_open_row``     out    192    open row of bank b in bits [12b+11:12b]
+``row_wr``           out    1      a clean write was staged in this cycle
+``row_wr_bank``      out    4      its bank
+``row_old_busy``     out    16     bank has old-row entries in staging
+``row_ready``        in     16     the open row of bank b is resident and usable
+===================  =====  =====  =================================================
+
+The row table keeps, for each of the 64 banks, the resident row and its
+state: empty, loading, ready (clean), dirty or unloading. A clean write
+marks its row dirty when it is staged. ``row_ready`` is set while the bank is
+open, its state is ready or dirty, and the resident row equals the open row.
+
+A bank whose open row is not resident is swapped once ``row_old_busy`` is
+clear. A dirty resident row is unloaded first, and the emulator's
+acknowledgement of the unload is awaited. The bank is then marked loading,
+before its first load word is written, and the open row is requested and
+loaded. Once its last word is written the bank is ready. A bank that is not
+dirty is loaded without an unload. The engine serves one transfer at a time,
+taking banks in round-robin order. A swap takes about 1,100 cycles, so tRCD
+must cover the number of swaps that the controller leaves outstanding.
+
+6.4 Configuration and status
+----------------------------
+
+The ``cfg_`` inputs carry the fields of section 7 to every partition, and the
+``sts_`` outputs carry each partition's counters. Counters are 16 bits and
+saturate. ``cfg_clear`` clears them for one cycle.
+
+7. Host link
+============
+
+7.1 Ports and credits
+---------------------
+
+The link moves 128-bit beats in ``ck_host``, at most one beat a cycle in each
+direction.
+
+===================  =====  =====  ==================================================
+Port                 Dir    Width  Function
+===================  =====  =====  ==================================================
+``host_in_valid``    in     1      a beat from the emulator
+``host_in_data``     in     128    its data
+``host_in_credit``   out    1      one credit to the emulator for one beat
+``host_out_valid``   out    1      a beat to the emulator
+``host_out_data``    out    128    its data
+``host_out_credit``  in     1      one credit to the device for one beat
+===================  =====  =====  ==================================================
+
+A credit is one cycle with the credit signal high. The receive FIFO of the
+device has 8 places. After the link starts, the device gives 8 credits, one a
+cycle, and then one credit for every beat that leaves its receive FIFO. The
+emulator sends a beat only against a credit it holds. The device sends a beat
+only against a credit it holds, except RESTART.
+
+7.2 Messages
+------------
+
+Every message starts with a header beat. Bits [127:120] give its type and
+the fields below it give the bank. Unused bits are zero.
+
+=====  ===============  ===========  ==============================================
+Type   Name             Direction    Content
+=====  ===============  ===========  ==============================================
+0x01   LOAD_DATA        to device    header and 128 data beats of the row
+0x02   UNLOAD_ACK       to device    header only
+0x03   RESTART_ACK      to device    header only
+0x81   LOAD_REQ         to emulator  header only
+0x82   UNLOAD           to emulator  header and 128 data beats of the row
+0x83   RESTART          to emulator  header only
+=====  ===============  ===========  ==============================================
+
+The header fields are channel in [119:118], bank in [117:114] and row in
+[113:102]. Data beat j carries row bytes 16j to 16j+15, with byte 16j+k in
+bits [8k+7:8k]. A device message that the engine does not expect (a
+LOAD_DATA for another bank or row, an UNLOAD_ACK for another row, or an
+unknown type) is discarded with its data beats and counted in ``LINKERR``.
+
+7.3 Start and restart
+---------------------
+
+After a reset of either ``ck_host`` or ``ck_core``, the device sends RESTART,
+discards every beat until it receives RESTART_ACK, counts no
+``host_out_credit`` before it, and sends nothing else. The emulator, on
+RESTART, aborts its transfer, forgets the credits it holds, sends
+RESTART_ACK, and from the next cycle gives its credits to the device again.
+The device then gives its 8 credits. Neither end adds credits to an old
+count, so no beat of an aborted transfer is taken as part of a new one.
+
+7.4 Error injection
+-------------------
+
+When injection is enabled for a channel, every P-th executed write of that
+channel is corrupted: bit B of the received burst is inverted before DBI
+decoding and before its EDC is computed, and the write is poisoned. P and B
+come from ``INJECT``, and a P of zero injects nothing. The count restarts when
+``INJECT`` is written. Each corrupted write is counted in ``INJECTED``.
+
+8. APB4 registers
+=================
+
+8.1 Access
+----------
+
+The APB4 slave has a 12-bit address and 32-bit data. ``apb_pstrb`` enables
+bytes of a write and ``apb_pprot`` is ignored. The ID register is answered
+in ``ck_apb`` with no wait state. Every other register lives in ``ck_core``
+and is reached through a request and acknowledge handshake, so its access
+takes wait states. An access to an unmapped address, or a write to a
+read-only register, completes with ``apb_pslverr`` and has no effect. While
+the core domain is in reset, an access to a core register completes with
+``apb_pslverr`` and ``apb_prdata`` of zero, and a request raised before a core
+reset is never performed after it.
+
+8.2 Register map
+----------------
+
+The registers are listed in the following table. Fields not named read as
+zero.
+
+=======================  ======  ======  ============================================
+Offset                   Name    Access  Fields (reset value)
+=======================  ======  ======  ============================================
+0x000                    ID      RO      0x47444D01
+0x004                    STATUS  RO      [0] core out of reset, [1] link up
+0x008                    WINDOW  RW      [6:0] W (16)
+0x00C                    TRCD    RW      [10:0] tRCD (1200)
+0x010                    TBANK   RW      [5:0] tRP (12), [14:8] tRAS (24),
+                                         [18:16] tCCDL (2), [27:24] tWRM (4)
+0x014                    INJECT  RW      [0] enable (0), [15:8] P (0), [23:16] B (0),
+                                         [27:24] channel mask (0xF)
+0x018                    CLEAR   WO      [0] write 1 to clear every counter
+0x01C                    LINKERR RO      [15:0] discarded link messages
+0x100 + 0x20c            VIOL    RO      [15:0] violations of channel c
+0x104 + 0x20c            NOTREADY RO     [15:0] not-ready column commands
+0x108 + 0x20c            OVERFLOW RO     [15:0] staging overflows
+0x10C + 0x20c            INJECTED RO     [15:0] corrupted writes
+0x110 + 0x20c            STAGE_OCCUPANCY RO  [7:0] entries in use
+0x200 + 0x40c + 4b       ROWSTATE RO     [11:0] resident row, [14:12] state of bank b
+=======================  ======  ======  ============================================
+
+ROWSTATE encodes empty as 0, loading 1, ready 2, dirty 3 and unloading 4.
+A new value of a RW field is used by every command checked from the cycle
+after the core applies it.
+
+9. Scan
+=======
+
+Both levels declare ``scan_en``, ``scan_mode``, ``scan_in`` and ``scan_out``.
+The partition has 4 chains. The top passes chain i of channel c to
+``scan_in[4c+i]`` and ``scan_out[4c+i]``, and has its own chains on bits 16
+and 17 (``ck_core``), 18 (``ck_host``) and 19 (``ck_apb``). In the RTL the
+scan outputs are zero until the chains are stitched.

@@ -1,0 +1,26 @@
+// ============================================================================
+// fakeram7_256x256.sv : behavioural model, single port 256 x 256
+// ============================================================================
+
+module fakeram7_256x256 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [255:0] wd_in,
+  output logic [255:0] rd_out
+);
+
+  logic [255:0] mem [256];
+
+  // write replaces the word, read returns the word before the write
+  always_ff @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end
+      rd_out <= mem[addr_in];
+    end
+  end
+
+endmodule
