@@ -46,6 +46,10 @@ command word sampled at edge 4 is the first one executed, and words sampled
 at edges 0 to 3 are ignored. The same count applies to the first APB setup
 phase after ``rst_apb_n`` and to the first host beat after ``rst_host_n``.
 
+Assertion passes the same two flip-flops, so the logic of a domain enters
+reset at the third rising edge of its clock after its reset port falls, and
+its outputs are at their reset values from then on.
+
 2.2 Reset of one domain alone
 -----------------------------
 
@@ -61,7 +65,7 @@ Reset           Effect
                 returns to its defaults. The row table marks every bank
                 empty, so modified rows that were not yet unloaded are lost.
                 The transfer in flight is aborted at both ends and the host
-                link restarts (section 6.4). PHY outputs are zero during
+                link restarts (section 7.3). PHY outputs are zero during
                 reset, ``phy_ca`` is ignored, and APB accesses to core
                 registers complete with an error.
 ``rst_host_n``  The host end of the link and both ends of each crossing FIFO
@@ -74,7 +78,8 @@ Reset           Effect
                 stay low during reset.
 ``rst_apb_n``   The APB slave and its half of the register handshake are
                 reset. Core configuration and counters keep their values.
-                An access in flight is abandoned and has no effect.
+                An access in flight is abandoned. A write that the core
+                had already performed keeps its effect.
                 ``apb_pready`` stays low during reset.
 ==============  ============================================================
 
@@ -217,7 +222,8 @@ the controller can have outstanding (section 6.3).
 
 A bank is ready when it is open and the row table reports its open row as
 resident (``row_ready``). A row that is already resident is ready at most
-6 cycles after its ACT, so the minimum tRCD covers it. A column command to a
+6 cycles after its ACT, or after the bank's last old-row entry is freed,
+whichever is later (section 5.6). A column command to a
 closed or not-ready bank is counted in ``NOTREADY``. A read returns error
 data, which is all zero bytes before DBI encoding (``rdata`` all ones,
 ``rdbi`` all ones) with its EDC. A write is staged poisoned (section 5.3)
@@ -276,9 +282,20 @@ clean entry is committed into its bank's row (its enabled bytes replace the
 row's bytes) and a poisoned or retired one is dropped. An entry stays visible
 to later reads and writes until the cycle after its commit reaches the
 macro, and its place is freed only then. A change of ``WINDOW`` in
-mid-traffic keeps the order of commits. An entry is committed or dropped at
-most 16 cycles after its window closes, so ``STAGE_OCCUPANCY`` never exceeds
-W+16 and a write never overflows while W is within its range.
+mid-traffic keeps the order of commits.
+
+Staging has one read port. A command claims it only when its compare hits
+and it needs the older bytes, which is a read hit or the fold of a WRM. A WR
+enables every byte, so its fold takes no data and never claims the port.
+Every cycle that no command claims is offered to the oldest due commit, and
+a poisoned or retired entry is dropped without the port. Commits then wait
+only for claiming hits and for macro slots taken by reads and load or unload
+accesses. While no more than half of the column commands in any 16
+consecutive cycles claim the port, an entry is committed or dropped within
+16 cycles of its window closing, so ``STAGE_OCCUPANCY`` stays below W+16 and
+no write overflows. A longer run of claiming hits holds commits back while
+it lasts, and a write that then finds staging full is an overflow
+(section 5.1).
 
 5.6 Precharge
 -------------
@@ -382,7 +399,8 @@ Port                 Dir    Width  Function
 The row table keeps, for each of the 64 banks, the resident row and its
 state: empty, loading, ready (clean), dirty or unloading. A clean write
 marks its row dirty when it is staged. ``row_ready`` is set while the bank is
-open, its state is ready or dirty, and the resident row equals the open row.
+open, its state is ready or dirty, the resident row equals the open row, and
+``row_old_busy`` of the bank is clear.
 
 A bank whose open row is not resident is swapped once ``row_old_busy`` is
 clear. A dirty resident row is unloaded first, and the emulator's
@@ -391,7 +409,11 @@ before its first load word is written, and the open row is requested and
 loaded. Once its last word is written the bank is ready. A bank that is not
 dirty is loaded without an unload. The engine serves one transfer at a time,
 taking banks in round-robin order. A swap takes about 1,100 cycles, so tRCD
-must cover the number of swaps that the controller leaves outstanding.
+must cover the number of swaps that the controller leaves outstanding. One
+engine serves all four channels and tRCD is at most 2,047 cycles, so one
+outstanding swap in the whole device is covered. A column command that
+reaches a bank whose swap has not finished is counted in ``NOTREADY``
+(section 4.2).
 
 6.4 Configuration and status
 ----------------------------
@@ -444,7 +466,8 @@ Type   Name             Direction    Content
 =====  ===============  ===========  ==============================================
 
 The header fields are channel in [119:118], bank in [117:114] and row in
-[113:102]. Data beat j carries row bytes 16j to 16j+15, with byte 16j+k in
+[113:102]. RESTART carries a sequence number in [7:0], which the device
+increments with every RESTART, and RESTART_ACK returns it in the same bits. Data beat j carries row bytes 16j to 16j+15, with byte 16j+k in
 bits [8k+7:8k]. A device message that the engine does not expect (a
 LOAD_DATA for another bank or row, an UNLOAD_ACK for another row, or an
 unknown type) is discarded with its data beats and counted in ``LINKERR``.
@@ -452,13 +475,27 @@ unknown type) is discarded with its data beats and counted in ``LINKERR``.
 7.3 Start and restart
 ---------------------
 
-After a reset of either ``ck_host`` or ``ck_core``, the device sends RESTART,
-discards every beat until it receives RESTART_ACK, counts no
-``host_out_credit`` before it, and sends nothing else. The emulator, on
-RESTART, aborts its transfer, forgets the credits it holds, sends
-RESTART_ACK, and from the next cycle gives its credits to the device again.
-The device then gives its 8 credits. Neither end adds credits to an old
-count, so no beat of an aborted transfer is taken as part of a new one.
+A message is never cut on the link. Each end keeps track of where messages
+begin in both directions, and only a header beat is read as a message type.
+This framing state and the device's count of credits for sending are reset
+by ``rst_host_n`` alone, which also resets the emulator's end, so both ends
+then start at a message boundary.
+
+After a reset of either ``ck_host`` or ``ck_core``, the device first
+finishes any message it had started to send, using filler beats of zero
+against the credits it holds. It then sends RESTART without a credit,
+discards every beat it receives until the RESTART_ACK that returns this
+RESTART's sequence number, sets its count of credits for sending to zero,
+and sends nothing else. An acknowledgement of an older RESTART is discarded,
+so two resets close together cannot pair a stale acknowledgement with the
+new request. The emulator, on RESTART,
+aborts its transfer. If it had started a message, it finishes it with filler
+beats that need no credit, because the device discards them. It then forgets
+the credits it holds, sends RESTART_ACK, and from the next cycle gives its
+credits to the device again. The device counts ``host_out_credit`` from the
+cycle after it receives RESTART_ACK and then gives its 8 credits. Neither
+end adds credits to an old count, so no beat of an aborted transfer is taken
+as part of a new one.
 
 7.4 Error injection
 -------------------
@@ -466,8 +503,9 @@ count, so no beat of an aborted transfer is taken as part of a new one.
 When injection is enabled for a channel, every P-th executed write of that
 channel is corrupted: bit B of the received burst is inverted before DBI
 decoding and before its EDC is computed, and the write is poisoned. P and B
-come from ``INJECT``, and a P of zero injects nothing. The count restarts when
-``INJECT`` is written. Each corrupted write is counted in ``INJECTED``.
+come from ``INJECT``, and a P of zero injects nothing. The count restarts
+while injection is disabled and whenever P or B changes. Each corrupted write
+is counted in ``INJECTED``.
 
 8. APB4 registers
 =================
@@ -488,29 +526,30 @@ reset is never performed after it.
 8.2 Register map
 ----------------
 
-The registers are listed in the following table. Fields not named read as
-zero.
+The registers are listed in the following table, where c is the channel and
+b the bank. Fields not named read as zero.
 
-=======================  ======  ======  ============================================
-Offset                   Name    Access  Fields (reset value)
-=======================  ======  ======  ============================================
-0x000                    ID      RO      0x47444D01
-0x004                    STATUS  RO      [0] core out of reset, [1] link up
-0x008                    WINDOW  RW      [6:0] W (16)
-0x00C                    TRCD    RW      [10:0] tRCD (1200)
-0x010                    TBANK   RW      [5:0] tRP (12), [14:8] tRAS (24),
-                                         [18:16] tCCDL (2), [27:24] tWRM (4)
-0x014                    INJECT  RW      [0] enable (0), [15:8] P (0), [23:16] B (0),
-                                         [27:24] channel mask (0xF)
-0x018                    CLEAR   WO      [0] write 1 to clear every counter
-0x01C                    LINKERR RO      [15:0] discarded link messages
-0x100 + 0x20c            VIOL    RO      [15:0] violations of channel c
-0x104 + 0x20c            NOTREADY RO     [15:0] not-ready column commands
-0x108 + 0x20c            OVERFLOW RO     [15:0] staging overflows
-0x10C + 0x20c            INJECTED RO     [15:0] corrupted writes
-0x110 + 0x20c            STAGE_OCCUPANCY RO  [7:0] entries in use
-0x200 + 0x40c + 4b       ROWSTATE RO     [11:0] resident row, [14:12] state of bank b
-=======================  ======  ======  ============================================
+=================  ===============  ======  ==============================================
+Offset             Name             Access  Fields (reset value)
+=================  ===============  ======  ==============================================
+0x000              ID               RO      0x47444D01
+0x004              STATUS           RO      [0] core out of reset, [1] link up
+0x008              WINDOW           RW      [6:0] W (16)
+0x00C              TRCD             RW      [10:0] tRCD (1200)
+0x010              TBANK            RW      [5:0] tRP (12), [14:8] tRAS (24),
+                                            [18:16] tCCDL (2), [27:24] tWRM (4)
+0x014              INJECT           RW      [0] enable (0), [15:8] P (0), [23:16] B (0),
+                                            [27:24] channel mask (0xF)
+0x018              CLEAR            WO      [0] write 1 to clear every counter
+0x01C              LINKERR          RO      [15:0] discarded link messages
+0x100 + 0x20 c     VIOL             RO      [15:0] violations
+0x104 + 0x20 c     NOTREADY         RO      [15:0] not-ready column commands
+0x108 + 0x20 c     OVERFLOW         RO      [15:0] staging overflows
+0x10C + 0x20 c     INJECTED         RO      [15:0] corrupted writes
+0x110 + 0x20 c     STAGE_OCCUPANCY  RO      [7:0] entries in use
+0x200 + 0x40 c     ROWSTATE         RO      [11:0] resident row, [14:12] state
++ 4 b
+=================  ===============  ======  ==============================================
 
 ROWSTATE encodes empty as 0, loading 1, ready 2, dirty 3 and unloading 4.
 A new value of a RW field is used by every command checked from the cycle

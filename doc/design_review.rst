@@ -1,0 +1,227 @@
+===========================
+Ohio-GDM Design Review
+===========================
+
+1. Findings
+===========
+
+The plan of Ohio-GDM was reviewed before design work, with each fault shown
+by a case that fails. Rows DR-1 to DR-15 are the faults of that review, and
+rows R2-1 to R2-5 are faults found when later work changed the architecture. A
+fault is high when it loses or corrupts data or stops the design, medium when
+it misses a limit or needs a rule that the controller must keep, and low when
+it affects models or margins only. The following table gives each fault with
+its fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Staging has one read port. Writes at full rate to two alternating
+       addresses need a fold read and a commit read in every cycle once
+       windows close, so no commit issues and staging is full after 63
+       writes, whatever the window.
+     - high
+     - A write that folds an older entry retires it, so that entry drops
+       without a commit. Each column command owns the read port at a fixed
+       offset, and commits use the slots left over.
+     - ``model/pipeline.m`` (not written yet), no overflow at the largest
+       window. ``test=staging`` and ``test=workload`` (written, not run),
+       sustained writes at the largest window.
+   * - DR-2
+     - A second write to an address two cycles after the first reads staging
+       before the first is written and folds nothing. A read just after a
+       window closes misses staging before the commit lands and returns the
+       old word.
+     - high
+     - An entry stays visible until the cycle after its commit is written
+       and is freed only then. The merged data of the last three writes is
+       forwarded to younger folds and hits.
+     - ``model/pipeline.m`` (not written yet). ``test=staging`` (written,
+       not run), writes to one address at tCCDL and one cycle apart, and a
+       read on every cycle around a window close.
+   * - DR-3
+     - An activate to another row starts the unload while writes to the old
+       row are in flight or in their window, so they commit where neither
+       row lives. A write that is staged but not committed leaves the row
+       clean, so no unload is queued.
+     - high
+     - Precharge marks the bank's entries old-row. They commit into the old
+       row and hold back the unload and the load. A clean write marks its row
+       dirty when it is staged, and a write to a bank that is not ready is
+       poisoned and counted.
+     - ``model/messages.m`` (written, not run). ``test=rows`` (written, not
+       run), precharge and activate with writes still staged.
+   * - DR-4
+     - A host reset alone in the middle of a load loses the beats in the
+       crossing FIFO and leaves no correct credit count, so the core side
+       waits forever or shifts every later row. A core reset alone leaves the
+       two sides' FIFO pointers out of step.
+     - high
+     - ``rst_host_n`` comes from the emulator with ``ck_host`` and resets both
+       ends. A host or core reset aborts the transfer at both ends, clears
+       both sides of every crossing FIFO, returns the bank to its state before
+       the swap, and the device announces its credits again.
+     - ``test=reset_host`` and ``test=reset_core`` (written, not run), each
+       with a transfer in flight and traffic in the first cycles after the
+       reset.
+   * - DR-5
+     - A command word holds two 20-bit slots. A precharge in the second slot
+       beside a read is lost, and a later read of the bank returns the old
+       row.
+     - high
+     - Both slots are decoded every cycle. Bank state takes one column and
+       one row command a cycle, and a command or byte mask that spans two
+       words is carried in a register.
+     - ``test=timing`` (written, not run), commands in both slots and a
+       same-bank pair counted. ``test=random``, seeds 1 and 2 (written, not
+       run).
+   * - DR-6
+     - From the clock port beside the PLL to the far corner of ``u_ch0`` is
+       about 800 um of wire, at least 410 ps in LVT. A 150 ps later offset
+       inside the partition then exceeds 600 ps.
+     - high
+     - A budget of 270 ps to the partition's pin, 230 ps inside and 100 ps
+       of spread. Every offset clocks its group earlier.
+     - Flat insertion-delay and skew script at SS and FF: listed miss,
+       script not built.
+   * - DR-7
+     - Masked writes every two cycles to one bank group use every slot of its
+       macro, so a load or unload of another bank in the group never gets
+       one, the shared host FIFO fills and swaps stop on every channel.
+       Commits also fall about W/2 behind after such a burst.
+     - medium
+     - One slot in eight is kept for a pending load or unload. WRMs to one
+       bank group are at least four cycles apart (programmed, counted). The
+       window margin is derived from the slot budget.
+     - ``model/pipeline.m`` (not written yet). ``test=rows`` (written, not
+       run), masked writes to the bank group of a swap.
+   * - DR-8
+     - A swap takes about 1,000 cycles, but a GDDR6 controller reads tRCD
+       after the activate, so every row miss reads a bank that is not ready.
+     - medium
+     - The bridge's activate-to-column minimum (tRCD) is programmed to cover
+       the swaps that can be outstanding, and bank state checks and counts
+       it.
+     - ``test=timing`` and ``test=rows`` (written, not run), row misses at
+       and just below the programmed minimum.
+   * - DR-9
+     - Lowering W from 40 to 8 in mid-traffic lets a younger entry close
+       first and an older one overwrite it. After a core reset alone the
+       core's copy of the configuration disagrees with the APB registers.
+     - medium
+     - Windows close in age order, and only the oldest entry is compared
+       with W. The configuration lives in ``ck_core``, APB reaches it
+       through a handshake, and the ``cfg_`` ports are ordinary timed paths.
+     - ``test=apb`` (written, not run), a window change while writes and
+       reads run. ``test=reset_apb`` and ``test=reset_core`` (written, not
+       run), register read-back.
+   * - DR-10
+     - Clocking the bank-state registers later gains nothing on their loop
+       to themselves, costs up to 150 ps on every path out of them, and
+       breaks the insertion limit.
+     - medium
+     - BANK clocks the decode registers earlier. The loop is closed in logic
+       by one-hot bank and command decode in the CA stage.
+     - Placed timing at SS and FF with the schedule (not run yet). Flat
+       insertion-delay and skew script: listed miss, script not built.
+   * - DR-11
+     - Clocking the staging read clocks earlier shortens the compare path
+       that ends at the read address (about 667 ps, estimate), and separate
+       read and write offsets leave the same-edge outcome to placement.
+     - medium
+     - STG clocks the tag flip-flops and compare operands earlier. Both
+       clocks of a staging macro share one net, the same-edge outcome is
+       specified, and the match vector is registered.
+     - Placed timing at SS and FF (not run yet). ``model/pipeline.m`` (not
+       written yet). ``test=staging`` (written, not run), read after write
+       at every distance, the same-edge case included.
+   * - DR-12
+     - Five 28 um staging macros in a column need 140 um in a partition about
+       74 um high.
+     - medium
+     - The five macros sit in one row north of the boundary-register band,
+       not rotated, with their pins facing channels.
+     - ``scripts/check_floorplan`` in CI (not written yet).
+   * - DR-13
+     - Partitions near the PLL, balanced at SS with padding cells, drift about
+       42 ps from ``u_ch0`` at FF, because cells speed up at FF more than wire
+       does.
+     - medium
+     - One central tap, with branches of equal wire length to the four
+       partitions.
+     - Flat insertion-delay and skew script at SS and FF: listed miss,
+       script not built.
+   * - DR-14
+     - The kit's ``fakeregfile_64x64`` model has single-port pins, and both
+       macros' kit models OR new data into the word, so every overwrite fails
+       in simulation.
+     - low
+     - The project has its own behavioural models with the LEF pin names.
+     - Every bench run on RTL and on netlists (written, not run).
+       ``test=staging`` and ``test=rows`` overwrite words, which an OR-ing
+       model fails.
+   * - DR-15
+     - Four macros and two 8 um pin channels take 149 of 150 um, and the
+       macros fill the 84 um band with no halo.
+     - low
+     - Partition 156 x 72 um and die 664 x 216 um, with halos around the
+       macro band.
+     - ``scripts/check_floorplan`` in CI (not written yet).
+   * - R2-1
+     - Writes at full rate claim the staging read port for their fold in every
+       cycle, so no slot is left for commits and staging overflows.
+     - high
+     - A command claims the staging read port only when its compare hits.
+       Every slot of a command that misses goes to the oldest due commit.
+     - ``test=workload`` (written, not run), sustained writes at full rate.
+       ``model/pipeline.m`` (not written yet).
+   * - R2-2
+     - A host reset during a row load restored the bank's old state over words
+       that the load had already overwritten.
+     - high
+     - A row is loaded only after the emulator's UNLOAD_ACK. The bank is
+       marked loading before the first load word, becomes empty on an abort,
+       and its open row is loaded again.
+     - ``test=reset_host`` (written, not run), a host reset in mid-load.
+       ``model/messages.m`` (written, not run).
+   * - R2-3
+     - A core reset alone left the emulator with stale credits and a transfer
+       that never finished.
+     - high
+     - RESTART and RESTART_ACK. Credits are set afresh, and the device
+       discards beats until the acknowledgement.
+     - ``test=reset_core`` (written, not run). ``model/messages.m``
+       (written, not run).
+   * - R2-4
+     - An asynchronous reset assertion reached synchronous-reset registers on
+       different edges, so part of a pipeline ran while the rest was in reset
+       and could launch a macro access with half its registers cleared.
+     - high
+     - Two plain flip-flops follow each reset synchronizer, so assertion and
+       release are both synchronous and timed.
+     - The reset tree as an ordinary timed path in sign-off timing (not run
+       yet). ``test=reset_core``, ``test=reset_host`` and ``test=reset_apb``
+       (written, not run).
+   * - R2-5
+     - The top's IR-drop check had no figure for the partitions' current.
+     - medium
+     - None in the design. The sign-off command adds each hardened block's
+       own run power by default, and the partition's power is stated in the
+       Ohio-GDM Specification, section 7.1.
+     - The top's ir check, not run yet: listed as not built.
+
+2. Status
+=========
+
+At this revision the bench runs are written and have no recorded run. The
+pipeline model, the floorplan check and the flat insertion-delay and skew
+script are not written, the message model has no recorded run, and neither
+level has placed timing. Every row therefore stays open until its test or run
+exists and passes.

@@ -1,0 +1,767 @@
+=========================
+Ohio-GDM Specification
+=========================
+
+1. Design
+=========
+
+Ohio-GDM is a four-channel GDDR6 device model for an emulator speed bridge,
+built in ASAP7 for a core clock of 1.125 GHz. A memory controller under test
+drives four x16 channels through an abutting PHY, and an emulator holds the
+memory image. The device keeps the open row of every bank in a resident-row
+macro. It fetches a row over the host link when another row is activated and
+writes a modified row back before it is replaced. Writes wait in staging for a
+programmed replay window, so a burst that the error-injection unit corrupted is
+dropped before it can reach the row.
+
+Each channel accepts one 40-bit command word and one 256-bit burst in every
+``ck_core`` cycle. One burst a cycle is 18 Gb/s on each of the 16 pins, or
+288 Gb/s a channel. What is seen at the ports and registers is given in the
+Ohio-GDM Interface Specification. This document gives the structure, the
+budgets and the physical plan behind it.
+
+The design has two levels. The channel partition is hardened once and placed
+four times, and the top holds everything that the channels share. The names in
+the following table are fixed.
+
+==========================  =================  ==========================================
+Item                        Name               Value
+==========================  =================  ==========================================
+Channel partition           ``gdm_channel``    26,000 instances, five staging macros
+Partition instances         ``u_ch0``          channel 0, at the west
+                            to ``u_ch3``       channel 3, at the east
+Top level                   ``gdm_top``        16,000 instances, sixteen resident-row
+                                               macros
+Staging depth parameter     ``STAGING_DEPTH``  64 planned, 32 to 128 accepted
+==========================  =================  ==========================================
+
+The instance counts are estimates. With four partitions the design has about
+120,000 instances and 36 SRAM macros.
+
+2. Clocks, modes and resets
+===========================
+
+2.1 Clocks
+----------
+
+The three clocks are asynchronous to each other. Their sources are given in
+the following table.
+
+=============  ==========  ==========  ========================================
+Clock          Frequency   Period      Source
+=============  ==========  ==========  ========================================
+``ck_core``    1.125 GHz   888.9 ps    bridge PLL, south edge
+``ck_host``    312.5 MHz   3.2 ns      emulator cable, with ``rst_host_n``
+``ck_apb``     100 MHz     10 ns       APB master
+=============  ==========  ==========  ========================================
+
+Clock uncertainty is 27 ps for setup and 8 ps for hold in every mode. Setup
+and hold are signed off at SS (0.63 V, 100 C), and hold again at FF. Cells and
+nets carry 5% on-chip variation. The SRAM macros have a typical view only
+(0.7 V, 25 C), so their delays carry 10% both ways, and every figure below
+that rests on their timing is marked as an estimate.
+
+2.2 Modes
+---------
+
+The design has two modes. In ``func`` the three clocks run at their own
+frequencies. In ``shift`` every clock runs at 10 ns, ``scan_en`` is high and
+each flip-flop loads its scan input. Both modes are timed at both corners.
+
+2.3 Resets
+----------
+
+``rst_core_n``, ``rst_host_n`` and ``rst_apb_n`` are asserted asynchronously
+and released through a synchronizer (``gdm_reset_sync``) in the top, one for
+each domain that the reset clears. The two release flip-flops are followed by
+two plain flip-flops, so that assertion and release both reach every register
+on one edge and are timed paths of their domain. Every other register takes
+its reset through its data input, because ASAP7 has no scan flip-flop with an
+asynchronous reset. Only the synchronizers' own flip-flops have an
+asynchronous reset, and they stay off the scan chains.
+
+The partition receives ``rst_core_n`` already synchronized. Its distribution
+from the south strip to the four partitions is an ordinary ``ck_core`` path of
+one cycle, buffered as a tree and signed off like any other. The effect of
+each reset alone and the release latency are given in the Ohio-GDM Interface
+Specification, section 2.
+
+2.4 Clock-domain crossings
+--------------------------
+
+Every crossing uses one of three schemes, each built from the project's own
+synchronizer wrappers. The following table lists them.
+
+=======================  ===================  =====================================
+Crossing                 Scheme               Where
+=======================  ===================  =====================================
+host link data           asynchronous FIFO,   receive and transmit FIFOs between
+                         Gray pointers        ``ck_host`` and ``ck_core``
+core registers           request and          APB slave and the core registers
+                         acknowledge
+reset release            reset synchronizer   one for each reset in each domain
+                                              that it clears
+=======================  ===================  =====================================
+
+3. Channel partition
+====================
+
+3.1 Units
+---------
+
+The partition contains the units of the following table. Each is one module
+in its own file, and each SRAM is reached through a wrapper.
+
+=====================  ===========================================================
+Unit                   Function
+=====================  ===========================================================
+``gdm_ca_decode``      CA register and decode of both command slots, with one-hot
+                       bank and command class
+``gdm_bank_state``     open row and timers of the 16 banks, one column and one
+                       row command a cycle, violations counted
+``gdm_wr_path``        write burst register, error injection, write CRC, DBI
+                       decode
+``gdm_staging``        tags in flip-flops, hit compare, youngest-match select,
+                       fold, windows, commit and drop
+``gdm_rr_port``        every access to the channel's four resident-row macros
+``gdm_rd_path``        merge of staged bytes over the row word, DBI encode, read
+                       CRC, output registers
+``gdm_crc8``           CRC-8 over one byte lane and one half burst
+``gdm_stage_ram``      wrapper of ``fakeregfile_64x64``, both clock pins on one
+                       net
+=====================  ===========================================================
+
+3.2 Pipeline
+------------
+
+A command word is sampled by the edge that ends cycle n, and stage k of the
+command is cycle n+k. A register loaded at the end of cycle t is seen during
+t+1. A macro samples the inputs driven during cycle t at the edge that ends t,
+and its data is captured at the end of t+1. The following table gives the
+work of each cycle.
+
+=======  ===========================================  ==========================================
+Cycle    Read (RD)                                    Write (WR, WRM)
+=======  ===========================================  ==========================================
+n+1      decode of both slots                         same, WRM mask bits of slot 1
+n+2      bank check, bank state updated               same, WRM mask bits of the next word
+n+3      staging compare, match vector registered     compare, entry allocated with its status
+n+4      youngest-match select, first level           same
+n+5      select, second level, hit and index          same, fold source retired
+n+6      staging read slot claimed on a hit,          slot claimed only on a hit (fold source)
+         read addresses registered
+n+7      macros sample the read addresses             burst on ``phy_wdata`` captured
+n+8      staging and row data captured at the         error injection, write CRC, DBI decode
+         partition boundary
+n+9      merge of staged bytes over the row word      fold merge into the staging write
+                                                      registers and the forwarding history
+n+10     DBI encode, output registers loaded          staging macros written
+n+11     ``phy_rdata`` valid, CRC of the sent burst   write CRC held
+n+12     ``phy_edc`` valid                            ``phy_edc`` valid
+=======  ===========================================  ==========================================
+
+The read takes ten register stages after the CA register. Eight of them hold
+logic of the read (decode, bank check, compare, the two select levels, the
+slot claim, the merge and the DBI encode), and two are the macro access and
+the capture at the boundary. The eight logic stages and the macro round trip
+fill RL = 11 exactly, with no cycle to spare. Write EDC reaches ``phy_edc``
+5 cycles after its burst, which is the limit. At most one column command is
+executed in a word, so a read and a write never need the EDC register in the
+same cycle.
+
+The bank-state update is a loop of one cycle, because commands to different
+banks arrive back to back. It is closed in logic. The decode register holds
+bank and command class one-hot, so the loop is a per-bank enable and a counter
+compare. A WRM's byte mask spans two words. Its high bits arrive in the next
+word and are registered with the rest at the end of n+2, so the mask is
+complete before the burst arrives.
+
+The four resident-row read buses are captured in clock-gated registers, of
+which only the one that was read is enabled. The other wide registers (write
+burst, staging write, merge and output) are gated by the valid bit of their
+stage.
+
+3.3 Forwarding
+--------------
+
+The merged data of a write is registered at the end of n+9 and written into
+the staging macro at the end of n+10. The same registered result enters a
+history of three entries (entry index, data and mask). A hit or a fold whose
+selected index equals an index in the history takes the youngest such copy
+instead of the macro data.
+
+Three entries are enough. For a write d cycles older than the command, the
+command's staging read samples at the end of its n+7, which is the end of the
+older write's n+7+d. The older write reaches the macro at the end of its n+10.
+For d = 1 and 2 it is not yet written, and for d = 3 the read and the write
+fall on the same edge, on which the macro returns the old word. From d = 4 on
+the macro holds the new data.
+
+3.4 Staging
+-----------
+
+Staging holds ``STAGING_DEPTH`` (D) entries, 64 in this design. The entry
+index is the word address in the five ``gdm_stage_ram`` macros. The following
+table gives their contents.
+
+==============  ===========================================================
+Macro           Contents
+==============  ===========================================================
+``u_stage_d0``  data bytes 0 to 7
+``u_stage_d1``  data bytes 8 to 15
+``u_stage_d2``  data bytes 16 to 23
+``u_stage_d3``  data bytes 24 to 31
+``u_stage_m``   32-bit byte mask, bank, column and status
+==============  ===========================================================
+
+The tags used by the hit compare are held in flip-flops: valid, bank, column,
+poisoned, retired, old-row and allocation time. Entries are allocated, issued
+(committed or dropped) and freed in order, at three pointers. Entries between
+the free and the issue pointers have commits in flight and stay visible to
+hits and folds. Occupancy is the count of allocated entries that are not yet
+freed.
+
+The window in use is ``WINDOW`` limited to the range 8 to D-16 cycles. Only
+the entry at the issue pointer is compared with it, so windows close in age
+order even when ``WINDOW`` changes in mid-traffic. Entry ages must stay exact while the
+oldest entry is held back for a long time, because a short time stamp would
+wrap for the younger entries. The staging RTL keeps them exact for a block of
+any length and says how in its comments.
+
+A command claims the staging read port at n+6 only when its compare hit, a
+read for its hit and a write for its fold source. Every other slot goes to the
+oldest due commit. A due entry that is retired or poisoned needs no slot and
+is dropped, one a cycle. A due clean entry, old-row entries included, takes
+the next free slot and enters the commit queue of ``gdm_rr_port``. An entry is
+freed in the cycle after the macro has sampled its commit write, or once it is
+dropped and every older entry is free.
+
+The rules that the ports show (fold, poisoning, read results, commit order,
+precharge and every case where two requests meet) are given in the Ohio-GDM
+Interface Specification, sections 5.1 to 5.7, and are not repeated here. The
+staging RTL asserts that occupancy never exceeds the window in use plus 16 and
+that no entry is overwritten before it is freed.
+
+Depths from 32 to 128 are accepted. Five 64-word macros bound this design at
+64, because a larger depth needs ten macros, which the partition's outline
+does not hold (section 5.1). A depth of 32 uses the same five macros.
+
+3.5 Resident-row access and the commit margin
+---------------------------------------------
+
+Each channel has four ``fakeram7_256x256`` macros in the top, one for each
+bank group, so macro g holds the four 2 KB rows of banks 4g to 4g+3.
+``gdm_rr_port`` drives the address, chip enable and write enable of all four
+and their shared write-data bus. Each cycle it serves each macro in this
+order: a read at its fixed slot (when the bank check passed), a pending load
+or unload access, then commits in age order. The write bus carries at most one
+commit write a cycle. An unmasked commit takes one slot. The macro has no byte
+mask, so a masked commit reads the row word, merges the staged bytes and
+writes the word back, which takes two slots. Two commits to one word can be in
+flight together, because a younger clean entry to a word always carries every
+byte of the older one (the fold rule).
+
+The margin of 16 cycles between the deepest window and the staging depth
+covers the delay of a commit after its window closes. It is derived from the
+slot budget of one macro in the following table, taken over any 8 cycles.
+
+==============================  ======  ==========================================
+Use of one macro                Slots   Bound
+==============================  ======  ==========================================
+reads                           4       tCCDL of at least 2 cycles
+load or unload                  1       engine requests at least 8 cycles apart
+left for commits                3
+commits asked for, at most      4       two masked commits at tWRM of 4 or more,
+                                        or four unmasked ones at tCCDL
+==============================  ======  ==========================================
+
+Commits fall behind by at most one slot in 8 cycles, and only while the group
+is read at full rate and the commits of an earlier burst of writes to it come
+due. The commits due at a time come from writes W cycles earlier, and reads
+and writes of one group share its column slots, so such a stretch lasts at
+most W cycles. The backlog is then at most W/8 slots, and with 3 slots in 8
+left it clears in W/3 cycles. With a margin m the window is at most D-m, and
+the delay (D-m)/3 fits within m once m is D/4 or more. For D = 64 that is
+16 cycles, with the window at most 48.
+
+The derivation counts slots on one macro, with a commit demand of at most
+two slots in four. It leaves out the few cycles that a commit spends in the
+pipeline once it has its slots, and two streams that lie outside the budget:
+a WR between two WRMs of one bank group, which asks three slots in four, and a
+stream in which every column command hits staging, which leaves the staging
+read port no slot for commits. All three are cases of the pipeline model
+(section 3.6).
+
+3.6 Protocol models
+-------------------
+
+The ordering and replay rules of staging and of the row transfers are checked
+in Murphi before the staging RTL is final. ``model/messages.m`` covers the
+messages: controller reads and writes, error injection, commit and drop,
+activate and precharge, load, unload, the link credits and the resets of
+``ck_core`` and ``ck_host``. ``model/pipeline.m`` covers the staging and
+macro-port pipeline cycle by cycle, with its tables and only the stalls and
+forwarding that this section states. ``make model`` runs both outside CI.
+
+Each model runs at the smallest size at which requests collide. The message
+model has two banks in one bank group, two rows, two columns, two byte lanes,
+three staging entries and a receive FIFO of two places. It checks that a read
+returns the youngest clean write, that no write is lost or duplicated, that a
+clean row equals the image, that no row is used while partly loaded, and that
+no state deadlocks once the controller stops. It leaves out the cycle timing,
+DBI and EDC, and more than one bank group, which the pipeline model and the
+testbench cover.
+
+The message model settles three rules of the link, which the design must
+follow. The device gives no credit for beats that it discards while it waits
+for RESTART_ACK. A core reset keeps the count of data beats left in a message that
+the emulator had started, so that those beats are discarded as data and never
+read as a header. A core reset while RESTART is outstanding sends no second
+RESTART.
+
+Neither model has a recorded run yet, and ``model/pipeline.m`` is not written
+yet. Each counterexample that a run gives becomes a testbench case.
+
+4. Top level
+============
+
+4.1 Resident-row array
+----------------------
+
+The resident-row array is sixteen ``fakeram7_256x256`` macros behind the
+wrapper ``gdm_rr_ram``, named ``u_rr_c<c>_g<g>`` for channel c and bank
+group g. Each holds 8 KB, four rows of 2 KB, and the array holds one row for
+each of the 64 banks. Load data reaches a macro through a 256-bit multiplexer
+in the top, selected by ``rr_ld_sel``, and unload data is taken from the
+macro's read bus.
+
+4.2 Row table
+-------------
+
+The row table keeps the resident row and its state (empty, loading, ready,
+dirty or unloading) for each of the 64 banks and drives ``row_ready`` to each
+partition. It starts a swap for a bank whose open row is not resident once the
+bank's old-row entries are freed. The order of a swap, the unload
+acknowledgement and the handling of an abort are given in the Ohio-GDM
+Interface Specification, sections 2.2 and 6.3.
+
+4.3 Load and unload engine
+--------------------------
+
+The engine moves one 2 KB row at a time over the host link, serving the 64
+banks in round-robin order. The link carries a 128-bit beat in each
+``ck_host`` cycle, which is 40 Gb/s in each direction, so a 2 KB row
+(128 beats) takes 409.6 ns, or 461 ``ck_core`` cycles. The macro side is
+slower. The engine asks for one 256-bit word access every 8 cycles at most,
+so a row takes 64 times 8, or 512 cycles, and the engine sets the pace of
+both directions. The following table gives the parts of a swap of a dirty
+row.
+
+===================================================  ==========
+Part of a swap                                       Cycles
+===================================================  ==========
+unload, 64 word reads at 8 cycles and the header     about 520
+UNLOAD_ACK and LOAD_REQ, header beats and crossings  about 40
+emulator's answer to both, 10 ``ck_host`` cycles     about 36
+load, the header and 64 word writes at 8 cycles      about 520
+total                                                about 1,100
+===================================================  ==========
+
+Each further ``ck_host`` cycle of emulator latency adds 3.6 cycles to a swap.
+A row that is not dirty is loaded without the unload and takes about half as
+long. The receive and transmit FIFOs between ``ck_host`` and ``ck_core`` are
+asynchronous FIFOs with Gray-coded pointers. A reset of either domain clears
+both sides of both FIFOs, and the ``ck_core`` side leaves reset only after it
+has seen the ``ck_host`` side in reset and out of it again.
+
+4.4 APB registers
+-----------------
+
+The APB4 slave runs in ``ck_apb`` and answers the ID register itself. Every
+other register lives in ``ck_core`` and is reached through a request and
+acknowledge handshake, with a two-stage synchronizer each way and the request
+data held still until the acknowledgement. A core-register access therefore
+takes a few ``ck_apb`` wait states (about four), and the testbench must not
+depend on their number. The channel mask of ``INJECT`` is applied in the top,
+so each partition sees only its own enable. The ``cfg_`` and ``sts_`` ports of
+the partition are ordinary ``ck_core`` paths. The register map is given in the
+Ohio-GDM Interface Specification, section 8.
+
+5. Floorplan
+============
+
+5.1 Partition
+-------------
+
+The partition's size follows from its cell area and its five staging macros.
+Cell area is taken at 0.16 um2 an instance, with 15% added for scan, the
+clock tree and repair. The following table derives the outline.
+
+==============================  ==============  ===================================
+Figure                          Value           Derivation
+==============================  ==============  ===================================
+cells                           4,784 um2       26,000 x 0.16 um2 x 1.15
+staging macros                  1,170 um2       5 x 8.36 x 28 um
+cells and macros                5,954 um2
+area at 54%                     11,026 um2      5,954 / 0.54
+width                           156 um          set by the macro band (section 5.2)
+height                          72 um           11,026 / 156 = 70.7 um, rounded up
+outline                         11,232 um2      156 x 72 um
+core                            10,745 um2      153.85 x 69.84 um, four rows
+                                                (1.08 um) in from each edge
+==============================  ==============  ===================================
+
+Utilization is counted as the router reports it, cells and macros over the
+core area. The estimate reaches about 50% at global placement, before the
+tree and repair, and about 55% once they are in. The floorplan check requires
+at most 54% after global placement.
+
+The five staging macros are placed in one row, not rotated, 8.1 um (30 rows)
+above the core's south edge, so the band below them holds the registers at
+the resident-row ports. The four data macros form two mirrored pairs whose
+pin columns face an 8 um channel, and the mask macro stands in the middle with
+its pins to the west. The row is 28 um high and about 96 um long, which leaves
+the northern half of the core for the PHY registers, decode, bank state and
+tags.
+
+The pins lie on the north and south edges only. The following table gives
+their count and track use. The M5 straps of the partition's grid leave about
+90% of the M5 tracks free.
+
+=======  =====================================  ======  ==========  ====================
+Edge     Ports                                  Pins    Layers      Track use
+=======  =====================================  ======  ==========  ====================
+north    ``phy_``                               648     M5          22% of free M5
+south    ``rr_``, ``ld_``, ``row_``, ``cfg_``,  1,722   M3 and M5   30% of free M5,
+         ``sts_``, ``scan_``, ``ck_core``,              in turn     20% of M3
+         ``rst_core_n``
+east     none                                   0
+west     none                                   0
+=======  =====================================  ======  ==========  ====================
+
+The north pins run in byte columns (write byte, its DBI bit, read byte, its
+DBI bit), with the command word in the middle and each EDC byte in the middle
+of the half burst that its CRC covers. On the south edge the pins of each bank
+group end at the pin channel of its macro pair in the top, with the address
+and enables nearest to it. ``ck_core`` and ``rst_core_n`` sit at the middle of
+the edge.
+
+5.2 Top
+-------
+
+The die is set by the partitions in a row along the north edge and the macro
+band below them. The following table derives its size.
+
+==============================  ==============  =====================================
+Figure                          Value           Derivation
+==============================  ==============  =====================================
+macros under a partition        149 of 156 um   4 x 33.25 um and two 8 um pin
+                                                channels
+die width                       664 um          4 x 156 + 3 x 10 + 2 x 5 um
+channels between partitions     10 um           within the limit of 12 um
+south strip                     46 um           40 um keep-out and 6 um above it
+die height                      216 um          46 + 6 + 84 + 6 + 72 + 2 um
+==============================  ==============  =====================================
+
+The regions are placed as in the following table. Coordinates are in um from
+the south-west corner.
+
+==========================  ==================  ===============  ===========================
+Region                      x                   y                Contents
+==========================  ==================  ===============  ===========================
+partitions                  5 + 166c to         142 to 214       ``u_ch<c>``, channel 0 west
+                            161 + 166c
+channels between them       10 um wide          142 to 214       top routing and clock only
+north margin                0 to 664            214 to 216       PHY pin stubs
+upper halo                  0 to 664            136 to 142       repeaters, hold buffers
+macro band                  0 to 664            52 to 136        sixteen resident-row macros
+lower halo                  0 to 664            46 to 52         repeaters, clock branches
+south strip                 0 to 664            0 to 46          host link, APB, row table,
+                                                                 engine, reset synchronizers,
+                                                                 clock trunk
+PLL keep-out                624 to 664          0 to 40          no cells, no signal wires
+==========================  ==================  ===============  ===========================
+
+Under each partition the four macros stand in two facing pairs. The pin
+channel of each pair is centred 38 um either side of the partition's middle.
+The west macro of a pair is turned (R180) and the east one mirrored (MX), so
+both M4 pin columns face the channel and the read pins come to the north end,
+next to the partition. The pairs leave 2.75 um at each end of the partition's
+width and 1.5 um between them, so the macros of neighbouring channels stand
+15.5 um apart. The buses climb over the macros on M5 to M7 into the
+partition's south pins. The 6 um halos give 22 rows above and below the band
+for the bus repeaters and the hold buffers at the macro inputs, and the load
+multiplexers sit in the pin channels.
+
+The top's own cells take about 2,944 um2 (16,000 x 0.16 um2 x 1.15). With the
+macros (44,688 um2) they fill 49% of the area that the partitions and the
+keep-out leave to the top.
+
+The PLL keep-out holds the bridge PLL, which the integrator places. It has no
+cells of the top and no signal wires on M1 to M7, and the rows are cut back to
+its west edge. The top's pins are given in the following table.
+
+=======  =================================================  ======  ======
+Edge     Ports                                              Pins    Layer
+=======  =================================================  ======  ======
+north    ``phy0_`` to ``phy3_``, each straight above the    2,592   M5
+         partition pin that it feeds
+south    host link with ``ck_host`` and ``rst_host_n``      262     M5
+         (x 40 to 300 um)
+south    APB with ``ck_apb`` and ``rst_apb_n``              90      M5
+         (x 320 to 420 um)
+south    scan (x 440 to 500 um)                             42      M5
+south    ``ck_core`` and ``rst_core_n``, just west of the   2       M5
+         keep-out (x 616 to 622 um)
+east     none                                               0
+west     none                                               0
+=======  =================================================  ======  ======
+
+The south edge uses about 3% of its M5 tracks.
+
+5.3 Routing layers
+------------------
+
+The layers of each level are given in the following table.
+
+===============  ===============  ============================================
+Level            Signals          Power
+===============  ===============  ============================================
+``gdm_channel``  M1 to M6         rails on M1 and M2, straps on M5 and M6,
+                                  supply pins on M6
+``gdm_top``      M1 to M7         rails on M1 and M2, straps on M5 to M7,
+                                  mesh on M8 and M9 with the bumps on M9
+===============  ===============  ============================================
+
+Over a partition the top routes on M7 only. M8 and M9 carry no signal.
+
+6. Clocking
+===========
+
+6.1 Core clock tree
+-------------------
+
+``ck_core`` comes from the bridge PLL, leaves the west side of its keep-out
+and enters the top at the south edge just west of it. Insertion delay is
+counted from that port to every clock pin of both levels and is at most
+600 ps. The trunk runs west along the south strip on M6 and M7, with LVT clock
+buffers, to a central tap. From there an H-shaped set of branches of equal
+wire length reaches the four partitions. Each branch climbs the macro band on
+M7 along its partition's centre line, over the 1.5 um gap where the two macro
+pairs meet, to the clock pin at the middle of the partition's south edge.
+Balancing by wire length rather than by padding cells keeps the four
+partitions together at FF as well as at SS, because cells speed up more than
+wire does. The following table gives the budget.
+
+====================================  ============  ==========
+Part                                  Wire          Budget
+====================================  ============  ==========
+port to central tap (trunk)           288 um
+central tap to a partition pin        368 um
+port to the pin of ``u_ch0``          656 um        270 ps
+inside a partition                    up to 150 um  230 ps
+spread outside the skew schedule                    100 ps
+insertion delay                                     600 ps
+====================================  ============  ==========
+
+The 270 ps allow 0.41 ps a micron of top clock wire, buffers included. That
+rests on the low resistance of M6 and M7 and is an estimate until the first
+tree is built. Each partition builds its own tree, and the top balances its
+own sinks to the clock latency of the partition's timing views, 500 ps
+nominal. No sink is clocked later than that, so the spread of 100 ps is the
+only margin on the limit.
+
+6.2 Skew schedule
+-----------------
+
+A few groups of sinks are clocked earlier on purpose, to move time to the
+paths that need it. Every such offset is a row of
+``constraints/skew_schedule.tsv`` with its group, its clock pins found by
+query, the offset, the paths that it serves and the reason. The following
+rules apply.
+
+- Every offset clocks its group earlier than the nominal latency, so no sink
+  is late and the insertion limit holds.
+- No offset exceeds 150 ps, and the spread outside the schedule is at most
+  100 ps.
+- The read and write clocks of a staging macro share one net and one offset.
+  A read and a write of one word on the same edge then return the old word,
+  which the forwarding history covers (section 3.3).
+- An offset that moves a wide bus toward hold at FF is kept only if the
+  hold-buffer area stays within its limit.
+
+The first schedule has the groups in the following table. Their values come
+from placed timing and are not set yet.
+
+=======  =================================  =================================  ==============================
+Group    Sinks clocked earlier              Paths served                       Cost
+=======  =================================  =================================  ==============================
+RR       resident-row macros, against the   macro reads and masked-commit      setup of the address and
+         partition's boundary registers     reads into the partition, hold at  write-data paths into the
+                                            the macro inputs                   macros
+STG      tag flip-flops and compare         staging compare and select into    setup of tag allocation
+         operands, against the staging      the staging read address
+         macros
+BANK     decode registers, against the      decode into the bank-state update  setup of the CA-to-decode
+         bank-state registers                                                  path, hold into bank state
+=======  =================================  =================================  ==============================
+
+RR serves hold more than setup. A macro read has about 500 ps of slack before
+any offset, and the macro inputs need about 30 ps more hold at FF than the
+wires give (both estimates). STG starts at zero, because the match vector and
+the select are registered (section 3.2). It is raised only if placed timing
+shows a miss into the staging read address.
+
+An offset trades setup on one side of a register for hold on the other. The
+schedule follows the treatment of constructive skew in EE382 Processor Design,
+Chapter 2 Lectures: Clocking and Pipelining, slides 31 and 32, and the
+minimum-delay condition with skew in Multi-GHz Systems Clocking, sections 1.1
+and 2.2. The one-sided hold constraint that an intentional clock delay
+creates, and the cases of data sent with and against the clock, are treated in
+Timing Constraints for High Speed Counterflow-Clocked Pipelining, sections
+II.B, III.A and III.B. None of their circuits enters the design, which uses
+edge-triggered flip-flops on a conventional tree.
+
+6.3 Other clocks
+----------------
+
+``ck_host`` and ``ck_apb`` have small trees in the south strip. The port
+budgets of every clock count from the mean clock arrival of its domain and
+are given in the Ohio-GDM Integration Notes, section 2. In ``shift`` every
+clock runs at 10 ns from its own port, and ``scan_en`` has a buffer tree of
+its own.
+
+7. Power
+========
+
+7.1 Estimate
+------------
+
+The power of the design is estimated in the following table at the typical
+corner (0.7 V). The macro figures are the specification's, and the logic
+figures are estimates to be replaced by the measured power of each level.
+
+=========================================  =======  ========  ========
+Item                                       Count    Each      Total
+=========================================  =======  ========  ========
+``fakeram7_256x256``                       16       6 mW      96 mW
+``fakeregfile_64x64``                      20       2 mW      40 mW
+partition logic and clock                  4        20 mW     80 mW
+top logic and clock                        1        10 mW     10 mW
+total                                                         226 mW
+=========================================  =======  ========  ========
+
+A partition draws about 30 mW, 10 mW in its staging macros and 20 mW in
+logic. The logic figure counts about 7,000 flip-flops at about 2 uW of clock
+power each at 1.125 GHz, and the switching of the data path at full rate. At
+the top, the sign-off command adds each partition's power from that
+partition's own run.
+
+7.2 IR drop
+-----------
+
+The static drop limit of 3% on each rail is shared between the levels,
+because their drops add. The following table gives the shares.
+
+===============  =======  =========
+Level            Share    At 0.7 V
+===============  =======  =========
+``gdm_channel``  1.0%     7 mV
+``gdm_top``      2.0%     14 mV
+===============  =======  =========
+
+The partition grid has rails on M1 and M2 at every row and straps on M5 and M6
+at a pitch of 4.32 um, with the M6 straps as the partition's supply pins. At
+30 mW over the outline the cells draw 3.8 uA an um2, so a rail carries about
+2 uA an um and drops about 0.1 mV between straps. The partition's drop is
+therefore mostly in the vias from M2 to M5 and stays well within its share
+(estimate).
+
+The top is fed from a flip-chip bump array on M9. Its grid has rails on M1
+and M2, straps on M5 to M7 at a pitch of 10.8 um, and a mesh of 1.6 um straps
+on M8 and M9 at a pitch of 21.6 um. The M7 straps land on the partitions' M6
+pins. The bump pitch is derived from the drop in the M8 and M9 mesh. Each
+rail's straps cover 7.4% of each layer, and at about 0.4 ohm a square this is
+a sheet of about 5.4 ohm a square for each rail. A bump at the centre of an
+area A of uniform load feeds a current I = J A, and the worst drop, midway
+between bumps, is about (R I / 2 pi)(ln(b/a) - 1/2), with b the radius of a
+disc of area A and a the radius over which the bump feeds the straps. The
+following table gives the figures.
+
+=========================================  ======================
+Figure                                     Value
+=========================================  ======================
+current of each rail                       323 mA (226 mW at 0.7 V)
+mean current density J                     2.25 uA an um2
+bumps of one rail                          50 um square lattice
+both rails, offset by half a pitch         35 um checkerboard
+current of a bump                          5.6 mA
+feed radius a, 16 um pad                   8 um
+mesh drop at 50 um                         3.7 mV (0.5%)
+mesh drop at 70 um                         10 mV (1.5%)
+=========================================  ======================
+
+A pitch of 50 um for each rail keeps the mesh at about a quarter of the top's
+share and leaves the rest to the vias and straps below M8. These figures are
+estimates until the top's drop check runs.
+
+8. Scan
+=======
+
+The design is full scan. Every flip-flop is a scan flip-flop but those of the
+reset synchronizers, and clock gates are held open by ``scan_en`` during the
+shift. Chains are split by clock domain, so that each shifts on one clock.
+The partition has 4 chains, all on ``ck_core``, of about 1,750 flip-flops each
+(estimate). The top passes the partitions' chains to scan bits 0 to 15 and has
+its own chains on bits 16 to 19, as given in the Ohio-GDM Interface
+Specification, section 9. Chains are stitched by placement after the first
+global placement, and no chain ends on the first stage of a synchronizer. At
+10 ns a chain of 1,750 flip-flops shifts in 17.5 us.
+
+9. Sign-off
+===========
+
+The installed command ``signoff`` signs off each level against the locked
+limits in ``signoff/gdm_channel.limits.toml`` and
+``signoff/gdm_top.limits.toml``. The partition runs first, because the top's
+run needs the partition's pass on the same layout and RTL. The design is
+signed off when one full build gives SIGNOFF PASS at both levels with the
+skew schedule unchanged and the project's own checks pass. Until then each
+miss stands in ``signoff/pending`` with its figure. CI runs the command's
+lock, design and bench checks and its early check of each level's
+constraints on every landing.
+
+The workload run of the testbench reports the lowest of the four channels'
+bursts per 1,000 cycles in its sustained window, and the goal is 1,000, one
+burst a cycle.
+
+The project's own checks cover what the command does not measure. They are
+given in the following table.
+
+============================  ==================================================  ==========
+Check                         Limit                                               Status
+============================  ==================================================  ==========
+flat timing, both levels      no negative setup or hold slack at SS and FF        not built
+insertion delay and spread    600 ps from the port, 100 ps outside the            not built
+                              schedule, offsets at most 150 ps
+hold-buffer area              under 8% of cell area in a partition, 10% at top    not built
+SLVT share                    at most 28% of cells                                not built
+floorplan                     utilization (section 5.1), keep-outs, pin sides,    not built
+                              macro orientation, scan chains, routing layers
+scan shift                    every chain shifts a pattern through                not built
+reset state                   no control output unknown after reset, in a         not built
+                              four-state simulation
+============================  ==================================================  ==========
+
+The floorplan check is ``scripts/check_floorplan`` and runs in CI.
+
+A check that cannot run fails. At this revision neither level has been built
+from its full RTL to a routed layout, so no check of the table has run and no
+sign-off figure exists.
+
+10. References
+==============
+
+- EE382 Processor Design, Chapter 2 Lectures: Clocking and Pipelining.
+- Multi-GHz Systems Clocking (invited paper).
+- Timing Constraints for High Speed Counterflow-Clocked Pipelining.
