@@ -407,7 +407,19 @@ clear. A dirty resident row is unloaded first, and the emulator's
 acknowledgement of the unload is awaited. The bank is then marked loading,
 before its first load word is written, and the open row is requested and
 loaded. Once its last word is written the bank is ready. A bank that is not
-dirty is loaded without an unload. The engine serves one transfer at a time,
+dirty is loaded without an unload. The device follows the last data beat of
+an UNLOAD with UNLOAD_END, which an UNLOAD completed with filler beats after
+a reset never gets. The emulator writes an UNLOAD into its image only on its
+UNLOAD_END, and then returns UNLOAD_ACK, so neither an unload cut by a reset
+nor one that is sent again after a host reset can change the image
+wrongly.
+
+After UNLOAD_ACK the bank is ready (clean) with the unloaded row. The load
+that follows is requested for the bank's open row at that moment, and none
+is requested if the bank is closed or open on the resident row again. The
+requested row is recorded as resident. If the open row changes during a
+load, the loaded row becomes resident and ready (clean) and a second swap
+follows. The engine serves one transfer at a time,
 taking banks in round-robin order. A swap takes about 1,100 cycles, so tRCD
 must cover the number of swaps that the controller leaves outstanding. One
 engine serves all four channels and tRCD is at most 2,047 cycles, so one
@@ -463,11 +475,15 @@ Type   Name             Direction    Content
 0x81   LOAD_REQ         to emulator  header only
 0x82   UNLOAD           to emulator  header and 128 data beats of the row
 0x83   RESTART          to emulator  header only
+0x84   UNLOAD_END       to emulator  header only, after a complete UNLOAD
 =====  ===============  ===========  ==============================================
 
 The header fields are channel in [119:118], bank in [117:114] and row in
-[113:102]. RESTART carries a sequence number in [7:0], which the device
-increments with every RESTART, and RESTART_ACK returns it in the same bits. Data beat j carries row bytes 16j to 16j+15, with byte 16j+k in
+[113:102]. RESTART carries a sequence number in [7:0], which starts at zero
+after ``rst_host_n`` and is incremented with every RESTART. RESTART_ACK
+returns it in the same bits, and the device compares only the type and
+these bits. ``host_out_data`` is defined only while ``host_out_valid`` is
+high. Data beat j carries row bytes 16j to 16j+15, with byte 16j+k in
 bits [8k+7:8k]. A device message that the engine does not expect (a
 LOAD_DATA for another bank or row, an UNLOAD_ACK for another row, or an
 unknown type) is discarded with its data beats and counted in ``LINKERR``.
@@ -486,12 +502,15 @@ finishes any message it had started to send, using filler beats of zero
 against the credits it holds. It then sends RESTART without a credit,
 discards every beat it receives until the RESTART_ACK that returns this
 RESTART's sequence number, sets its count of credits for sending to zero,
-and sends nothing else. An acknowledgement of an older RESTART is discarded,
+and sends nothing else. Discarded beats never enter the receive FIFO and
+earn no credit, and ``host_in_credit`` stays low from the reset until the
+acknowledgement. An acknowledgement of an older RESTART is discarded,
 so two resets close together cannot pair a stale acknowledgement with the
 new request. The emulator, on RESTART,
 aborts its transfer. If it had started a message, it finishes it with filler
 beats that need no credit, because the device discards them. It then forgets
-the credits it holds, sends RESTART_ACK, and from the next cycle gives its
+the credits it holds, sends RESTART_ACK (which, like RESTART, needs no
+credit), and from the next cycle gives its
 credits to the device again. The device counts ``host_out_credit`` from the
 cycle after it receives RESTART_ACK and then gives its 8 credits. Neither
 end adds credits to an old count, so no beat of an aborted transfer is taken

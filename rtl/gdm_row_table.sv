@@ -1,0 +1,281 @@
+// ============================================================================
+// gdm_row_table.sv : resident row and state of the 64 banks
+// ============================================================================
+
+module gdm_row_table (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         link_active,
+
+  // partitions, bank k of channel c at index 16c+k
+  input  logic [63:0]  row_open,
+  input  logic [767:0] row_open_row,
+  input  logic [3:0]   row_wr,
+  input  logic [15:0]  row_wr_bank,
+  input  logic [63:0]  row_old_busy,
+  output logic [63:0]  row_ready,
+
+  // engine
+  output logic         transfer_start,
+  output logic         transfer_unload,
+  output logic [5:0]   transfer_bank,
+  output logic [11:0]  transfer_row,
+  input  logic         unload_done,
+  input  logic         load_done,
+
+  // ROWSTATE read
+  input  logic [5:0]   rowstate_bank,
+  output logic [14:0]  rowstate_data,
+  output logic         rowstate_valid,
+
+  // scan
+  input  logic         test_enable
+);
+
+  localparam logic [2:0] EMPTY     = 3'd0;
+  localparam logic [2:0] LOADING   = 3'd1;
+  localparam logic [2:0] READY     = 3'd2;
+  localparam logic [2:0] DIRTY     = 3'd3;
+  localparam logic [2:0] UNLOADING = 3'd4;
+
+  localparam logic [2:0] SCAN        = 3'd0;
+  localparam logic [2:0] SELECT      = 3'd1;
+  localparam logic [2:0] FETCH       = 3'd2;
+  localparam logic [2:0] ISSUE       = 3'd3;
+  localparam logic [2:0] WAIT_UNLOAD = 3'd4;
+  localparam logic [2:0] WAIT_LOAD   = 3'd5;
+
+  logic [2:0]        phase;
+  logic [5:0]        pointer;
+  logic [63:0]       selected;
+  logic [63:0][2:0]  bank_state;
+  logic [63:0][11:0] resident;
+  logic [63:0]       dirty;
+  logic [63:0]       need;
+  logic [3:0]        write_q;
+  logic [3:0][3:0]   write_bank_q;
+  logic              start;
+  logic              unload_finished;
+  logic              load_finished;
+  logic              abort;
+  logic              state_write;
+  logic [2:0]        state_next;
+  logic              load_start;
+  logic              select_entry;
+  logic [5:0]        read_select;
+  logic              read_taken;
+  logic [5:0]        group_bank;
+  logic              group_taken;
+  logic [3:0][2:0]   group_state;
+  logic [3:0][11:0]  group_row;
+  logic [5:0]        data_bank;
+  logic              data_taken;
+  logic [2:0]        read_state;
+  logic [11:0]       read_row;
+
+  // ---------------------------------------------------------------------------
+  // swap control
+  // ---------------------------------------------------------------------------
+
+  // One bank is looked at per cycle in round-robin order. The pointer stays
+  // on the bank for the whole swap.
+  assign start = (phase == SCAN) & link_active & need[pointer];
+  assign unload_finished = (phase == WAIT_UNLOAD) & link_active & unload_done;
+  assign load_finished = (phase == WAIT_LOAD) & link_active & load_done;
+  assign abort = (phase != SCAN) & ~link_active;
+
+  always_comb begin
+    state_write = 1'b1;
+    load_start = 1'b0;
+    state_next = READY;
+    if (abort) begin
+      state_next = transfer_unload ? DIRTY : EMPTY;
+    end else if (start) begin
+      state_next = dirty[pointer] ? UNLOADING : LOADING;
+      load_start = ~dirty[pointer];
+    end else if (unload_finished) begin
+      state_next = need[pointer] ? LOADING : READY;
+      load_start = need[pointer];
+    end else if (!load_finished) begin
+      state_write = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= SCAN;
+      pointer <= 6'd0;
+      transfer_unload <= 1'b0;
+    end else if (abort) begin
+      phase <= SCAN;
+    end else begin
+      case (phase)
+        SCAN: begin
+          if (start) begin
+            phase <= SELECT;
+            transfer_unload <= dirty[pointer];
+          end else begin
+            pointer <= pointer + 6'd1;
+          end
+        end
+        SELECT: begin
+          phase <= FETCH;
+        end
+        FETCH: begin
+          phase <= ISSUE;
+        end
+        ISSUE: begin
+          phase <= transfer_unload ? WAIT_UNLOAD : WAIT_LOAD;
+        end
+        WAIT_UNLOAD: begin
+          if (unload_finished && need[pointer]) begin
+            phase <= SELECT;
+            transfer_unload <= 1'b0;
+          end else if (unload_finished) begin
+            phase <= SCAN;
+            pointer <= pointer + 6'd1;
+          end
+        end
+        default: begin
+          if (load_finished) begin
+            phase <= SCAN;
+            pointer <= pointer + 6'd1;
+          end
+        end
+      endcase
+    end
+  end
+
+  assign transfer_start = (phase == ISSUE);
+  assign transfer_bank = pointer;
+
+  // ---------------------------------------------------------------------------
+  // row writes
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_q <= 4'd0;
+    end else begin
+      write_q <= row_wr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_bank_q <= row_wr_bank;
+  end
+
+  // ---------------------------------------------------------------------------
+  // banks
+  // ---------------------------------------------------------------------------
+
+  for (genvar b = 0; b < 64; b++) begin : g_bank
+    logic        resident_clk;
+    logic [11:0] resident_row;
+    logic [2:0]  state;
+    logic        free_q;
+    logic        match_q;
+    logic        ready_q;
+    logic        usable;
+    logic        resident_valid;
+    logic        write_hit;
+
+    assign selected[b] = (pointer == b);
+    assign usable = (state == READY) | (state == DIRTY);
+    assign resident_valid = usable | (state == UNLOADING);
+    assign write_hit = write_q[b / 16] & (write_bank_q[b / 16] == 4'(b % 16));
+
+    // resident row, taken from the open row when a load starts
+    gdm_clock_gate u_resident_gate (
+      .clk         (clk),
+      .enable      (load_start && selected[b]),
+      .test_enable (test_enable),
+      .gated_clk   (resident_clk)
+    );
+
+    always_ff @(posedge resident_clk) begin
+      resident_row <= row_open_row[12 * b +: 12];
+    end
+
+    // state
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        state <= EMPTY;
+      end else if (state_write && selected[b]) begin
+        state <= state_next;
+      end else if (write_hit && (state == READY)) begin
+        state <= DIRTY;
+      end
+    end
+
+    // Stage one samples the partition, so open, old-row and match belong to
+    // one cycle; stage two forms readiness. A bank counts as free while it is
+    // open and has no old-row entries, which both a swap and readiness need.
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        free_q <= 1'b0;
+        ready_q <= 1'b0;
+      end else begin
+        free_q <= row_open[b] & ~row_old_busy[b];
+        ready_q <= free_q & match_q & usable;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      match_q <= (resident_row == row_open_row[12 * b +: 12]);
+    end
+
+    assign bank_state[b] = state;
+    assign resident[b] = resident_row;
+    assign dirty[b] = (state == DIRTY);
+    assign need[b] = free_q & ~(match_q & resident_valid);
+    assign row_ready[b] = ready_q;
+  end
+
+  // ---------------------------------------------------------------------------
+  // shared read port
+  // ---------------------------------------------------------------------------
+
+  // The swap takes the port for one cycle to read the row of the bank it
+  // serves. The 64-way mux is split by channel over two registered stages,
+  // and each stage carries the bank it holds, so a ROWSTATE read waits until
+  // rowstate_valid shows its own bank. An empty bank reads its row as zero.
+  assign select_entry = start | (unload_finished & need[pointer]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_select <= 6'd0;
+      read_taken <= 1'b0;
+      group_bank <= 6'd0;
+      group_taken <= 1'b1;
+      data_bank <= 6'd0;
+      data_taken <= 1'b1;
+    end else begin
+      read_select <= select_entry ? pointer : rowstate_bank;
+      read_taken <= select_entry;
+      group_bank <= read_select;
+      group_taken <= read_taken;
+      data_bank <= group_bank;
+      data_taken <= group_taken;
+    end
+  end
+
+  for (genvar c = 0; c < 4; c++) begin : g_read_group
+    always_ff @(posedge clk) begin
+      group_state[c] <= bank_state[16 * c + read_select[3:0]];
+      group_row[c] <= resident[16 * c + read_select[3:0]];
+    end
+  end
+
+  assign read_state = group_state[group_bank[5:4]];
+  assign read_row = (read_state == EMPTY) ? 12'd0 : group_row[group_bank[5:4]];
+
+  always_ff @(posedge clk) begin
+    rowstate_data <= {read_state, read_row};
+  end
+
+  assign rowstate_valid = ~data_taken & (data_bank == rowstate_bank);
+
+  assign transfer_row = rowstate_data[11:0];
+
+endmodule
