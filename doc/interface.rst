@@ -290,8 +290,8 @@ enables every byte, so its fold takes no data and never claims the port.
 Every cycle that no command claims is offered to the oldest due commit, and
 a poisoned or retired entry is dropped without the port. Commits then wait
 only for claiming hits and for macro slots taken by reads and load or unload
-accesses. While no more than half of the column commands in any 16
-consecutive cycles claim the port, an entry is committed or dropped within
+accesses. While at most 8 of any 16 consecutive cycles carry a command that
+claims the port, an entry is committed or dropped within
 16 cycles of its window closing, so ``STAGE_OCCUPANCY`` stays below W+16 and
 no write overflows. A longer run of claiming hits holds commits back while
 it lasts, and a write that then finds staging full is an overflow
