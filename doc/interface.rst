@@ -326,8 +326,10 @@ commit against a read of the same word          the read returns the same bytes 
 load or unload against a read or commit         order is free, they never share a bank
 same-edge read and write of a staging word      the read returns the old word, and the
                                                 design forwards the new one
-APB write to a field in use                     takes effect from one cycle on, with no
-                                                reordering of windows
+APB write to a field in use                     timings apply from the next command
+                                                checked; the window in use moves to a
+                                                new WINDOW by one cycle in every two,
+                                                and windows keep their order
 ==============================================  ============================================
 
 6. Partition ports to the top
@@ -377,10 +379,12 @@ partition drives ``rr_ce`` and ``rr_addr`` of the bank's macro with
 ``rr_we`` and ``rr_ld_sel`` equal to ``ld_write``, and the top drives the
 load word to that macro. Unload data is on ``rr_rdata`` in the next cycle.
 The top changes the request only after it has seen the grant, and the
-partition ignores ``ld_req`` in the cycle after a grant. On each macro, reads
-are served first, then a load or unload access, then commits. The engine
-spaces its requests at least 8 cycles apart, so an access waits at most
-2 cycles and a commit loses at most one slot in eight.
+partition ignores ``ld_req`` in the cycle after a grant. The partition
+registers the request, so the grant comes 3 cycles after ``ld_req`` rises,
+or 4 when a read holds the macro's slot. On each macro, reads are served
+first, then a load or unload access, then commits. The engine spaces its
+requests at least 8 cycles apart, so a commit loses at most one slot in
+eight.
 
 6.3 Row table
 -------------

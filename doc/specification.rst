@@ -255,11 +255,14 @@ bank group, so macro g holds the four 2 KB rows of banks 4g to 4g+3.
 and their shared write-data bus. Each cycle it serves each macro in this
 order: a read at its fixed slot (when the bank check passed), a pending load
 or unload access, then commits in age order. The write bus carries at most one
-commit write a cycle. An unmasked commit takes one slot. The macro has no byte
-mask, so a masked commit reads the row word, merges the staged bytes and
-writes the word back, which takes two slots. Two commits to one word can be in
-flight together, because a younger clean entry to a word always carries every
-byte of the older one (the fold rule).
+commit write a cycle. The macro has no byte mask, so a WRM to a ready bank
+reads its row word at its own read slot, like a RD, and its fold lays the new
+bytes over the older staged bytes over that word. Every staged entry then
+holds a full word and every commit is a single write. An older clean entry to
+the same word is either folded into the WRM's entry or committed before the
+WRM's row read, so no byte is lost. Two commits to one word can be in flight
+together, because a younger clean entry to a word always carries every byte
+of the older one (the fold rule).
 
 The margin of 16 cycles between the deepest window and the staging depth
 covers the delay of a commit after its window closes. It is derived from the
@@ -268,11 +271,10 @@ slot budget of one macro in the following table, taken over any 8 cycles.
 ==============================  ======  ==========================================
 Use of one macro                Slots   Bound
 ==============================  ======  ==========================================
-reads                           4       tCCDL of at least 2 cycles
+reads and WRM row reads         4       tCCDL of at least 2 cycles
 load or unload                  1       engine requests at least 8 cycles apart
 left for commits                3
-commits asked for, at most      4       two masked commits at tWRM of 4 or more,
-                                        or four unmasked ones at tCCDL
+commits asked for, at most      4       one a write, at tCCDL of at least 2
 ==============================  ======  ==========================================
 
 Commits fall behind by at most one slot in 8 cycles, and only while the group
@@ -284,12 +286,13 @@ left it clears in W/3 cycles. With a margin m the window is at most D-m, and
 the delay (D-m)/3 fits within m once m is D/4 or more. For D = 64 that is
 16 cycles, with the window at most 48.
 
-The derivation counts slots on one macro, with a commit demand of at most
-two slots in four. It leaves out the few cycles that a commit spends in the
-pipeline once it has its slots, and two streams that lie outside the budget:
-a WR between two WRMs of one bank group, which asks three slots in four, and a
-stream in which every column command hits staging, which leaves the staging
-read port no slot for commits. All three are cases of the pipeline model
+The derivation counts slots on one macro. A WRM asks two of them, its row
+read and its commit, and tWRM of at least 4 with tCCDL of at least 2 keeps a
+group's column commands at or below three slots in four. It leaves out the
+few cycles that a commit spends in the pipeline once it has its slots, and a
+stream in which most column commands claim the staging read port (read hits
+and WRM folds), which holds commits back while it lasts (Ohio-GDM Interface
+Specification, section 5.5). Both are cases of the pipeline model
 (section 3.6).
 
 3.6 Protocol models

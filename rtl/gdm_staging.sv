@@ -1,0 +1,923 @@
+// ============================================================================
+// gdm_staging.sv : write staging, hit compare, fold, commit and drop
+// ============================================================================
+
+module gdm_staging #(
+  parameter int STAGING_DEPTH = 64
+) (
+  input  logic              ck_core,
+  input  logic              rst_core_n,
+  input  logic              scan_en,
+
+  input  logic [6:0]        cfg_window,
+  input  logic              cfg_clear,
+
+  // precharges and column address in the decode register
+  input  logic [1:0]        pre_valid,
+  input  logic [1:0][15:0]  row_bank_onehot,
+  input  logic [3:0]        column_bank,
+  input  logic [5:0]        column_address,
+
+  // checked column command and executed precharges
+  input  logic              check_valid,
+  input  logic              check_read,
+  input  logic              check_write,
+  input  logic              check_masked,
+  input  logic              check_ready,
+  input  logic              check_inject,
+  input  logic [3:0]        check_bank,
+  input  logic [5:0]        check_column,
+  input  logic [15:0]       precharge_onehot,
+
+  // merged word of a write, one cycle before its staging write
+  input  logic [255:0]      merge_data,
+
+  // youngest hit or fold source, in the merge cycle
+  output logic              source_hit,
+  output logic [255:0]      source_data,
+
+  // commit issue, and its staged entry three cycles later
+  input  logic              commit_space,
+  input  logic              commit_done,
+  input  logic [5:0]        commit_done_index,
+  output logic              commit_issue,
+  output logic              commit_upcoming,
+  output logic [1:0]        commit_upcoming_group,
+  output logic              commit_arrive,
+  output logic [5:0]        commit_index,
+  output logic [255:0]      stage_data,
+  output logic [3:0]        stage_bank,
+  output logic [5:0]        stage_column,
+
+  output logic              row_wr,
+  output logic [3:0]        row_wr_bank,
+  output logic [15:0]       row_old_busy,
+
+  output logic [15:0]       sts_overflow_count,
+  output logic [7:0]        sts_occupancy
+);
+
+  localparam int         DEPTH       = STAGING_DEPTH;
+  localparam logic [6:0] DEPTH_POINTER   = 7'(DEPTH);
+  localparam logic [6:0] LAST_POINTER    = 7'(2 * DEPTH - 1);
+  localparam logic [6:0] POINTER_WRAP    = 7'(2 * DEPTH);
+  localparam logic [5:0] WINDOW_MIN  = 6'd8;
+  localparam logic [5:0] WINDOW_MAX  = 6'(DEPTH - 16);
+  localparam logic [5:0] WINDOW_INIT = 6'(DEPTH - 16 < 16 ? DEPTH - 16 : 16);
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+
+  // Pointers count modulo twice the depth, so that a full staging is told
+  // apart from an empty one. The entry index is the pointer modulo the depth
+  // and is the macro word address.
+  function automatic logic [6:0] pointer_next(input logic [6:0] value);
+    return (value == LAST_POINTER) ? 7'd0 : value + 7'd1;
+  endfunction
+
+  function automatic logic [5:0] pointer_index(input logic [6:0] value);
+    return (value >= DEPTH_POINTER) ? 6'(value - DEPTH_POINTER) : value[5:0];
+  endfunction
+
+  function automatic logic [6:0] pointer_distance(input logic [6:0] from, input logic [6:0] to);
+    return (to >= from) ? to - from : to + POINTER_WRAP - from;
+  endfunction
+
+  logic [6:0] allocate_pointer;
+  logic [6:0] due_pointer;
+  logic [6:0] issue_pointer;
+  logic [6:0] free_pointer;
+  logic [5:0] allocate_index;
+  logic [5:0] issue_index;
+  logic [5:0] free_index;
+  logic       full;
+
+  assign allocate_index = pointer_index(allocate_pointer);
+  assign issue_index    = pointer_index(issue_pointer);
+  assign free_index     = pointer_index(free_pointer);
+  assign full           = allocate_index == free_index && allocate_pointer != free_pointer;
+
+  // --------------------------------------------------------------------------
+  // Entry tags
+  // --------------------------------------------------------------------------
+
+  logic [DEPTH-1:0]      entry_valid;
+  logic [DEPTH-1:0][3:0] entry_bank;
+  logic [DEPTH-1:0][5:0] entry_column;
+  logic [DEPTH-1:0]      entry_poisoned;
+  logic [DEPTH-1:0]      entry_retired;
+  logic [DEPTH-1:0]      entry_old;
+
+  // --------------------------------------------------------------------------
+  // Allocation
+  // --------------------------------------------------------------------------
+
+  logic write_request;
+  logic allocate;
+  logic clean;
+  logic overflow;
+
+  assign write_request = check_valid && check_write;
+  assign allocate      = write_request && !full;
+  assign clean         = allocate && check_ready && !check_inject;
+  assign overflow      = write_request && full;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      row_wr      <= 1'b0;
+      row_wr_bank <= '0;
+    end else begin
+      row_wr      <= clean;
+      row_wr_bank <= check_bank;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Hit compare
+  // --------------------------------------------------------------------------
+
+  // The compare operands have registers of their own beside the check
+  // register, so that they drive only the compare and can be clocked early
+  // with the tags.
+  logic [3:0]  compare_bank;
+  logic [5:0]  compare_column;
+  logic [63:0] match;
+  logic        lookup;
+  logic        needs_bytes;
+
+  always_ff @(posedge ck_core) begin
+    compare_bank   <= column_bank;
+    compare_column <= column_address;
+  end
+
+  always_comb begin
+    match = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      match[i] = entry_valid[i] && !entry_poisoned[i] && !entry_retired[i] && !entry_old[i] && entry_bank[i] == compare_bank && entry_column[i] == compare_column;
+    end
+  end
+
+  // A ready read looks for its youngest hit and a clean staged write for its
+  // fold source. A WR overwrites every byte, so it retires its source without
+  // reading it.
+  assign lookup      = (check_valid && check_read && check_ready) || clean;
+  assign needs_bytes = check_read || check_masked;
+
+  // --------------------------------------------------------------------------
+  // Write pipeline to the staging write
+  // --------------------------------------------------------------------------
+
+  // write[k] is a clean staged write k stages after its word.
+  logic [9:4]      write;
+  logic [9:4][5:0] write_index;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      write <= '0;
+    end else begin
+      write <= {write[8:4], clean};
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    write_index <= {write_index[8:4], allocate_index};
+  end
+
+  // --------------------------------------------------------------------------
+  // Youngest match, two stages
+  // --------------------------------------------------------------------------
+
+  logic [63:0]      below;
+  logic [63:0]      select_match;
+  logic [63:0]      select_below;
+  logic             select_lookup;
+  logic             select_fold;
+  logic             select_needs;
+  logic [6:0]       select_pointer;
+  logic [63:0]      recent;
+  logic [63:0]      match_low;
+  logic [63:0]      match_high;
+  logic [7:0]       low_any;
+  logic [7:0]       high_any;
+  logic [7:0][2:0]  low_position;
+  logic [7:0][2:0]  high_position;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      select_lookup <= 1'b0;
+      select_fold   <= 1'b0;
+    end else begin
+      select_lookup <= lookup;
+      select_fold   <= clean;
+    end
+  end
+
+  // Entries below the allocation index are the younger lap.
+  always_comb begin
+    for (int i = 0; i < 64; i++) begin
+      below[i] = 6'(i) < allocate_index;
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    select_match   <= match;
+    select_below   <= below;
+    select_needs   <= needs_bytes;
+    select_pointer <= allocate_pointer;
+  end
+
+  // The clean writes of the three words before this one are the youngest
+  // entries. A match among them is taken from the forwarding history and
+  // needs no staging read.
+  always_comb begin
+    recent = '0;
+    for (int k = 5; k <= 7; k++) begin
+      if (write[k]) begin
+        recent[write_index[k]] = 1'b1;
+      end
+    end
+  end
+
+  assign match_low  = select_match & select_below;
+  assign match_high = select_match & ~select_below;
+
+  always_comb begin
+    for (int j = 0; j < 8; j++) begin
+      low_any[j]       = |match_low[8 * j +: 8];
+      high_any[j]      = |match_high[8 * j +: 8];
+      low_position[j]  = 3'd0;
+      high_position[j] = 3'd0;
+      for (int k = 0; k < 8; k++) begin
+        if (match_low[8 * j + k]) begin
+          low_position[j] = 3'(k);
+        end
+        if (match_high[8 * j + k]) begin
+          high_position[j] = 3'(k);
+        end
+      end
+    end
+  end
+
+  logic             group_lookup;
+  logic             group_fold;
+  logic             group_needs;
+  logic             group_recent;
+  logic [6:0]       group_pointer;
+  logic [7:0]       group_low_any;
+  logic [7:0]       group_high_any;
+  logic [7:0][2:0]  group_low_position;
+  logic [7:0][2:0]  group_high_position;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      group_lookup <= 1'b0;
+      group_fold   <= 1'b0;
+    end else begin
+      group_lookup <= select_lookup;
+      group_fold   <= select_fold;
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    group_needs         <= select_needs;
+    group_recent        <= (select_match & recent) != '0;
+    group_pointer       <= select_pointer;
+    group_low_any       <= low_any;
+    group_high_any      <= high_any;
+    group_low_position  <= low_position;
+    group_high_position <= high_position;
+  end
+
+  logic [2:0] low_group;
+  logic [2:0] high_group;
+  logic       low_hit;
+  logic       high_hit;
+  logic [5:0] youngest_index;
+  logic [6:0] youngest_pointer;
+  logic [6:0] lap_base;
+
+  always_comb begin
+    low_group  = 3'd0;
+    high_group = 3'd0;
+    for (int j = 0; j < 8; j++) begin
+      if (group_low_any[j]) begin
+        low_group = 3'(j);
+      end
+      if (group_high_any[j]) begin
+        high_group = 3'(j);
+      end
+    end
+  end
+
+  assign low_hit        = |group_low_any;
+  assign high_hit       = |group_high_any;
+  assign youngest_index = low_hit ? {low_group, group_low_position[low_group]} : {high_group, group_high_position[high_group]};
+
+  // The younger lap shares the allocation pointer's half of the count.
+  assign lap_base         = (group_pointer >= DEPTH_POINTER) == low_hit ? DEPTH_POINTER : 7'd0;
+  assign youngest_pointer = {1'b0, youngest_index} + lap_base;
+
+  logic       hit_source;
+  logic       hit_claim;
+  logic       hit_fold;
+  logic [5:0] hit_index;
+  logic [6:0] hit_pointer;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      hit_source <= 1'b0;
+      hit_claim  <= 1'b0;
+      hit_fold   <= 1'b0;
+    end else begin
+      hit_source <= group_lookup && group_needs && (low_hit || high_hit);
+      hit_claim  <= group_lookup && group_needs && (low_hit || high_hit) && !group_recent;
+      hit_fold   <= group_fold && (low_hit || high_hit);
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    hit_index   <= youngest_index;
+    hit_pointer <= youngest_pointer;
+  end
+
+  // --------------------------------------------------------------------------
+  // Windows
+  // --------------------------------------------------------------------------
+
+  // The window in use steps by one toward the programmed value. Windows
+  // close in allocation order at a due pointer that counts the allocations
+  // made at least one window ago, so a step down closes at most two windows
+  // in a cycle and a step up holds the pointer.
+  logic [5:0]  window_target;
+  logic [5:0]  window;
+  logic [48:1] window_onehot;
+  logic [47:1] allocated;
+
+  always_ff @(posedge ck_core) begin
+    if (cfg_window < 7'(WINDOW_MIN)) begin
+      window_target <= WINDOW_MIN;
+    end else if (cfg_window > 7'(WINDOW_MAX)) begin
+      window_target <= WINDOW_MAX;
+    end else begin
+      window_target <= cfg_window[5:0];
+    end
+  end
+
+  // The window steps at most once in two cycles, from registered step flags.
+  logic       step_up;
+  logic       step_down;
+  logic       tap_next_one;
+  logic       tap_next_two;
+  logic       tap_one;
+  logic       tap_two;
+  logic [1:0] due_add;
+
+  // The history shifts by one a cycle, so the taps for the next cycle's
+  // window are read one place nearer now. A one-hot copy of the window makes
+  // each tap a single AND-OR.
+  logic [4:1] tap;
+
+  always_comb begin
+    tap = '0;
+    for (int d = 1; d <= 4; d++) begin
+      for (int k = 1; k + d <= 48; k++) begin
+        tap[d] = tap[d] | (allocated[k] & window_onehot[k + d]);
+      end
+    end
+  end
+
+  always_comb begin
+    if (step_up) begin
+      tap_next_one = tap[1];
+      tap_next_two = tap[2];
+    end else if (step_down) begin
+      tap_next_one = tap[3];
+      tap_next_two = tap[4];
+    end else begin
+      tap_next_one = tap[2];
+      tap_next_two = tap[3];
+    end
+  end
+
+  always_comb begin
+    if (step_up) begin
+      due_add = 2'd0;
+    end else if (step_down) begin
+      due_add = 2'(tap_one) + 2'(tap_two);
+    end else begin
+      due_add = 2'(tap_one);
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      window        <= WINDOW_INIT;
+      window_onehot <= 48'd1 << (WINDOW_INIT - 6'd1);
+      step_up       <= 1'b0;
+      step_down     <= 1'b0;
+      allocated     <= '0;
+      tap_one       <= 1'b0;
+      tap_two       <= 1'b0;
+      due_pointer   <= '0;
+    end else begin
+      if (step_up) begin
+        window        <= window + 6'd1;
+        window_onehot <= window_onehot << 1;
+      end else if (step_down) begin
+        window        <= window - 6'd1;
+        window_onehot <= window_onehot >> 1;
+      end
+      step_up   <= !step_up && !step_down && window < window_target;
+      step_down <= !step_up && !step_down && window > window_target;
+      allocated <= {allocated[46:1], allocate};
+      tap_one   <= tap_next_one;
+      tap_two   <= tap_next_two;
+      if (due_add == 2'd2) begin
+        due_pointer <= pointer_next(pointer_next(due_pointer));
+      end else if (due_add == 2'd1) begin
+        due_pointer <= pointer_next(due_pointer);
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Issue
+  // --------------------------------------------------------------------------
+
+  // Drop flags of the two oldest unissued entries are kept in registers, a
+  // cycle old, so that the decision does not wait for a mux over every
+  // entry. A fold never retires an entry within three places of the issue
+  // pointer, so the copies are exact. A dropped entry needs no read, so a
+  // drop and the next entry can go in one cycle.
+  function automatic logic drop_flag(input logic [6:0] position);
+    logic [5:0] index;
+    index = pointer_index(position);
+    return entry_poisoned[index] || entry_retired[index];
+  endfunction
+
+  // The pointers to the next three entries are kept in registers beside the
+  // issue pointer, so that no increment sits in front of the flag muxes.
+  logic       head_drop;
+  logic       next_drop;
+  logic [6:0] issue_pointer_1;
+  logic [6:0] issue_pointer_2;
+  logic [6:0] issue_pointer_3;
+  logic       head_due;
+  logic       next_due;
+  logic       port_free;
+  logic       head_commit;
+  logic       next_commit;
+  logic       issue_commit;
+  logic [1:0] advance;
+  logic [5:0] issue_read_index;
+
+  assign head_due  = issue_pointer != due_pointer;
+  assign next_due  = head_due && issue_pointer_1 != due_pointer;
+  assign port_free = !hit_claim && commit_space;
+
+  assign head_commit  = head_due && !head_drop && port_free;
+  assign next_commit  = head_due && head_drop && next_due && !next_drop && port_free;
+  assign issue_commit = head_commit || next_commit;
+
+  always_comb begin
+    if (head_due && head_drop) begin
+      advance = (next_due && (next_drop || port_free)) ? 2'd2 : 2'd1;
+    end else if (head_commit) begin
+      advance = (next_due && next_drop) ? 2'd2 : 2'd1;
+    end else begin
+      advance = 2'd0;
+    end
+  end
+
+  assign issue_read_index = next_commit ? pointer_index(issue_pointer_1) : issue_index;
+
+  always_ff @(posedge ck_core) begin
+    case (advance)
+      2'd1: begin
+        head_drop <= next_drop;
+        next_drop <= drop_flag(issue_pointer_2);
+      end
+      2'd2: begin
+        head_drop <= drop_flag(issue_pointer_2);
+        next_drop <= drop_flag(issue_pointer_3);
+      end
+      default: begin
+        head_drop <= drop_flag(issue_pointer);
+        next_drop <= drop_flag(issue_pointer_1);
+      end
+    endcase
+  end
+
+  assign commit_issue = issue_commit;
+
+  // --------------------------------------------------------------------------
+  // Staging read port
+  // --------------------------------------------------------------------------
+
+  logic       read_enable;
+  logic [5:0] read_address;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      read_enable <= 1'b0;
+    end else begin
+      read_enable <= hit_claim || issue_commit;
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (hit_claim || issue_commit) begin
+      read_address <= hit_claim ? hit_index : issue_read_index;
+    end
+  end
+
+  // commit pipeline to the arrival at the port
+  logic [3:1]      commit_stage;
+  logic [3:1][5:0] commit_stage_index;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      commit_stage <= '0;
+    end else begin
+      commit_stage <= {commit_stage[2:1], issue_commit};
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    commit_stage_index <= {commit_stage_index[2:1], issue_read_index};
+  end
+
+  // The bank group is read from the tags a cycle after the issue, so that
+  // the port can choose the commit before its data arrives.
+  always_ff @(posedge ck_core) begin
+    commit_upcoming_group <= entry_bank[commit_stage_index[1]][3:2];
+  end
+
+  assign commit_upcoming = commit_stage[2];
+  assign commit_arrive   = commit_stage[3];
+  assign commit_index    = commit_stage_index[3];
+
+  // --------------------------------------------------------------------------
+  // Retire of a fold source
+  // --------------------------------------------------------------------------
+
+  // The source was seen three cycles ago. It may have been issued or freed
+  // since, and its place taken again, so only an unissued entry of the same
+  // pointer value is retired, and none that the issue registers hold.
+  logic [6:0] source_distance;
+  logic [6:0] waiting_distance;
+  logic       retire;
+
+  assign source_distance  = pointer_distance(issue_pointer, hit_pointer);
+  assign waiting_distance = pointer_distance(issue_pointer, allocate_pointer);
+  assign retire           = hit_fold && source_distance >= 7'd4 && source_distance < waiting_distance;
+
+  // --------------------------------------------------------------------------
+  // Free
+  // --------------------------------------------------------------------------
+
+  // A committed entry is retired by its completion, so an issued entry is
+  // finished once it is poisoned or retired. Two are freed in a cycle, so
+  // that drops held up behind a commit do not stay in the count. A one-hot
+  // copy of the free pointer picks both flags without a decoder.
+  logic [DEPTH-1:0] free_onehot;
+  logic [DEPTH-1:0] free_onehot_1;
+  logic [DEPTH-1:0] finished;
+  logic [6:0]       issued_distance;
+  logic             do_free;
+  logic             do_free_two;
+
+  assign free_onehot_1   = {free_onehot[DEPTH-2:0], free_onehot[DEPTH-1]};
+  assign finished        = entry_poisoned | entry_retired;
+  assign issued_distance = pointer_distance(free_pointer, issue_pointer);
+  assign do_free         = issued_distance != 7'd0 && (free_onehot & finished) != '0;
+  assign do_free_two     = do_free && issued_distance > 7'd1 && (free_onehot_1 & finished) != '0;
+
+  // --------------------------------------------------------------------------
+  // Tag update
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < DEPTH; i++) begin
+        if (allocate && allocate_index == 6'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if ((do_free && free_onehot[i]) || (do_free_two && free_onehot_1[i])) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (allocate && allocate_index == 6'(i)) begin
+        entry_bank[i]     <= check_bank;
+        entry_column[i]   <= check_column;
+        entry_poisoned[i] <= !check_ready || check_inject;
+        entry_retired[i]  <= 1'b0;
+        entry_old[i]      <= 1'b0;
+      end else begin
+        if ((retire && hit_index == 6'(i)) || (commit_done && commit_done_index == 6'(i))) begin
+          entry_retired[i] <= 1'b1;
+        end
+        if (entry_valid[i] && precharge_onehot[entry_bank[i]]) begin
+          entry_old[i] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Pointers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      allocate_pointer <= '0;
+      issue_pointer    <= '0;
+      issue_pointer_1  <= 7'd1;
+      issue_pointer_2  <= 7'd2;
+      issue_pointer_3  <= 7'd3;
+      free_pointer     <= '0;
+      free_onehot      <= DEPTH'(1);
+    end else begin
+      if (allocate) begin
+        allocate_pointer <= pointer_next(allocate_pointer);
+      end
+      if (advance == 2'd2) begin
+        issue_pointer   <= issue_pointer_2;
+        issue_pointer_1 <= issue_pointer_3;
+        issue_pointer_2 <= pointer_next(issue_pointer_3);
+        issue_pointer_3 <= pointer_next(pointer_next(issue_pointer_3));
+      end else if (advance == 2'd1) begin
+        issue_pointer   <= issue_pointer_1;
+        issue_pointer_1 <= issue_pointer_2;
+        issue_pointer_2 <= issue_pointer_3;
+        issue_pointer_3 <= pointer_next(issue_pointer_3);
+      end
+      if (do_free_two) begin
+        free_pointer <= pointer_next(pointer_next(free_pointer));
+        free_onehot  <= {free_onehot_1[DEPTH-2:0], free_onehot_1[DEPTH-1]};
+      end else if (do_free) begin
+        free_pointer <= pointer_next(free_pointer);
+        free_onehot  <= free_onehot_1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Old-row entries
+  // --------------------------------------------------------------------------
+
+  // A precharge sets the flag from the decode register on, before its
+  // entries are marked, so that the row table never sees the bank closed
+  // without it.
+  logic [15:0] old_entries;
+
+  always_comb begin
+    old_entries = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (entry_valid[i] && entry_old[i]) begin
+        old_entries[entry_bank[i]] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      row_old_busy <= '0;
+    end else begin
+      row_old_busy <= old_entries | precharge_onehot | (pre_valid[0] ? row_bank_onehot[0] : 16'd0) | (pre_valid[1] ? row_bank_onehot[1] : 16'd0);
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Staging macros
+  // --------------------------------------------------------------------------
+
+  // The four data macros hold the merged word, and the fifth holds the bank
+  // and column that the commit writes to.
+  logic [9:4][9:0] write_address_field;
+  logic            write_enable;
+  logic [5:0]      write_address;
+  logic [9:0]      write_location;
+
+  always_ff @(posedge ck_core) begin
+    write_address_field <= {write_address_field[8:4], check_bank, check_column};
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      write_enable <= 1'b0;
+    end else begin
+      write_enable <= write[9];
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    write_address  <= write_index[9];
+    write_location <= write_address_field[9];
+  end
+
+  logic [3:0][63:0] data_word;
+  logic [63:0]      status_word;
+
+  for (genvar m = 0; m < 4; m++) begin : g_data
+    gdm_stage_ram u_stage (
+      .clk   (ck_core),
+      .wen   (write_enable),
+      .waddr (write_address),
+      .wdata (merge_data[64 * m +: 64]),
+      .wmask ({64{1'b1}}),
+      .ren   (read_enable),
+      .raddr (read_address),
+      .rdata (data_word[m])
+    );
+  end
+
+  gdm_stage_ram u_stage_m (
+    .clk   (ck_core),
+    .wen   (write_enable),
+    .waddr (write_address),
+    .wdata ({54'd0, write_location}),
+    .wmask ({54'd0, {10{1'b1}}}),
+    .ren   (read_enable),
+    .raddr (read_address),
+    .rdata (status_word)
+  );
+
+  // --------------------------------------------------------------------------
+  // Boundary capture of the staging read
+  // --------------------------------------------------------------------------
+
+  logic read_done;
+  logic capture_clock;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      read_done <= 1'b0;
+    end else begin
+      read_done <= read_enable;
+    end
+  end
+
+  gdm_clock_gate u_capture_gate (
+    .clk         (ck_core),
+    .enable      (read_done),
+    .test_enable (scan_en),
+    .gated_clk   (capture_clock)
+  );
+
+  always_ff @(posedge capture_clock) begin
+    stage_data   <= {data_word[3], data_word[2], data_word[1], data_word[0]};
+    stage_bank   <= status_word[9:6];
+    stage_column <= status_word[5:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Forwarding history
+  // --------------------------------------------------------------------------
+
+  // A write one to three cycles older than a hit or fold has not reached the
+  // macro when that read samples it (at three it is the same edge, and the
+  // macro returns the old word), so its merged word is taken from here.
+  logic         history0_valid;
+  logic         history1_valid;
+  logic [255:0] history1_data;
+  logic [255:0] history2_data;
+  logic         history1_clock;
+  logic         history2_clock;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      history0_valid <= 1'b0;
+      history1_valid <= 1'b0;
+    end else begin
+      history0_valid <= write[9];
+      history1_valid <= history0_valid;
+    end
+  end
+
+  gdm_clock_gate u_history1_gate (
+    .clk         (ck_core),
+    .enable      (history0_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history1_clock)
+  );
+
+  gdm_clock_gate u_history2_gate (
+    .clk         (ck_core),
+    .enable      (history1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (history2_clock)
+  );
+
+  always_ff @(posedge history1_clock) begin
+    history1_data <= merge_data;
+  end
+
+  always_ff @(posedge history2_clock) begin
+    history2_data <= history1_data;
+  end
+
+  // The source is picked at the select from the indices of the three writes
+  // that will be in the history at the merge, youngest first, and the pick
+  // travels with the command.
+  logic [2:0]      forward_next;
+  logic [9:7]      source;
+  logic [9:7][2:0] forward;
+
+  always_comb begin
+    forward_next = 3'b000;
+    if (write[7] && write_index[7] == hit_index) begin
+      forward_next = 3'b001;
+    end else if (write[8] && write_index[8] == hit_index) begin
+      forward_next = 3'b010;
+    end else if (write[9] && write_index[9] == hit_index) begin
+      forward_next = 3'b100;
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      source <= '0;
+    end else begin
+      source <= {source[8:7], hit_source};
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    forward <= {forward[8:7], forward_next};
+  end
+
+  assign source_hit = source[9];
+
+  always_comb begin
+    if (forward[9][0]) begin
+      source_data = merge_data;
+    end else if (forward[9][1]) begin
+      source_data = history1_data;
+    end else if (forward[9][2]) begin
+      source_data = history2_data;
+    end else begin
+      source_data = stage_data;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counters
+  // --------------------------------------------------------------------------
+
+  logic clear_pending;
+  logic overflow_add;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      clear_pending <= 1'b0;
+      overflow_add  <= 1'b0;
+    end else begin
+      clear_pending <= cfg_clear;
+      overflow_add  <= overflow;
+    end
+  end
+
+  // two bytes with registered all-ones flags, as in the other counters
+  logic overflow_low_full;
+  logic overflow_high_full;
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n || clear_pending) begin
+      sts_overflow_count <= '0;
+      overflow_low_full  <= 1'b0;
+      overflow_high_full <= 1'b0;
+    end else if (overflow_add && !(overflow_low_full && overflow_high_full)) begin
+      sts_overflow_count[7:0] <= sts_overflow_count[7:0] + 8'd1;
+      overflow_low_full       <= sts_overflow_count[7:0] == 8'hFE;
+      if (overflow_low_full) begin
+        sts_overflow_count[15:8] <= sts_overflow_count[15:8] + 8'd1;
+        overflow_high_full       <= sts_overflow_count[15:8] == 8'hFE;
+      end
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      sts_occupancy <= '0;
+    end else begin
+      sts_occupancy <= {1'b0, pointer_distance(free_pointer, allocate_pointer)};
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Checks
+  // --------------------------------------------------------------------------
+
+  depth_in_range: assert property (@(posedge ck_core) DEPTH >= 24 && DEPTH <= 64);
+  no_overwrite: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
+  occupancy_bound: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) pointer_distance(free_pointer, allocate_pointer) <= 7'(window) + 7'd16);
+
+endmodule
