@@ -1,0 +1,21 @@
+# ============================================================================
+# gdm_channel.shift.sdc : channel partition, scan shift mode
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name ck_core -period 10000 [get_ports ck_core]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Shift: every scan flip-flop loads its scan input.
+set_case_analysis 1 [get_ports scan_en]
+# Test mode holds the clock gates open for the shift.
+set_case_analysis 1 [get_ports scan_mode]
+
+# Scan ports in shift take 30% of the 10 ns shift cycle outside the level.
+set scan_budget 3000
+
+source [file join [file dirname [info script]] gdm_channel.ports.sdc]

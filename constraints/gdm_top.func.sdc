@@ -1,0 +1,25 @@
+# ============================================================================
+# gdm_top.func.sdc : top level, functional mode
+# ============================================================================
+
+# ---------------------------------------------------------------------------
+# Clocks
+# ---------------------------------------------------------------------------
+create_clock -name ck_core -period 888.9 [get_ports ck_core]
+create_clock -name ck_host -period 3200  [get_ports ck_host]
+create_clock -name ck_apb  -period 10000 [get_ports ck_apb]
+
+# ---------------------------------------------------------------------------
+# Mode
+# ---------------------------------------------------------------------------
+# Scan is off in functional operation: the flip-flops load their D inputs and
+# the clock-gate test enables stay low.
+set_case_analysis 0 [get_ports scan_en]
+# Test mode is off in functional operation.
+set_case_analysis 0 [get_ports scan_mode]
+
+# The scan ports carry nothing in functional operation, so they leave nearly
+# the whole cycle to the wires of the chains.
+set scan_budget 50
+
+source [file join [file dirname [info script]] gdm_top.ports.sdc]

@@ -1,0 +1,274 @@
+# ============================================================================
+# flow.mk : synthesis, floorplan and placement of both levels
+# ============================================================================
+
+include tools/tools.mk
+
+FLOW_THREADS ?= 8
+GDM_BUILD    ?= build
+PYTHON_EXE   ?= python3
+OPENROAD     ?= openroad
+
+SIGNOFF_SDC_DIR = /opt/signoff
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# ---------------------------------------------------------------------------
+# Kit
+# ---------------------------------------------------------------------------
+ASAP7     = $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB = $(ASAP7)/lib/NLDM
+ASAP7_LEF = $(ASAP7)/lef
+
+ss_libs = $(foreach vt,$(1), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+
+SYNTH_STD_LIBS  = $(strip $(call ss_libs,LVT RVT SLVT))
+SYNTH_LEF_FILES = $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+  $(foreach vt,L R SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+
+# DFFHQx4 and DFFLQx4 have no scan twin, and the platform's own list bars the
+# fractional drive strengths. Clock gates come from the RTL's wrapper only.
+KIT_DONT_USE          = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*
+SYNTH_DONT_USE_CELLS  = $(KIT_DONT_USE) SDF* ICG*
+FLOW_DONT_USE_CELLS   = $(KIT_DONT_USE) ICG*
+TIE_HIGH_CELL         = TIEHIx1_ASAP7_75t_L H
+TIE_LOW_CELL          = TIELOx1_ASAP7_75t_L L
+EQUIVALENCE_IGNORED_CELLS = TAPCELL_ASAP7_75t_L
+
+# ---------------------------------------------------------------------------
+# Levels
+# ---------------------------------------------------------------------------
+# The RTL of each level is the file list of its design description.
+design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
+
+gdm_channel_RTL        ?= $(or $(call design_files,designs/gdm_channel.json),$(filter-out rtl/gdm_top.sv,$(wildcard rtl/*.sv))) \
+                          models/fakeregfile_64x64.sv
+gdm_channel_BLACKBOXES  = fakeregfile_64x64
+gdm_channel_MACRO_LIBS  = $(ASAP7_LIB)/fakeregfile_64x64.lib
+gdm_channel_MACRO_LEFS  = $(ASAP7_LEF)/fakeregfile_64x64.lef
+gdm_channel_SDC_FUNC    = constraints/gdm_channel.func.sdc
+gdm_channel_SDC         = constraints/gdm_channel.func.sdc constraints/gdm_channel.shift.sdc \
+                          constraints/gdm_channel.ports.sdc
+gdm_channel_CLOCKS      = ck_core
+gdm_channel_CLOCK_GATE ?=
+gdm_channel_FLOW_DONT_USE = $(FLOW_DONT_USE_CELLS)
+
+gdm_top_VIEWS       = $(GDM_BUILD)/gdm_channel/views
+gdm_top_RTL        ?= $(or $(call design_files,designs/gdm_top.json),$(wildcard rtl/*.sv)) models/fakeram7_256x256.sv
+gdm_top_BLACKBOXES  = gdm_channel fakeram7_256x256
+gdm_top_MACRO_LIBS  = $(ASAP7_LIB)/fakeram7_256x256.lib $(gdm_top_VIEWS)/gdm_channel_slow.lib
+gdm_top_MACRO_LEFS  = $(ASAP7_LEF)/fakeram7_256x256.lef $(gdm_top_VIEWS)/gdm_channel.lef
+gdm_top_SDC_FUNC    = constraints/gdm_top.func.sdc
+gdm_top_SDC         = constraints/gdm_top.func.sdc constraints/gdm_top.shift.sdc \
+                      constraints/gdm_top.ports.sdc
+gdm_top_CLOCKS      = ck_core ck_host ck_apb
+gdm_top_CLOCK_GATE ?=
+# The top's long wires take buffers by the thousand; in SLVT they would carry
+# the share of SLVT cells past the specification's 28%.
+gdm_top_FLOW_DONT_USE = $(FLOW_DONT_USE_CELLS) BUF*_ASAP7_75t_SL
+
+LEVELS = gdm_channel gdm_top
+
+# Pictures are drawn wide enough to show single cells, then scaled down.
+gdm_channel_IMAGE_WIDTH = 1600
+gdm_top_IMAGE_WIDTH     = 2600
+
+# ---------------------------------------------------------------------------
+# Content stamps
+# ---------------------------------------------------------------------------
+# A stamp is rewritten only when the digest of what it covers changes, so a
+# stage runs again only when the content of one of its inputs changed.
+# $(1) stamp, $(2) files, $(3) words that belong to the digest too
+define stamp_rule
+$(1): FORCE $(2)
+	@mkdir -p $$(@D)
+	@{ sha256sum $(sort $(2)); echo '$(3)'; } | sha256sum > $$@.$$$$$$$$; \
+	if cmp -s $$@.$$$$$$$$ $$@; then rm $$@.$$$$$$$$; else mv $$@.$$$$$$$$ $$@; echo "stamp $$(@F): inputs changed"; fi
+endef
+
+# Digest of one section of a level's settings, from its ruled title to the
+# next ruled title. $(1) file, $(2) title
+section = $(shell awk -v title='\# $(2)' '$$0 == title {on = 1; seen = 0; next} \
+  on && /^\# ----/ {if (seen) exit; seen = 1; next} on {print}' $(1) | sha256sum | cut -c1-16)
+
+.PHONY: FORCE
+FORCE:
+
+# ---------------------------------------------------------------------------
+# Stages of one level
+# ---------------------------------------------------------------------------
+# $(1) level
+define level_rules
+$(1)_DIR     = $(GDM_BUILD)/$(1)
+$(1)_CONFIG  = flow/$(1)/config.mk
+$(1)_RESULTS = $(GDM_BUILD)/$(1)/orfs/results/asap7/$(1)/base
+$(1)_STAGES  = $(GDM_BUILD)/$(1)/synth/stages
+$(1)_NETLIST = $(GDM_BUILD)/$(1)/synth/$(1).v
+
+$(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
+  flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl $(wildcard flow/$(1)/regions.tcl)
+$(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
+
+$(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs FLOW_VARIANT=base \
+  NUM_CORES=$$(FLOW_THREADS) $$(ORFS_TOOL_ARGS) GDM_BUILD=$$(GDM_BUILD) \
+  DONT_USE_CELLS="$$($(1)_FLOW_DONT_USE)" \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) GDM_SDC=$$($(1)_SDC_FUNC) \
+  -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
+
+# $(1) stage file, $(2) folder for its views
+$(1)_export = $$(call run_layout_script,flow/export_views.tcl,$$(2)/export.log,\
+  VIEW_ODB=$$(1) VIEW_PREFIX=$$(2)/$(1))
+
+# $(1) stage, $(2) SDC of the stage, $(3) report
+$(1)_timing = $$($(1)_orfs) run RUN_SCRIPT=flow/report_timing.tcl RUN_LOG_NAME_STEM=$$(1)_timing \
+  TIMING_STAGE=$$(1) TIMING_SDC=$$(2) TIMING_REPORT=$$(3) > $$(3:.txt=.log) 2>&1 && cat $$(3)
+
+# synthesis
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/synth,$$($(1)_RTL) $$($(1)_SDC) \
+  tools/synth.tcl tools/tools.mk $$(filter $$(GDM_BUILD)/%,$$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS)),\
+  $$(SYNTH_STD_LIBS) $$($(1)_MACRO_LIBS) $$(SYNTH_DONT_USE_CELLS) $$($(1)_BLACKBOXES) $$($(1)_CLOCK_GATE)))
+
+$$($(1)_NETLIST): $$($(1)_DIR)/stamps/synth
+	@echo "== $(1): synthesis"
+	$$(call run_synthesis,$(1),$$@,$$($(1)_DIR)/synth)
+
+# floorplan, pins, macros, grid and scan flip-flops
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/floorplan,$$($(1)_NETLIST) $$($(1)_SDC) \
+  $$($(1)_FLOORPLAN_HOOKS) $$(filter $$(GDM_BUILD)/%,$$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS)),\
+  $$(call section,$$($(1)_CONFIG),Libraries and corners) $$(call section,$$($(1)_CONFIG),Floorplan) \
+  $$($(1)_FLOW_DONT_USE)))
+
+$$($(1)_RESULTS)/2_floorplan.sdc: $$($(1)_RESULTS)/2_floorplan.odb
+
+$$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
+	@echo "== $(1): floorplan"
+	mkdir -p $$($(1)_RESULTS) $$($(1)_DIR)/floorplan
+	cp $$($(1)_NETLIST) $$($(1)_RESULTS)/1_2_yosys.v
+	echo 'source $$($(1)_SDC_FUNC)' > $$($(1)_RESULTS)/1_2_yosys.sdc
+	@$$($(1)_orfs) do-1_synth do-floorplan > $$($(1)_DIR)/floorplan/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/floorplan/flow.log | tail -20; exit 1; }
+	$$(call $(1)_export,$$@,$$($(1)_DIR)/floorplan)
+
+# global placement and scan stitching
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/global_place,$$($(1)_RESULTS)/2_floorplan.odb \
+  $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_PLACE_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Placement)))
+
+$$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
+	@echo "== $(1): global placement"
+	mkdir -p $$($(1)_DIR)/global_place
+	@$$($(1)_orfs) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp > $$($(1)_DIR)/global_place/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/global_place/flow.log | tail -20; exit 1; }
+	grep -E 'FLW-090|GPL-1019' $$($(1)_DIR)/global_place/flow.log
+	$$(call $(1)_export,$$@,$$($(1)_DIR)/global_place)
+	@$$(call $(1)_timing,3_3_place_gp,2_floorplan.sdc,$$($(1)_DIR)/global_place/timing.txt)
+
+# repair and legal placement
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/place,$$($(1)_RESULTS)/3_3_place_gp.odb \
+  $$($(1)_RESULTS)/2_floorplan.sdc flow/place_repair.tcl flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Placement)))
+
+$$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
+	@echo "== $(1): repair and detailed placement"
+	mkdir -p $$($(1)_DIR)/place
+	@$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $$($(1)_DIR)/place/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/place/flow.log | tail -20; exit 1; }
+	grep -E 'FLW-0012|Design area' $$($(1)_DIR)/place/flow.log | tail -2
+	$$(call $(1)_export,$$@,$$($(1)_DIR)/place)
+	@$$(call $(1)_timing,3_place,3_place.sdc,$$($(1)_DIR)/place/timing.txt)
+
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early
+$(1)-synth: $$($(1)_NETLIST)
+$(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
+$(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
+$(1)-place: $$($(1)_RESULTS)/3_place.odb
+
+$(1)-image: $(1)-place
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) IMAGE_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
+	  IMAGE_DEF=$$($(1)_DIR)/place/$(1).def IMAGE_PNG=$$($(1)_DIR)/place/$(1)_full.png \
+	  $$(OPENROAD) -exit -no_init flow/layout_image.tcl > $$($(1)_DIR)/place/image.log 2>&1
+	convert $$($(1)_DIR)/place/$(1)_full.png -resize 1200x -colors 64 $$($(1)_DIR)/place/$(1).png
+	@echo "picture in $$($(1)_DIR)/place/$(1).png"
+
+$(1)-check-floorplan: $(1)-place
+	CHECK_LEVEL=$(1) CHECK_STAGE=place CHECK_DEF=$$($(1)_DIR)/place/$(1).def CHECK_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
+	  $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+$(1)-early: $(1)-place
+	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/$(1).def
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ---------------------------------------------------------------------------
+# Partition views for the top
+# ---------------------------------------------------------------------------
+$(gdm_top_VIEWS)/gdm_channel.lef: $(gdm_channel_RESULTS)/3_place.odb flow/write_partition_views.tcl $(gdm_channel_SDC)
+	mkdir -p $(@D)
+	for corner in slow typical fast; do \
+	  $(gdm_channel_orfs) run RUN_SCRIPT=flow/write_partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
+	    CORNERS=$$corner VIEW_STAGE=3_place VIEW_DIR=$(@D) GDM_VIEW_SESSION=1 > $(@D)/views_$$corner.log 2>&1; \
+	  test -s $(@D)/gdm_channel_$$corner.lib || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
+	done
+
+$(foreach corner,slow typical fast,$(gdm_top_VIEWS)/gdm_channel_$(corner).lib): $(gdm_top_VIEWS)/gdm_channel.lef
+
+.PHONY: gdm_channel-views
+gdm_channel-views: $(gdm_top_VIEWS)/gdm_channel.lef
+
+# ---------------------------------------------------------------------------
+# CI: partition through global placement, proof and early sign-off
+# ---------------------------------------------------------------------------
+.PHONY: ci-flow ci-layout-checks ci-equivalence ci-early ci-check-floorplan check-floorplan-bad
+
+ci-flow: ci-layout-checks ci-equivalence ci-early ci-check-floorplan check-floorplan-bad
+
+# Unconstrained endpoints, constraints that match nothing, illegal macros and
+# open supplies, in each mode.
+ci-layout-checks: gdm_channel-global-place
+	rm -f $(gdm_channel_DIR)/global_place/checks_*.txt
+	for sdc in $(gdm_channel_SDC_FUNC) constraints/gdm_channel.shift.sdc; do \
+	  mode=$$(basename $$sdc .sdc); \
+	  $(gdm_channel_orfs) run RUN_SCRIPT=flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+	    CI_STAGE=3_3_place_gp CI_SDC=$$sdc CI_REPORT=$(gdm_channel_DIR)/global_place/checks_$$mode.txt \
+	    > $(gdm_channel_DIR)/global_place/checks_$$mode.log 2>&1; \
+	  cat $(gdm_channel_DIR)/global_place/checks_$$mode.txt || exit 1; \
+	  grep -q '^RESULT PASS' $(gdm_channel_DIR)/global_place/checks_$$mode.txt || exit 1; \
+	done
+
+ci-equivalence: gdm_channel-global-place
+	$(call run_equivalence,gdm_channel,$(gdm_channel_DIR)/global_place/gdm_channel.v,$(gdm_channel_DIR)/equivalence)
+
+# Both levels run, and the target fails if either does.
+ci-early: gdm_channel-global-place gdm_top-synth
+	status=0; \
+	signoff run signoff/gdm_channel.toml --early $(gdm_channel_DIR)/global_place/gdm_channel.def || status=1; \
+	signoff run signoff/gdm_top.toml --early $(gdm_top_NETLIST) || status=1; \
+	exit $$status
+
+ci-check-floorplan: gdm_channel-global-place
+	CHECK_LEVEL=gdm_channel CHECK_STAGE=global_place CHECK_DEF=$(gdm_channel_DIR)/global_place/gdm_channel.def \
+	  CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# A layout with a turned staging macro and a pin on the wrong side must fail
+# the floorplan check.
+check-floorplan-bad: gdm_channel-global-place
+	BAD_IN=$(gdm_channel_DIR)/global_place/gdm_channel.def BAD_OUT=$(gdm_channel_DIR)/global_place/floorplan_bad.def \
+	  BAD_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl > $(gdm_channel_DIR)/global_place/floorplan_bad.log 2>&1
+	if CHECK_LEVEL=gdm_channel CHECK_STAGE=global_place CHECK_DEF=$(gdm_channel_DIR)/global_place/floorplan_bad.def \
+	     CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
+	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(gdm_channel_DIR)/global_place/floorplan_bad_check.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed the altered layout"; exit 1; \
+	fi
+	grep '^FAIL' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
+	grep -q '^FAIL pins_north' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
+	grep -q '^FAIL staging_macros' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
+	@echo "PASS: the altered layout was refused for its pin and its macro"

@@ -1,0 +1,7 @@
+# ============================================================================
+# scan_stitch.tcl : four ck_core chains and the scan_en tree
+# ============================================================================
+
+source flow/scan.tcl
+scan_stitch {ck_core {0 1 2 3}}
+scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24

@@ -1,0 +1,64 @@
+# ============================================================================
+# config.mk : flow settings of the top level
+# ============================================================================
+
+export DESIGN_NAME     = gdm_top
+export DESIGN_NICKNAME = gdm_top
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------------------
+# Libraries and corners
+# ---------------------------------------------------------------------------
+GDM_BUILD         ?= build
+PARTITION_VIEWS    = $(GDM_BUILD)/gdm_channel/views
+
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PARTITION_VIEWS)/gdm_channel_slow.lib
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PARTITION_VIEWS)/gdm_channel_fast.lib
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef $(PARTITION_VIEWS)/gdm_channel.lef
+# The macros ship no layout.
+export GDS_ALLOW_EMPTY = fake.*
+
+export SDC_FILE        = constraints/gdm_top.func.sdc
+
+# ---------------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------------
+export DIE_AREA        = 0 0 664 216
+export CORE_AREA       = 1.08 1.08 662.958 214.92
+# The pin script places the partitions and macros first, since the PHY
+# ports line up with the partitions' pins.
+export FOOTPRINT_TCL   = flow/gdm_top/pins.tcl
+export POST_FLOORPLAN_TCL = flow/gdm_top/scan_swap.tcl
+# Synthesis's buffers come out at the floorplan; placement builds its own.
+export REMOVE_ABC_BUFFERS = 1
+
+export MACRO_ROWS_HALO_X   = 1.08
+export MACRO_ROWS_HALO_Y   = 1.08
+
+export PDN_TCL         = flow/gdm_top/pdn.tcl
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# ---------------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------------
+export PLACE_DENSITY         = 0.55
+export POST_GLOBAL_PLACE_TCL = flow/gdm_top/global_place.tcl
+export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
+
+# ---------------------------------------------------------------------------
+# Clock tree and repair
+# ---------------------------------------------------------------------------
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = flow/post_cts.tcl
+# Hold is repaired 10 ps past its limit, for what flat timing across the
+# levels loses against a block timed alone.
+export HOLD_SLACK_MARGIN = 10
+export TNS_END_PERCENT   = 100
