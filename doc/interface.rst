@@ -284,9 +284,11 @@ to later reads and writes until the cycle after its commit reaches the
 macro, and its place is freed only then. A change of ``WINDOW`` in
 mid-traffic keeps the order of commits.
 
-Staging has one read port. A command claims it only when its compare hits
-and it needs the older bytes, which is a read hit or the fold of a WRM. A WR
-enables every byte, so its fold takes no data and never claims the port.
+Staging has one read port. A command claims it only when its compare hits,
+it needs the older bytes (a read hit or the fold of a WRM), and the entry it
+matches was written at least four commands earlier. The bytes of the three
+youngest writes are forwarded from the fold pipeline, and a WR enables every
+byte, so neither of these reads the port.
 Every cycle that no command claims is offered to the oldest due commit, and
 a poisoned or retired entry is dropped without the port. Commits then wait
 only for claiming hits and for macro slots taken by reads and load or unload

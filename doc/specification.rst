@@ -417,7 +417,8 @@ core                            10,745 um2      153.85 x 69.84 um, four rows
 Utilization is counted as the router reports it, cells and macros over the
 core area. The estimate reaches about 50% at global placement, before the
 tree and repair, and about 55% once they are in. The floorplan check requires
-at most 54% after global placement.
+at most 54% on the floorplan, with the scan flip-flops in and before any
+placement buffer, and at most 65% at every later stage.
 
 The five staging macros are placed in one row, not rotated, 8.1 um (30 rows)
 above the core's south edge, so the band below them holds the registers at

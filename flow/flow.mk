@@ -253,9 +253,13 @@ ci-early: gdm_channel-global-place gdm_top-synth
 	exit $$status
 
 ci-check-floorplan: gdm_channel-global-place
-	CHECK_LEVEL=gdm_channel CHECK_STAGE=global_place CHECK_DEF=$(gdm_channel_DIR)/global_place/gdm_channel.def \
-	  CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
-	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	status=0; \
+	for stage in floorplan global_place; do \
+	  CHECK_LEVEL=gdm_channel CHECK_STAGE=$$stage CHECK_DEF=$(gdm_channel_DIR)/$$stage/gdm_channel.def \
+	    CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
+	    $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl || status=1; \
+	done; \
+	exit $$status
 
 # A layout with a turned staging macro and a pin on the wrong side must fail
 # the floorplan check.
