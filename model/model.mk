@@ -1,0 +1,61 @@
+# ============================================================================
+# model.mk : protocol model checks
+# ============================================================================
+
+MODEL_BUILD   ?= build/model
+MODEL_THREADS ?= 4
+MODEL_LIMIT   ?= 300
+
+model_check = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
+  MODEL_LIMIT=$(MODEL_LIMIT) bash model/check.sh
+
+# sustained traffic runs with the window at its scaled minimum
+SUSTAINED_HITS = WINDOW=8 MARGIN=12 DEPTH=20
+SUSTAINED_FLOW = WINDOW=1 MARGIN=12 DEPTH=13
+
+.PHONY: model model-messages model-pipeline model-counterexamples
+
+model: model-messages model-pipeline model-counterexamples
+
+# ---------------------------------------------------------------------------
+# Message model
+# ---------------------------------------------------------------------------
+model-messages:
+	$(model_check) model/messages.m messages pass
+
+# ---------------------------------------------------------------------------
+# Pipeline model
+# ---------------------------------------------------------------------------
+model-pipeline:
+	$(model_check) model/pipeline.m pipeline_random pass
+	$(model_check) model/pipeline.m pipeline_sparse pass DEPTH=2 BUDGET=3 MAX_GAP=12
+	$(model_check) model/pipeline.m pipeline_new_writes pass TRAFFIC=1 $(SUSTAINED_FLOW)
+	$(model_check) model/pipeline.m pipeline_full_writes pass TRAFFIC=5 $(SUSTAINED_FLOW)
+	$(model_check) model/pipeline.m pipeline_same_address pass TRAFFIC=2 $(SUSTAINED_HITS)
+	$(model_check) model/pipeline.m pipeline_read_hits pass TRAFFIC=3 $(SUSTAINED_HITS)
+	$(model_check) model/pipeline.m pipeline_writes_and_reads pass TRAFFIC=4 $(SUSTAINED_HITS)
+
+# ---------------------------------------------------------------------------
+# Counterexamples, each with the rule that fixes it turned off
+# ---------------------------------------------------------------------------
+model-counterexamples:
+	$(model_check) model/messages.m messages_ready_at_act \
+	  "read returns the youngest clean write" READY_WAITS_OLD_ROW=false
+	$(model_check) model/messages.m messages_credit_in_restart \
+	  "emulator holds more credits than device places" CREDIT_HOLD=false
+	$(model_check) model/messages.m messages_framing_lost \
+	  "RESTART_ACK before RESTART" KEEP_FRAMING=false
+	$(model_check) model/messages.m messages_second_restart \
+	  "RESTART_ACK before RESTART" SINGLE_RESTART=false
+	$(model_check) model/messages.m messages_message_cut \
+	  "drains once the controller stops" FINISH_MESSAGE=false
+	$(model_check) model/pipeline.m pipeline_window_6 \
+	  "commit read a word before its entry was written" WINDOW=6
+	$(model_check) model/pipeline.m pipeline_retire_after_free \
+	  "retire of an entry freed and allocated again" DEPTH=2 BUDGET=3 MAX_GAP=12 RETIRE_CANCEL=false
+	$(model_check) model/pipeline.m pipeline_fold_claims \
+	  "overflow under sustained traffic" TRAFFIC=2 $(SUSTAINED_HITS) FORWARD_NO_CLAIM=false WR_NO_SOURCE=false
+	$(model_check) model/pipeline.m pipeline_age_order \
+	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_ORDER=0
+	$(model_check) model/pipeline.m pipeline_margin_11 \
+	  "overflow under sustained traffic" TRAFFIC=1 $(SUSTAINED_FLOW) MARGIN=11 DEPTH=12
