@@ -5,22 +5,28 @@ Ohio-GDM Protocol Models
 1. Purpose and method
 =====================
 
-The staging, replay, commit and row load and unload rules of Ohio-GDM were
-model-checked before the staging RTL was written. Two Murphi models cover
-them. ``model/messages.m`` checks the messages between the controller, staging,
-the row table, the load and unload engine and the emulator, with a message
-that a state does not expect treated as an error. ``model/pipeline.m``
-checks the staging and resident-row port cycle by cycle, with its tables and
-only the stalls and bypasses that sections 5 and 6 of the Ohio-GDM Interface
-Specification state.
+Two Murphi models cover the staging, replay, commit and row load and unload
+rules of Ohio-GDM. ``model/messages.m`` checks the messages between the
+controller, staging, the row table, the load and unload engine, the host
+link and the emulator, with a message that a state does not expect treated
+as an error. ``model/pipeline.m`` checks the staging and resident-row port
+cycle by cycle, with only the stalls and bypasses that sections 5 and 6 of
+the Ohio-GDM Interface Specification state and that ``gdm_staging`` and
+``gdm_rr_port`` implement.
+
+The first version of the staging RTL was written while the pipeline model
+was being built, and it was checked against the model's findings
+afterwards. Both models follow the current specification and RTL, which
+means repeated RESTARTs with sequence numbers and UNLOAD_END on the link,
+and full-word commits in staging.
 
 Both models are explicit-state checked with rumur 2025.02.02 (Debian package
 ``rumur``). The generated verifier is compiled with ``gcc -O2 -mcx16`` and runs
-on 4 threads. ``make model`` builds and runs every configuration through
-``model/check.sh`` outside CI. A configuration passes only when it ends with
-the expected outcome within 300 s, so a time-out, a build error or a
-different error is a failure. Fields that a state does not use are undefined
-so that they do not multiply the states.
+on 4 threads. ``make -f model/model.mk model`` builds and runs every
+configuration through ``model/check.sh`` outside CI. A configuration passes
+only when it ends with the expected outcome within 300 s, so a time-out, a
+build error or a different error is a failure. Fields that a state does not
+use are undefined so that they do not multiply the states.
 
 Each rule that a model settled is a constant in the model. Setting it to its
 old value gives back the counterexample that it fixes, and ``make model``
@@ -41,14 +47,16 @@ Item                    Size       Reason
 Channels, bank groups   1, 1       both banks share one macro
 Banks                   2          one bank swaps while the other is used
 Rows a bank             2          a swap needs another row
-Columns                 2          a load can be partly written
+Columns                 2          a load or unload can be cut part way
 Byte lanes              2          masked writes and folds
 Data values             2          lane 0 of bank 0, column 0 only
 Staging depth           3          poisoned write between two clean ones
 Receive FIFO places     2          8 in the design
-Emulator FIFO places    1
-Controller commands     6          ACT, PRE, WR, WRM, corrupted WR, any order
+Emulator FIFO places    1, and 3   1 for credited beats, 1 for every RESTART
+                                   of a run
+Controller commands     5          ACT, PRE, WR, WRM, corrupted WR, any order
 Resets                  2          core or host, at any point
+RESTART numbers         3          counted modulo resets + 1
 ======================  =========  =============================================
 
 Banks, columns and lanes are symmetric in the model, so a single byte carries
@@ -56,7 +64,31 @@ a data value and every other byte is written as 0. Commands may come at any
 time. Window close, engine steps, link beats and credits are separate
 atomic steps, so every interleaving of them is explored.
 
-2.2 Properties
+A run sends at most one RESTART at power-up and one for each reset, and a
+host reset clears every RESTART and acknowledgement in flight. Numbers
+counted modulo 3 therefore never repeat within a run, and the model's
+comparison gives the same result as the 8-bit comparison of the design.
+
+2.2 Restart
+-----------
+
+After a core or host reset the device completes any message that it had
+started to send with filler beats of zero, each against a credit that it
+still holds, and then sends RESTART with the next sequence number. A reset
+that finds the link restarting sends another RESTART in the same way. The
+device counts credits across a core reset while the cut message still needs
+filler, ignores them from RESTART until RESTART_ACK, and takes only the
+RESTART_ACK that returns its latest number. A host reset also resets the
+emulator's end, the framing and the number, which then starts again at 0.
+
+The engine sends UNLOAD_END after the last data beat of a complete UNLOAD.
+The emulator writes an UNLOAD into its image only on UNLOAD_END, so an
+UNLOAD that was completed with filler is discarded when RESTART follows it.
+The emulator answers a RESTART before it takes the next beat, finishes a
+LOAD_DATA that it had started, and returns the number of the RESTART that
+it answers.
+
+2.3 Properties
 --------------
 
 The following properties are checked in every reachable state.
@@ -75,6 +107,10 @@ Resident row never partly loaded               ready, dirty or unloading implies
 Staging entries belong to the resident row     no clean entry commits into another row
 Credits within places                          neither end holds more credits than the other
                                                end's FIFO places, and no FIFO overflows
+Link up only once every RESTART is answered    while the link is up, the emulator holds no RESTART
+                                               that it has not answered
+Image takes no filler beat                     the emulator never writes a filler beat into its
+                                               image
 Unexpected message                             every message is checked against the state
                                                that takes it
 Drains once the controller stops               from every state the link comes up with full
@@ -86,7 +122,7 @@ The reference image follows every clean write. A core reset loses staging
 and modified rows, as section 2.2 of the specification states, so the
 reference is taken again from the emulator's image when RESTART_ACK arrives.
 
-2.3 Left out
+2.4 Left out
 ------------
 
 Cycle timing, the window length and timing violations are not modelled, so
@@ -94,7 +130,9 @@ any order of window close and commands is allowed, which includes every
 timed order. Controller replay is a clean write of the same bytes, which the
 free choice of writes already covers. Overflow, the APB interface, EDC and
 DBI are outside the model. Round-robin selection of banks is replaced by any
-choice. Runs are bounded to 6 commands and 2 resets.
+choice. ``make model`` bounds runs to 5 commands and 2 resets. A run with 6
+commands found no error in 13,291,822 states and 283 s, which is too close to
+the limit of 300 s for the regular target.
 
 3. Pipeline model
 =================
@@ -106,24 +144,29 @@ The model follows the partition pipeline. Stage k of a command is cycle n+k
 for a command word in cycle n. The following table gives the stages that the
 model keeps.
 
-=====  ===============================================================
+=====  =====================================================================
 Stage  Action
-=====  ===============================================================
+=====  =====================================================================
 n+3    tag compare against the registered tags, allocation at the end
 n+5    retire of the fold source
-n+6    staging read port claimed by a hit or fold, read address of RD
-n+7    staging and resident-row macros sample
+n+6    staging read port claimed by a hit or fold, read address of RD and WRM
+n+7    staging macro samples, resident-row macro samples for RD and WRM
 n+9    merge, forwarding history h0 to h2, read data checked
 n+10   staging macro write
-=====  ===============================================================
+=====  =====================================================================
 
-Commits are modelled from the issue of the oldest due entry to its free. The
-staging read is sampled one cycle after issue and enters the commit queue
-one cycle later. A full commit takes one write slot. A masked commit reads
-the row word, merges two cycles later and writes in the third. Each macro
-serves a read launched at n+6 first, then a load or unload access, then
-commits. ``rr_wdata`` carries one commit write a cycle. An entry is freed
-in the cycle after its commit write and stays visible until then.
+A WRM reads its row word in its own read slot at n+7, as a RD does. Its
+merge lays the new bytes over the fold source, or over the row word when it
+folds nothing, so every staged entry holds a full word and every commit is
+one macro write. Commits are modelled from the issue of the oldest due entry
+to its free. The staging read is sampled one cycle after issue and enters
+the commit queue one cycle later. The queue has 4 places, and a commit is
+issued only while fewer than 4 are in flight between issue and write. Each
+macro serves a read first, then a load or unload access, then commits.
+``rr_wdata`` carries one commit write a cycle, which goes to the oldest
+commit whose macro is free, so commits keep age order on each macro. An
+entry is freed in the cycle after its commit write and stays visible until
+then.
 
 3.2 Sizes and scaling
 ---------------------
@@ -139,30 +182,30 @@ Addresses                  3, and new ones     16 banks x 64 columns
 tCCDL, tWRM                2, 4                2, 4 (minimum)
 Load or unload access      1 in 8 cycles       1 in 8 cycles
 Forwarding history         3                   3
+Commit queue               4                   4
 Window W                   8 (1 for flow)      8 to D - 16
-Margin M                   12                  16
+Margin M                   7                   16
 Depth D                    3, 2, or W + M      64
 =========================  ==================  ====================================
 
 The margin is a number of cycles, not a share of the depth. It is the worst
 delay from the close of a window to the free of the entry, set by the commit
-latency (4 cycles for a full write, 7 for a masked one) and by the slots that
-reads, masked merges and the load access take from a macro. Two macros at
-tCCDL 2 carry the same load per macro as four, and the write bus is shared
-in both, so the margin carries over in cycles, and D = W + M in the model
-as D = W + 16 in the design. The window cannot shrink below 7 (section 5),
-so a depth of 6 cannot hold a window and its margin. Traffic with hits runs
-at W = 8 and D = 20. Traffic without hits runs at W = 1 and D = 13, because
-there a window is only a delay and nothing reads a staged word. The model
-measured a worst margin of 12 (a margin of 11 overflows), within the 16 of the
-specification.
+latency and by the slots that reads, WRM reads and the load access take from
+a macro. Two macros at tCCDL 2 carry the same load per macro as four, and
+the write bus is shared in both, so the margin carries over in cycles, and
+D = W + M in the model as D = W + 16 in the design. The window cannot shrink
+below 7 (section 5), so a depth of 6 cannot hold a window and its margin.
+Traffic with hits runs at W = 8 and D = 15. Traffic without hits runs at
+W = 1 and D = 8, because there a window is only a delay and nothing reads a
+staged word. The worst margin measured over the traffic that has a bound is
+7 cycles (a margin of 6 overflows), within the 16 of the specification.
 
 3.3 Traffic
 -----------
 
 The following table lists the traffic of each configuration. Sustained
 traffic is one column command in every cycle at legal tCCDL and tWRM, with
-load or unload requests at any legal time.
+load or unload requests at any legal time unless stated.
 
 =====================  ===============================================================
 Configuration          Traffic
@@ -172,12 +215,13 @@ random                 4 commands with gaps of up to 3 cycles (RD, WR, WRM of ei
                        another word of its macro, RD and WR on the other macro) and
                        one load access, at depth 3
 sparse                 3 such commands with gaps of up to 12 cycles, at depth 2
-new writes             WR and WRM to new addresses
+new writes             WR and WRM to new addresses, without load or unload requests
 full writes            WR to new addresses
 same address           one write to a new address, then WR and WRM to one address of
                        each bank group at tCCDL
 read hits              6 writes, then read hits in every cycle
 writes and reads       WR to new or reused addresses and read hits in turn
+masked swap            WR and WRM to new addresses, with load or unload requests
 =====================  ===============================================================
 
 3.4 Properties
@@ -196,8 +240,10 @@ Commit reads its own word              the staging word read for a commit was wr
                                        by that entry
 Retire hits the selected entry         a retire never lands on a later allocation
 Commit written once                    no commit is written twice
+Commit queue never overflows           at most 4 commits between issue and write
 Row holds the youngest clean write     once staging drains (no lost or duplicated
-                                       commit, commits to one word in age order)
+                                       commit, commits to one word in age order,
+                                       and no stale row word in a full commit)
 No overflow, occupancy within W + M    under sustained traffic with W at its maximum
 Commit within the margin               at most M cycles after the window closes, not
                                        counting cycles in which a hit or fold holds
@@ -217,40 +263,50 @@ Random traffic is limited to 4 commands, or to 3 with long gaps. Four bank
 groups are not modelled, so a stream in which each of four bank groups hits
 an entry 4 or more cycles older in turn is unchecked.
 
+The model issues at most one entry and frees one entry a cycle and writes a
+commit in the cycle in which it is chosen. ``gdm_staging`` can drop one
+entry and issue the next in one cycle and frees two a cycle, and
+``gdm_rr_port`` chooses each access two cycles ahead of its slot. The
+model is therefore slower to free entries than the RTL, and the choice
+ahead is not checked.
+
 4. Results
 ==========
 
 The last ``make model`` run gave the results in the following table. Run
 times are those of the verifier on 4 threads, without the rumur and gcc
-steps, and the whole target took about 12 minutes.
+steps, and the whole target took about 5.5 minutes.
 
 ==============================  ===========  ========  ===========================================
 Configuration                   States       Time (s)  Outcome
 ==============================  ===========  ========  ===========================================
-messages                        8,202,590    150       no error
-pipeline_random                 41,130,959   194       no error
-pipeline_sparse                 4,274,522    19        no error
-pipeline_new_writes             4,373,989    58        no error, M = 12
-pipeline_full_writes            1,737        0         no error, M = 12
-pipeline_same_address           250,083      3         no error, M = 12
-pipeline_read_hits              3,473        0         no error, M = 12
-pipeline_writes_and_reads       267,819      3         no error, M = 12
-messages_ready_at_act           88,544       0         read returns the youngest clean write
-messages_credit_in_restart      109,453      0         emulator holds more credits than places
-messages_framing_lost           28,633       0         RESTART_ACK before RESTART
-messages_second_restart         517          0         RESTART_ACK before RESTART
-messages_message_cut            8,201,926    157       drains once the controller stops
-pipeline_window_6               46,509       0         commit read a word before it was written
-pipeline_retire_after_free      262,306      1         retire of an entry freed and allocated again
-pipeline_fold_claims            21,325       0         overflow under sustained traffic
-pipeline_age_order              2,339,617    34        overflow with a margin of 16
-pipeline_margin_11              486,979      6         overflow with a margin of 11
+messages                          4,087,688        66  no error
+pipeline_random                  21,746,598       102  no error
+pipeline_sparse                   1,881,165         8  no error
+pipeline_new_writes                   2,073         0  no error, M = 7
+pipeline_full_writes                  1,117         0  no error, M = 7
+pipeline_same_address                72,915         1  no error, M = 7
+pipeline_read_hits                    2,073         1  no error, M = 7
+pipeline_writes_and_reads           141,537         1  no error, M = 7
+messages_ready_at_act                55,705         0  read returns the youngest clean write
+messages_credit_in_restart           21,048         0  emulator holds more credits than places
+messages_framing_lost                 5,474         0  link up only once every RESTART is answered
+messages_stale_ack                    1,059         0  link up only once every RESTART is answered
+messages_image_on_data              476,675         2  image takes a filler beat
+messages_message_cut              4,085,556        71  drains once the controller stops
+pipeline_window_6                    46,161         0  commit read a word before it was written
+pipeline_retire_after_free          416,029         1  retire of an entry freed and allocated again
+pipeline_fold_claims                  5,485         0  overflow under sustained traffic
+pipeline_age_order                    5,014         0  overflow with a margin of 16
+pipeline_margin_6                       185         0  overflow with a margin of 6
+pipeline_masked_swap                332,094         3  overflow with a margin of 16 (open)
 ==============================  ===========  ========  ===========================================
 
 The counterexample configurations pass when they report the error named in
-the last column, with the rule of section 5 that fixes it turned off. Their
-state counts change from run to run, because the threads reach the error in
-a different order.
+the last column, with the rule of section 5 that fixes it turned off.
+``pipeline_masked_swap`` reports the open finding of section 5.2 with every
+rule in place. State counts of counterexamples change from run to run,
+because the threads reach the error in a different order.
 
 5. Findings and rules decided
 =============================
@@ -270,23 +326,42 @@ messages_ready_at_act         WR staged, PRE, ACT to the same resident     a ban
 messages_credit_in_restart    late LOAD_DATA beats discarded after a core  no credit from the reset until RESTART_ACK
                               reset return credits that the emulator       is taken, and a discarded beat returns
                               counts after forgetting its old ones         none (model_restart_credits)
-messages_framing_lost         a data beat whose top byte is 0x03 is taken  the link input in ``ck_host`` keeps
-                              as RESTART_ACK after a core reset            message framing through a core reset
-                                                                           (model_restart_framing)
-messages_second_restart       a second core reset sends a second RESTART,  a core reset while the link restarts sends
-                              the first RESTART_ACK answers it             no new RESTART (model_restart_twice)
+messages_framing_lost         a data beat whose top byte is 0x03 and       the link input in ``ck_host`` keeps
+                              whose low byte matches the number is taken   message framing through a core reset
+                              as RESTART_ACK after a core reset, and the   (model_restart_framing)
+                              link is up before the emulator has seen
+                              RESTART
+messages_stale_ack            a second reset sends RESTART 1 while the     the device takes only the RESTART_ACK
+                              emulator answers RESTART 0, the device       that returns its latest number
+                              takes RESTART_ACK 0 and is up while          (model_restart_stale_ack)
+                              RESTART 1 is unanswered
+messages_image_on_data        a core reset cuts an UNLOAD, the device      the emulator writes an UNLOAD into its
+                              completes it with filler, and an emulator    image only on UNLOAD_END, which follows
+                              that writes at the last data beat takes      only a complete UNLOAD
+                              the filler into its image                    (model_restart_mid_unload)
 messages_message_cut          the emulator aborts LOAD_DATA on RESTART,    the emulator finishes a started message,
                               the device counts RESTART_ACK as data and    without credits, before RESTART_ACK
                               never comes up                               (model_restart_mid_message)
 ============================  ===========================================  ==========================================
 
+A stale RESTART_ACK that the device takes brings the link up while the
+emulator still has a RESTART to answer. The emulator then forgets the
+credits that the device has just given it, and its later RESTART_ACK
+reaches a link that is up. The sequence number closes this for any number
+of resets.
+
 The specification left the following points open, and the model fixed them
 as given here:
 
 - RESTART_ACK is sent without a credit, like RESTART. The device takes it at
-  the link input. The emulator keeps one receive place for RESTART.
-- The emulator writes an UNLOAD into its image only once its last data beat
-  has arrived, then sends UNLOAD_ACK.
+  the link input.
+- The emulator needs a receive place for every RESTART that can be
+  outstanding, or must take RESTART without a place, because the device
+  sends a RESTART for every reset. It answers a RESTART before it takes the
+  next beat.
+- Credits that reach the device between RESTART and RESTART_ACK are not
+  counted, and those that reach it before RESTART are counted only while
+  filler is still to be sent.
 - After UNLOAD_ACK the bank is ready (clean) with the unloaded row. The load
   that follows is for the bank's open row at that time, and none is made when
   the bank is closed or open on the resident row.
@@ -310,28 +385,47 @@ pipeline_fold_claims          one write to a new address, then same-       a hit
 pipeline_retire_after_free    F folds S in the last cycle S is visible, S  a pending retire is dropped when its
                               is freed, Z takes its place, F's retire at   target is freed first
                               n+5 retires Z and Z is lost                  (model_retire_after_free)
-pipeline_age_order            sustained writes to new addresses with       commits keep age order on each macro
-                              masked writes and a swap, a commit waiting   only, and the write bus goes to the
-                              for its macro idles the shared write bus,    oldest commit that can write
-                              each lost cycle is kept, staging overflows   (model_commit_order)
-                              even with a margin of 16
+pipeline_age_order            sustained writes to new addresses with a     commits keep age order on each macro
+                              swap, a commit waiting for the load access   only, and the write bus goes to the
+                              idles the shared write bus, each lost cycle  oldest commit that can write
+                              is kept, staging overflows even with a       (model_commit_order)
+                              margin of 16
 pipeline_window_6             with a window of 6 a commit samples the      the window in use is at least 7 cycles,
                               staging word before the entry is written     and the minimum of 8 leaves one
                                                                            (model_window_minimum)
 ============================  ===========================================  ==========================================
 
+Full-word commits are checked with the same properties as the masked
+commits that the model had before. No commit writes a stale row word, because every older entry
+of the same word that can still reach the macro is visible at the WRM's
+compare, and the WRM then takes that entry's full word in place of the row
+word. The worst margin fell from 12 cycles to 7, because a commit no longer
+reads and merges its row word.
+
+One finding is open. With WR and WRM to new addresses in every cycle,
+alternating between two bank groups, and a swap in progress, the load
+access on one macro can fall in the cycle of a WRM read slot on the other.
+Neither macro can then take a commit, the write bus idles, and at one write
+a cycle the lost cycle is never made up. Staging overflows with a margin of
+16 in the model, and a margin of 32 only delays the overflow, so this
+traffic has no bound. Without load or unload requests the same traffic
+needs a margin of 6. ``pipeline_masked_swap`` reproduces the overflow. The
+specification's bound of 16 cycles does not hold for this traffic, and
+either the bound must exclude it or the design must change.
+
 Sustained read hits take the staging read port in every cycle, and no
 commit is issued while they last. Occupancy does not grow, because reads
-allocate nothing, but the delay of section 5.5 does not hold as written. The
-model checks the bound of 12 cycles with the cycles held by hits or folds
-left out, and section 5.5 is to state it that way (model_read_hit_stream).
+allocate nothing. The model checks the margin with the cycles held by hits
+or folds left out, as section 5.5 of the specification states
+(model_read_hit_stream).
 
 The model also confirmed the following rules as written:
 
 - a forwarding history of 3, because a write 3 cycles older is written on
   the edge on which the younger read samples
 - visibility until the cycle after the commit write
-- youngest match only, also with a poisoned write between two clean ones.
+- youngest match only, also with a poisoned write between two clean ones
+- a commit queue of 4 places.
 
 It fixed two details. The youngest match is selected relative to the
 allocation pointer registered with the match vector, and one entry freed a
@@ -345,9 +439,14 @@ The following points were not model-checked:
 - Four bank groups. A stream in which the bank groups in turn read or
   fold-write entries 4 or more cycles older can hold the staging read port
   in every cycle while masked writes allocate, which would overflow. It
-  needs more addresses than the model can carry within 300 s, and a run with
-  two addresses in one bank group did not finish.
-- Random traffic beyond 4 commands, and sustained traffic that mixes every
-  class at once.
+  needs more addresses than the model can carry within 300 s.
+- Sustained WR and WRM to new addresses with a swap in progress, for which
+  no margin holds (section 5.2).
+- Random traffic beyond 4 commands, messages beyond 5 commands in the
+  regular target, and sustained traffic that mixes every class at once.
 - The timing of ``row_old_busy`` and ``row_wr`` against the swap decision in
   the top.
+- The RTL's choice of a macro access two cycles ahead of its slot, its two
+  frees a cycle, and a drop and an issue in one cycle.
+- Wrap of the 8-bit RESTART number, which needs 256 RESTARTs without a host
+  reset.

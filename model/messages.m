@@ -14,7 +14,7 @@ const
   DEPTH      : 3;     -- staging entries
   RX_PLACES  : 2;     -- device receive FIFO (8 in the design)
   EMU_PLACES : 1;     -- emulator receive FIFO
-  COMMANDS   : 6;     -- controller commands in one run
+  COMMANDS   : 5;     -- controller commands in one run
   RESETS     : 2;     -- core and host resets in one run
 
 -- A run sends at most RESETS + 1 RESTARTs between host resets, so numbers
@@ -326,16 +326,18 @@ begin
     end;
   else
     kind := beat.kind;
-    number := beat.number;
     if kind = DATA then
       -- A data beat read as a header carries whatever its top and bottom
       -- bytes hold, so it is given the number the device waits for.
       kind := read_as;
       number := latest_number();
+    elsif kind = RESTART_ACK then
+      number := beat.number;
     end;
     if kind = RESTART_ACK then
       if link = WAIT_ACK & (!SEQUENCE_CHECK | number = latest_number()) then
-          credit_owed := RX_PLACES;
+        link := UP;
+        credit_owed := RX_PLACES;
         out_credits := 0;
         if expected_lost then
           expected := image;

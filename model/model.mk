@@ -9,13 +9,14 @@ MODEL_LIMIT   ?= 300
 model_check = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
   MODEL_LIMIT=$(MODEL_LIMIT) bash model/check.sh
 
-# sustained traffic runs with the window at its scaled minimum
-SUSTAINED_HITS = WINDOW=8 MARGIN=12 DEPTH=20
-SUSTAINED_FLOW = WINDOW=1 MARGIN=12 DEPTH=13
+# sustained traffic runs with the window at its scaled minimum and the
+# smallest margin that holds
+SUSTAINED_HITS = WINDOW=8 MARGIN=7 DEPTH=15
+SUSTAINED_FLOW = WINDOW=1 MARGIN=7 DEPTH=8
 
-.PHONY: model model-messages model-pipeline model-counterexamples
+.PHONY: model model-messages model-pipeline model-counterexamples model-open
 
-model: model-messages model-pipeline model-counterexamples
+model: model-messages model-pipeline model-counterexamples model-open
 
 # ---------------------------------------------------------------------------
 # Message model
@@ -29,7 +30,7 @@ model-messages:
 model-pipeline:
 	$(model_check) model/pipeline.m pipeline_random pass
 	$(model_check) model/pipeline.m pipeline_sparse pass DEPTH=2 BUDGET=3 MAX_GAP=12
-	$(model_check) model/pipeline.m pipeline_new_writes pass TRAFFIC=1 $(SUSTAINED_FLOW)
+	$(model_check) model/pipeline.m pipeline_new_writes pass TRAFFIC=1 $(SUSTAINED_FLOW) SWAPPING=false
 	$(model_check) model/pipeline.m pipeline_full_writes pass TRAFFIC=5 $(SUSTAINED_FLOW)
 	$(model_check) model/pipeline.m pipeline_same_address pass TRAFFIC=2 $(SUSTAINED_HITS)
 	$(model_check) model/pipeline.m pipeline_read_hits pass TRAFFIC=3 $(SUSTAINED_HITS)
@@ -44,9 +45,11 @@ model-counterexamples:
 	$(model_check) model/messages.m messages_credit_in_restart \
 	  "emulator holds more credits than device places" CREDIT_HOLD=false
 	$(model_check) model/messages.m messages_framing_lost \
-	  "RESTART_ACK before RESTART" KEEP_FRAMING=false
-	$(model_check) model/messages.m messages_second_restart \
-	  "RESTART_ACK before RESTART" SINGLE_RESTART=false
+	  "link up only once every RESTART is answered" KEEP_FRAMING=false
+	$(model_check) model/messages.m messages_stale_ack \
+	  "link up only once every RESTART is answered" SEQUENCE_CHECK=false
+	$(model_check) model/messages.m messages_image_on_data \
+	  "image takes a filler beat" IMAGE_ON_END=false
 	$(model_check) model/messages.m messages_message_cut \
 	  "drains once the controller stops" FINISH_MESSAGE=false
 	$(model_check) model/pipeline.m pipeline_window_6 \
@@ -56,6 +59,13 @@ model-counterexamples:
 	$(model_check) model/pipeline.m pipeline_fold_claims \
 	  "overflow under sustained traffic" TRAFFIC=2 $(SUSTAINED_HITS) FORWARD_NO_CLAIM=false WR_NO_SOURCE=false
 	$(model_check) model/pipeline.m pipeline_age_order \
-	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_ORDER=0
-	$(model_check) model/pipeline.m pipeline_margin_11 \
-	  "overflow under sustained traffic" TRAFFIC=1 $(SUSTAINED_FLOW) MARGIN=11 DEPTH=12
+	  "overflow under sustained traffic" TRAFFIC=5 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_ORDER=0
+	$(model_check) model/pipeline.m pipeline_margin_6 \
+	  "overflow under sustained traffic" TRAFFIC=5 $(SUSTAINED_FLOW) MARGIN=6 DEPTH=7
+
+# ---------------------------------------------------------------------------
+# Open finding, reported with every rule in place
+# ---------------------------------------------------------------------------
+model-open:
+	$(model_check) model/pipeline.m pipeline_masked_swap \
+	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17

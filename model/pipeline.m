@@ -12,11 +12,13 @@ const
   DEPTH    : 3;      -- staging entries, WINDOW + MARGIN for sustained traffic
   BUDGET   : 4;      -- column commands of random traffic
   LOADS    : 1;      -- load or unload requests of random traffic
+  SWAPPING : true;   -- load or unload requests during sustained traffic
   MAX_GAP  : 3;      -- idle cycles between random commands
   TCCDL    : 2;
   TWRM     : 4;
   LOAD_GAP : 8;      -- spacing of load and unload requests
   PREFIX   : 6;      -- writes before the reads of traffic 3
+  QUEUE    : 4;      -- commit queue places, and commits in flight
 
 -- Traffic 0 is BUDGET random commands at any spacing. Traffic 1 to 5 issue
 -- one column command every cycle at legal spacing:
@@ -51,16 +53,18 @@ type
   stage_t   : 4..10;
   history_t : 0..2;
 
+  queue_t   : 0..QUEUE-1;
+  queued_t  : 0..QUEUE;
+
   kind_t    : enum { NONE, RD, WR, WRM };
   phase_t   : enum { WAITING, ISSUED, DROPPED, WRITTEN };
-  step_t    : enum { TO_READ, MERGE2, MERGE1, TO_WRITE };
 
   mask_t    : array [lane_t] of boolean;
 
-  -- staging macro word; gen names the allocation that wrote it
+  -- Staged words are full words, so only lane 0 of the tracked address is
+  -- kept. gen names the allocation that wrote the word.
   word_t : record
-    mask  : mask_t;
-    value : value_t;       -- lane 0 of the tracked address
+    value : value_t;
     gen   : boolean;
   end;
 
@@ -69,7 +73,6 @@ type
     col      : col_t;
     poisoned : boolean;
     retired  : boolean;
-    full     : boolean;   -- all bytes enabled, so the commit needs no merge
     age      : age_t;
     late     : late_t;
     phase    : phase_t;
@@ -105,8 +108,6 @@ type
     group : group_t;
     col   : col_t;
     word  : word_t;
-    step  : step_t;
-    row   : value_t;
   end;
 
 -- -----------------------------------------------------------------------------
@@ -133,8 +134,8 @@ var
   read2      : word_t;
   read2_slot : slot_t;
   read2_ok   : boolean;
-  queue      : array [slot_t] of commit_t;
-  queued     : count_t;
+  queue      : array [queue_t] of commit_t;
+  queued     : queued_t;
 
   -- resident-row word of the tracked address, lane 0
   row_value  : value_t;
@@ -185,8 +186,6 @@ begin
   for i : slot_t do
     gen[i] := false;
     -- power-up contents belong to no allocation
-    stage_ram[i].mask[0] := false;
-    stage_ram[i].mask[1] := false;
     stage_ram[i].value := 0;
     stage_ram[i].gen := false;
   end;
@@ -239,7 +238,6 @@ var new         : command_t;
     slot        : slot_t;
     found       : boolean;
     busy        : array [group_t] of boolean;
-    read_block  : array [group_t] of array [col_t] of boolean;
     write_block : array [group_t] of array [col_t] of boolean;
     wdata       : boolean;
     merged      : word_t;
@@ -248,7 +246,7 @@ var new         : command_t;
     next_ok     : boolean;
     head        : slot_t;
     freed       : 0..FREE_RATE;
-    k           : 0..DEPTH;
+    k           : 0..QUEUE;
 begin
 
   -- staging read port at n+6
@@ -310,12 +308,12 @@ begin
     end;
   end;
 
-  -- macro samples at the end of n+7
+  -- macros sample at the end of n+7, a WRM reading its row word as a RD does
   alias p : pipe[7] do
     if p.kind != NONE & p.claim then
       p.data := stage_ram[p.source];
     end;
-    if p.kind = RD & tracked(p.group, p.col) then
+    if (p.kind = RD | p.kind = WRM) & tracked(p.group, p.col) then
       p.row := row_value;
     end;
   end;
@@ -344,7 +342,7 @@ begin
     end;
 
     if p.kind = RD & tracked(p.group, p.col) then
-      if p.fold & p.data.mask[0] then
+      if p.fold then
         value := p.data.value;
       else
         value := p.row;
@@ -352,24 +350,18 @@ begin
       assert value = p.expected "read does not return the youngest clean write";
     end;
 
+    -- new bytes over the fold source over the row word
     if is_write(p.kind) & p.staged then
-      merged.mask := p.mask;
       merged.value := p.value;
       merged.gen := gen[p.slot];
-      if p.fold then
-        for l : lane_t do
-          if p.data.mask[l] then
-            merged.mask[l] := true;
-          end;
-        end;
-        if p.data.mask[0] & !p.mask[0] then
+      if !p.mask[0] & tracked(p.group, p.col) then
+        if p.fold then
           merged.value := p.data.value;
+        else
+          merged.value := p.row;
         end;
       end;
       p.data := merged;
-      if gen[p.slot] = merged.gen & !isundefined(entry[p.slot].phase) then
-        entry[p.slot].full := merged.mask[0] & merged.mask[1];
-      end;
     end;
   end;
 
@@ -388,11 +380,10 @@ begin
   for r : group_t do
     busy[r] := false;
     for w : col_t do
-      read_block[r][w] := false;
       write_block[r][w] := false;
     end;
   end;
-  if pipe[7].kind = RD then
+  if pipe[7].kind = RD | pipe[7].kind = WRM then
     busy[pipe[7].group] := true;
   end;
   if load_busy & !busy[load_group] then
@@ -407,19 +398,15 @@ begin
   while k < queued do
     alias q : queue[k] do
       -- rr_wdata is shared, so one commit write a cycle
-      if q.step = TO_WRITE & !busy[q.group] & !wdata & !write_block[q.group][q.col] then
+      if !busy[q.group] & !wdata & !write_block[q.group][q.col] then
         busy[q.group] := true;
         wdata := true;
         if tracked(q.group, q.col) then
-          if q.word.mask[0] then
-            row_value := q.word.value;
-          else
-            row_value := q.row;
-          end;
+          row_value := q.word.value;
         end;
         assert entry[q.slot].phase = ISSUED "commit written twice";
         entry[q.slot].phase := WRITTEN;
-        for j : slot_t do
+        for j : queue_t do
           if j >= k & j + 1 < queued then
             queue[j] := queue[j + 1];
           end;
@@ -427,16 +414,6 @@ begin
         queued := queued - 1;
         undefine queue[queued];
       else
-        if q.step = TO_READ & !busy[q.group] & !read_block[q.group][q.col] then
-          busy[q.group] := true;
-          q.row := row_value;
-          q.step := MERGE2;
-        elsif q.step = MERGE2 then
-          q.step := MERGE1;
-        elsif q.step = MERGE1 then
-          q.step := TO_WRITE;
-        end;
-
         -- younger commits wait where age order is kept, so writes to one
         -- word always land in age order; column 2 is never written twice
         for r : group_t do
@@ -445,9 +422,6 @@ begin
                | COMMIT_ORDER = 1 & r = q.group
                | r = q.group & w = q.col & w != 2 then
               write_block[r][w] := true;
-              if q.step = TO_READ then
-                read_block[r][w] := true;
-              end;
             end;
           end;
         end;
@@ -460,16 +434,11 @@ begin
   if read2_ok then
     assert TRAFFIC != 0 | read2.gen = gen[read2_slot]
       "commit read a word before its entry was written";
-    undefine queue[queued];
+    assert queued < QUEUE "commit queue overflow";
     queue[queued].slot := read2_slot;
     queue[queued].group := entry[read2_slot].group;
     queue[queued].col := entry[read2_slot].col;
     queue[queued].word := read2;
-    if entry[read2_slot].full then
-      queue[queued].step := TO_WRITE;
-    else
-      queue[queued].step := TO_READ;
-    end;
     queued := queued + 1;
   end;
   read2_ok := next_ok;
@@ -483,7 +452,8 @@ begin
   read1_ok := false;
   undefine read1;
 
-  -- issue or drop at the issue pointer, oldest entry only
+  -- issue or drop at the issue pointer, oldest entry only. A commit is
+  -- issued only against a free place in the commit queue.
   if issued < allocated then
     head := slot_at(issued);
     alias e : entry[head] do
@@ -491,7 +461,7 @@ begin
         if e.retired | e.poisoned then
           e.phase := DROPPED;
           issued := issued + 1;
-        elsif !claim then
+        elsif !claim & queued + (read2_ok ? 1 : 0) < QUEUE then
           e.phase := ISSUED;
           read1 := head;
           read1_ok := true;
@@ -544,7 +514,6 @@ begin
       entry[slot].col := c;
       entry[slot].poisoned := new.poisoned;
       entry[slot].retired := false;
-      entry[slot].full := new.mask[0] & new.mask[1];
       entry[slot].age := 1;
       entry[slot].late := 0;
       entry[slot].phase := WAITING;
@@ -697,7 +666,8 @@ ruleset op : 0..17; request : 0..2 do
   rule "cycle"
     allowed(op)
     & (request = 0
-       | !load_busy & load_gap = 0 & (TRAFFIC != 0 | loads > 0))
+       | !load_busy & load_gap = 0
+         & (TRAFFIC = 0 & loads > 0 | TRAFFIC != 0 & SWAPPING))
   ==>
   begin
     if op != 0 & budget > 0 then
