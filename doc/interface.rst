@@ -236,10 +236,10 @@ and never reaches a row.
 ---------------------------------
 
 Every executed write takes one staging entry in cycle n+3, for a command in
-cycle n. Staging holds ``STAGING_DEPTH`` (D) entries, 64 in this design. An
+cycle n. Staging holds ``STAGING_DEPTH`` (D) entries, 48 in this design. An
 entry stays uncommitted for a replay window of W cycles, programmed in
 ``WINDOW``. The value in use is ``WINDOW`` limited to the range 8 to D-16,
-which is 8 to 48 for D = 64. The margin of 16 cycles covers the worst commit
+which is 8 to 32 for D = 48. The margin of 16 cycles covers the worst commit
 delay (section 5.5).
 
 A write that finds every entry in use is an overflow. It is counted in

@@ -32,7 +32,7 @@ Partition instances         ``u_ch0``          channel 0, at the west
                             to ``u_ch3``       channel 3, at the east
 Top level                   ``gdm_top``        16,000 instances, sixteen resident-row
                                                macros
-Staging depth parameter     ``STAGING_DEPTH``  64 planned, 32 to 128 accepted
+Staging depth parameter     ``STAGING_DEPTH``  48 (64 planned, 32 to 128 accepted)
 ==========================  =================  ==========================================
 
 The instance counts are estimates. With four partitions the design has about
@@ -200,7 +200,7 @@ the macro holds the new data.
 3.4 Staging
 -----------
 
-Staging holds ``STAGING_DEPTH`` (D) entries, 64 in this design. The entry
+Staging holds ``STAGING_DEPTH`` (D) entries, 48 in this design. The entry
 index is the word address in the five ``gdm_stage_ram`` macros. The following
 table gives their contents.
 
@@ -244,7 +244,10 @@ that no entry is overwritten before it is freed.
 
 Depths from 32 to 128 are accepted. Five 64-word macros bound this design at
 64, because a larger depth needs ten macros, which the partition's outline
-does not hold (section 5.1). A depth of 32 uses the same five macros.
+does not hold (section 5.1). A depth of 32 uses the same five macros. The
+depth is set to 48, the value whose partition comes nearest the estimate of
+26,000 instances (25,980 synthesized cells against 27,217 at 64); the upper
+16 words of each macro are unused.
 
 3.5 Resident-row access and the commit margin
 ---------------------------------------------
@@ -284,7 +287,8 @@ and writes of one group share its column slots, so such a stretch lasts at
 most W cycles. The backlog is then at most W/8 slots, and with 3 slots in 8
 left it clears in W/3 cycles. With a margin m the window is at most D-m, and
 the delay (D-m)/3 fits within m once m is D/4 or more. For D = 64 that is
-16 cycles, with the window at most 48.
+16 cycles, with the window at most 48. This design has D = 48, which needs
+12 cycles, and keeps the margin of 16, so its window is at most 32.
 
 The derivation counts slots on one macro. A WRM asks two of them, its row
 read and its commit, and tWRM of at least 4 with tCCDL of at least 2 keeps a

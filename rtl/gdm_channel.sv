@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gdm_channel #(
-  parameter int STAGING_DEPTH = 64
+  parameter int STAGING_DEPTH = 48
 ) (
   input  logic          ck_core,
   input  logic          rst_core_n,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module gdm_staging #(
-  parameter int STAGING_DEPTH = 64
+  parameter int STAGING_DEPTH = 48
 ) (
   input  logic              ck_core,
   input  logic              rst_core_n,
@@ -64,6 +64,7 @@ module gdm_staging #(
   localparam logic [5:0] WINDOW_MIN  = 6'd8;
   localparam logic [5:0] WINDOW_MAX  = 6'(DEPTH - 16);
   localparam logic [5:0] WINDOW_INIT = 6'(DEPTH - 16 < 16 ? DEPTH - 16 : 16);
+  localparam int         WINDOW_TOP  = DEPTH - 16;
 
   // --------------------------------------------------------------------------
   // Pointers
@@ -351,8 +352,8 @@ module gdm_staging #(
   // in a cycle and a step up holds the pointer.
   logic [5:0]  window_target;
   logic [5:0]  window;
-  logic [48:1] window_onehot;
-  logic [47:1] allocated;
+  logic [WINDOW_TOP:1]   window_onehot;
+  logic [WINDOW_TOP-1:1] allocated;
 
   always_ff @(posedge ck_core) begin
     if (cfg_window < 7'(WINDOW_MIN)) begin
@@ -381,7 +382,7 @@ module gdm_staging #(
   always_comb begin
     tap = '0;
     for (int d = 1; d <= 4; d++) begin
-      for (int k = 1; k + d <= 48; k++) begin
+      for (int k = 1; k + d <= WINDOW_TOP; k++) begin
         tap[d] = tap[d] | (allocated[k] & window_onehot[k + d]);
       end
     end
@@ -413,7 +414,7 @@ module gdm_staging #(
   always_ff @(posedge ck_core) begin
     if (!rst_core_n) begin
       window        <= WINDOW_INIT;
-      window_onehot <= 48'd1 << (WINDOW_INIT - 6'd1);
+      window_onehot <= WINDOW_TOP'(1) << (WINDOW_INIT - 6'd1);
       step_up       <= 1'b0;
       step_down     <= 1'b0;
       allocated     <= '0;
@@ -430,7 +431,7 @@ module gdm_staging #(
       end
       step_up   <= !step_up && !step_down && window < window_target;
       step_down <= !step_up && !step_down && window > window_target;
-      allocated <= {allocated[46:1], allocate};
+      allocated <= {allocated[WINDOW_TOP-2:1], allocate};
       tap_one   <= tap_next_one;
       tap_two   <= tap_next_two;
       if (due_add == 2'd2) begin

@@ -13,8 +13,18 @@ Depth  Cells     Registers   Window range (cycles)
 40     24,936    7,177       8 to 24
 =====  ========  ==========  =========================
 
-A depth of 48 comes nearest the estimate. The default in the RTL is still
-64 in this commit, because the testbench's reference model carries the depth
-as a constant and the run of all eleven testbench runs at 48 did not finish
-before this landing. Every placement figure in ``runs/`` is at 64. The
-change to 48 waits for that run.
+A depth of 48 comes nearest the estimate and is the default in the RTL
+from this change on. The window in use then lies between 8 and 32 cycles,
+and the commit margin of 16 cycles stays (Ohio-GDM Specification, section
+3.5). All eleven testbench runs pass at 48 (``make bench``, 2026-12-22), and
+the workload run still prints ``FIGURE bursts_per_kcycle 1000``.
+
+The first placement at 48 (``make gdm_channel-place``, 4 threads) gave the
+figures below, against the last placement at 64.
+
+=====  ==============  ============  =============  ==============
+Depth  Placed cells    Flip-flops    Cell area um2  WNS slow (ps)
+=====  ==============  ============  =============  ==============
+64     31,574          --            --             +31.7
+48     29,662          7,263         4,907.7        +103.4
+=====  ==============  ============  =============  ==============
