@@ -8,6 +8,8 @@ include tools/tools.mk
 include flow/flow.mk
 include tb/bench.mk
 include model/model.mk
+include flow/signoff.mk
+include scripts/checks.mk
 
 SIGNOFF_CORES ?= 8
 

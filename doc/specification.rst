@@ -752,20 +752,24 @@ Check                         Limit                                             
 flat timing, both levels      no negative setup or hold slack at SS and FF        not built
 insertion delay and spread    600 ps from the port, 100 ps outside the            not built
                               schedule, offsets at most 150 ps
-hold-buffer area              under 8% of cell area in a partition, 10% at top    not built
-SLVT share                    at most 28% of cells                                not built
+hold-buffer area              under 8% of cell area in a partition, 10% at top    placed
+SLVT share                    at most 28% of cells                                placed
 floorplan                     utilization (section 5.1), keep-outs, pin sides,    not built
                               macro orientation, scan chains, routing layers
-scan shift                    every chain shifts a pattern through                not built
-reset state                   no control output unknown after reset, in a         not built
+scan shift                    every chain shifts a pattern through                placed
+reset state                   no control output unknown after reset, in a         placed
                               four-state simulation
 ============================  ==================================================  ==========
 
-The floorplan check is ``scripts/check_floorplan`` and runs in CI.
+The floorplan check is ``scripts/check_floorplan`` and runs in CI. The
+scan shift, reset state, hold-buffer area and SLVT share checks are the
+targets of ``scripts/checks.mk``. Status "placed" means that the check
+passes on the placed layouts of both levels, where hold is not yet repaired,
+and has not run on a routed one.
 
 A check that cannot run fails. At this revision neither level has been built
-from its full RTL to a routed layout, so no check of the table has run and no
-sign-off figure exists.
+from its full RTL to a routed layout, so no check of the table has run on a
+routed layout and no sign-off figure exists.
 
 10. References
 ==============

@@ -95,8 +95,9 @@ endef
 
 # Digest of one section of a level's settings, from its ruled title to the
 # next ruled title. $(1) file, $(2) title
-section = $(shell awk -v title='\# $(2)' '$$0 == title {on = 1; seen = 0; next} \
-  on && /^\# ----/ {if (seen) exit; seen = 1; next} on {print}' $(1) | sha256sum | cut -c1-16)
+hash := \#
+section = $(shell awk -v title='$(hash) $(2)' '$$0 == title {on = 1; seen = 0; next} \
+  on && /^$(hash) ----/ {if (seen) exit; seen = 1; next} on {print}' $(1) | sha256sum | cut -c1-16)
 
 .PHONY: FORCE
 FORCE:
@@ -115,6 +116,9 @@ $(1)_NETLIST = $(GDM_BUILD)/$(1)/synth/$(1).v
 $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
   flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl $(wildcard flow/$(1)/regions.tcl)
 $(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
+$(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl $(wildcard flow/$(1)/clock.tcl)
+$(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl)
+$(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl)
 
 $(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs FLOW_VARIANT=base \
@@ -183,11 +187,67 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$$(call $(1)_export,$$@,$$($(1)_DIR)/place)
 	@$$(call $(1)_timing,3_place,3_place.sdc,$$($(1)_DIR)/place/timing.txt)
 
+# clock tree and hold repair
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/cts,$$($(1)_RESULTS)/3_place.odb \
+  $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Clock tree and repair)))
+
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
+	@echo "== $(1): clock tree"
+	mkdir -p $$($(1)_DIR)/cts
+	@$$($(1)_orfs) do-cts > $$($(1)_DIR)/cts/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/cts/flow.log | tail -20; exit 1; }
+	$$(call $(1)_export,$$@,$$($(1)_DIR)/cts)
+	@$$(call $(1)_timing,4_cts,4_cts.sdc,$$($(1)_DIR)/cts/timing.txt)
+
+# global route with repair
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/global_route,$$($(1)_RESULTS)/4_cts.odb \
+  $$($(1)_RESULTS)/4_cts.sdc $$($(1)_ROUTE_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Routing)))
+
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
+	@echo "== $(1): global route"
+	mkdir -p $$($(1)_DIR)/global_route
+	@$$($(1)_orfs) do-5_1_grt > $$($(1)_DIR)/global_route/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/global_route/flow.log | tail -20; exit 1; }
+	grep -E 'GRT-0096|Total wire|overflow' $$($(1)_DIR)/global_route/flow.log | tail -4
+	@TIMING_PARASITICS=global_route $$(call $(1)_timing,5_1_grt,5_1_grt.sdc,$$($(1)_DIR)/global_route/timing.txt)
+
+# detailed route
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
+  $$($(1)_RESULTS)/5_1_grt.sdc flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Routing)))
+
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
+	@echo "== $(1): detailed route"
+	mkdir -p $$($(1)_DIR)/route
+	@$$($(1)_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $$($(1)_DIR)/route/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/route/flow.log | tail -20; exit 1; }
+	grep -E 'DRT-0199|violations' $$($(1)_DIR)/route/flow.log | tail -3
+	@TIMING_PARASITICS=extracted $$(call $(1)_timing,5_route,5_route.sdc,$$($(1)_DIR)/route/timing.txt)
+
+# final database, netlist and GDS
+$$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/final,$$($(1)_RESULTS)/5_route.odb \
+  $$($(1)_RESULTS)/5_route.sdc $$($(1)_FINAL_HOOKS),$$(call section,$$($(1)_CONFIG),Finishing)))
+
+$$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
+	@echo "== $(1): final report and GDS"
+	mkdir -p $$($(1)_DIR)/final
+	@$$($(1)_orfs) do-finish do-gds > $$($(1)_DIR)/final/flow.log 2>&1 || \
+	  { grep -E 'ERROR|Error' $$($(1)_DIR)/final/flow.log | tail -20; exit 1; }
+	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final/$(1).def
+	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final/$(1).v
+	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_DIR)/final/$(1).sdc
+	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/final/$(1).spef
+	cp $$($(1)_RESULTS)/6_final.gds $$@
+
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
+$(1)-global-route: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-route: $$($(1)_RESULTS)/5_route.odb
+$(1)-final: $$($(1)_DIR)/final/$(1).gds
 
 $(1)-image: $(1)-place
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) IMAGE_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
@@ -209,11 +269,17 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # ---------------------------------------------------------------------------
 # Partition views for the top
 # ---------------------------------------------------------------------------
-$(gdm_top_VIEWS)/gdm_channel.lef: $(gdm_channel_RESULTS)/3_place.odb flow/write_partition_views.tcl $(gdm_channel_SDC)
+# The top is built on the routed partition's views. A placed partition's
+# views (VIEW_STAGE=3_place) let the top's placement start early.
+VIEW_STAGE ?= 6_final
+view_source_3_place = $(gdm_channel_RESULTS)/3_place.odb
+view_source_6_final = $(gdm_channel_DIR)/final/gdm_channel.gds
+
+$(gdm_top_VIEWS)/gdm_channel.lef: $(view_source_$(VIEW_STAGE)) flow/write_partition_views.tcl $(gdm_channel_SDC)
 	mkdir -p $(@D)
 	for corner in slow typical fast; do \
 	  $(gdm_channel_orfs) run RUN_SCRIPT=flow/write_partition_views.tcl RUN_LOG_NAME_STEM=views_$$corner \
-	    CORNERS=$$corner VIEW_STAGE=3_place VIEW_DIR=$(@D) GDM_VIEW_SESSION=1 > $(@D)/views_$$corner.log 2>&1; \
+	    CORNERS=$$corner VIEW_STAGE=$(VIEW_STAGE) VIEW_DIR=$(@D) GDM_VIEW_SESSION=1 > $(@D)/views_$$corner.log 2>&1; \
 	  test -s $(@D)/gdm_channel_$$corner.lib || { tail -20 $(@D)/views_$$corner.log; exit 1; }; \
 	done
 

@@ -4,7 +4,27 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(TIMING_STAGE).odb $::env(TIMING_SDC)
-estimate_parasitics -placement
+
+# Placed stages are estimated from placement, the global route from its
+# guides, and routed stages are extracted.
+set parasitics [expr {[info exists ::env(TIMING_PARASITICS)] ? $::env(TIMING_PARASITICS) : "placement"}]
+switch $parasitics {
+  placement {
+    estimate_parasitics -placement
+  }
+  global_route {
+    source $::env(FASTROUTE_TCL)
+    global_route
+    estimate_parasitics -global_routing
+  }
+  extracted {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  }
+  default {
+    error "unknown TIMING_PARASITICS $parasitics"
+  }
+}
 
 set report $::env(TIMING_REPORT)
 set block [ord::get_db_block]

@@ -8,9 +8,20 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(VIEW_STAGE).odb
+
+# Views of the routed partition carry its built tree and extracted wires;
+# earlier views, which let the top start, are estimated on ideal clocks.
+set spef $::env(RESULTS_DIR)/$::env(VIEW_STAGE).spef
+if {[file exists $spef]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(GDM_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[file exists $spef]} {
+  read_spef $spef
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+  estimate_parasitics -placement
+}
 set_clock_latency -source 0 [all_clocks]
 
 set corner [lindex $::env(CORNERS) 0]

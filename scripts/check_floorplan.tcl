@@ -161,7 +161,7 @@ if {$level eq "gdm_channel"} {
   set limit 65.0
 }
 verdict utilization [expr {$utilization <= $limit}] \
-  [format "%.1f%% of the core after %s, at most %.0f%%" $utilization $stage $limit]
+  [format "%.2f%% of the core after %s, at most %.0f%%" $utilization $stage $limit]
 
 # ---------------------------------------------------------------------------
 # Routing layers

@@ -20,6 +20,21 @@ model = ["models/fakeregfile_64x64.sv"]
 name  = "fakeram7_256x256"
 model = ["models/fakeram7_256x256.sv"]
 
+# Scan flip-flops, chains and their ports are added by the flow after the
+# floorplan; functional comparison holds the scan controls low.
+[[inserted]]
+hold  = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is stitched after the floorplan and global placement; the RTL declares the ports with the outputs tied low"
+
+# The partition's resets are synchronous, so scan needs no reset bypass; the
+# test-mode input stays for the common port list of both levels.
+[[allow]]
+what   = "unread_input"
+names  = ["scan_mode"]
+reason = "test-mode input with no use in a partition of synchronous resets"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/gdm_channel.func.sdc"]

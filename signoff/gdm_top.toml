@@ -24,6 +24,14 @@ lef  = "build/gdm_channel/views/gdm_channel.lef"
 gds  = "build/gdm_channel/final/gdm_channel.gds"
 lib  = { slow = "build/gdm_channel/views/gdm_channel_slow.lib", typical = "build/gdm_channel/views/gdm_channel_typical.lib", fast = "build/gdm_channel/views/gdm_channel_fast.lib" }
 
+# Scan flip-flops, chains and their ports are added by the flow after the
+# floorplan; functional comparison holds the scan controls low.
+[[inserted]]
+hold  = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "full scan is stitched after the floorplan and global placement; the RTL declares the ports with the outputs tied low"
+
 [[mode]]
 name = "func"
 sdc  = ["constraints/gdm_top.func.sdc"]

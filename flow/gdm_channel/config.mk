@@ -53,9 +53,23 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
+export PRE_CTS_TCL       = flow/pre_cts.tcl
+# SLVT tree buffers keep the insertion within the partition's 230 ps, which
+# the LVT tree missed by 11 ps at SS once extracted.
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = flow/post_cts.tcl
 # Hold is repaired 10 ps past its limit, for what flat timing across the
 # levels loses against a block timed alone.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT   = 100
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------

@@ -58,3 +58,39 @@ foreach {role x orientation} $places {
   place_macro -macro_name [$inst getName] -location [list $x $row_y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
+
+# ---------------------------------------------------------------------------
+# Pin channels
+# ---------------------------------------------------------------------------
+# About 400 macro pins face each pair's channel, and the resident-row buses
+# enter the south edge below it. Global routing overflowed in the channels
+# and at their mouths once placement had filled them with logic, so global
+# placement keeps logic out of the channels and their mouths. The blockages
+# are soft, because the rows' end caps and taps stand in them.
+set block [ord::get_db_block]
+set macro_height 28.0
+set mouth 6.0
+foreach side {-1 1} {
+  set centre [expr {$middle + $side * $pair_offset}]
+  set x0 [ord::microns_to_dbu [expr {$centre - $channel / 2.0}]]
+  set x1 [ord::microns_to_dbu [expr {$centre + $channel / 2.0}]]
+  set y0 [ord::microns_to_dbu $row_y]
+  set y1 [ord::microns_to_dbu [expr {$row_y + $macro_height}]]
+  set channel_blockage [odb::dbBlockage_create $block $x0 $y0 $x1 $y1]
+  $channel_blockage setSoft
+
+  set x0 [ord::microns_to_dbu [expr {$centre - $channel / 2.0 - $mouth}]]
+  set x1 [ord::microns_to_dbu [expr {$centre + $channel / 2.0 + $mouth}]]
+  set south [odb::dbBlockage_create $block $x0 [$core yMin] $x1 $y0]
+  $south setSoft
+  set north [odb::dbBlockage_create $block $x0 $y1 $x1 [ord::microns_to_dbu [expr {$row_y + $macro_height + $mouth}]]]
+  $north setSoft
+}
+
+# The resident-row read buses of the west and east groups meet under the
+# mask macro, where the middle pins also enter, so the band below it keeps
+# room for their wires.
+set x0 [ord::microns_to_dbu [expr {$middle - $macro_width / 2.0 - $mouth}]]
+set x1 [ord::microns_to_dbu [expr {$middle + $macro_width / 2.0 + $mouth}]]
+set crossing [odb::dbBlockage_create $block $x0 [$core yMin] $x1 [ord::microns_to_dbu $row_y]]
+$crossing setSoft

@@ -56,9 +56,27 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
+# The hook builds the ck_core trunk and branches and hands the tree builder
+# its nets (CTS_ARGS).
+export PRE_CTS_TCL       = flow/gdm_top/clock.tcl
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = flow/post_cts.tcl
 # Hold is repaired 10 ps past its limit, for what flat timing across the
 # levels loses against a block timed alone.
 export HOLD_SLACK_MARGIN = 10
 export TNS_END_PERCENT   = 100
+
+# ---------------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------------
+export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
+export SKIP_REPORT_METRICS  = 1
+
+# ---------------------------------------------------------------------------
+# Finishing
+# ---------------------------------------------------------------------------
+# The platform gives M8 and M9 no resistance, which stops the final drop
+# analysis; these are the extraction rules' values.
+export PRE_FINAL_REPORT_TCL = flow/gdm_top/final.tcl

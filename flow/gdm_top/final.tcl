@@ -1,0 +1,6 @@
+# ============================================================================
+# final.tcl : resistance of the bump mesh layers
+# ============================================================================
+
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3

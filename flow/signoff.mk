@@ -1,0 +1,111 @@
+# ============================================================================
+# signoff.mk : own checks across levels and the whole sign-off
+# ============================================================================
+
+ff_libs = $(foreach vt,$(1), \
+  $(ASAP7_LIB)/asap7sc7p5t_AO_$(vt)_FF_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_FF_nldm_220122.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_OA_$(vt)_FF_nldm_211120.lib.gz \
+  $(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_FF_nldm_220123.lib \
+  $(ASAP7_LIB)/asap7sc7p5t_SIMPLE_$(vt)_FF_nldm_211120.lib.gz)
+
+MACRO_LIBS_ALL = $(ASAP7_LIB)/fakeregfile_64x64.lib $(ASAP7_LIB)/fakeram7_256x256.lib
+FLAT_LIBS_slow = $(SYNTH_STD_LIBS) $(MACRO_LIBS_ALL)
+FLAT_LIBS_fast = $(strip $(call ff_libs,LVT RVT SLVT)) $(MACRO_LIBS_ALL)
+
+CHECKS_DIR = $(GDM_BUILD)/checks
+
+# Limits of the specification
+CLOCK_INSERTION_gdm_channel = 230
+CLOCK_INSERTION_gdm_top     = 600
+CLOCK_SPREAD_LIMIT_PS       = 100
+# A measured offset may differ from its row by this much.
+CLOCK_OFFSET_TOLERANCE_PS   = 25
+
+# $(1) level
+flat_inputs = FLAT_LEVEL=$(1) \
+  FLAT_CHANNEL_NETLIST=$(gdm_channel_DIR)/final/gdm_channel.v FLAT_CHANNEL_SPEF=$(gdm_channel_DIR)/final/gdm_channel.spef \
+  FLAT_TOP_NETLIST=$(gdm_top_DIR)/final/gdm_top.v FLAT_TOP_SPEF=$(gdm_top_DIR)/final/gdm_top.spef
+
+# ---------------------------------------------------------------------------
+# Flat timing, every level, mode and corner
+# ---------------------------------------------------------------------------
+# $(1) level, $(2) mode, $(3) corner
+define flat_timing_rule
+$(CHECKS_DIR)/flat_timing_$(1)_$(2)_$(3).txt: FORCE
+	@mkdir -p $$(@D)
+	@$$(call flat_inputs,$(1)) FLAT_MODE=$(2) FLAT_CORNER=$(3) FLAT_LIBS="$$(FLAT_LIBS_$(3))" \
+	  FLAT_SDC=constraints/$(1).$(2).sdc FLAT_REPORT=$$@ \
+	  $$(PNR_EXE) -exit -no_init -threads $$(FLOW_THREADS) scripts/flat_timing.tcl > $$(@:.txt=.log) 2>&1 || \
+	  { tail -20 $$(@:.txt=.log); echo "FAIL flat timing $(1) $(2) $(3): the script stopped"; exit 1; }
+	@grep -E '^(setup|hold|RESULT)' $$@ | sed 's/^/$(1) $(2) $(3): /'
+	@grep -q "^RESULT PASS" $$@
+endef
+
+FLAT_TIMING_REPORTS =
+$(foreach level,$(LEVELS),$(foreach mode,func shift,$(foreach corner,slow fast, \
+  $(eval $(call flat_timing_rule,$(level),$(mode),$(corner))) \
+  $(eval FLAT_TIMING_REPORTS += $(CHECKS_DIR)/flat_timing_$(level)_$(mode)_$(corner).txt))))
+
+# ---------------------------------------------------------------------------
+# Clock insertion, spread and the skew schedule
+# ---------------------------------------------------------------------------
+# $(1) level, $(2) corner
+define clock_tree_rule
+$(CHECKS_DIR)/clock_tree_$(1)_$(2).txt: FORCE
+	@mkdir -p $$(@D)
+	@$$(call flat_inputs,$(1)) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" \
+	  FLAT_SDC=constraints/$(1).func.sdc CLOCK_SCHEDULE=constraints/skew_schedule.tsv CLOCK_REPORT=$$@ \
+	  CLOCK_INSERTION_LIMIT_PS=$$(CLOCK_INSERTION_$(1)) CLOCK_SPREAD_LIMIT_PS=$$(CLOCK_SPREAD_LIMIT_PS) \
+	  CLOCK_OFFSET_TOLERANCE_PS=$$(CLOCK_OFFSET_TOLERANCE_PS) \
+	  $$(PNR_EXE) -exit -no_init -threads $$(FLOW_THREADS) scripts/clock_tree.tcl > $$(@:.txt=.log) 2>&1 || \
+	  { tail -20 $$(@:.txt=.log); echo "FAIL clock tree $(1) $(2): the script stopped"; exit 1; }
+	@sed 's/^/$(1) $(2): /' $$@
+	@grep -q "^RESULT PASS" $$@
+endef
+
+CLOCK_TREE_REPORTS =
+$(foreach level,$(LEVELS),$(foreach corner,slow fast, \
+  $(eval $(call clock_tree_rule,$(level),$(corner))) \
+  $(eval CLOCK_TREE_REPORTS += $(CHECKS_DIR)/clock_tree_$(level)_$(corner).txt)))
+
+.PHONY: flat-timing clock-tree
+flat-timing:
+	status=0; for report in $(FLAT_TIMING_REPORTS); do $(MAKE) --no-print-directory $$report || status=1; done; exit $$status
+
+clock-tree:
+	status=0; for report in $(CLOCK_TREE_REPORTS); do $(MAKE) --no-print-directory $$report || status=1; done; exit $$status
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+# A schedule row that the tree does not hold, and constraints that no layout
+# meets, must each fail their check.
+.PHONY: own-checks-bad clock-tree-bad flat-timing-bad
+own-checks-bad: clock-tree-bad flat-timing-bad
+
+clock-tree-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "STG" {$$4 = 120} {print}' constraints/skew_schedule.tsv > $(CHECKS_DIR)/bad/skew_schedule.tsv
+	@if $(call flat_inputs,gdm_channel) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	     FLAT_SDC=constraints/gdm_channel.func.sdc CLOCK_SCHEDULE=$(CHECKS_DIR)/bad/skew_schedule.tsv \
+	     CLOCK_REPORT=$(CHECKS_DIR)/bad/clock_tree.txt CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_gdm_channel) \
+	     CLOCK_SPREAD_LIMIT_PS=$(CLOCK_SPREAD_LIMIT_PS) CLOCK_OFFSET_TOLERANCE_PS=$(CLOCK_OFFSET_TOLERANCE_PS) \
+	     $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) scripts/clock_tree.tcl > $(CHECKS_DIR)/bad/clock_tree.log 2>&1 \
+	   && grep -q '^RESULT PASS' $(CHECKS_DIR)/bad/clock_tree.txt; then \
+	  echo "FAIL: the clock tree check passed a schedule row of 120 ps that the tree does not hold"; exit 1; \
+	fi
+	grep '^FAIL STG' $(CHECKS_DIR)/bad/clock_tree.txt
+	@echo "PASS: the clock tree check refused the altered schedule"
+
+flat-timing-bad:
+	@mkdir -p $(CHECKS_DIR)/bad
+	printf 'source constraints/gdm_channel.func.sdc\nset_clock_uncertainty -setup 800 [get_clocks ck_core]\n' > $(CHECKS_DIR)/bad/tight.sdc
+	@if $(call flat_inputs,gdm_channel) FLAT_MODE=func FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
+	     FLAT_SDC=$(CHECKS_DIR)/bad/tight.sdc FLAT_REPORT=$(CHECKS_DIR)/bad/flat_timing.txt \
+	     $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) scripts/flat_timing.tcl > $(CHECKS_DIR)/bad/flat_timing.log 2>&1 \
+	   && grep -q '^RESULT PASS' $(CHECKS_DIR)/bad/flat_timing.txt; then \
+	  echo "FAIL: flat timing passed 800 ps of setup uncertainty"; exit 1; \
+	fi
+	grep '^setup' $(CHECKS_DIR)/bad/flat_timing.txt
+	@echo "PASS: flat timing refused the tightened constraints"
