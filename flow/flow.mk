@@ -239,7 +239,7 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-final-image
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -255,6 +255,13 @@ $(1)-image: $(1)-place
 	  $$(OPENROAD) -exit -no_init flow/layout_image.tcl > $$($(1)_DIR)/place/image.log 2>&1
 	convert $$($(1)_DIR)/place/$(1)_full.png -resize 1200x -colors 64 $$($(1)_DIR)/place/$(1).png
 	@echo "picture in $$($(1)_DIR)/place/$(1).png"
+
+$(1)-final-image: $(1)-final
+	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) IMAGE_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
+	  IMAGE_DEF=$$($(1)_DIR)/final/$(1).def IMAGE_PNG=$$($(1)_DIR)/final/$(1)_full.png \
+	  $$(OPENROAD) -exit -no_init flow/layout_image.tcl > $$($(1)_DIR)/final/image.log 2>&1
+	convert $$($(1)_DIR)/final/$(1)_full.png -resize 1200x -colors 64 $$($(1)_DIR)/final/$(1).png
+	@echo "picture in $$($(1)_DIR)/final/$(1).png"
 
 $(1)-check-floorplan: $(1)-place
 	CHECK_LEVEL=$(1) CHECK_STAGE=place CHECK_DEF=$$($(1)_DIR)/place/$(1).def CHECK_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \

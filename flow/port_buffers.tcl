@@ -10,6 +10,17 @@ set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clocks {ck_core ck_host ck_apb}
 set added 0
 
+# A port wired straight to a hardened block's pin meets that block's own
+# port buffer, so it needs none at this level.
+proc block_only {net} {
+  foreach iterm [$net getITerms] {
+    if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc buffer_only {net} {
   set iterms [$net getITerms]
   if {[llength $iterms] != 1} {
@@ -24,6 +35,9 @@ foreach bterm [$block getBTerms] {
     continue
   }
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
+    continue
+  }
+  if {[block_only $net]} {
     continue
   }
   if {[buffer_only $net]} {

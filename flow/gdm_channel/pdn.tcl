@@ -15,12 +15,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Core grid
 # ---------------------------------------------------------------------------
 # The M6 straps are the partition's supply pins, which the top's M7 straps
-# cross. M5 straps at 4.32 um keep the drop of the cell rails under the
-# partition's 1% share and take 7% of the M5 tracks.
+# cross. At 4.32 um the M5 straps left a staging macro 1.06% below the supply
+# (its 2 mW enter through its M4 rails), so they stand at 2.16 um, which
+# keeps the drop under the partition's 1% share for 14% of the M5 tracks.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.16 -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
