@@ -380,13 +380,13 @@ The request is held until ``ld_grant``. In the cycle of the grant the
 partition drives ``rr_ce`` and ``rr_addr`` of the bank's macro with
 ``rr_we`` and ``rr_ld_sel`` equal to ``ld_write``, and the top drives the
 load word to that macro. Unload data is on ``rr_rdata`` in the next cycle.
-The top changes the request only after it has seen the grant, and the
-partition ignores ``ld_req`` in the cycle after a grant. The partition
-registers the request, so the grant comes 3 cycles after ``ld_req`` rises,
-or 4 when a read holds the macro's slot. On each macro, reads are served
-first, then a load or unload access, then commits. The engine spaces its
-requests at least 8 cycles apart, so a commit loses at most one slot in
-eight.
+The top registers ``ld_grant`` before it acts on it, so it changes the
+request two cycles after the grant, and the partition ignores ``ld_req`` in
+the cycle after a grant. The partition registers the request, so the grant
+comes 3 cycles after ``ld_req`` rises, or 4 when a read holds the macro's
+slot. On each macro, reads are served first, then a load or unload access,
+then commits. The engine spaces its requests at least 8 cycles apart, so a
+commit loses at most one slot in eight.
 
 6.3 Row table
 -------------
@@ -577,8 +577,9 @@ Offset             Name             Access  Fields (reset value)
 =================  ===============  ======  ==============================================
 
 ROWSTATE encodes empty as 0, loading 1, ready 2, dirty 3 and unloading 4.
-A new value of a RW field is used by every command checked from the cycle
-after the core applies it.
+A new value of a RW field reaches each partition through two registers, so
+it is used by every command checked from the third cycle after the core
+applies it.
 
 9. Scan
 =======

@@ -80,9 +80,10 @@ its reset through its data input, because ASAP7 has no scan flip-flop with an
 asynchronous reset. Only the synchronizers' own flip-flops have an
 asynchronous reset, and they stay off the scan chains.
 
-The partition receives ``rst_core_n`` already synchronized. Its distribution
-from the south strip to the four partitions is an ordinary ``ck_core`` path of
-one cycle, buffered as a tree and signed off like any other. The effect of
+The partition receives ``rst_core_n`` already synchronized. Each partition
+has its own copies of the two plain flip-flops, one in the south strip and one
+beside the partition, so the distribution is two ordinary ``ck_core`` paths of
+one cycle, signed off like any other. The effect of
 each reset alone and the release latency are given in the Ohio-GDM Interface
 Specification, section 2.
 

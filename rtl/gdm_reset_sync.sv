@@ -5,7 +5,9 @@
 module gdm_reset_sync (
   input  logic clk,
   input  logic rst_in_n,
-  output logic rst_out_n
+  output logic rst_out_n,
+  output logic rst_stage_n,
+  output logic rst_sync_n
 );
 
   logic sync1;
@@ -32,6 +34,11 @@ module gdm_reset_sync (
     hold2 <= hold1;
   end
 
+  // A unit away from the synchronizer takes rst_stage_n into its own copy
+  // of hold2, and a unit across the die takes rst_sync_n into its own copies
+  // of both stages. Either way the edge count of the reset is kept.
   assign rst_out_n = hold2;
+  assign rst_stage_n = hold1;
+  assign rst_sync_n = sync2;
 
 endmodule

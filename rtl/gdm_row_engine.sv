@@ -19,10 +19,10 @@ module gdm_row_engine (
   output logic               ld_write,
   output logic [3:0]         ld_bank,
   output logic [5:0]         ld_col,
-  input  logic [3:0]         ld_grant,
+  input  logic [3:0]         ld_grant,   // one cycle after the partition's grant
 
-  // resident-row macros, index 4 * channel + bank group
-  input  logic [15:0][255:0] macro_rdata,
+  // unload words of the channels, load word to them
+  input  logic [3:0][255:0]  unload_words,
   output logic [255:0]       load_word,
 
   // receive FIFO, read side
@@ -178,8 +178,8 @@ module gdm_row_engine (
   // ---------------------------------------------------------------------------
 
   // Requests start at least eight cycles apart. An unload word is asked for
-  // only when the capture register is free, so it can always take the macro
-  // output in the cycle after the grant.
+  // only when the capture register is free, so it can always take the
+  // channel's word two cycles after the partition's grant.
   assign spacing_done = (spacing == 3'd7);
   assign request_active = |ld_req;
   assign grant = request_active & ld_grant[channel];
@@ -214,6 +214,9 @@ module gdm_row_engine (
   // unload capture and transmit framing
   // ---------------------------------------------------------------------------
 
+  // The channel's own register takes the macro word in the cycle after the
+  // partition's grant, beside its macros, and the capture register takes it
+  // one cycle later. The other channels' words are zero then.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       capture_pending <= 1'b0;
@@ -239,7 +242,7 @@ module gdm_row_engine (
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_word <= macro_rdata[{channel, bank[3:2]}];
+    capture_word <= unload_words[0] | unload_words[1] | unload_words[2] | unload_words[3];
   end
 
   assign header = {unload ? UNLOAD : LOAD_REQ, channel, bank, row, 102'd0};

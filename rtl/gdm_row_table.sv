@@ -40,6 +40,7 @@ module gdm_row_table (
 
   localparam logic [2:0] SCAN        = 3'd0;
   localparam logic [2:0] SELECT      = 3'd1;
+  localparam logic [2:0] CHOOSE      = 3'd6;
   localparam logic [2:0] FETCH       = 3'd2;
   localparam logic [2:0] ISSUE       = 3'd3;
   localparam logic [2:0] WAIT_UNLOAD = 3'd4;
@@ -54,13 +55,11 @@ module gdm_row_table (
   logic [63:0]       need;
   logic [3:0]        write_q;
   logic [3:0][3:0]   write_bank_q;
+  logic              scanning;
   logic              start;
   logic              unload_finished;
   logic              load_finished;
   logic              abort;
-  logic              state_write;
-  logic [2:0]        state_next;
-  logic              load_start;
   logic              select_entry;
   logic [5:0]        read_select;
   logic              read_taken;
@@ -68,6 +67,10 @@ module gdm_row_table (
   logic              group_taken;
   logic [3:0][2:0]   group_state;
   logic [3:0][11:0]  group_row;
+  logic [5:0]        choice_bank;
+  logic              choice_taken;
+  logic [2:0]        choice_state;
+  logic [11:0]       choice_row;
   logic [5:0]        data_bank;
   logic              data_taken;
   logic [2:0]        read_state;
@@ -79,27 +82,11 @@ module gdm_row_table (
 
   // One bank is looked at per cycle in round-robin order. The pointer stays
   // on the bank for the whole swap.
-  assign start = (phase == SCAN) & link_active & need[pointer];
+  assign scanning = (phase == SCAN) & link_active;
+  assign start = scanning & need[pointer];
   assign unload_finished = (phase == WAIT_UNLOAD) & link_active & unload_done;
   assign load_finished = (phase == WAIT_LOAD) & link_active & load_done;
   assign abort = (phase != SCAN) & ~link_active;
-
-  always_comb begin
-    state_write = 1'b1;
-    load_start = 1'b0;
-    state_next = READY;
-    if (abort) begin
-      state_next = transfer_unload ? DIRTY : EMPTY;
-    end else if (start) begin
-      state_next = dirty[pointer] ? UNLOADING : LOADING;
-      load_start = ~dirty[pointer];
-    end else if (unload_finished) begin
-      state_next = need[pointer] ? LOADING : READY;
-      load_start = need[pointer];
-    end else if (!load_finished) begin
-      state_write = 1'b0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -119,6 +106,9 @@ module gdm_row_table (
           end
         end
         SELECT: begin
+          phase <= CHOOSE;
+        end
+        CHOOSE: begin
           phase <= FETCH;
         end
         FETCH: begin
@@ -179,16 +169,39 @@ module gdm_row_table (
     logic        usable;
     logic        resident_valid;
     logic        write_hit;
+    logic        state_write;
+    logic [2:0]  state_next;
+    logic        load_start;
 
     assign selected[b] = (pointer == b);
     assign usable = (state == READY) | (state == DIRTY);
     assign resident_valid = usable | (state == UNLOADING);
     assign write_hit = write_q[b / 16] & (write_bank_q[b / 16] == 4'(b % 16));
 
+    // The next state is formed in each bank from its own need and dirty
+    // bits, so the pointer's choice of a bank is not carried back across
+    // the strip to the 64 states in the same cycle.
+    always_comb begin
+      state_write = selected[b];
+      load_start = 1'b0;
+      state_next = READY;
+      if (abort) begin
+        state_next = transfer_unload ? DIRTY : EMPTY;
+      end else if (scanning && need[b]) begin
+        state_next = dirty[b] ? UNLOADING : LOADING;
+        load_start = selected[b] & ~dirty[b];
+      end else if (unload_finished) begin
+        state_next = need[b] ? LOADING : READY;
+        load_start = selected[b] & need[b];
+      end else if (!load_finished) begin
+        state_write = 1'b0;
+      end
+    end
+
     // resident row, taken from the open row when a load starts
     gdm_clock_gate u_resident_gate (
       .clk         (clk),
-      .enable      (load_start && selected[b]),
+      .enable      (load_start),
       .test_enable (test_enable),
       .gated_clk   (resident_clk)
     );
@@ -201,7 +214,7 @@ module gdm_row_table (
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         state <= EMPTY;
-      end else if (state_write && selected[b]) begin
+      end else if (state_write) begin
         state <= state_next;
       end else if (write_hit && (state == READY)) begin
         state <= DIRTY;
@@ -237,9 +250,10 @@ module gdm_row_table (
   // ---------------------------------------------------------------------------
 
   // The swap takes the port for one cycle to read the row of the bank it
-  // serves. The 64-way mux is split by channel over two registered stages,
-  // and each stage carries the bank it holds, so a ROWSTATE read waits until
-  // rowstate_valid shows its own bank. An empty bank reads its row as zero.
+  // serves. The 64-way mux is split over three registered stages: the bank
+  // within each channel, the channel across the strip, then the row of an
+  // empty bank is read as zero. Each stage carries the bank it holds, so a
+  // ROWSTATE read waits until rowstate_valid shows its own bank.
   assign select_entry = start | (unload_finished & need[pointer]);
 
   always_ff @(posedge clk) begin
@@ -248,6 +262,8 @@ module gdm_row_table (
       read_taken <= 1'b0;
       group_bank <= 6'd0;
       group_taken <= 1'b1;
+      choice_bank <= 6'd0;
+      choice_taken <= 1'b1;
       data_bank <= 6'd0;
       data_taken <= 1'b1;
     end else begin
@@ -255,8 +271,10 @@ module gdm_row_table (
       read_taken <= select_entry;
       group_bank <= read_select;
       group_taken <= read_taken;
-      data_bank <= group_bank;
-      data_taken <= group_taken;
+      choice_bank <= group_bank;
+      choice_taken <= group_taken;
+      data_bank <= choice_bank;
+      data_taken <= choice_taken;
     end
   end
 
@@ -267,8 +285,13 @@ module gdm_row_table (
     end
   end
 
-  assign read_state = group_state[group_bank[5:4]];
-  assign read_row = (read_state == EMPTY) ? 12'd0 : group_row[group_bank[5:4]];
+  always_ff @(posedge clk) begin
+    choice_state <= group_state[group_bank[5:4]];
+    choice_row <= group_row[group_bank[5:4]];
+  end
+
+  assign read_state = choice_state;
+  assign read_row = (choice_state == EMPTY) ? 12'd0 : choice_row;
 
   always_ff @(posedge clk) begin
     rowstate_data <= {read_state, read_row};

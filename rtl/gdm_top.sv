@@ -73,6 +73,13 @@ module gdm_top (
 
   // resets
   logic core_reset_n;
+  logic core_reset_stage_n;
+  logic core_reset_sync_n;
+  logic row_table_reset_n;
+  logic core_regs_reset_n;
+  logic host_reset_core_stage_n;
+  logic row_table_link_n;
+  logic engine_link_n;
   logic host_reset_n;
   logic apb_reset_n;
   logic core_reset_host_n;
@@ -95,6 +102,7 @@ module gdm_top (
   logic [CHANNELS-1:0][1023:0] rr_rdata;
   logic [15:0][255:0]          macro_wdata;
   logic [15:0][255:0]          macro_rdata;
+  logic [CHANNELS-1:0][255:0]  unload_words;
 
   // load and unload access
   logic [CHANNELS-1:0]         ld_req;
@@ -102,6 +110,7 @@ module gdm_top (
   logic [3:0]                  ld_bank;
   logic [5:0]                  ld_col;
   logic [CHANNELS-1:0]         ld_grant;
+  logic [CHANNELS-1:0]         ld_grant_seen;
   logic [255:0]                load_word;
 
   // row table
@@ -138,6 +147,24 @@ module gdm_top (
   logic [CHANNELS-1:0][15:0]   sts_inject_count;
   logic [CHANNELS-1:0][7:0]    sts_occupancy;
 
+  // configuration and status beside each partition
+  logic [CHANNELS-1:0]         channel_reset_n;
+  logic [CHANNELS-1:0][6:0]    channel_window;
+  logic [CHANNELS-1:0][10:0]   channel_trcd;
+  logic [CHANNELS-1:0][5:0]    channel_trp;
+  logic [CHANNELS-1:0][6:0]    channel_tras;
+  logic [CHANNELS-1:0][2:0]    channel_tccdl;
+  logic [CHANNELS-1:0][3:0]    channel_twrm;
+  logic [CHANNELS-1:0]         channel_inj_enable;
+  logic [CHANNELS-1:0][7:0]    channel_inj_period;
+  logic [CHANNELS-1:0][7:0]    channel_inj_bit;
+  logic [CHANNELS-1:0]         channel_clear;
+  logic [CHANNELS-1:0][15:0]   status_viol_count;
+  logic [CHANNELS-1:0][15:0]   status_notready_count;
+  logic [CHANNELS-1:0][15:0]   status_overflow_count;
+  logic [CHANNELS-1:0][15:0]   status_inject_count;
+  logic [CHANNELS-1:0][7:0]    status_occupancy;
+
   // host link and crossing FIFOs
   logic                        receive_write_valid;
   logic [127:0]                receive_write_data;
@@ -170,52 +197,73 @@ module gdm_top (
   // ===========================================================================
 
   gdm_reset_sync u_core_reset (
-    .clk       (ck_core),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (core_reset_n)
+    .clk         (ck_core),
+    .rst_in_n    (rst_core_n),
+    .rst_out_n   (core_reset_n),
+    .rst_stage_n (core_reset_stage_n),
+    .rst_sync_n  (core_reset_sync_n)
   );
 
   gdm_reset_sync u_host_reset (
-    .clk       (ck_host),
-    .rst_in_n  (rst_host_n),
-    .rst_out_n (host_reset_n)
+    .clk         (ck_host),
+    .rst_in_n    (rst_host_n),
+    .rst_out_n   (host_reset_n),
+    .rst_stage_n (),
+    .rst_sync_n  ()
   );
 
   gdm_reset_sync u_apb_reset (
-    .clk       (ck_apb),
-    .rst_in_n  (rst_apb_n),
-    .rst_out_n (apb_reset_n)
+    .clk         (ck_apb),
+    .rst_in_n    (rst_apb_n),
+    .rst_out_n   (apb_reset_n),
+    .rst_stage_n (),
+    .rst_sync_n  ()
   );
 
   // A core reset also restarts the host end of the link.
   gdm_reset_sync u_core_reset_host (
-    .clk       (ck_host),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (core_reset_host_n)
+    .clk         (ck_host),
+    .rst_in_n    (rst_core_n),
+    .rst_out_n   (core_reset_host_n),
+    .rst_stage_n (),
+    .rst_sync_n  ()
   );
 
   // A host reset also clears the core end of the link.
   gdm_reset_sync u_host_reset_core (
-    .clk       (ck_core),
-    .rst_in_n  (rst_host_n),
-    .rst_out_n (host_reset_core_n)
+    .clk         (ck_core),
+    .rst_in_n    (rst_host_n),
+    .rst_out_n   (host_reset_core_n),
+    .rst_stage_n (host_reset_core_stage_n),
+    .rst_sync_n  ()
   );
 
   // The APB side takes the core reset from the pin, so that even a core
   // reset shorter than one ck_apb cycle ends an access that is waiting.
   gdm_reset_sync u_core_reset_apb (
-    .clk       (ck_apb),
-    .rst_in_n  (rst_core_n),
-    .rst_out_n (core_ready_apb)
+    .clk         (ck_apb),
+    .rst_in_n    (rst_core_n),
+    .rst_out_n   (core_ready_apb),
+    .rst_stage_n (),
+    .rst_sync_n  ()
   );
 
   // An APB reset abandons a register access that the core has not yet
   // performed.
   gdm_reset_sync u_apb_reset_core (
-    .clk       (ck_core),
-    .rst_in_n  (rst_apb_n),
-    .rst_out_n (apb_active_core)
+    .clk         (ck_core),
+    .rst_in_n    (rst_apb_n),
+    .rst_out_n   (apb_active_core),
+    .rst_stage_n (),
+    .rst_sync_n  ()
   );
+
+  // The row table and the core registers each take their own copy of the
+  // last core reset stage, since one net to both spans the strip.
+  always_ff @(posedge ck_core) begin
+    row_table_reset_n <= core_reset_stage_n;
+    core_regs_reset_n <= core_reset_stage_n;
+  end
 
   // ---------------------------------------------------------------------------
   // link reset
@@ -252,13 +300,21 @@ module gdm_top (
   // core end enters reset on the same edge count as the host end.
   assign link_core_reset_n = core_reset_n & host_reset_core_n & link_core_active;
 
+  // The row table and the engine each take a copy of link_core_reset_n
+  // formed from the inputs of its three registers, so it equals
+  // link_core_reset_n in every cycle.
+  always_ff @(posedge ck_core) begin
+    row_table_link_n <= core_reset_stage_n & host_reset_core_stage_n & link_down_seen & link_host_seen;
+    engine_link_n <= core_reset_stage_n & host_reset_core_stage_n & link_down_seen & link_host_seen;
+  end
+
   // ===========================================================================
   // Channel partitions
   // ===========================================================================
 
   gdm_channel u_ch0 (
     .ck_core            (ck_core),
-    .rst_core_n         (core_reset_n),
+    .rst_core_n         (channel_reset_n[0]),
     .phy_ca             (phy0_ca),
     .phy_wdata          (phy0_wdata),
     .phy_wdbi           (phy0_wdbi),
@@ -282,16 +338,16 @@ module gdm_top (
     .row_wr_bank        (row_wr_bank[0]),
     .row_old_busy       (row_old_busy[0]),
     .row_ready          (row_ready[0]),
-    .cfg_window         (cfg_window),
-    .cfg_trcd           (cfg_trcd),
-    .cfg_trp            (cfg_trp),
-    .cfg_tras           (cfg_tras),
-    .cfg_tccdl          (cfg_tccdl),
-    .cfg_twrm           (cfg_twrm),
-    .cfg_inj_enable     (cfg_inj_enable[0]),
-    .cfg_inj_period     (cfg_inj_period),
-    .cfg_inj_bit        (cfg_inj_bit),
-    .cfg_clear          (cfg_clear),
+    .cfg_window         (channel_window[0]),
+    .cfg_trcd           (channel_trcd[0]),
+    .cfg_trp            (channel_trp[0]),
+    .cfg_tras           (channel_tras[0]),
+    .cfg_tccdl          (channel_tccdl[0]),
+    .cfg_twrm           (channel_twrm[0]),
+    .cfg_inj_enable     (channel_inj_enable[0]),
+    .cfg_inj_period     (channel_inj_period[0]),
+    .cfg_inj_bit        (channel_inj_bit[0]),
+    .cfg_clear          (channel_clear[0]),
     .sts_viol_count     (sts_viol_count[0]),
     .sts_notready_count (sts_notready_count[0]),
     .sts_overflow_count (sts_overflow_count[0]),
@@ -305,7 +361,7 @@ module gdm_top (
 
   gdm_channel u_ch1 (
     .ck_core            (ck_core),
-    .rst_core_n         (core_reset_n),
+    .rst_core_n         (channel_reset_n[1]),
     .phy_ca             (phy1_ca),
     .phy_wdata          (phy1_wdata),
     .phy_wdbi           (phy1_wdbi),
@@ -329,16 +385,16 @@ module gdm_top (
     .row_wr_bank        (row_wr_bank[1]),
     .row_old_busy       (row_old_busy[1]),
     .row_ready          (row_ready[1]),
-    .cfg_window         (cfg_window),
-    .cfg_trcd           (cfg_trcd),
-    .cfg_trp            (cfg_trp),
-    .cfg_tras           (cfg_tras),
-    .cfg_tccdl          (cfg_tccdl),
-    .cfg_twrm           (cfg_twrm),
-    .cfg_inj_enable     (cfg_inj_enable[1]),
-    .cfg_inj_period     (cfg_inj_period),
-    .cfg_inj_bit        (cfg_inj_bit),
-    .cfg_clear          (cfg_clear),
+    .cfg_window         (channel_window[1]),
+    .cfg_trcd           (channel_trcd[1]),
+    .cfg_trp            (channel_trp[1]),
+    .cfg_tras           (channel_tras[1]),
+    .cfg_tccdl          (channel_tccdl[1]),
+    .cfg_twrm           (channel_twrm[1]),
+    .cfg_inj_enable     (channel_inj_enable[1]),
+    .cfg_inj_period     (channel_inj_period[1]),
+    .cfg_inj_bit        (channel_inj_bit[1]),
+    .cfg_clear          (channel_clear[1]),
     .sts_viol_count     (sts_viol_count[1]),
     .sts_notready_count (sts_notready_count[1]),
     .sts_overflow_count (sts_overflow_count[1]),
@@ -352,7 +408,7 @@ module gdm_top (
 
   gdm_channel u_ch2 (
     .ck_core            (ck_core),
-    .rst_core_n         (core_reset_n),
+    .rst_core_n         (channel_reset_n[2]),
     .phy_ca             (phy2_ca),
     .phy_wdata          (phy2_wdata),
     .phy_wdbi           (phy2_wdbi),
@@ -376,16 +432,16 @@ module gdm_top (
     .row_wr_bank        (row_wr_bank[2]),
     .row_old_busy       (row_old_busy[2]),
     .row_ready          (row_ready[2]),
-    .cfg_window         (cfg_window),
-    .cfg_trcd           (cfg_trcd),
-    .cfg_trp            (cfg_trp),
-    .cfg_tras           (cfg_tras),
-    .cfg_tccdl          (cfg_tccdl),
-    .cfg_twrm           (cfg_twrm),
-    .cfg_inj_enable     (cfg_inj_enable[2]),
-    .cfg_inj_period     (cfg_inj_period),
-    .cfg_inj_bit        (cfg_inj_bit),
-    .cfg_clear          (cfg_clear),
+    .cfg_window         (channel_window[2]),
+    .cfg_trcd           (channel_trcd[2]),
+    .cfg_trp            (channel_trp[2]),
+    .cfg_tras           (channel_tras[2]),
+    .cfg_tccdl          (channel_tccdl[2]),
+    .cfg_twrm           (channel_twrm[2]),
+    .cfg_inj_enable     (channel_inj_enable[2]),
+    .cfg_inj_period     (channel_inj_period[2]),
+    .cfg_inj_bit        (channel_inj_bit[2]),
+    .cfg_clear          (channel_clear[2]),
     .sts_viol_count     (sts_viol_count[2]),
     .sts_notready_count (sts_notready_count[2]),
     .sts_overflow_count (sts_overflow_count[2]),
@@ -399,7 +455,7 @@ module gdm_top (
 
   gdm_channel u_ch3 (
     .ck_core            (ck_core),
-    .rst_core_n         (core_reset_n),
+    .rst_core_n         (channel_reset_n[3]),
     .phy_ca             (phy3_ca),
     .phy_wdata          (phy3_wdata),
     .phy_wdbi           (phy3_wdbi),
@@ -423,16 +479,16 @@ module gdm_top (
     .row_wr_bank        (row_wr_bank[3]),
     .row_old_busy       (row_old_busy[3]),
     .row_ready          (row_ready[3]),
-    .cfg_window         (cfg_window),
-    .cfg_trcd           (cfg_trcd),
-    .cfg_trp            (cfg_trp),
-    .cfg_tras           (cfg_tras),
-    .cfg_tccdl          (cfg_tccdl),
-    .cfg_twrm           (cfg_twrm),
-    .cfg_inj_enable     (cfg_inj_enable[3]),
-    .cfg_inj_period     (cfg_inj_period),
-    .cfg_inj_bit        (cfg_inj_bit),
-    .cfg_clear          (cfg_clear),
+    .cfg_window         (channel_window[3]),
+    .cfg_trcd           (channel_trcd[3]),
+    .cfg_trp            (channel_trp[3]),
+    .cfg_tras           (channel_tras[3]),
+    .cfg_tccdl          (channel_tccdl[3]),
+    .cfg_twrm           (channel_twrm[3]),
+    .cfg_inj_enable     (channel_inj_enable[3]),
+    .cfg_inj_period     (channel_inj_period[3]),
+    .cfg_inj_bit        (channel_inj_bit[3]),
+    .cfg_clear          (channel_clear[3]),
     .sts_viol_count     (sts_viol_count[3]),
     .sts_notready_count (sts_notready_count[3]),
     .sts_overflow_count (sts_overflow_count[3]),
@@ -449,13 +505,211 @@ module gdm_top (
   assign scan_out[19:16] = 4'd0;
 
   // ===========================================================================
+  // Channel registers
+  // ===========================================================================
+
+  // Each partition's reset, configuration and status pass one register in
+  // the south strip and one beside the partition, and its load and unload
+  // words one register beside its macros, so that every crossing of the die
+  // has a cycle of its own.
+  gdm_channel_regs u_regs_c0 (
+    .clk                  (ck_core),
+    .reset_sync_n         (core_reset_sync_n),
+    .rst_core_n           (channel_reset_n[0]),
+    .cfg_window           (cfg_window),
+    .cfg_trcd             (cfg_trcd),
+    .cfg_trp              (cfg_trp),
+    .cfg_tras             (cfg_tras),
+    .cfg_tccdl            (cfg_tccdl),
+    .cfg_twrm             (cfg_twrm),
+    .cfg_inj_enable       (cfg_inj_enable[0]),
+    .cfg_inj_period       (cfg_inj_period),
+    .cfg_inj_bit          (cfg_inj_bit),
+    .cfg_clear            (cfg_clear),
+    .cfg_window_q         (channel_window[0]),
+    .cfg_trcd_q           (channel_trcd[0]),
+    .cfg_trp_q            (channel_trp[0]),
+    .cfg_tras_q           (channel_tras[0]),
+    .cfg_tccdl_q          (channel_tccdl[0]),
+    .cfg_twrm_q           (channel_twrm[0]),
+    .cfg_inj_enable_q     (channel_inj_enable[0]),
+    .cfg_inj_period_q     (channel_inj_period[0]),
+    .cfg_inj_bit_q        (channel_inj_bit[0]),
+    .cfg_clear_q          (channel_clear[0]),
+    .sts_viol_count       (sts_viol_count[0]),
+    .sts_notready_count   (sts_notready_count[0]),
+    .sts_overflow_count   (sts_overflow_count[0]),
+    .sts_inject_count     (sts_inject_count[0]),
+    .sts_occupancy        (sts_occupancy[0]),
+    .sts_viol_count_q     (status_viol_count[0]),
+    .sts_notready_count_q (status_notready_count[0]),
+    .sts_overflow_count_q (status_overflow_count[0]),
+    .sts_inject_count_q   (status_inject_count[0]),
+    .sts_occupancy_q      (status_occupancy[0]),
+    .ld_req               (ld_req[0]),
+    .ld_write             (ld_write),
+    .ld_group             (ld_bank[3:2]),
+    .ld_grant             (ld_grant[0]),
+    .ld_grant_q           (ld_grant_seen[0]),
+    .load_word            (load_word),
+    .unload_word          (unload_words[0]),
+    .rr_ld_sel            (rr_ld_sel[0]),
+    .rr_wdata             (rr_wdata[0]),
+    .macro_wdata          (macro_wdata[3:0]),
+    .macro_rdata          (macro_rdata[3:0]),
+    .test_enable          (scan_en)
+  );
+
+  gdm_channel_regs u_regs_c1 (
+    .clk                  (ck_core),
+    .reset_sync_n         (core_reset_sync_n),
+    .rst_core_n           (channel_reset_n[1]),
+    .cfg_window           (cfg_window),
+    .cfg_trcd             (cfg_trcd),
+    .cfg_trp              (cfg_trp),
+    .cfg_tras             (cfg_tras),
+    .cfg_tccdl            (cfg_tccdl),
+    .cfg_twrm             (cfg_twrm),
+    .cfg_inj_enable       (cfg_inj_enable[1]),
+    .cfg_inj_period       (cfg_inj_period),
+    .cfg_inj_bit          (cfg_inj_bit),
+    .cfg_clear            (cfg_clear),
+    .cfg_window_q         (channel_window[1]),
+    .cfg_trcd_q           (channel_trcd[1]),
+    .cfg_trp_q            (channel_trp[1]),
+    .cfg_tras_q           (channel_tras[1]),
+    .cfg_tccdl_q          (channel_tccdl[1]),
+    .cfg_twrm_q           (channel_twrm[1]),
+    .cfg_inj_enable_q     (channel_inj_enable[1]),
+    .cfg_inj_period_q     (channel_inj_period[1]),
+    .cfg_inj_bit_q        (channel_inj_bit[1]),
+    .cfg_clear_q          (channel_clear[1]),
+    .sts_viol_count       (sts_viol_count[1]),
+    .sts_notready_count   (sts_notready_count[1]),
+    .sts_overflow_count   (sts_overflow_count[1]),
+    .sts_inject_count     (sts_inject_count[1]),
+    .sts_occupancy        (sts_occupancy[1]),
+    .sts_viol_count_q     (status_viol_count[1]),
+    .sts_notready_count_q (status_notready_count[1]),
+    .sts_overflow_count_q (status_overflow_count[1]),
+    .sts_inject_count_q   (status_inject_count[1]),
+    .sts_occupancy_q      (status_occupancy[1]),
+    .ld_req               (ld_req[1]),
+    .ld_write             (ld_write),
+    .ld_group             (ld_bank[3:2]),
+    .ld_grant             (ld_grant[1]),
+    .ld_grant_q           (ld_grant_seen[1]),
+    .load_word            (load_word),
+    .unload_word          (unload_words[1]),
+    .rr_ld_sel            (rr_ld_sel[1]),
+    .rr_wdata             (rr_wdata[1]),
+    .macro_wdata          (macro_wdata[7:4]),
+    .macro_rdata          (macro_rdata[7:4]),
+    .test_enable          (scan_en)
+  );
+
+  gdm_channel_regs u_regs_c2 (
+    .clk                  (ck_core),
+    .reset_sync_n         (core_reset_sync_n),
+    .rst_core_n           (channel_reset_n[2]),
+    .cfg_window           (cfg_window),
+    .cfg_trcd             (cfg_trcd),
+    .cfg_trp              (cfg_trp),
+    .cfg_tras             (cfg_tras),
+    .cfg_tccdl            (cfg_tccdl),
+    .cfg_twrm             (cfg_twrm),
+    .cfg_inj_enable       (cfg_inj_enable[2]),
+    .cfg_inj_period       (cfg_inj_period),
+    .cfg_inj_bit          (cfg_inj_bit),
+    .cfg_clear            (cfg_clear),
+    .cfg_window_q         (channel_window[2]),
+    .cfg_trcd_q           (channel_trcd[2]),
+    .cfg_trp_q            (channel_trp[2]),
+    .cfg_tras_q           (channel_tras[2]),
+    .cfg_tccdl_q          (channel_tccdl[2]),
+    .cfg_twrm_q           (channel_twrm[2]),
+    .cfg_inj_enable_q     (channel_inj_enable[2]),
+    .cfg_inj_period_q     (channel_inj_period[2]),
+    .cfg_inj_bit_q        (channel_inj_bit[2]),
+    .cfg_clear_q          (channel_clear[2]),
+    .sts_viol_count       (sts_viol_count[2]),
+    .sts_notready_count   (sts_notready_count[2]),
+    .sts_overflow_count   (sts_overflow_count[2]),
+    .sts_inject_count     (sts_inject_count[2]),
+    .sts_occupancy        (sts_occupancy[2]),
+    .sts_viol_count_q     (status_viol_count[2]),
+    .sts_notready_count_q (status_notready_count[2]),
+    .sts_overflow_count_q (status_overflow_count[2]),
+    .sts_inject_count_q   (status_inject_count[2]),
+    .sts_occupancy_q      (status_occupancy[2]),
+    .ld_req               (ld_req[2]),
+    .ld_write             (ld_write),
+    .ld_group             (ld_bank[3:2]),
+    .ld_grant             (ld_grant[2]),
+    .ld_grant_q           (ld_grant_seen[2]),
+    .load_word            (load_word),
+    .unload_word          (unload_words[2]),
+    .rr_ld_sel            (rr_ld_sel[2]),
+    .rr_wdata             (rr_wdata[2]),
+    .macro_wdata          (macro_wdata[11:8]),
+    .macro_rdata          (macro_rdata[11:8]),
+    .test_enable          (scan_en)
+  );
+
+  gdm_channel_regs u_regs_c3 (
+    .clk                  (ck_core),
+    .reset_sync_n         (core_reset_sync_n),
+    .rst_core_n           (channel_reset_n[3]),
+    .cfg_window           (cfg_window),
+    .cfg_trcd             (cfg_trcd),
+    .cfg_trp              (cfg_trp),
+    .cfg_tras             (cfg_tras),
+    .cfg_tccdl            (cfg_tccdl),
+    .cfg_twrm             (cfg_twrm),
+    .cfg_inj_enable       (cfg_inj_enable[3]),
+    .cfg_inj_period       (cfg_inj_period),
+    .cfg_inj_bit          (cfg_inj_bit),
+    .cfg_clear            (cfg_clear),
+    .cfg_window_q         (channel_window[3]),
+    .cfg_trcd_q           (channel_trcd[3]),
+    .cfg_trp_q            (channel_trp[3]),
+    .cfg_tras_q           (channel_tras[3]),
+    .cfg_tccdl_q          (channel_tccdl[3]),
+    .cfg_twrm_q           (channel_twrm[3]),
+    .cfg_inj_enable_q     (channel_inj_enable[3]),
+    .cfg_inj_period_q     (channel_inj_period[3]),
+    .cfg_inj_bit_q        (channel_inj_bit[3]),
+    .cfg_clear_q          (channel_clear[3]),
+    .sts_viol_count       (sts_viol_count[3]),
+    .sts_notready_count   (sts_notready_count[3]),
+    .sts_overflow_count   (sts_overflow_count[3]),
+    .sts_inject_count     (sts_inject_count[3]),
+    .sts_occupancy        (sts_occupancy[3]),
+    .sts_viol_count_q     (status_viol_count[3]),
+    .sts_notready_count_q (status_notready_count[3]),
+    .sts_overflow_count_q (status_overflow_count[3]),
+    .sts_inject_count_q   (status_inject_count[3]),
+    .sts_occupancy_q      (status_occupancy[3]),
+    .ld_req               (ld_req[3]),
+    .ld_write             (ld_write),
+    .ld_group             (ld_bank[3:2]),
+    .ld_grant             (ld_grant[3]),
+    .ld_grant_q           (ld_grant_seen[3]),
+    .load_word            (load_word),
+    .unload_word          (unload_words[3]),
+    .rr_ld_sel            (rr_ld_sel[3]),
+    .rr_wdata             (rr_wdata[3]),
+    .macro_wdata          (macro_wdata[15:12]),
+    .macro_rdata          (macro_rdata[15:12]),
+    .test_enable          (scan_en)
+  );
+
+  // ===========================================================================
   // Resident-row macros
   // ===========================================================================
 
-  // load word under rr_ld_sel, else the partition's write data
   for (genvar c = 0; c < CHANNELS; c++) begin : g_channel
     for (genvar g = 0; g < 4; g++) begin : g_group
-      assign macro_wdata[4 * c + g] = rr_ld_sel[c][g] ? load_word : rr_wdata[c];
       assign rr_rdata[c][256 * g +: 256] = macro_rdata[4 * c + g];
     end
   end
@@ -610,8 +864,8 @@ module gdm_top (
 
   gdm_row_table u_row_table (
     .clk             (ck_core),
-    .rst_n           (core_reset_n),
-    .link_active     (link_core_reset_n),
+    .rst_n           (row_table_reset_n),
+    .link_active     (row_table_link_n),
     .row_open        (row_open),
     .row_open_row    (row_open_row),
     .row_wr          (row_wr),
@@ -632,7 +886,7 @@ module gdm_top (
 
   gdm_row_engine u_row_engine (
     .clk             (ck_core),
-    .rst_n           (link_core_reset_n),
+    .rst_n           (engine_link_n),
     .transfer_start  (transfer_start),
     .transfer_unload (transfer_unload),
     .transfer_bank   (transfer_bank),
@@ -643,8 +897,8 @@ module gdm_top (
     .ld_write        (ld_write),
     .ld_bank         (ld_bank),
     .ld_col          (ld_col),
-    .ld_grant        (ld_grant),
-    .macro_rdata     (macro_rdata),
+    .ld_grant        (ld_grant_seen),
+    .unload_words    (unload_words),
     .load_word       (load_word),
     .receive_valid   (receive_valid),
     .receive_data    (receive_data),
@@ -750,7 +1004,7 @@ module gdm_top (
 
   gdm_core_regs u_core_regs (
     .clk             (ck_core),
-    .rst_n           (core_reset_n),
+    .rst_n           (core_regs_reset_n),
     .apb_active      (apb_active_core),
     .request         (request),
     .request_address (request_address),
@@ -761,11 +1015,11 @@ module gdm_top (
     .response_data   (response_data),
     .link_up         (link_up_core),
     .link_error      (link_error),
-    .viol_count      (sts_viol_count),
-    .notready_count  (sts_notready_count),
-    .overflow_count  (sts_overflow_count),
-    .inject_count    (sts_inject_count),
-    .occupancy       (sts_occupancy),
+    .viol_count      (status_viol_count),
+    .notready_count  (status_notready_count),
+    .overflow_count  (status_overflow_count),
+    .inject_count    (status_inject_count),
+    .occupancy       (status_occupancy),
     .rowstate_bank   (rowstate_bank),
     .rowstate_data   (rowstate_data),
     .rowstate_valid  (rowstate_valid),

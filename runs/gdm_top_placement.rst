@@ -6,8 +6,9 @@ placed slow, typical and fast views) and the sixteen resident-row macros,
 then taken through floorplan, scan swap, global placement with chain
 stitching, repair and detailed placement (``make gdm_top-place``, 8 threads).
 Timing is the slow corner with 5% OCV, 10% on the macros, scan flip-flops in
-place and ideal clocks. The placed top misses the -44 ps target by far; what
-is left needs pipeline registers in the RTL (section 3).
+place and ideal clocks. The first RTL missed the -44 ps target by far, and
+its failing paths needed pipeline registers (section 3). With them the placed
+top meets timing (section 6).
 
 1. Results
 ----------
@@ -113,3 +114,96 @@ partitions, IR drop and shift-mode slack were not run. The early sign-off run
 on the synthesized netlist passes (SIGNOFF PARTIAL) only with port entries for
 the top's clocks, resets, scan ports and shift mode, which the present
 sign-off configuration lacks, and with a typical view of the partition.
+
+6. Pipelined top RTL
+--------------------
+
+The top RTL now registers every die crossing of section 3, and the region
+script holds the new registers beside their partitions. The following table
+gives the runs, all on the same partition views. Runs J to N used 4 to 6
+threads; O was run with 3 and again with 6 threads, with the same result.
+
+=====================================================  ========  ========  ==========  =======
+Run                                                    GP WNS    WNS (ps)  TNS (ps)    Failing
+=====================================================  ========  ========  ==========  =======
+I  first RTL (section 2)                               -671.5    -233.8    -69,406     644
+J  channel registers, channel regions from the strip   -2518.0   --        --          --
+   to the partitions
+K  J with each channel region cut to a 19 x 24 um box  -794.5    -189.0    -29,652     516
+   for the reset, cfg\_ and sts\_ registers
+L  K with zeroed unload words, per-bank next state,    -527.7    -233.7    -40,138     574
+   words and write muxes held in the pin channels,
+   core registers in a box in the strip
+M  L with two-step reset, cfg\_ and sts\_ crossings,   -782.7    -376.4    -109,132    809
+   grant registered, link-reset copies, engine words
+   in a box, one region per macro pair
+N  M with one strip region and one pin-channel         -970.0    -526.5    -205,418    1,322
+   region per channel
+O  N with the load and unload words in no region       -552.2    +28.8     0           0
+P  L's RTL with O's regions (one-step crossings)       -395.5    -222.0    -602        13
+=====================================================  ========  ========  ==========  =======
+
+Run J stopped in detailed placement (``DPL-0036 ... 250131 sites short``).
+The placer keeps every cell that is not a member out of a region, so J's
+channel regions, which covered the whole macro band, pushed the strip's logic
+and the repeaters out of it. Each region is therefore kept to the registers
+that must stand in it: a small box at the south-east corner of each partition
+holds the registers that drive or take its ``rst_core_n``, ``cfg_``, ``sts_``
+and ``ld_grant`` pins. The ``cfg_`` and ``rst_core_n`` pins need about
+400 ps inside the partition. Held in the pin channels (L to N), the load and
+unload words crowded the write-data muxes and the repeaters of ``rr_wdata``
+and ``rr_ld_sel``, which then failed by up to 429 ps. Left free (O), they
+settle between the macros and the strip.
+
+The RTL changes are these:
+
+- Reset. Each channel has its own copies of both plain synchronizer stages,
+  one in the strip and one beside the partition, loaded from ``sync2``, and
+  the row table and core registers take their own copy of ``hold2`` from
+  ``hold1``. The edge counts of section 2 of the Ohio-GDM Interface
+  Specification are kept. The row table and the engine take a copy of
+  ``link_core_reset_n`` formed from the inputs of its three registers, so it
+  is equal in every cycle.
+- Unload capture. The channel's register takes the word of the bank group
+  (registered beside the macros) in the cycle after the grant, holds it for
+  one cycle and is zero otherwise, so the engine takes the OR of the four
+  channel words a cycle later and no channel select crosses the die.
+- Load word. Each channel keeps a copy of the load word, loaded while its
+  load request is up, and the write-data mux stands with it.
+- Configuration and status. Both cross in two registered steps, one in the
+  strip and one beside the partition, since the core registers stand near the
+  APB pins at the east end of the strip. With one step (run P) the status path
+  from channel 3 to ``counter_q`` still failed by 222 ps.
+- Grant. ``ld_grant`` is registered beside the partition, so the engine sees
+  it one cycle late and ``ld_req`` stays high in the cycle after the grant,
+  which the partition ignores.
+- Row table. The row-state read has a third stage that chooses the channel,
+  and each bank forms its next state from its own need and dirty bits, so
+  the pointer's choice does not return across the strip in the same cycle.
+
+The following lines are the worst endpoints of run O.
+
+::
+
+   u_row_table.g_bank[29].match_q$_DFF_P_/D   837.07  808.24   28.83 (MET)
+   u_regs_c2.load_word_q[178]$_DFF_P_/D        830.50  787.53   42.97 (MET)
+   u_rr_c2_g1.u_ram/wd_in[81]                  811.90  768.52   43.38 (MET)
+   u_row_table.pointer[4]$_DFFE_PP_/D          839.11  795.60   43.51 (MET)
+
+The following table gives the figures of run O.
+
+==================  =======  ==========  ==========  ==========  ========  ========  =====
+Stage               Cells    WNS (ps)    TNS (ps)    Hold (ps)   Overflow  Area um2  SLVT
+==================  =======  ==========  ==========  ==========  ========  ========  =====
+Synthesis           23,422   +15 (est.)  --          --          --        --        --
+Global placement    60,053   -552.2      -103,627    +5.6        0.0984    8,077     1.7%
+Placed              70,171   +28.8       0           +5.6        --        9,667     2.3%
+==================  =======  ==========  ==========  ==========  ========  ========  =====
+
+Synthesis kept 7,728 registers, and 7,714 of them are on the scan chains.
+The floorplan check passes on the placed layout. All 11 testbench runs pass
+in Verilator. The slack is small and the runs show how much it moves with
+the placement (K to P), so a change of the partition views or of the floorplan
+can open failing paths again. The items of section 5 remain unchecked, and
+neither the equivalence proof nor the four-state simulation was run on this
+RTL.

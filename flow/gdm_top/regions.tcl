@@ -1,29 +1,81 @@
 # ============================================================================
-# regions.tcl : top flip-flops held in the south strip
+# regions.tcl : top flip-flops in the south strip or beside their channel
 # ============================================================================
 
 # The shared logic of the top (row table, load engine, host link, APB and
 # reset synchronizers) serves all four channels, so it lives in the middle
 # 460 um of the 46 um strip along the south edge, within about 330 um of
 # every partition and macro. Only the flip-flops keep their unit's name after
-# synthesis, so they join the region and their logic follows them.
+# synthesis, so they join the region and their logic follows them. A region
+# keeps out every cell that is not its member, so the channel regions are
+# kept small.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-set middle [expr {[[$block getDieArea] xMax] / 2}]
-set half_width [ord::microns_to_dbu 230.0]
 set strip_top [ord::microns_to_dbu 46.0]
 
-set region [odb::dbRegion_create $block south_strip]
-odb::dbBox_create $region [expr {$middle - $half_width}] [$core yMin] [expr {$middle + $half_width}] $strip_top
-$region setRegionType INCLUSIVE
-set group [odb::dbGroup_create $region south_strip]
+proc box_of {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} {
+    error "regions: no instance $name"
+  }
+  return [$inst getBBox]
+}
 
-set members 0
+proc new_region {name boxes} {
+  set region [odb::dbRegion_create [ord::get_db_block] $name]
+  foreach box $boxes {
+    odb::dbBox_create $region {*}$box
+  }
+  $region setRegionType INCLUSIVE
+  return [odb::dbGroup_create $region $name]
+}
+
+# ---------------------------------------------------------------------------
+# South strip
+# ---------------------------------------------------------------------------
+set middle [expr {[[$block getDieArea] xMax] / 2}]
+set half_width [ord::microns_to_dbu 230.0]
+set strip_group [new_region south_strip [list \
+  [list [expr {$middle - $half_width}] [$core yMin] [expr {$middle + $half_width}] $strip_top]]]
+
+# ---------------------------------------------------------------------------
+# Channel regions
+# ---------------------------------------------------------------------------
+# The reset, configuration, status and grant registers of u_regs_c<c> that
+# serve pins of partition c stand in a small box under its south-east
+# corner, next to its cfg_ and sts_ pins, halfway into the channel to its
+# east. The configuration pins take about 400 ps inside the partition. The
+# strip stages of the same registers join the strip.
+set box_west   [ord::microns_to_dbu 142.0]
+set box_east   [ord::microns_to_dbu 161.0]
+set box_height [ord::microns_to_dbu 24.0]
+for {set c 0} {$c < 4} {incr c} {
+  set box [box_of u_ch$c]
+  set channel_group($c) [new_region channel_$c [list [list \
+    [expr {[$box xMin] + $box_west}] [expr {[$box yMin] - $box_height}] \
+    [expr {min([$box xMin] + $box_east, [$core xMax])}] [$box yMin]]]]
+}
+
+# The load and unload words of u_regs_c<c> join no region: they settle
+# between the macros and the strip, where their muxes are.
+
+# ---------------------------------------------------------------------------
+# Members
+# ---------------------------------------------------------------------------
+set strip_members 0
 foreach inst [$block getInsts] {
+  set name [$inst getName]
   set master [[$inst getMaster] getName]
-  if {[string match SDFH* $master] || [string match DFF* $master]} {
-    $group addInst $inst
-    incr members
+  if {[regexp {^u_regs_c(\d)\.(rst_core_n|cfg_|status_partition|ld_grant_q)} $name -> c]} {
+    $channel_group($c) addInst $inst
+  } elseif {[regexp {^u_regs_c\d\.(load_word_q|unload_|group_q)} $name]} {
+    continue
+  } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
+    $strip_group addInst $inst
+    incr strip_members
   }
 }
-utl::info FLW 904 "south strip: $members flip-flops"
+for {set c 0} {$c < 4} {incr c} {
+  utl::info FLW 906 "channel $c: [llength [$channel_group($c) getInsts]] registers by the partition"
+}
+utl::info FLW 904 "south strip: $strip_members flip-flops"
