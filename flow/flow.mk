@@ -187,6 +187,11 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	$$(call $(1)_export,$$@,$$($(1)_DIR)/place)
 	@$$(call $(1)_timing,3_place,3_place.sdc,$$($(1)_DIR)/place/timing.txt)
 
+$$($(1)_RESULTS)/3_place.sdc: $$($(1)_RESULTS)/3_place.odb
+$$($(1)_RESULTS)/4_cts.sdc: $$($(1)_RESULTS)/4_cts.odb
+$$($(1)_RESULTS)/5_1_grt.sdc: $$($(1)_RESULTS)/5_1_grt.odb
+$$($(1)_RESULTS)/5_route.sdc: $$($(1)_RESULTS)/5_route.odb
+
 # clock tree and hold repair
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/cts,$$($(1)_RESULTS)/3_place.odb \
   $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Clock tree and repair)))

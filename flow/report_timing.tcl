@@ -14,7 +14,7 @@ switch $parasitics {
   }
   global_route {
     source $::env(FASTROUTE_TCL)
-    global_route
+    global_route -allow_congestion
     estimate_parasitics -global_routing
   }
   extracted {

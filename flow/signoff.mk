@@ -109,3 +109,21 @@ flat-timing-bad:
 	fi
 	grep '^setup' $(CHECKS_DIR)/bad/flat_timing.txt
 	@echo "PASS: flat timing refused the tightened constraints"
+
+# ---------------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------------
+# Both levels to GDS, the partition first, then the sign-off command on each
+# level and every own check. Each part runs even when an earlier one fails,
+# and the target fails if any did.
+.PHONY: signoff
+signoff:
+	status=0; \
+	$(MAKE) --no-print-directory gdm_channel-final gdm_channel-views || status=1; \
+	$(MAKE) --no-print-directory gdm_top-final || status=1; \
+	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/gdm_channel || status=1; \
+	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/gdm_top || status=1; \
+	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory flat-timing clock-tree || status=1; \
+	$(MAKE) --no-print-directory checks-bad own-checks-bad || status=1; \
+	exit $$status

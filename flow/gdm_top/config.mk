@@ -56,9 +56,11 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # ---------------------------------------------------------------------------
 # Clock tree and repair
 # ---------------------------------------------------------------------------
-# The hook builds the ck_core trunk and branches and hands the tree builder
-# its nets (CTS_ARGS).
-export PRE_CTS_TCL       = flow/gdm_top/clock.tcl
+# The tree builder builds the whole ck_core tree from the port, balanced
+# against the partitions' views. The trunk and branch hook
+# (flow/gdm_top/clock.tcl) is not used: with its nets listed, the builder
+# left the branches behind the clock gates unbalanced (204 ps of skew).
+export PRE_CTS_TCL       = flow/pre_cts.tcl
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = flow/post_cts.tcl
@@ -71,6 +73,14 @@ export TNS_END_PERCENT   = 100
 # Routing
 # ---------------------------------------------------------------------------
 export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
+# The first pass routes with the overflow left in the macro band, and the
+# detailed router stops after eight passes, so that the top reaches GDS and
+# sign-off; runs/gdm_top_route.rst gives the overflow and the open fix.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 8
+# Repair on the overflowed routes took the detours for long wires and
+# asked for 283,000 buffers, so it waits for a routable top.
+export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
 export SKIP_REPORT_METRICS  = 1
 
