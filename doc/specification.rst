@@ -339,9 +339,36 @@ yet. Each counterexample that a run gives becomes a testbench case.
 The resident-row array is sixteen ``fakeram7_256x256`` macros behind the
 wrapper ``gdm_rr_ram``, named ``u_rr_c<c>_g<g>`` for channel c and bank
 group g. Each holds 8 KB, four rows of 2 KB, and the array holds one row for
-each of the 64 banks. Load data reaches a macro through a 256-bit multiplexer
-in the top, selected by ``rr_ld_sel``, and unload data is taken from the
-macro's read bus.
+each of the 64 banks.
+
+Each channel has a register block in the top beside its macros. It holds the
+channel's load word and unload word, and load data reaches a macro through a
+256-bit multiplexer there, selected by ``rr_ld_sel``. Words cross between
+this block and the engine in the south strip over 64-bit buses, as four beats
+in consecutive ``ck_core`` cycles, lowest beat first. Every bus runs from a
+register at one end to a register at the other. The following table gives
+the buses.
+
+=================  =====  ================  ===================================
+Bus                Width  Direction         Use
+=================  =====  ================  ===================================
+load beat          64     engine to blocks  shared by the four channels
+load valid         4      engine to blocks  one bit a channel, set with a beat
+unload beat        4x64   blocks to engine  one bus a channel, zero at rest
+=================  =====  ================  ===================================
+
+The load bus is shared, because the engine sends one word at a time to one
+channel. A shared bus needs a quarter of the wires and launch registers of
+four. Each load beat shifts into the block's word. The engine raises
+``ld_req`` at the third beat at the earliest, so the word is complete at
+least one cycle before the macro write at the grant. An unload word is taken
+from the macro's read bus in the cycle after the grant and leaves in the next
+four cycles. The engine takes the OR of the four unload buses.
+
+A reset of ``ck_core`` or ``ck_host`` clears the beat registers and their
+control at both ends, and the block's copy of the link reset follows the
+engine's by one cycle. The load word in the block takes no reset, because
+four new beats always rewrite it before its request.
 
 4.2 Row table
 -------------
@@ -374,6 +401,14 @@ emulator's answer to both, 10 ``ck_host`` cycles     about 36
 load, the header and 64 word writes at 8 cycles      about 520
 total                                                about 1,100
 ===================================================  ==========
+
+A word takes four cycles on its 64-bit bus, which the 8-cycle spacing hides.
+An unload word enters the transmit FIFO as two 128-bit halves, 3 and 5 cycles
+after the engine sees the grant, and cannot wait for space. The engine
+therefore asks for an unload word only if the FIFO held at most three of its
+eight entries in the cycle before. This leaves room for the two halves of
+the word and the two of the word before it. A load word leaves the receive
+FIFO as four beats after the grant of the word before it.
 
 Each further ``ck_host`` cycle of emulator latency adds 3.6 cycles to a swap.
 A row that is not dirty is loaded without the unload and takes about half as

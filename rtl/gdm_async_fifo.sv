@@ -12,6 +12,7 @@ module gdm_async_fifo #(
   input  logic [WIDTH-1:0] write_data,
   output logic             write_full,
   output logic [3:0]       write_read_pointer,
+  output logic [3:0]       write_level,
 
   // read side
   input  logic             read_clk,
@@ -59,6 +60,9 @@ module gdm_async_fifo #(
   assign write_read_pointer[2] = write_read_pointer[3] ^ read_gray_seen[2];
   assign write_read_pointer[1] = write_read_pointer[2] ^ read_gray_seen[1];
   assign write_read_pointer[0] = write_read_pointer[1] ^ read_gray_seen[0];
+
+  // entries in use as seen by the writer, never fewer than the true count
+  assign write_level = write_pointer - write_read_pointer;
 
   // ---------------------------------------------------------------------------
   // storage

@@ -47,14 +47,19 @@ module gdm_channel_regs (
   output logic [15:0]       sts_inject_count_q,
   output logic [7:0]        sts_occupancy_q,
 
+  // link reset ahead of its last stage
+  input  logic              link_stage_n,
+
   // word access of the engine
-  input  logic              ld_req,
   input  logic              ld_write,
   input  logic [1:0]        ld_group,
   input  logic              ld_grant,
   output logic              ld_grant_q,
-  input  logic [255:0]      load_word,
-  output logic [255:0]      unload_word,
+
+  // load and unload beats
+  input  logic              load_valid,
+  input  logic [63:0]       load_beat,
+  output logic [63:0]       unload_beat,
 
   // resident-row macros of the channel
   input  logic [3:0]        rr_ld_sel,
@@ -69,12 +74,17 @@ module gdm_channel_regs (
   logic         reset_strip_n;
   logic [55:0]  config_strip;
   logic [71:0]  status_partition;
+  logic         link_strip_n;
+  logic         link_channel_n;
+  logic         beat_reset_n;
+  logic         beat_active_next;
   logic         load_clk;
   logic [255:0] load_word_q;
   logic [1:0]   group_q;
-  logic         unload_pending;
-  logic         unload_held;
+  logic [3:0]   unload_take;
+  logic [3:0]   unload_left;
   logic         unload_clk;
+  logic [255:0] unload_word;
 
   // ---------------------------------------------------------------------------
   // reset
@@ -115,21 +125,38 @@ module gdm_channel_regs (
   end
 
   // ---------------------------------------------------------------------------
+  // beat reset
+  // ---------------------------------------------------------------------------
+
+  // The beat registers also follow the link reset, which reaches them one
+  // cycle after the engine. The engine sends no beat for many cycles after
+  // the link restarts, so the late release is harmless.
+  always_ff @(posedge clk) begin
+    link_strip_n <= link_stage_n;
+    link_channel_n <= link_strip_n;
+  end
+
+  assign beat_reset_n = rst_core_n & link_channel_n;
+  assign beat_active_next = reset_strip_n & link_strip_n;
+
+  // ---------------------------------------------------------------------------
   // load word
   // ---------------------------------------------------------------------------
 
-  // The engine holds its load word from the cycle before ld_req rises until
-  // the grant, and the grant comes at least 3 cycles after ld_req, so the
-  // copy is loaded well before the macro write.
+  // Each beat shifts in from the top, so the word is complete after four.
+  // ld_req rises at most one cycle before the last beat arrives, and the
+  // grant comes at least 3 cycles after ld_req, so the word is complete a
+  // cycle before the macro write. The register holds data only and takes no
+  // reset.
   gdm_clock_gate u_load_gate (
     .clk         (clk),
-    .enable      (ld_req && ld_write),
+    .enable      (load_valid && beat_reset_n),
     .test_enable (test_enable),
     .gated_clk   (load_clk)
   );
 
   always_ff @(posedge load_clk) begin
-    load_word_q <= load_word;
+    load_word_q <= {load_beat, load_word_q[255:64]};
   end
 
   for (genvar g = 0; g < 4; g++) begin : g_group
@@ -144,26 +171,39 @@ module gdm_channel_regs (
   // settled long before the grant.
   always_ff @(posedge clk) begin
     group_q <= ld_group;
-    unload_pending <= ld_grant & ~ld_write;
-    unload_held <= unload_pending;
   end
 
-  // The word is held for one cycle and is zero otherwise, so the engine
-  // takes the OR of the four channels and needs no channel select across
-  // the die.
+  // The selects of the unload word are registers, each with a fan-out of
+  // 256, and they are formed from the next cycle's reset, so they are zero
+  // while the beat registers are in reset and the word then clears.
+  always_ff @(posedge clk) begin
+    if (!beat_active_next) begin
+      unload_take <= 4'd0;
+      unload_left <= 4'd0;
+    end else begin
+      unload_take <= (ld_grant && !ld_write) ? 4'd1 << group_q : 4'd0;
+      unload_left <= (unload_take != 4'd0) ? 4'b1111 : unload_left >> 1;
+    end
+  end
+
+  // The word is taken in the cycle after the grant and leaves lowest beat
+  // first, one beat a cycle. Zeros shift in behind it, so the beat is zero
+  // at rest and the engine takes the OR of the four channels.
   gdm_clock_gate u_unload_gate (
     .clk         (clk),
-    .enable      (unload_pending || unload_held || !rst_core_n),
+    .enable      ((unload_take != 4'd0) || unload_left[0] || !beat_reset_n),
     .test_enable (test_enable),
     .gated_clk   (unload_clk)
   );
 
   always_ff @(posedge unload_clk) begin
-    if (unload_pending && rst_core_n) begin
-      unload_word <= macro_rdata[group_q];
-    end else begin
-      unload_word <= '0;
-    end
+    unload_word <= {64'd0, unload_left[0] ? unload_word[255:64] : 192'd0}
+                 | (unload_take[0] ? macro_rdata[0] : 256'd0)
+                 | (unload_take[1] ? macro_rdata[1] : 256'd0)
+                 | (unload_take[2] ? macro_rdata[2] : 256'd0)
+                 | (unload_take[3] ? macro_rdata[3] : 256'd0);
   end
+
+  assign unload_beat = unload_word[63:0];
 
 endmodule

@@ -21,9 +21,10 @@ module gdm_row_engine (
   output logic [5:0]         ld_col,
   input  logic [3:0]         ld_grant,   // one cycle after the partition's grant
 
-  // unload words of the channels, load word to them
-  input  logic [3:0][255:0]  unload_words,
-  output logic [255:0]       load_word,
+  // unload beats of the channels, load beat to them
+  input  logic [3:0][63:0]   unload_beats,
+  output logic [3:0]         load_valid,
+  output logic [63:0]        load_beat,
 
   // receive FIFO, read side
   input  logic               receive_valid,
@@ -32,6 +33,7 @@ module gdm_row_engine (
 
   // transmit FIFO, write side
   input  logic               transmit_full,
+  input  logic [3:0]         transmit_level,
   output logic               transmit_valid,
   output logic [127:0]       transmit_data,
 
@@ -74,16 +76,18 @@ module gdm_row_engine (
   logic         spacing_done;
   logic         request_active;
   logic         unload_ready;
+  logic         transmit_room;
   logic         raise;
   logic         grant;
   logic         last_word;
 
   // unload capture
-  logic         capture_pending;
-  logic         capture_full;
-  logic         capture_high;
+  logic [5:1]   unload_stage;
   logic         capture_clk;
-  logic [255:0] capture_word;
+  logic         even_clk;
+  logic [63:0]  capture_beat;
+  logic [63:0]  capture_even;
+  logic         data_ready;
   logic         push_data;
 
   // receive parser and load assembly
@@ -95,13 +99,11 @@ module gdm_row_engine (
   logic         header_matches;
   logic         take_load;
   logic         take_ack;
-  logic         take_beat;
-  logic         load_high;
+  logic         launch;
+  logic [1:0]   launch_index;
   logic         word_full;
-  logic         low_clk;
-  logic         high_clk;
-  logic [127:0] load_low_word;
-  logic [127:0] load_high_word;
+  logic         load_ready;
+  logic         launch_clk;
 
   // ---------------------------------------------------------------------------
   // transfer state
@@ -151,7 +153,7 @@ module gdm_row_engine (
         end
         // UNLOAD_END follows the last data beat, and only a complete
         // UNLOAD gets one, so the emulator never writes a cut row.
-        if (push_data && capture_high && word_index[6]) begin
+        if (push_data && unload_stage[5] && word_index[6]) begin
           end_pending <= 1'b1;
         end
         if (push && end_pending) begin
@@ -177,14 +179,20 @@ module gdm_row_engine (
   // word requests
   // ---------------------------------------------------------------------------
 
-  // Requests start at least eight cycles apart. An unload word is asked for
-  // only when the capture register is free, so it can always take the
-  // channel's word two cycles after the partition's grant.
+  // Requests start at least eight cycles apart. The beats of an unload word
+  // are pushed at fixed cycles and cannot wait, so a word is asked for only
+  // while the transmit FIFO has room for its two halves and for the two of
+  // the word still in flight. The level is registered, and the limit of 3
+  // covers the one push that it may miss.
+  always_ff @(posedge clk) begin
+    transmit_room <= (transmit_level <= 4'd3);
+  end
+
   assign spacing_done = (spacing == 3'd7);
   assign request_active = |ld_req;
   assign grant = request_active & ld_grant[channel];
-  assign unload_ready = ~header_pending & ~capture_pending & ~capture_full & ~word_index[6];
-  assign raise = busy & ~request_active & spacing_done & (unload ? unload_ready : word_full);
+  assign unload_ready = ~header_pending & ~word_index[6] & transmit_room;
+  assign raise = busy & ~request_active & spacing_done & (unload ? unload_ready : load_ready);
 
   // The bank is fixed for the transfer and the word index moves only on a
   // grant, so both registers hold the request fields steady without copies.
@@ -214,41 +222,54 @@ module gdm_row_engine (
   // unload capture and transmit framing
   // ---------------------------------------------------------------------------
 
-  // The channel's own register takes the macro word in the cycle after the
-  // partition's grant, beside its macros, and the capture register takes it
-  // one cycle later. The other channels' words are zero then.
+  // The channel sends its word in four beats from the cycle after the grant
+  // is seen here, and the other channels' beats are zero then. Bit i of
+  // unload_stage marks cycle i after that grant. Each odd beat is pushed
+  // with the even beat before it as one 128-bit half.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      capture_pending <= 1'b0;
-      capture_full <= 1'b0;
-      capture_high <= 1'b0;
+      unload_stage <= '0;
     end else begin
-      capture_pending <= grant & unload;
-      if (capture_pending) begin
-        capture_full <= 1'b1;
-        capture_high <= 1'b0;
-      end else if (push_data && capture_full) begin
-        capture_full <= ~capture_high;
-        capture_high <= ~capture_high;
-      end
+      unload_stage <= {unload_stage[4:1], grant & unload};
     end
   end
 
   gdm_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      (capture_pending),
+    .enable      ((|unload_stage[4:1]) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_word <= unload_words[0] | unload_words[1] | unload_words[2] | unload_words[3];
+    if (!rst_n) begin
+      capture_beat <= '0;
+    end else begin
+      capture_beat <= unload_beats[0] | unload_beats[1] | unload_beats[2] | unload_beats[3];
+    end
   end
+
+  gdm_clock_gate u_even_gate (
+    .clk         (clk),
+    .enable      (unload_stage[2] || unload_stage[4] || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge even_clk) begin
+    if (!rst_n) begin
+      capture_even <= '0;
+    end else begin
+      capture_even <= capture_beat;
+    end
+  end
+
+  assign data_ready = unload_stage[3] | unload_stage[5];
 
   assign header = {unload ? UNLOAD : LOAD_REQ, channel, bank, row, 102'd0};
   assign end_header = {UNLOAD_END, channel, bank, row, 102'd0};
-  assign transmit_valid = busy & (header_pending | capture_full | end_pending);
-  assign transmit_data = header_pending ? header : (end_pending ? end_header : (capture_high ? capture_word[255:128] : capture_word[127:0]));
+  assign transmit_valid = busy & (header_pending | end_pending | data_ready);
+  assign transmit_data = header_pending ? header : (end_pending ? end_header : {capture_beat, capture_even});
 
   // ---------------------------------------------------------------------------
   // receive parser
@@ -269,12 +290,12 @@ module gdm_row_engine (
 
   assign take_load = (receive_state == RECEIVE_DECIDE) & header_is_load & header_matches & busy & ~unload & load_requested & ~load_taken;
   assign take_ack = (receive_state == RECEIVE_DECIDE) & header_is_ack & header_matches & busy & unload & unload_sent;
-  assign take_beat = (receive_state == RECEIVE_DATA) & receive_valid & ~word_full;
+  assign launch = (receive_state == RECEIVE_DATA) & receive_valid & ~word_full;
 
   always_comb begin
     case (receive_state)
       RECEIVE_HEADER:  receive_pop = receive_valid;
-      RECEIVE_DATA:    receive_pop = take_beat;
+      RECEIVE_DATA:    receive_pop = launch & launch_index[0];
       RECEIVE_DISCARD: receive_pop = receive_valid;
       default:         receive_pop = 1'b0;
     endcase
@@ -318,45 +339,56 @@ module gdm_row_engine (
   end
 
   // ---------------------------------------------------------------------------
-  // load word assembly
+  // load beats
   // ---------------------------------------------------------------------------
 
-  // The next word is taken only after the grant of the last one, so the load
-  // word is stable from the cycle before ld_req rises until the macro write.
+  // Each 128-bit entry of the receive FIFO leaves as two beats, low half
+  // first, and is popped with its second. The next word is sent only after
+  // the grant of the last one, so the channel's word is stable until its
+  // macro write.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      load_high <= 1'b0;
+      launch_index <= 2'd0;
       word_full <= 1'b0;
-    end else if (take_beat) begin
-      load_high <= ~load_high;
-      word_full <= load_high;
+    end else if (launch) begin
+      launch_index <= launch_index + 2'd1;
+      word_full <= (launch_index == 2'd3);
     end else if (grant && !unload) begin
       word_full <= 1'b0;
     end
   end
 
-  gdm_clock_gate u_low_gate (
-    .clk         (clk),
-    .enable      (take_beat && !load_high),
-    .test_enable (test_enable),
-    .gated_clk   (low_clk)
-  );
+  // The request may rise with the third beat, since the fourth comes from
+  // the FIFO entry already at its output and follows in the next cycle.
+  assign load_ready = word_full | (launch & launch_index[1]);
 
-  gdm_clock_gate u_high_gate (
-    .clk         (clk),
-    .enable      (take_beat && load_high),
-    .test_enable (test_enable),
-    .gated_clk   (high_clk)
-  );
-
-  always_ff @(posedge low_clk) begin
-    load_low_word <= receive_data;
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      load_valid <= 4'd0;
+    end else begin
+      load_valid <= launch ? 4'd1 << channel : 4'd0;
+    end
   end
 
-  always_ff @(posedge high_clk) begin
-    load_high_word <= receive_data;
+  gdm_clock_gate u_launch_gate (
+    .clk         (clk),
+    .enable      (launch || !rst_n),
+    .test_enable (test_enable),
+    .gated_clk   (launch_clk)
+  );
+
+  always_ff @(posedge launch_clk) begin
+    if (!rst_n) begin
+      load_beat <= '0;
+    end else begin
+      load_beat <= launch_index[0] ? receive_data[127:64] : receive_data[63:0];
+    end
   end
 
-  assign load_word = {load_high_word, load_low_word};
+  // ---------------------------------------------------------------------------
+  // checks
+  // ---------------------------------------------------------------------------
+
+  unload_push_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) data_ready |-> !transmit_full && !header_pending && !end_pending);
 
 endmodule

@@ -80,6 +80,7 @@ module gdm_top (
   logic host_reset_core_stage_n;
   logic row_table_link_n;
   logic engine_link_n;
+  logic link_reset_stage_n;
   logic host_reset_n;
   logic apb_reset_n;
   logic core_reset_host_n;
@@ -102,7 +103,6 @@ module gdm_top (
   logic [CHANNELS-1:0][1023:0] rr_rdata;
   logic [15:0][255:0]          macro_wdata;
   logic [15:0][255:0]          macro_rdata;
-  logic [CHANNELS-1:0][255:0]  unload_words;
 
   // load and unload access
   logic [CHANNELS-1:0]         ld_req;
@@ -111,7 +111,9 @@ module gdm_top (
   logic [5:0]                  ld_col;
   logic [CHANNELS-1:0]         ld_grant;
   logic [CHANNELS-1:0]         ld_grant_seen;
-  logic [255:0]                load_word;
+  logic [CHANNELS-1:0]         load_valid;
+  logic [63:0]                 load_beat;
+  logic [CHANNELS-1:0][63:0]   unload_beats;
 
   // row table
   logic [CHANNELS-1:0][15:0]   row_open;
@@ -176,6 +178,7 @@ module gdm_top (
   logic                        transmit_write_valid;
   logic [127:0]                transmit_write_data;
   logic                        transmit_write_full;
+  logic [3:0]                  transmit_write_level;
   logic                        transmit_valid;
   logic [127:0]                transmit_data;
   logic                        transmit_pop;
@@ -303,9 +306,11 @@ module gdm_top (
   // The row table and the engine each take a copy of link_core_reset_n
   // formed from the inputs of its three registers, so it equals
   // link_core_reset_n in every cycle.
+  assign link_reset_stage_n = core_reset_stage_n & host_reset_core_stage_n & link_down_seen & link_host_seen;
+
   always_ff @(posedge ck_core) begin
-    row_table_link_n <= core_reset_stage_n & host_reset_core_stage_n & link_down_seen & link_host_seen;
-    engine_link_n <= core_reset_stage_n & host_reset_core_stage_n & link_down_seen & link_host_seen;
+    row_table_link_n <= link_reset_stage_n;
+    engine_link_n <= link_reset_stage_n;
   end
 
   // ===========================================================================
@@ -546,13 +551,14 @@ module gdm_top (
     .sts_overflow_count_q (status_overflow_count[0]),
     .sts_inject_count_q   (status_inject_count[0]),
     .sts_occupancy_q      (status_occupancy[0]),
-    .ld_req               (ld_req[0]),
+    .link_stage_n         (link_reset_stage_n),
     .ld_write             (ld_write),
     .ld_group             (ld_bank[3:2]),
     .ld_grant             (ld_grant[0]),
     .ld_grant_q           (ld_grant_seen[0]),
-    .load_word            (load_word),
-    .unload_word          (unload_words[0]),
+    .load_valid           (load_valid[0]),
+    .load_beat            (load_beat),
+    .unload_beat          (unload_beats[0]),
     .rr_ld_sel            (rr_ld_sel[0]),
     .rr_wdata             (rr_wdata[0]),
     .macro_wdata          (macro_wdata[3:0]),
@@ -594,13 +600,14 @@ module gdm_top (
     .sts_overflow_count_q (status_overflow_count[1]),
     .sts_inject_count_q   (status_inject_count[1]),
     .sts_occupancy_q      (status_occupancy[1]),
-    .ld_req               (ld_req[1]),
+    .link_stage_n         (link_reset_stage_n),
     .ld_write             (ld_write),
     .ld_group             (ld_bank[3:2]),
     .ld_grant             (ld_grant[1]),
     .ld_grant_q           (ld_grant_seen[1]),
-    .load_word            (load_word),
-    .unload_word          (unload_words[1]),
+    .load_valid           (load_valid[1]),
+    .load_beat            (load_beat),
+    .unload_beat          (unload_beats[1]),
     .rr_ld_sel            (rr_ld_sel[1]),
     .rr_wdata             (rr_wdata[1]),
     .macro_wdata          (macro_wdata[7:4]),
@@ -642,13 +649,14 @@ module gdm_top (
     .sts_overflow_count_q (status_overflow_count[2]),
     .sts_inject_count_q   (status_inject_count[2]),
     .sts_occupancy_q      (status_occupancy[2]),
-    .ld_req               (ld_req[2]),
+    .link_stage_n         (link_reset_stage_n),
     .ld_write             (ld_write),
     .ld_group             (ld_bank[3:2]),
     .ld_grant             (ld_grant[2]),
     .ld_grant_q           (ld_grant_seen[2]),
-    .load_word            (load_word),
-    .unload_word          (unload_words[2]),
+    .load_valid           (load_valid[2]),
+    .load_beat            (load_beat),
+    .unload_beat          (unload_beats[2]),
     .rr_ld_sel            (rr_ld_sel[2]),
     .rr_wdata             (rr_wdata[2]),
     .macro_wdata          (macro_wdata[11:8]),
@@ -690,13 +698,14 @@ module gdm_top (
     .sts_overflow_count_q (status_overflow_count[3]),
     .sts_inject_count_q   (status_inject_count[3]),
     .sts_occupancy_q      (status_occupancy[3]),
-    .ld_req               (ld_req[3]),
+    .link_stage_n         (link_reset_stage_n),
     .ld_write             (ld_write),
     .ld_group             (ld_bank[3:2]),
     .ld_grant             (ld_grant[3]),
     .ld_grant_q           (ld_grant_seen[3]),
-    .load_word            (load_word),
-    .unload_word          (unload_words[3]),
+    .load_valid           (load_valid[3]),
+    .load_beat            (load_beat),
+    .unload_beat          (unload_beats[3]),
     .rr_ld_sel            (rr_ld_sel[3]),
     .rr_wdata             (rr_wdata[3]),
     .macro_wdata          (macro_wdata[15:12]),
@@ -898,12 +907,14 @@ module gdm_top (
     .ld_bank         (ld_bank),
     .ld_col          (ld_col),
     .ld_grant        (ld_grant_seen),
-    .unload_words    (unload_words),
-    .load_word       (load_word),
+    .unload_beats    (unload_beats),
+    .load_valid      (load_valid),
+    .load_beat       (load_beat),
     .receive_valid   (receive_valid),
     .receive_data    (receive_data),
     .receive_pop     (receive_pop),
     .transmit_full   (transmit_write_full),
+    .transmit_level  (transmit_write_level),
     .transmit_valid  (transmit_write_valid),
     .transmit_data   (transmit_write_data),
     .link_error      (link_error),
@@ -923,6 +934,7 @@ module gdm_top (
     .write_data         (receive_write_data),
     .write_full         (receive_write_full),
     .write_read_pointer (receive_read_pointer),
+    .write_level        (),
     .read_clk           (ck_core),
     .read_rst_n         (link_core_reset_n),
     .read_pop           (receive_pop),
@@ -940,6 +952,7 @@ module gdm_top (
     .write_data         (transmit_write_data),
     .write_full         (transmit_write_full),
     .write_read_pointer (),
+    .write_level        (transmit_write_level),
     .read_clk           (ck_host),
     .read_rst_n         (link_host_reset_n),
     .read_pop           (transmit_pop),

@@ -56,8 +56,9 @@ for {set c 0} {$c < 4} {incr c} {
     [expr {min([$box xMin] + $box_east, [$core xMax])}] [$box yMin]]]]
 }
 
-# The load and unload words of u_regs_c<c> join no region: they settle
-# between the macros and the strip, where their muxes are.
+# The load and unload words of u_regs_c<c>, with the copy of the link reset
+# that clears them, join no region. They settle by the macros, where their
+# muxes are, and only their 64-bit beats run down to the strip.
 
 # ---------------------------------------------------------------------------
 # Members
@@ -68,7 +69,7 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^u_regs_c(\d)\.(rst_core_n|cfg_|status_partition|ld_grant_q)} $name -> c]} {
     $channel_group($c) addInst $inst
-  } elseif {[regexp {^u_regs_c\d\.(load_word_q|unload_|group_q)} $name]} {
+  } elseif {[regexp {^u_regs_c\d\.(load_word_q|unload_|group_q|link_channel_n)} $name]} {
     continue
   } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
     $strip_group addInst $inst
