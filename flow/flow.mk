@@ -4,7 +4,7 @@
 
 include tools/tools.mk
 
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 6
 GDM_BUILD    ?= build
 PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
@@ -163,7 +163,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 
 # global placement and scan stitching
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/global_place,$$($(1)_RESULTS)/2_floorplan.odb \
-  $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_PLACE_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Placement)))
+  $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_PLACE_HOOKS),$$(call section,$$($(1)_CONFIG),Placement)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
 	@echo "== $(1): global placement"
@@ -176,7 +176,7 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
 
 # repair and legal placement
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/place,$$($(1)_RESULTS)/3_3_place_gp.odb \
-  $$($(1)_RESULTS)/2_floorplan.sdc flow/place_repair.tcl flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Placement)))
+  $$($(1)_RESULTS)/2_floorplan.sdc flow/place_repair.tcl,$$(call section,$$($(1)_CONFIG),Placement)))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	@echo "== $(1): repair and detailed placement"
@@ -194,7 +194,7 @@ $$($(1)_RESULTS)/5_route.sdc: $$($(1)_RESULTS)/5_route.odb
 
 # clock tree and hold repair
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/cts,$$($(1)_RESULTS)/3_place.odb \
-  $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Clock tree and repair)))
+  $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_HOOKS),$$(call section,$$($(1)_CONFIG),Clock tree and repair)))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	@echo "== $(1): clock tree"
@@ -206,7 +206,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 
 # global route with repair
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/global_route,$$($(1)_RESULTS)/4_cts.odb \
-  $$($(1)_RESULTS)/4_cts.sdc $$($(1)_ROUTE_HOOKS) flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Routing)))
+  $$($(1)_RESULTS)/4_cts.sdc $$($(1)_ROUTE_HOOKS),$$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 	@echo "== $(1): global route"
@@ -218,7 +218,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 # detailed route
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
-  $$($(1)_RESULTS)/5_1_grt.sdc flow/report_timing.tcl,$$(call section,$$($(1)_CONFIG),Routing)))
+  $$($(1)_RESULTS)/5_1_grt.sdc,$$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
 	@echo "== $(1): detailed route"
