@@ -60,16 +60,18 @@ set_output_delay {*}$core -min 0   $phy_out
 # Resident-row macros, ck_core
 # ---------------------------------------------------------------------------
 # Budgets from the top floorplan (derived in the Ohio-GDM Specification,
-# section 6). Read data: 218 ps access with 10% derate (240 ps), up to 80 um
-# of M5 and M6 from the macro's read pins to the south edge (20 ps), and
-# 100 ps of clock arrival spread outside the skew schedule. The earliest read
-# data comes 100 ps after the mean edge (196 ps access less that spread).
+# section 5.2) and the clock spread of section 6.1. Read data: 218 ps access
+# with 10% derate (240 ps), up to 80 um of M5 and M6 from the macro's read
+# pins to the south edge (20 ps), and 100 ps of clock arrival spread outside
+# the skew schedule. The earliest read data comes 100 ps after the mean edge
+# (196 ps access less that spread).
 set_input_delay  {*}$core -max 360 $macro_in
 set_input_delay  {*}$core -min 100 $macro_in
 # Address, enables and write data: 55 ps macro setup with derate, up to
 # 125 um of top wiring to the far address pins (40 ps), the top's load mux
-# (35 ps) and the 100 ps spread. Hold asks 50 ps past the mean edge, which
-# the RR offset of the skew schedule covers at the top.
+# (35 ps) and the 100 ps spread. Hold asks 50 ps past the mean edge. The RR
+# row of the skew schedule is at 0 ps, so the hold buffers at the macro
+# inputs in the top cover it.
 set_output_delay {*}$core -max 230 $macro_out
 set_output_delay {*}$core -min -50 $macro_out
 

@@ -7,11 +7,12 @@ Ohio-GDM Design Review
 
 The plan of Ohio-GDM was reviewed before design work, with each fault shown
 by a case that fails. Rows DR-1 to DR-15 are the faults of that review, and
-rows R2-1 to R2-5 are faults found when later work changed the architecture. A
-fault is high when it loses or corrupts data or stops the design, medium when
-it misses a limit or needs a rule that the controller must keep, and low when
-it affects models or margins only. The following table gives each fault with
-its fix and the test or run that covers it.
+rows R2-1 to R2-6 are faults found when later work changed the architecture
+or when the pipeline model ran. A fault is high when it loses or corrupts
+data or stops the design, medium when it misses a limit or needs a rule that
+the controller must keep, and low when it affects models or margins only.
+The following table gives each fault with its fix and the test or run that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -31,9 +32,10 @@ its fix and the test or run that covers it.
      - A write that folds an older entry retires it, so that entry drops
        without a commit. Each column command owns the read port at a fixed
        offset, and commits use the slots left over.
-     - ``model/pipeline.m`` (not written yet), no overflow at the largest
-       window. ``test=staging`` and ``test=workload`` (written, not run),
-       sustained writes at the largest window.
+     - The pipeline model finds no overflow under sustained writes at the
+       largest window (``pipeline_new_writes`` and ``pipeline_full_writes``,
+       worst margin 7 cycles of 16). ``test=staging`` and ``test=workload``
+       pass, with sustained writes at the largest window.
    * - DR-2
      - A second write to an address two cycles after the first reads staging
        before the first is written and folds nothing. A read just after a
@@ -43,9 +45,11 @@ its fix and the test or run that covers it.
      - An entry stays visible until the cycle after its commit is written
        and is freed only then. The merged data of the last three writes is
        forwarded to younger folds and hits.
-     - ``model/pipeline.m`` (not written yet). ``test=staging`` (written,
-       not run), writes to one address at tCCDL and one cycle apart, and a
-       read on every cycle around a window close.
+     - The pipeline model checks every read against the youngest clean
+       write at any distance and finds no error (``pipeline_same_address``,
+       ``pipeline_writes_and_reads``, ``pipeline_random``). ``test=staging``
+       passes, with writes to one address at tCCDL and one cycle apart, and
+       a read on every cycle around a window close.
    * - DR-3
      - An activate to another row starts the unload while writes to the old
        row are in flight or in their window, so they commit where neither
@@ -56,8 +60,9 @@ its fix and the test or run that covers it.
        row and hold back the unload and the load. A clean write marks its row
        dirty when it is staged, and a write to a bank that is not ready is
        poisoned and counted.
-     - ``model/messages.m`` (written, not run). ``test=rows`` (written, not
-       run), precharge and activate with writes still staged.
+     - The message model finds no error, and ``messages_ready_at_act``
+       gives back its counterexample with the rule off. ``test=rows``
+       passes, with precharge and activate while writes are still staged.
    * - DR-4
      - A host reset alone in the middle of a load loses the beats in the
        crossing FIFO and leaves no correct credit count, so the core side
@@ -68,9 +73,10 @@ its fix and the test or run that covers it.
        ends. A host or core reset aborts the transfer at both ends, clears
        both sides of every crossing FIFO, returns the bank to its state before
        the swap, and the device announces its credits again.
-     - ``test=reset_host`` and ``test=reset_core`` (written, not run), each
-       with a transfer in flight and traffic in the first cycles after the
-       reset.
+     - ``test=reset_host`` and ``test=reset_core`` pass, each with a
+       transfer in flight and traffic in the first cycles after the reset.
+       The message model, with a core or host reset at any point, finds no
+       error.
    * - DR-5
      - A command word holds two 20-bit slots. A precharge in the second slot
        beside a read is lost, and a later read of the bank returns the old
@@ -79,9 +85,8 @@ its fix and the test or run that covers it.
      - Both slots are decoded every cycle. Bank state takes one column and
        one row command a cycle, and a command or byte mask that spans two
        words is carried in a register.
-     - ``test=timing`` (written, not run), commands in both slots and a
-       same-bank pair counted. ``test=random``, seeds 1 and 2 (written, not
-       run).
+     - ``test=timing`` passes, with commands in both slots and a same-bank
+       pair counted. ``test=random`` passes with seeds 1 and 2.
    * - DR-6
      - From the clock port beside the PLL to the far corner of ``u_ch0`` is
        about 800 um of wire, at least 410 ps in LVT. A 150 ps later offset
@@ -89,8 +94,11 @@ its fix and the test or run that covers it.
      - high
      - A budget of 270 ps to the partition's pin, 230 ps inside and 100 ps
        of spread. Every offset clocks its group earlier.
-     - Flat insertion-delay and skew script at SS and FF: listed miss,
-       script not built.
+     - Inside the partition, the insertion-delay and skew script gives
+       212.0 ps at SS on the routed layout, against 230 ps, with a spread
+       of 33 ps. The top's part (270 ps to the pin, 600 ps in all) is not
+       run yet, because the top is still being routed. The script runs on
+       the routed top at SS and FF.
    * - DR-7
      - Masked writes every two cycles to one bank group use every slot of its
        macro, so a load or unload of another bank in the group never gets
@@ -100,8 +108,10 @@ its fix and the test or run that covers it.
      - One slot in eight is kept for a pending load or unload. WRMs to one
        bank group are at least four cycles apart (programmed, counted). The
        window margin is derived from the slot budget.
-     - ``model/pipeline.m`` (not written yet). ``test=rows`` (written, not
-       run), masked writes to the bank group of a swap.
+     - ``test=rows`` passes, with masked writes to the bank group of a
+       swap. The pipeline model's random traffic includes a load access and
+       finds no error. Sustained WR and WRM to new addresses during a swap
+       still overflow (R2-6).
    * - DR-8
      - A swap takes about 1,000 cycles, but a GDDR6 controller reads tRCD
        after the activate, so every row miss reads a bank that is not ready.
@@ -109,8 +119,8 @@ its fix and the test or run that covers it.
      - The bridge's activate-to-column minimum (tRCD) is programmed to cover
        the swaps that can be outstanding, and bank state checks and counts
        it.
-     - ``test=timing`` and ``test=rows`` (written, not run), row misses at
-       and just below the programmed minimum.
+     - ``test=timing`` and ``test=rows`` pass, with row misses at and just
+       below the programmed minimum.
    * - DR-9
      - Lowering W from 40 to 8 in mid-traffic lets a younger entry close
        first and an older one overwrite it. After a core reset alone the
@@ -119,9 +129,9 @@ its fix and the test or run that covers it.
      - Windows close in age order, and only the oldest entry is compared
        with W. The configuration lives in ``ck_core``, APB reaches it
        through a handshake, and the ``cfg_`` ports are ordinary timed paths.
-     - ``test=apb`` (written, not run), a window change while writes and
-       reads run. ``test=reset_apb`` and ``test=reset_core`` (written, not
-       run), register read-back.
+     - ``test=apb`` passes, with a window change while writes and reads
+       run. ``test=reset_apb`` and ``test=reset_core`` pass, with register
+       read-back.
    * - DR-10
      - Clocking the bank-state registers later gains nothing on their loop
        to themselves, costs up to 150 ps on every path out of them, and
@@ -129,8 +139,11 @@ its fix and the test or run that covers it.
      - medium
      - BANK clocks the decode registers earlier. The loop is closed in logic
        by one-hot bank and command decode in the CA stage.
-     - Placed timing at SS and FF with the schedule (not run yet). Flat
-       insertion-delay and skew script: listed miss, script not built.
+     - BANK stays at 0 ps, because the partition's placed timing had
+       +151.3 ps on these paths. The routed partition meets flat timing in
+       ``func`` and ``shift`` at SS and FF (worst +59.5 ps setup, +7.8 ps
+       hold) and passes sign-off. The top's sign-off timing and its
+       insertion-delay and skew script at SS and FF are not run yet.
    * - DR-11
      - Clocking the staging read clocks earlier shortens the compare path
        that ends at the read address (about 667 ps, estimate), and separate
@@ -139,16 +152,20 @@ its fix and the test or run that covers it.
      - STG clocks the tag flip-flops and compare operands earlier. Both
        clocks of a staging macro share one net, the same-edge outcome is
        specified, and the match vector is registered.
-     - Placed timing at SS and FF (not run yet). ``model/pipeline.m`` (not
-       written yet). ``test=staging`` (written, not run), read after write
-       at every distance, the same-edge case included.
+     - STG stays at 0 ps, because the partition's placed timing had
+       +103.7 ps on these paths, and the routed partition meets flat timing
+       at SS and FF. The pipeline model confirms a forwarding history of 3
+       for the same-edge case. ``test=staging`` passes, with read after
+       write at every distance, the same-edge case included.
    * - DR-12
      - Five 28 um staging macros in a column need 140 um in a partition about
        74 um high.
      - medium
      - The five macros sit in one row north of the boundary-register band,
        not rotated, with their pins facing channels.
-     - ``scripts/check_floorplan`` in CI (not written yet).
+     - The floorplan check runs in CI on the partition. It checks the
+       macro row, its orientation and the pin sides, and passed them on the
+       placed layout.
    * - DR-13
      - Partitions near the PLL, balanced at SS with padding cells, drift about
        42 ps from ``u_ch0`` at FF, because cells speed up at FF more than wire
@@ -156,32 +173,43 @@ its fix and the test or run that covers it.
      - medium
      - One central tap, with branches of equal wire length to the four
        partitions.
-     - Flat insertion-delay and skew script at SS and FF: listed miss,
-       script not built.
+     - Not covered. The trunk and branches of equal length are written as
+       a clock hook but not used, because they left the branches behind the
+       clock gates unbalanced (204 ps of skew). The top's tree is built by
+       the tree builder from the port, and the drift between partitions is
+       unmeasured until the insertion-delay and skew script runs on the
+       routed top at SS and FF.
    * - DR-14
      - The kit's ``fakeregfile_64x64`` model has single-port pins, and both
        macros' kit models OR new data into the word, so every overwrite fails
        in simulation.
      - low
      - The project has its own behavioural models with the LEF pin names.
-     - Every bench run on RTL and on netlists (written, not run).
-       ``test=staging`` and ``test=rows`` overwrite words, which an OR-ing
-       model fails.
+     - The 11 bench runs pass on RTL, in the simulator and in the sign-off
+       command's bench check at both levels. The partition's routed netlist
+       passes the command's gate-level simulation. The top's gate-level
+       simulation is not run yet. ``test=staging`` and ``test=rows``
+       overwrite words, which an OR-ing model fails.
    * - DR-15
      - Four macros and two 8 um pin channels take 149 of 150 um, and the
        macros fill the 84 um band with no halo.
      - low
      - Partition 156 x 72 um and die 664 x 216 um, with halos around the
        macro band.
-     - ``scripts/check_floorplan`` in CI (not written yet).
+     - The floorplan check runs in CI on the partition's outline and macro
+       band. Its utilization on the floorplan, 54.03% against 54%, is an
+       open miss listed with its reason. The top's floorplan check passed on
+       its placed layout before the narrow load and unload buses and is not
+       run on the routed top yet.
    * - R2-1
      - Writes at full rate claim the staging read port for their fold in every
        cycle, so no slot is left for commits and staging overflows.
      - high
      - A command claims the staging read port only when its compare hits.
        Every slot of a command that misses goes to the oldest due commit.
-     - ``test=workload`` (written, not run), sustained writes at full rate.
-       ``model/pipeline.m`` (not written yet).
+     - ``test=workload`` passes, with sustained writes at full rate. The
+       pipeline model gives back the overflow with the rule off
+       (``pipeline_fold_claims``) and finds none with it on.
    * - R2-2
      - A host reset during a row load restored the bank's old state over words
        that the load had already overwritten.
@@ -189,16 +217,18 @@ its fix and the test or run that covers it.
      - A row is loaded only after the emulator's UNLOAD_ACK. The bank is
        marked loading before the first load word, becomes empty on an abort,
        and its open row is loaded again.
-     - ``test=reset_host`` (written, not run), a host reset in mid-load.
-       ``model/messages.m`` (written, not run).
+     - ``test=reset_host`` passes, with a host reset in mid-load. The
+       message model finds no error.
    * - R2-3
      - A core reset alone left the emulator with stale credits and a transfer
        that never finished.
      - high
      - RESTART and RESTART_ACK. Credits are set afresh, and the device
        discards beats until the acknowledgement.
-     - ``test=reset_core`` (written, not run). ``model/messages.m``
-       (written, not run).
+     - ``test=reset_core`` passes. The message model finds no error, and
+       its RESTART counterexamples (``messages_credit_in_restart``,
+       ``messages_stale_ack``, ``messages_message_cut``) come back with
+       their rules off.
    * - R2-4
      - An asynchronous reset assertion reached synchronous-reset registers on
        different edges, so part of a pipeline ran while the rest was in reset
@@ -206,22 +236,39 @@ its fix and the test or run that covers it.
      - high
      - Two plain flip-flops follow each reset synchronizer, so assertion and
        release are both synchronous and timed.
-     - The reset tree as an ordinary timed path in sign-off timing (not run
-       yet). ``test=reset_core``, ``test=reset_host`` and ``test=reset_apb``
-       (written, not run).
+     - ``test=reset_core``, ``test=reset_host`` and ``test=reset_apb``
+       pass. The reset is a timed input in the partition's passing sign-off,
+       and the per-channel reset copies met the top's placed timing. The
+       top's sign-off timing is not run yet.
    * - R2-5
      - The top's IR-drop check had no figure for the partitions' current.
      - medium
      - None in the design. The sign-off command adds each hardened block's
        own run power by default, and the partition's power is stated in the
        Ohio-GDM Specification, section 7.1.
-     - The top's ir check, not run yet: listed as not built.
+     - The partition's own run gives 49.5 mW in its passing sign-off. The
+       top's ir check, which adds that figure for each partition, is not run
+       yet.
+   * - R2-6
+     - WR and WRM to new addresses in every cycle, alternating between two
+       bank groups during a row swap, overflow staging even with the margin
+       of 16. A load access on one macro and a WRM row read on the other
+       leave the shared write bus idle, and at one write a cycle the lost
+       cycle is never made up.
+     - medium
+     - None in this revision. The specification's bound excludes this
+       traffic, and its overflow is counted in ``OVERFLOW``.
+     - ``pipeline_masked_swap`` gives the overflow with every rule in place
+       (open).
 
 2. Status
 =========
 
-At this revision the bench runs are written and have no recorded run. The
-pipeline model, the floorplan check and the flat insertion-delay and skew
-script are not written, the message model has no recorded run, and neither
-level has placed timing. Every row therefore stays open until its test or run
-exists and passes.
+The partition was routed to GDS, passes the whole sign-off command, and
+passes its own checks on the same layout. The 11 bench runs pass at both
+levels, and both models run with one open finding (R2-6). The pipelined top
+met placed timing before its load and unload buses were narrowed, and it is
+now being routed, so none of its sign-off items has run. The rows whose cover needs the routed top therefore stay open
+(DR-6, DR-10, DR-13, DR-14, DR-15, R2-4 and R2-5). DR-13 also lacks its
+fix, DR-15 has the listed utilization miss, and R2-6 stays open as a stated
+limit of the commit bound.

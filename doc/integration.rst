@@ -24,7 +24,7 @@ provides them as in the following table.
 Clock          Period      Source                           Port
 =============  ==========  ===============================  ===================================
 ``ck_core``    888.9 ps    bridge PLL in the keep-out       south edge, just west of the
-                                                            keep-out (x 616 to 622 um)
+                                                            keep-out (x 618 to 622 um)
 ``ck_host``    3.2 ns      emulator cable, with the link    south edge, with the host link
 ``ck_apb``     10 ns       APB master                       south edge, with the APB ports
 =============  ==========  ===============================  ===================================
@@ -80,28 +80,43 @@ The image in the emulator keeps the rows as they were last unloaded.
 The emulator is the far end of the credit-based link described in the
 Ohio-GDM Interface Specification, section 7. It must do the following.
 
-- Send a beat only against a credit that it holds. After the link starts, the
-  device gives 8 credits and then one for each beat that leaves its receive
-  FIFO.
+- Send a beat only against a credit that it holds, except RESTART_ACK and
+  the filler beats that finish a message cut by RESTART. After the link
+  starts, the device gives 8 credits, one a cycle, and then one for each
+  beat that leaves its receive FIFO.
 - Give the device credits for its own receive buffer on ``host_out_credit``.
   The device sends nothing but RESTART without one.
-- On RESTART, abort the transfer in progress, forget every credit that it
-  holds, send RESTART_ACK, and give its credits again from the next cycle.
-  Beats of an aborted UNLOAD must not be written into the image.
-- Store the row of every UNLOAD in the image before it sends UNLOAD_ACK. The
-  device loads the bank's new row only after that acknowledgement.
+- Write the row of an UNLOAD into the image only when its UNLOAD_END (0x84)
+  arrives, and then send UNLOAD_ACK. An UNLOAD that the device completed
+  with filler beats after a reset gets no UNLOAD_END and must be discarded.
+  The device loads the bank's new row only after the acknowledgement.
 - Answer each LOAD_REQ with one LOAD_DATA message for exactly the bank and row
   requested, beats in order.
+- Answer every RESTART before taking the next beat. Abort the transfer in
+  progress, complete any message already started with filler beats, which
+  need no credit, forget every credit held, and send RESTART_ACK with the
+  RESTART's sequence number in bits [7:0]. Credits are given again from the
+  next cycle.
+- Keep a receive place for every RESTART that can be outstanding, or take
+  RESTART without a place, because the device sends one for every reset.
+- Reset its own end with ``rst_host_n``, which clears its framing, its
+  credits and the RESTART number. The device's numbers then start again at
+  0.
 
-The device sends RESTART after every reset of ``ck_host`` or ``ck_core``.
-After a core reset alone the emulator is not reset, so its credits, its
-transfer and any beats in flight are stale. RESTART is how it learns this,
-and the device discards every beat until RESTART_ACK.
+The device sends RESTART after every reset of ``ck_host`` or ``ck_core``,
+once it has finished any message it had started with filler beats of zero.
+Each RESTART carries the next sequence number. After a core reset alone the
+emulator is not reset, so its credits, its transfer and any beats in flight
+are stale. RESTART is how it learns this. The device discards every beat
+until the RESTART_ACK that returns the number of its latest RESTART, so an
+acknowledgement of an older RESTART is discarded as well. The message types
+and their fields are given in the Ohio-GDM Interface Specification,
+section 7.2.
 
 The engine moves one 256-bit word every 8 ``ck_core`` cycles, which is about
 90% of the link rate, so the emulator need not take beats at the full link
 rate. The swap time of the Ohio-GDM Specification, section 4.3, assumes that
-the emulator answers the UNLOAD and the LOAD_REQ within about 10 ``ck_host``
+the emulator answers UNLOAD_END and LOAD_REQ within about 10 ``ck_host``
 cycles in all. Each further ``ck_host`` cycle of emulator latency adds
 3.6 ``ck_core`` cycles to every swap, and the controller's tRCD must grow to
 match (section 5).
@@ -130,15 +145,21 @@ replay on EDC mismatch   a write whose EDC disagrees with the controller's own C
 replay window            ``WINDOW`` set to the controller's replay window in cycles,
                          within the range of the Ohio-GDM Interface
                          Specification, section 5.1
+staging traffic          within the commit bound of the Ohio-GDM Interface
+                         Specification, section 5.5. More than 8 claiming read hits
+                         or WRM folds in 16 cycles, and WR and WRM to new addresses
+                         in every cycle across two bank groups during a row swap,
+                         can overflow staging, which is counted in ``OVERFLOW``
 =======================  ============================================================
 
 The swap queue sets the tRCD that a controller needs. A swap takes about
 1,100 cycles, and it starts only once the old row's staged writes are
-committed, which takes at most the window plus 16 cycles after the precharge.
-With the reset value of 1,200 and a window of 48, tRCD covers one row miss
-outstanding in the whole device. The largest value, 2,047, still covers only
-one, so a controller that leaves row misses outstanding on two channels at
-once will read banks that are not ready. Such reads are counted in
+committed, which takes at most the window plus 16 cycles after the precharge
+under the traffic that the commit bound covers. With the reset value of
+1,200 and the largest window of 32, tRCD covers one row miss outstanding in
+the whole device. The largest value, 2,047, still covers only one, so a
+controller that leaves row misses outstanding on two channels at once will
+read banks that are not ready. Such reads are counted in
 ``NOTREADY`` and return error data.
 
 The controller compares the EDC of each write, which arrives as given in the
@@ -176,7 +197,8 @@ have no layout, so both GDS files hold them as empty cells to be replaced by
 the real macros, and every timing figure that involves them rests on their
 typical-only views.
 
-At this revision no view has been built from a routed layout.
+At this revision the partition is routed to GDS and signed off. The top is
+being routed, and none of its views has been built from a routed layout.
 
 7. Scan
 =======
@@ -193,8 +215,8 @@ the following.
   its own domain.
 - Meet the scan port budgets of section 2.
 
-The reset synchronizers are not on the chains. A partition chain holds about
-1,750 flip-flops, so a full shift takes about 17.5 us (estimate).
+The reset synchronizers are not on the chains. A partition chain holds at
+most 1,816 flip-flops, so a full shift takes about 18.2 us.
 
 8. Power
 ========

@@ -295,9 +295,20 @@ only for claiming hits and for macro slots taken by reads and load or unload
 accesses. While at most 8 of any 16 consecutive cycles carry a command that
 claims the port, an entry is committed or dropped within
 16 cycles of its window closing, so ``STAGE_OCCUPANCY`` stays below W+16 and
-no write overflows. A longer run of claiming hits holds commits back while
-it lasts, and a write that then finds staging full is an overflow
-(section 5.1).
+no write overflows.
+
+The bound excludes the following traffic. Under it staging can fill, and a
+write that finds it full is an overflow, counted in ``OVERFLOW`` as section
+5.1 states.
+
+- A longer run of claiming commands, which holds commits back while it
+  lasts.
+- WR and WRM to new addresses in every cycle, alternating between two bank
+  groups, while a row swap of the channel is in progress. A load or unload
+  access on one macro can then fall in the cycle of a WRM row read on the
+  other, so neither macro takes a commit and the shared write bus idles. At
+  one write a cycle each lost cycle is never made up, so this traffic can
+  overflow whatever the window.
 
 5.6 Precharge
 -------------

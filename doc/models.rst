@@ -119,7 +119,7 @@ Drains once the controller stops               from every state the link comes u
 =============================================  ===================================================
 
 The reference image follows every clean write. A core reset loses staging
-and modified rows, as section 2.2 of the specification states, so the
+and modified rows (Ohio-GDM Interface Specification, section 2.2), so the
 reference is taken again from the emulator's image when RESTART_ACK arrives.
 
 2.4 Left out
@@ -183,9 +183,9 @@ tCCDL, tWRM                2, 4                2, 4 (minimum)
 Load or unload access      1 in 8 cycles       1 in 8 cycles
 Forwarding history         3                   3
 Commit queue               4                   4
-Window W                   8 (1 for flow)      8 to D - 16
+Window W                   8 (1 for flow)      8 to D - 16 (8 to 32)
 Margin M                   7                   16
-Depth D                    3, 2, or W + M      64
+Depth D                    3, 2, or W + M      48
 =========================  ==================  ====================================
 
 The margin is a number of cycles, not a share of the depth. It is the worst
@@ -410,14 +410,15 @@ a cycle the lost cycle is never made up. Staging overflows with a margin of
 16 in the model, and a margin of 32 only delays the overflow, so this
 traffic has no bound. Without load or unload requests the same traffic
 needs a margin of 6. ``pipeline_masked_swap`` reproduces the overflow. The
-specification's bound of 16 cycles does not hold for this traffic, and
-either the bound must exclude it or the design must change.
+bound of 16 cycles does not hold for this traffic, and in this revision the
+specification excludes it from the bound and counts its overflow in
+``OVERFLOW`` (Ohio-GDM Interface Specification, section 5.5).
 
 Sustained read hits take the staging read port in every cycle, and no
 commit is issued while they last. Occupancy does not grow, because reads
 allocate nothing. The model checks the margin with the cycles held by hits
-or folds left out, as section 5.5 of the specification states
-(model_read_hit_stream).
+or folds left out, as the Ohio-GDM Interface Specification states in
+section 5.5 (model_read_hit_stream).
 
 The model also confirmed the following rules as written:
 

@@ -300,6 +300,17 @@ and WRM folds), which holds commits back while it lasts (Ohio-GDM Interface
 Specification, section 5.5). Both are cases of the pipeline model
 (section 3.6).
 
+Counting one macro also misses the write bus that the four macros share.
+With WR and WRM to new addresses in every cycle, alternating between two
+bank groups while a row swap is in progress, a load or unload access on one
+macro can fall in the cycle of a WRM row read on the other. Neither macro
+then takes a commit, the write bus idles, and at one write a cycle the lost
+cycle is never made up. The pipeline model overflows under this traffic
+with the margin of 16, and a margin of 32 only delays the overflow, so no
+margin bounds it. The bound of 16 cycles therefore excludes this traffic.
+Staging can overflow under it, and the overflow is counted in ``OVERFLOW``
+(Ohio-GDM Interface Specification, sections 5.1 and 5.5).
+
 3.6 Protocol models
 -------------------
 
@@ -322,13 +333,17 @@ testbench cover.
 
 The message model settles three rules of the link, which the design must
 follow. The device gives no credit for beats that it discards while it waits
-for RESTART_ACK. A core reset keeps the count of data beats left in a message that
-the emulator had started, so that those beats are discarded as data and never
-read as a header. A core reset while RESTART is outstanding sends no second
-RESTART.
+for RESTART_ACK. A core reset keeps the count of data beats left in a message
+that the emulator had started, so that those beats are discarded as data and
+never read as a header. Every reset sends its own RESTART with the next
+sequence number, and the device takes only the RESTART_ACK that returns its
+latest number.
 
-Neither model has a recorded run yet, and ``model/pipeline.m`` is not written
-yet. Each counterexample that a run gives becomes a testbench case.
+Both models run, and every configuration ends with its expected outcome.
+Each counterexample of a rule that a model settled is a testbench case.
+One finding is open, the overflow under sustained WR and WRM during a row
+swap (section 3.5). The configurations, results and rules are given in the
+Ohio-GDM Protocol Models, sections 4 and 5.
 
 4. Top level
 ============
@@ -469,26 +484,47 @@ the northern half of the core for the PHY registers, decode, bank state and
 tags.
 
 The pins lie on the north and south edges only. The following table gives
-their count and track use. The M5 straps of the partition's grid leave about
-90% of the M5 tracks free.
+their count and track use. The M5 straps of the partition's grid, at a
+pitch of 2.16 um, leave about 86% of the M5 tracks free.
 
 =======  =====================================  ======  ==========  ====================
 Edge     Ports                                  Pins    Layers      Track use
 =======  =====================================  ======  ==========  ====================
-north    ``phy_``                               648     M5          22% of free M5
-south    ``rr_``, ``ld_``, ``row_``, ``cfg_``,  1,722   M3 and M5   30% of free M5,
+north    ``phy_``                               648     M5          23% of free M5
+south    ``rr_``, ``ld_``, ``row_``, ``cfg_``,  1,722   M3 and M5   31% of free M5,
          ``sts_``, ``scan_``, ``ck_core``,              in turn     20% of M3
          ``rst_core_n``
 east     none                                   0
 west     none                                   0
 =======  =====================================  ======  ==========  ====================
 
-The north pins run in byte columns (write byte, its DBI bit, read byte, its
-DBI bit), with the command word in the middle and each EDC byte in the middle
-of the half burst that its CRC covers. On the south edge the pins of each bank
-group end at the pin channel of its macro pair in the top, with the address
-and enables nearest to it. ``ck_core`` and ``rst_core_n`` sit at the middle of
-the edge.
+Pins of each edge are spread evenly from 1.2 um inside one corner to
+1.2 um inside the other, each on a track of its layer. The north pins run in
+byte columns (write byte, its DBI bit, read byte, its DBI bit), with the
+command word after byte 15, in the middle, and each EDC half after byte 7 or
+byte 23, in the middle of the half burst that its CRC covers. The south pins
+run from west to east in the groups of the following table.
+
+==================  ===============================================  ======
+Group               Ports                                            Pins
+==================  ===============================================  ======
+west end            ``row_open``, ``row_open_row[95:0]``             112
+bank groups 0, 1    one block each, see below                        662
+middle              ``row_open_row[191:96]``, ``row_wr``,            158
+                    ``row_wr_bank``, ``row_old_busy``,
+                    ``row_ready``, ``ld_``, ``scan_``, with
+                    ``ck_core`` and ``rst_core_n`` at its centre
+bank groups 2, 3    one block each, see below                        662
+east end            ``cfg_`` and ``sts_``, in name order             128
+==================  ===============================================  ======
+
+The block of bank group g holds ``rr_rdata`` of its macro and the quarter
+``rr_wdata[64g+63:64g]`` of the shared write bus, four read bits then one
+write bit, with ``rr_addr``, ``rr_ce``, ``rr_we`` and ``rr_ld_sel`` of the
+macro at the end nearer the pin channel of its macro pair in the top. The
+blocks of groups 0 and 1 meet near the pin channel 38 um west of the
+partition's middle, and those of groups 2 and 3 near the one 38 um east of
+it. ``ck_core`` and ``rst_core_n`` sit at the middle of the edge.
 
 5.2 Top
 -------
@@ -543,24 +579,30 @@ keep-out leave to the top.
 
 The PLL keep-out holds the bridge PLL, which the integrator places. It has no
 cells of the top and no signal wires on M1 to M7, and the rows are cut back to
-its west edge. The top's pins are given in the following table.
+its west edge. The top's pins are given in the following table. A pin
+row is spread evenly over its range, each pin on an M5 track.
 
 =======  =================================================  ======  ======
 Edge     Ports                                              Pins    Layer
 =======  =================================================  ======  ======
-north    ``phy0_`` to ``phy3_``, each straight above the    2,592   M5
-         partition pin that it feeds
+north    ``phy0_`` to ``phy3_``, each at the x and on the   2,592   M5
+         layer of the partition pin that it feeds
+south    ``scan_in[4c+3:4c]`` and ``scan_out[4c+3:4c]``     4 x 8   M5
+         under partition c (x 65 + 166c to 77 + 166c um)
+south    ``scan_en``, ``scan_mode``, ``scan_in[19:16]``     10      M5
+         and ``scan_out[19:16]`` (x 202 to 220 um)
 south    host link with ``ck_host`` and ``rst_host_n``      262     M5
-         (x 40 to 300 um)
-south    APB with ``ck_apb`` and ``rst_apb_n``              90      M5
-         (x 320 to 420 um)
-south    scan (x 440 to 500 um)                             42      M5
-south    ``ck_core`` and ``rst_core_n``, just west of the   2       M5
-         keep-out (x 616 to 622 um)
+         (x 252 to 390 um)
+south    APB with ``ck_apb``, ``rst_apb_n`` and             91      M5
+         ``rst_core_n`` (x 420 to 500 um)
+south    ``ck_core``, just west of the keep-out             1       M5
+         (x 618 to 622 um)
 east     none                                               0
 west     none                                               0
 =======  =================================================  ======  ======
 
+The host link and APB face the shared logic in the middle of the south
+strip. The four chains of each channel leave the die under its partition.
 The south edge uses about 3% of its M5 tracks.
 
 5.3 Routing layers
@@ -615,6 +657,15 @@ own sinks to the clock latency of the partition's timing views, 500 ps
 nominal. No sink is clocked later than that, so the spread of 100 ps is the
 only margin on the limit.
 
+The partition's routed tree, built with SLVT clock buffers, has an
+insertion delay of 212.0 ps at SS and a spread of 33 ps. The top does not
+use the trunk and branches described above at this revision. A hook that
+builds them is written, but with its nets given to the tree builder the
+branches behind the clock gates were left unbalanced (204 ps of skew). The
+top's tree is therefore built by the tree builder from the port, and the
+balance of the four partitions at SS and FF is checked only once the
+insertion-delay and skew script runs on the routed top.
+
 6.2 Skew schedule
 -----------------
 
@@ -634,8 +685,8 @@ rules apply.
 - An offset that moves a wide bus toward hold at FF is kept only if the
   hold-buffer area stays within its limit.
 
-The first schedule has the groups in the following table. Their values come
-from placed timing and are not set yet.
+The schedule has the groups in the following table. Every group is at 0 ps
+at this revision, as the paragraph after the table explains.
 
 =======  =================================  =================================  ==============================
 Group    Sinks clocked earlier              Paths served                       Cost
@@ -654,7 +705,10 @@ RR serves hold more than setup. A macro read has about 500 ps of slack before
 any offset, and the macro inputs need about 30 ps more hold at FF than the
 wires give (both estimates). STG starts at zero, because the match vector and
 the select are registered (section 3.2). It is raised only if placed timing
-shows a miss into the staging read address.
+shows a miss into the staging read address. The partition's placed timing
+had +103.7 ps on the STG paths and +151.3 ps on the BANK paths, so neither
+takes an offset. RR stays at zero until the top's placed timing shows the
+read paths short, and the partition's input budget of 360 ps holds them.
 
 An offset trades setup on one side of a register for hold on the other. The
 schedule follows the treatment of constructive skew in EE382 Processor Design,
@@ -701,6 +755,10 @@ power each at 1.125 GHz, and the switching of the data path at full rate. At
 the top, the sign-off command adds each partition's power from that
 partition's own run.
 
+The partition's sign-off run measures 49.5 mW, against the 30 mW of the
+estimate. The top's figures in section 7.2 rest on the estimate and are
+checked by the top's drop check, which has not run.
+
 7.2 IR drop
 -----------
 
@@ -714,12 +772,14 @@ Level            Share    At 0.7 V
 ``gdm_top``      2.0%     14 mV
 ===============  =======  =========
 
-The partition grid has rails on M1 and M2 at every row and straps on M5 and M6
-at a pitch of 4.32 um, with the M6 straps as the partition's supply pins. At
-30 mW over the outline the cells draw 3.8 uA an um2, so a rail carries about
-2 uA an um and drops about 0.1 mV between straps. The partition's drop is
-therefore mostly in the vias from M2 to M5 and stays well within its share
-(estimate).
+The partition grid has rails on M1 and M2 at every row, straps on M5 at a
+pitch of 2.16 um and on M6 at 4.32 um, with the M6 straps as the partition's
+supply pins. At 30 mW over the outline the cells draw 3.8 uA an um2, so a
+rail carries about 2 uA an um and drops about 0.1 mV between straps. The
+drop of the cells is therefore mostly in the vias from M2 to M5. A staging
+macro takes its 2 mW through its own M4 rails, and with M5 straps at
+4.32 um its drop reached 1.06%. The M5 straps are therefore at 2.16 um, and
+the partition's drop check passes within its share.
 
 The top is fed from a flip-chip bump array on M9. Its grid has rails on M1
 and M2, straps on M5 to M7 at a pitch of 10.8 um, and a mesh of 1.6 um straps
@@ -755,12 +815,12 @@ estimates until the top's drop check runs.
 The design is full scan. Every flip-flop is a scan flip-flop but those of the
 reset synchronizers, and clock gates are held open by ``scan_en`` during the
 shift. Chains are split by clock domain, so that each shifts on one clock.
-The partition has 4 chains, all on ``ck_core``, of about 1,750 flip-flops each
-(estimate). The top passes the partitions' chains to scan bits 0 to 15 and has
-its own chains on bits 16 to 19, as given in the Ohio-GDM Interface
-Specification, section 9. Chains are stitched by placement after the first
+The partition has 4 chains, all on ``ck_core``, of 1,815 or 1,816 flip-flops
+each on the routed layout. The top passes the partitions' chains to scan
+bits 0 to 15 and has its own chains on bits 16 to 19, as given in the
+Ohio-GDM Interface Specification, section 9. Chains are stitched by placement after the first
 global placement, and no chain ends on the first stage of a synchronizer. At
-10 ns a chain of 1,750 flip-flops shifts in 17.5 us.
+10 ns a chain of 1,816 flip-flops shifts in 18.2 us.
 
 9. Sign-off
 ===========
@@ -772,40 +832,48 @@ run needs the partition's pass on the same layout and RTL. The design is
 signed off when one full build gives SIGNOFF PASS at both levels with the
 skew schedule unchanged and the project's own checks pass. Until then each
 miss stands in ``signoff/pending`` with its figure. CI runs the command's
-lock, design and bench checks and its early check of each level's
+lock, design, bench and mutant checks and its early check of each level's
 constraints on every landing.
 
 The workload run of the testbench reports the lowest of the four channels'
 bursts per 1,000 cycles in its sustained window, and the goal is 1,000, one
 burst a cycle.
 
+The partition's whole run gives SIGNOFF PASS with 28 checks passed and
+49.5 mW. The top's run has not started, because the top is still being
+routed.
+
 The project's own checks cover what the command does not measure. They are
-given in the following table.
+given in the following table with their results at this revision.
 
-============================  ==================================================  ==========
-Check                         Limit                                               Status
-============================  ==================================================  ==========
-flat timing, both levels      no negative setup or hold slack at SS and FF        not built
-insertion delay and spread    600 ps from the port, 100 ps outside the            not built
-                              schedule, offsets at most 150 ps
-hold-buffer area              under 8% of cell area in a partition, 10% at top    placed
-SLVT share                    at most 28% of cells                                placed
-floorplan                     utilization (section 5.1), keep-outs, pin sides,    not built
-                              macro orientation, scan chains, routing layers
-scan shift                    every chain shifts a pattern through                placed
-reset state                   no control output unknown after reset, in a         placed
-                              four-state simulation
-============================  ==================================================  ==========
+==========================  ==============================================  ==================  ==========
+Check                       Limit                                           ``gdm_channel``     ``gdm_top``
+==========================  ==============================================  ==================  ==========
+flat timing                 no negative setup or hold slack at SS and FF,   +59.5 ps setup,     not run
+                            ``func`` and ``shift``                          +7.8 ps hold
+insertion delay and spread  600 ps from the port, 100 ps outside the        212.0 ps at SS,     not run
+                            schedule, offsets at most 150 ps                33 ps spread
+hold-buffer area            under 8% of cell area in a partition, 10% at    4.48%               not run
+                            top
+SLVT share                  at most 28% of cells                            7.48%               not run
+floorplan                   utilization (section 5.1), keep-outs, pin       one listed miss     placed
+                            sides, macro orientation, scan chains,
+                            routing layers
+scan shift                  every chain shifts a pattern through            4 chains            not run
+reset state                 no control output unknown after reset, in a     met                 not run
+                            four-state simulation
+==========================  ==============================================  ==================  ==========
 
-The floorplan check is ``scripts/check_floorplan`` and runs in CI. The
+The partition's figures are measured on its routed layout, on which the
+insertion limit inside the partition is 230 ps (section 6.1). Its listed
+miss is the utilization on the floorplan, 54.03% against 54%. The top's
+floorplan check passed on its placed layout before the load and unload
+buses were narrowed to 64 bits. Its other checks ran only on earlier placed
+layouts and wait for the routed top.
+
+The floorplan check is ``scripts/check_floorplan.tcl`` and runs in CI. The
 scan shift, reset state, hold-buffer area and SLVT share checks are the
-targets of ``scripts/checks.mk``. Status "placed" means that the check
-passes on the placed layouts of both levels, where hold is not yet repaired,
-and has not run on a routed one.
-
-A check that cannot run fails. At this revision neither level has been built
-from its full RTL to a routed layout, so no check of the table has run on a
-routed layout and no sign-off figure exists.
+targets of ``scripts/checks.mk``. A check that cannot run fails.
 
 10. References
 ==============
