@@ -69,6 +69,8 @@ gdm_top_SDC_FUNC    = constraints/gdm_top.func.sdc
 gdm_top_SDC         = constraints/gdm_top.func.sdc constraints/gdm_top.shift.sdc \
                       constraints/gdm_top.ports.sdc
 gdm_top_CLOCKS      = ck_core ck_host ck_apb
+gdm_top_DETAIL_ROUTE_SCRIPT = flow/gdm_top/detail_route.tcl
+gdm_top_FINAL_SCRIPT        = flow/gdm_top/final_report.tcl
 gdm_top_CLOCK_GATE ?=
 # The top's long wires take buffers by the thousand; in SLVT they would carry
 # the share of SLVT cells past the specification's 28%.
@@ -118,7 +120,7 @@ $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/
 $(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
 $(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl $(wildcard flow/$(1)/clock.tcl)
 $(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl)
-$(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl)
+$(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl) $($(1)_FINAL_SCRIPT)
 
 $(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs FLOW_VARIANT=base \
@@ -218,12 +220,14 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 # detailed route
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
-  $$($(1)_RESULTS)/5_1_grt.sdc,$$(call section,$$($(1)_CONFIG),Routing)))
+  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT),$$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
 	@echo "== $(1): detailed route"
 	mkdir -p $$($(1)_DIR)/route
-	@$$($(1)_orfs) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $$($(1)_DIR)/route/flow.log 2>&1 || \
+	@$$(if $$($(1)_DETAIL_ROUTE_SCRIPT),$$($(1)_orfs) run RUN_SCRIPT=$$($(1)_DETAIL_ROUTE_SCRIPT) RUN_LOG_NAME_STEM=5_2_route,$$($(1)_orfs) do-5_2_route) \
+	  > $$($(1)_DIR)/route/flow.log 2>&1 || { grep -E 'ERROR|Error' $$($(1)_DIR)/route/flow.log | tail -20; exit 1; }
+	@$$($(1)_orfs) do-5_3_fillcell do-5_route do-5_route.sdc >> $$($(1)_DIR)/route/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/route/flow.log | tail -20; exit 1; }
 	grep -E 'DRT-0199|violations' $$($(1)_DIR)/route/flow.log | tail -3
 	@TIMING_PARASITICS=extracted $$(call $(1)_timing,5_route,5_route.sdc,$$($(1)_DIR)/route/timing.txt)
@@ -235,12 +239,16 @@ $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/final,$$($(1)_RESULTS)/5_route.od
 $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
 	@echo "== $(1): final report and GDS"
 	mkdir -p $$($(1)_DIR)/final
-	@$$($(1)_orfs) do-finish do-gds > $$($(1)_DIR)/final/flow.log 2>&1 || \
+	@$$(if $$($(1)_FINAL_SCRIPT),$$($(1)_orfs) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc && \
+	  $$($(1)_orfs) run RUN_SCRIPT=$$($(1)_FINAL_SCRIPT) RUN_LOG_NAME_STEM=6_report,$$($(1)_orfs) do-finish) \
+	  > $$($(1)_DIR)/final/flow.log 2>&1 || { grep -E 'ERROR|Error' $$($(1)_DIR)/final/flow.log | tail -20; exit 1; }
+	@$$($(1)_orfs) do-gds >> $$($(1)_DIR)/final/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/final/flow.log | tail -20; exit 1; }
 	cp $$($(1)_RESULTS)/6_final.def $$($(1)_DIR)/final/$(1).def
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final/$(1).v
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_DIR)/final/$(1).sdc
-	cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/final/$(1).spef
+	rm -f $$($(1)_DIR)/final/$(1).spef
+	if [ -f $$($(1)_RESULTS)/6_final.spef ]; then cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/final/$(1).spef; fi
 	cp $$($(1)_RESULTS)/6_final.gds $$@
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early

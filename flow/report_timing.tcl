@@ -18,8 +18,13 @@ switch $parasitics {
     estimate_parasitics -global_routing
   }
   extracted {
+    # A layout with shorts has no parasitics; its timing is then estimated
+    # from placement, and the report says so.
     define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    if {[catch {extract_parasitics -ext_model_file $::env(RCX_RULES)} message]} {
+      set parasitics "placement, extraction refused: [lindex [split $message \n] 0]"
+      estimate_parasitics -placement
+    }
   }
   default {
     error "unknown TIMING_PARASITICS $parasitics"
@@ -53,6 +58,7 @@ foreach inst [$block getInsts] {
 
 set out [open $report w]
 puts $out "stage            $::env(TIMING_STAGE)"
+puts $out "parasitics       $parasitics"
 puts $out "cells            $cells"
 puts $out "flip_flops       $flops"
 puts $out [format "cell_area_um2    %.1f" $area]

@@ -74,10 +74,10 @@ export TNS_END_PERCENT   = 100
 # ---------------------------------------------------------------------------
 export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
 # The first pass routes with the overflow left in the macro band, and the
-# detailed router stops after eight passes, so that the top reaches GDS and
+# detailed router stops after 20 passes, so that the top reaches GDS and
 # sign-off; runs/gdm_top_route.rst gives the overflow and the open fix.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
-export DETAILED_ROUTE_END_ITERATION = 8
+export DETAILED_ROUTE_END_ITERATION = 20
 # Repair on the overflowed routes took the detours for long wires and
 # asked for 283,000 buffers, so it waits for a routable top.
 export SKIP_INCREMENTAL_REPAIR = 1
@@ -90,3 +90,5 @@ export SKIP_REPORT_METRICS  = 1
 # The platform gives M8 and M9 no resistance, which stops the final drop
 # analysis; these are the extraction rules' values.
 export PRE_FINAL_REPORT_TCL = flow/gdm_top/final.tcl
+# The partitions' layout is merged into the top's GDS.
+export ADDITIONAL_GDS = $(GDM_BUILD)/gdm_channel/final/gdm_channel.gds
