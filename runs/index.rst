@@ -2,7 +2,10 @@ Runs
 ====
 
 The following table lists the runs that decided something. Timing is at the
-slow corner after placement, with ideal clocks.
+slow corner: after placement with ideal clocks, and on the routed layout
+with the built tree as the sign-off command's slack check reads it (SO).
+Overflow is the global placer's (GP) or the global router's total in
+tracks (GR).
 
 =============================  ===========  ========  ===========  ==========  ========  =====  ========
 Run                            Stage        WNS (ps)  TNS (ps)     Hold (ps)   Overflow  DRC    Area um2
@@ -11,8 +14,11 @@ gdm_channel, full RTL          placed       +31.7     0            -8.5 ideal  0
 gdm_top, run H                 placed       -306.9    -106,245     +5.7 ideal  0.099 GP  --     8,380
 gdm_top, first RTL             placed       -233.8    -69,400      +3.0 ideal  0.098 GP  --     8,597
 gdm_top, pipelined RTL         placed       +28.8     0            +5.6 ideal  0.098 GP  --     9,667
+gdm_channel, depth 48          placed       +103.4    0            -9.2 ideal  --        --     4,908
+gdm_channel, R2                routed       +61.4     0            --          741 GR    0      5,188
+gdm_channel, R5 (signed off)   routed       +65.3 SO  0            +7.6 SO     918 GR    0      5,214
 =============================  ===========  ========  ===========  ==========  ========  =====  ========
 
-Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst`` and
-``staging_depth.rst``. No run has reached the clock tree or routing, so
-there is no DRC count yet.
+Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
+``staging_depth.rst`` and ``gdm_channel_route.rst``; the sign-off excerpts
+are in ``signoff/``.
