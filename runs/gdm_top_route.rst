@@ -48,9 +48,9 @@ report and in the router's violation report.
   whole die.
 - The PHY pins. The router's tightest spot (270% at 171, 209 um) lies in the
   10 um channel between ``u_ch0`` and ``u_ch1`` at the north edge, where
-  ``phy1_wdata`` nets run. The PHY ports stand 2 um above the partitions'
-  pins, and the global router's cells there are mostly covered by the
-  partitions, so it sends these nets sideways into the channels.
+  ``phy1_wdata`` nets run. Hold repair put buffers on these feedthroughs,
+  which cannot stand in the 2 um above the partitions, so the nets detour
+  through the channels (section 5).
 - The channel register boxes at each partition's south-east corner, where
   the strip's control and status nets climb between the macro groups.
 
@@ -66,9 +66,9 @@ These are floorplan changes; none of them needs RTL.
 - Wider macro pin channels. The pairs can stand 14 um apart instead of 8,
   which uses 163.5 um of the 166 um partition pitch and raises the
   channel's vertical tracks by three quarters.
-- The PHY pins on the partition's own top edge. With the partitions'
-  north edge at the die edge, the PHY ports are the partitions' pins and
-  the 2 um strip goes.
+- No hold buffer on the PHY feedthroughs: the top's PHY hold budget must
+  follow the partition's, whose own port buffers and hold repair already
+  meet it.
 - The channel register boxes moved into the lower halo beside the pin
   channels' mouths.
 
@@ -86,8 +86,49 @@ not used: with the tap's nets listed for the builder, the branches behind
 the clock gates were left unbalanced (204 ps of skew) and hold repair
 inserted 17,169 buffers.
 
-5. Own checks on the routed netlist
-----------------------------------
+5. Sign-off
+-----------
+
+A whole run of the sign-off command on this pass ends with 10 checks passed
+and the rest failed, each listed in ``signoff/pending`` with its figure
+(``runs/signoff/gdm_top.txt`` has the command's lines). The passed checks
+are lock, design, size, grid, placement, macros, bench, coverage (lines and
+branches), mutants and goals (``bench_bursts_per_kcycle`` 1000). The
+following lines are copied from the command's output::
+
+    FAIL  routing      2 of 45 items passed, 3055 s
+            fail opens: 20 of 73626 signal nets open: net76367 (u_ch0/phy_wdbi[22]
+            on M5 at 115.404 213.958 um does not reach hold78170/Y), ...
+    FAIL  gatesim      0 of 22 items passed, 3090 s
+            fail synth/test=workload: fails from seed3, ones: %Error: gdm_rr_port.sv:412:
+            Assertion failed in gdm_tb.dut.u_u_ch0.u_rr_port.upcoming_arrives
+    ERROR slack        0 of 1 items passed, 1098 s
+            error run: ... [ERROR STA-1670] .../parasitics/SS.spef line 8004060, syntax error
+    FAIL  drc          3 of 14 items passed, 4794 s
+    SIGNOFF FAIL gdm_top (not signed off): 10 passed
+
+Three findings of this run change the plan for the next pass.
+
+- Hold repair put buffers on the PHY feedthroughs (``hold78170`` on
+  ``u_ch0/phy_wdbi[22]``). They cannot stand in the 2 um above the
+  partitions, so they pull PHY nets into the channels between partitions,
+  which is the global router's tightest spot, and 20 of them stay open. The
+  PHY ports' hold budget at the top must follow the partition's own, so
+  that these nets need no buffer.
+- With random and all-ones start states, the partitions, which sign-off
+  simulates as RTL at this level, see ``rst_core_n`` high from the top's
+  reset copies before the first reset reaches them, and the assertion
+  ``upcoming_arrives`` of ``gdm_rr_port`` fires on the start state. The
+  partition's checks must wait for its first reset.
+- The repair left buffer loops and fighting drivers on the scan outputs
+  that pass through the top (``scan_out[4]`` to ``[6]``).
+
+The levels check failed only because the partition's own run was being
+repeated with the new testbench while the top's run read its folder; the
+partition's earlier run on the same GDS and RTL had passed.
+
+6. Own checks on the routed netlist
+-----------------------------------
 
 The project's checks read the final netlist and DEF, whose logic is
 complete even where the wiring is open (``make gdm_top-checks
@@ -103,7 +144,7 @@ hold-buffer area       1.75% (1,831 buffers)                                unde
 SLVT share             1.21% of cells                                       at most 28%
 =====================  ===================================================  ===========
 
-6. Not checked
+7. Not checked
 --------------
 
 Flat timing and the clock-tree script across both levels need the top's
