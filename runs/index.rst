@@ -7,19 +7,19 @@ with the built tree as the sign-off command's slack check reads it (SO).
 Overflow is the global placer's (GP) or the global router's total in
 tracks (GR).
 
-=============================  ===========  ========  ===========  ==========  ========  =====  ========
-Run                            Stage        WNS (ps)  TNS (ps)     Hold (ps)   Overflow  DRC    Area um2
-=============================  ===========  ========  ===========  ==========  ========  =====  ========
-gdm_channel, full RTL          placed       +31.7     0            -8.5 ideal  0.098 GP  --     5,147
-gdm_top, run H                 placed       -306.9    -106,245     +5.7 ideal  0.099 GP  --     8,380
-gdm_top, first RTL             placed       -233.8    -69,400      +3.0 ideal  0.098 GP  --     8,597
-gdm_top, pipelined RTL         placed       +28.8     0            +5.6 ideal  0.098 GP  --     9,667
-gdm_channel, depth 48          placed       +103.4    0            -9.2 ideal  --        --     4,908
-gdm_channel, R2                routed       +61.4     0            --          741 GR    0      5,188
-gdm_channel, R5 (signed off)   routed       +65.3 SO  0            +7.6 SO     918 GR    0      5,214
-gdm_top, 64-bit buses          placed       +26.1     0            +9.4 FF     --        --     8,819
-gdm_top, first routing pass    routed       -457.4 GR -135,775     -17.3 FF    66,570 GR 20,783 8,704
-=============================  ===========  ========  ===========  ==========  ========  =====  ========
+============================  ======  =========  ========  ==========  =========  ======  ========
+Run                           Stage   WNS (ps)   TNS (ps)  Hold (ps)   Overflow   DRC     Area um2
+============================  ======  =========  ========  ==========  =========  ======  ========
+gdm_channel, full RTL         placed  +31.7      0         -8.5 ideal  0.098 GP   --      5,147
+gdm_top, run H                placed  -306.9     -106,245  +5.7 ideal  0.099 GP   --      8,380
+gdm_top, first RTL            placed  -233.8     -69,400   +3.0 ideal  0.098 GP   --      8,597
+gdm_top, pipelined RTL        placed  +28.8      0         +5.6 ideal  0.098 GP   --      9,667
+gdm_channel, depth 48         placed  +103.4     0         -9.2 ideal  --         --      4,908
+gdm_channel, R2               routed  +61.4      0         --          741 GR     0       5,188
+gdm_channel, R5 (signed off)  routed  +65.3 SO   0         +7.6 SO     918 GR     0       5,214
+gdm_top, 64-bit buses         placed  +26.1      0         +9.4 FF     --         --      8,819
+gdm_top, first routing pass   routed  -457.4 GR  -135,775  -17.3 FF    66,570 GR  20,783  8,704
+============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst`` and ``gdm_top_route.rst``;
