@@ -123,6 +123,10 @@ Three findings of this run change the plan for the next pass.
 - The repair left buffer loops and fighting drivers on the scan outputs
   that pass through the top (``scan_out[4]`` to ``[6]``).
 
+The crossing entries added from the first run's drafts pass: a run of the
+crossings check alone (``--only crossings``) passes all 10 items, with the
+shift mode not searched.
+
 The levels check failed only because the partition's own run was being
 repeated with the new testbench while the top's run read its folder; the
 partition's earlier run on the same GDS and RTL had passed.
