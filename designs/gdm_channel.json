@@ -37,6 +37,7 @@
       "rtl/gdm_row_engine.sv",
       "rtl/gdm_apb_slave.sv",
       "rtl/gdm_core_regs.sv",
+      "rtl/gdm_channel_regs.sv",
       "rtl/gdm_top.sv",
       "tb/gdm_ref_pkg.sv",
       "tb/gdm_controller_pkg.sv",

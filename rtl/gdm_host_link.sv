@@ -243,7 +243,19 @@ module gdm_host_link (
   // checks
   // ---------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Simulation may start from any state, and the reset reaches this unit
+  // through registered copies, so the checks wait for its first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (link_rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // The emulator sends only against a credit, so the receive FIFO never overflows.
-  assert property (@(posedge clk) disable iff (link_rst_n !== 1'b1) !(receive_valid && receive_full));
+  assert property (@(posedge clk) disable iff (!reset_seen || link_rst_n !== 1'b1) !(receive_valid && receive_full));
+`endif
 
 endmodule

@@ -389,6 +389,18 @@ module gdm_row_engine (
   // checks
   // ---------------------------------------------------------------------------
 
-  unload_push_taken: assert property (@(posedge clk) disable iff (rst_n !== 1'b1) data_ready |-> !transmit_full && !header_pending && !end_pending);
+`ifndef SYNTHESIS
+  // Simulation may start from any state, and the reset reaches this unit
+  // through registered copies, so the checks wait for its first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  unload_push_taken: assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) data_ready |-> !transmit_full && !header_pending && !end_pending);
+`endif
 
 endmodule

@@ -407,8 +407,20 @@ module gdm_rr_port (
   // Checks
   // --------------------------------------------------------------------------
 
-  queue_never_full: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) enqueue |-> place != '0);
-  one_access_a_macro: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) (read_slot & load_slot) == '0 && ((read_slot | load_slot) & write_slot) == '0);
-  upcoming_arrives: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) send_upcoming |-> commit_arrive);
+`ifndef SYNTHESIS
+  // Simulation may start from any state, and the reset reaches this unit
+  // through registered copies, so the checks wait for its first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge ck_core) begin
+    if (rst_core_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_never_full: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) enqueue |-> place != '0);
+  one_access_a_macro: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) (read_slot & load_slot) == '0 && ((read_slot | load_slot) & write_slot) == '0);
+  upcoming_arrives: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) send_upcoming |-> commit_arrive);
+`endif
 
 endmodule

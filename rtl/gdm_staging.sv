@@ -917,8 +917,20 @@ module gdm_staging #(
   // Checks
   // --------------------------------------------------------------------------
 
+`ifndef SYNTHESIS
+  // Simulation may start from any state, and the reset reaches this unit
+  // through registered copies, so the checks wait for its first reset.
+  logic reset_seen = 1'b0;
+
+  always @(posedge ck_core) begin
+    if (rst_core_n === 1'b0) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   depth_in_range: assert property (@(posedge ck_core) DEPTH >= 24 && DEPTH <= 64);
-  no_overwrite: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
-  occupancy_bound: assert property (@(posedge ck_core) disable iff (rst_core_n !== 1'b1) pointer_distance(free_pointer, allocate_pointer) <= 7'(window) + 7'd16);
+  no_overwrite: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
+  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) pointer_distance(free_pointer, allocate_pointer) <= 7'(window) + 7'd16);
+`endif
 
 endmodule
