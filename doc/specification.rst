@@ -522,9 +522,9 @@ The block of bank group g holds ``rr_rdata`` of its macro and the quarter
 ``rr_wdata[64g+63:64g]`` of the shared write bus, four read bits then one
 write bit, with ``rr_addr``, ``rr_ce``, ``rr_we`` and ``rr_ld_sel`` of the
 macro at the end nearer the pin channel of its macro pair in the top. The
-blocks of groups 0 and 1 meet near the pin channel 38 um west of the
-partition's middle, and those of groups 2 and 3 near the one 38 um east of
-it. ``ck_core`` and ``rst_core_n`` sit at the middle of the edge.
+blocks of groups 0 and 1 meet 38 um west of the partition's middle, 3.5 um
+short of the pin channel of their macro pair in the top, and those of groups
+2 and 3 meet 38 um east of it. ``ck_core`` and ``rst_core_n`` sit at the middle of the edge.
 
 5.2 Top
 -------
@@ -535,8 +535,9 @@ band below them. The following table derives its size.
 ==============================  ==============  =====================================
 Figure                          Value           Derivation
 ==============================  ==============  =====================================
-macros under a partition        149 of 156 um   4 x 33.25 um and two 8 um pin
-                                                channels
+macros under a partition        163.5 of 166 um 4 x 33.25 um and two 14 um pin
+                                                channels, within the
+                                                partition pitch
 die width                       664 um          4 x 156 + 3 x 10 + 2 x 5 um
 channels between partitions     10 um           within the limit of 12 um
 south strip                     46 um           40 um keep-out and 6 um above it
@@ -553,7 +554,8 @@ partitions                  5 + 166c to         142 to 214       ``u_ch<c>``, ch
                             161 + 166c
 channels between them       10 um wide          142 to 214       top routing and clock only
 north margin                0 to 664            214 to 216       PHY pin stubs
-upper halo                  0 to 664            136 to 142       repeaters, hold buffers
+upper halo                  0 to 664            136 to 142       repeaters, hold buffers,
+                                                                 channel register boxes
 macro band                  0 to 664            52 to 136        sixteen resident-row macros
 lower halo                  0 to 664            46 to 52         repeaters, clock branches
 south strip                 0 to 664            0 to 46          host link, APB, row table,
@@ -563,12 +565,14 @@ PLL keep-out                624 to 664          0 to 40          no cells, no si
 ==========================  ==================  ===============  ===========================
 
 Under each partition the four macros stand in two facing pairs. The pin
-channel of each pair is centred 38 um either side of the partition's middle.
+channel of each pair is 14 um wide and centred 41.5 um either side of the
+partition's middle, because each channel carries about 1,060 macro pins up
+to the partition and 8 um left too few vertical tracks (top routing pass 1).
 The west macro of a pair is turned (R180) and the east one mirrored (MX), so
 both M4 pin columns face the channel and the read pins come to the north end,
-next to the partition. The pairs leave 2.75 um at each end of the partition's
-width and 1.5 um between them, so the macros of neighbouring channels stand
-15.5 um apart. The buses climb over the macros on M5 to M7 into the
+next to the partition. The pairs stand 2.5 um apart, reach 3.75 um past
+each end of the partition's width, and leave 2.5 um to the macros of the
+neighbouring channel. The buses climb over the macros on M5 to M7 into the
 partition's south pins. The 6 um halos give 22 rows above and below the band
 for the bus repeaters and the hold buffers at the macro inputs, and the load
 multiplexers sit in the pin channels.

@@ -54,18 +54,21 @@ for {set c 0} {$c < 4} {incr c} {
 # Resident-row macros
 # ---------------------------------------------------------------------------
 # Under each partition, two facing pairs: the west macro of a pair is turned
-# (R180) and the east one mirrored (MX), so both pin columns face the 8 um
+# (R180) and the east one mirrored (MX), so both pin columns face the pin
 # channel and the read pins, at the low end of the unturned macro, come to
-# the top, next to the partition. The pair channels lie 38 um either side of
-# the partition's middle, under the ends of its bank-group pin blocks.
+# the top, next to the partition. A pin channel carries about 1,060 macro
+# pins up to the partition, so it is 14 um wide, and the pairs stand 41.5 um
+# either side of the partition's middle, near the ends of its bank-group pin
+# blocks. The four macros then take 163.5 um of the 166 um pitch.
 set macro_width  33.25
 set macro_height 84.0
-set pin_channel 8.0
+set pin_channel 14.0
+set pair_offset 41.5
 set macro_y [expr {$partition_y - 6.0 - $macro_height}]
 for {set c 0} {$c < 4} {incr c} {
   set middle [expr {$partition_x($c) + $partition_width / 2.0}]
   foreach {pair_side groups} {-1 {0 1} 1 {2 3}} {
-    set centre [expr {$middle + $pair_side * 38.0}]
+    set centre [expr {$middle + $pair_side * $pair_offset}]
     lassign $groups west_group east_group
     set west_x [expr {$centre - $pin_channel / 2.0 - $macro_width}]
     set east_x [expr {$centre + $pin_channel / 2.0}]

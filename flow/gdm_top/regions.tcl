@@ -42,18 +42,18 @@ set strip_group [new_region south_strip [list \
 # Channel regions
 # ---------------------------------------------------------------------------
 # The reset, configuration, status and grant registers of u_regs_c<c> that
-# serve pins of partition c stand in a small box under its south-east
-# corner, next to its cfg_ and sts_ pins, halfway into the channel to its
-# east. The configuration pins take about 400 ps inside the partition. The
-# strip stages of the same registers join the strip.
-set box_west   [ord::microns_to_dbu 142.0]
-set box_east   [ord::microns_to_dbu 161.0]
-set box_height [ord::microns_to_dbu 24.0]
+# serve pins of partition c stand in the 6 um gap between the partition and
+# its east macro pair, under the cfg_ and sts_ pins at the east end of its
+# south edge. The configuration pins take about 400 ps inside the partition.
+# The strip stages of the same registers join the strip.
+set box_west   [ord::microns_to_dbu 124.0]
+set box_east   [ord::microns_to_dbu 156.0]
+set box_height [ord::microns_to_dbu 6.0]
 for {set c 0} {$c < 4} {incr c} {
   set box [box_of u_ch$c]
   set channel_group($c) [new_region channel_$c [list [list \
     [expr {[$box xMin] + $box_west}] [expr {[$box yMin] - $box_height}] \
-    [expr {min([$box xMin] + $box_east, [$core xMax])}] [$box yMin]]]]
+    [expr {[$box xMin] + $box_east}] [$box yMin]]]]
 }
 
 # The load and unload words of u_regs_c<c>, with the copy of the link reset
