@@ -141,6 +141,45 @@ proc scan_order {flops count} {
   return $chains
 }
 
+# The same strips for a die whose flip-flops stand in a low band and in a
+# high band apart from it. Each strip goes up and down columns of the given
+# width from west to east through the low band, and then west along the
+# high band. Only neighbours are joined, so no scan wire runs along a whole
+# strip, and the chain crosses between the bands once.
+proc scan_order_columns {width split_y flops count} {
+  set flops [lsort -real -index 1 $flops]
+  set size [expr {int(ceil([llength $flops] / double($count)))}]
+  set chains {}
+  for {set k 0} {$k < $count} {incr k} {
+    set strip [lrange $flops [expr {$k * $size}] [expr {($k + 1) * $size - 1}]]
+    set west [lindex $strip 0 1]
+    set low {}
+    set high {}
+    foreach flop $strip {
+      if {[lindex $flop 2] < $split_y} {
+        lappend low [list {*}$flop [expr {int(([lindex $flop 1] - $west) / $width)}]]
+      } else {
+        lappend high $flop
+      }
+    }
+    set order {}
+    set low [lsort -integer -index 3 $low]
+    while {[llength $low]} {
+      set column [lindex $low 0 3]
+      set last [lsearch -integer -index 3 -not $low $column]
+      if {$last < 0} {
+        set last [llength $low]
+      }
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      lappend order {*}[lsort -real $direction -index 2 [lrange $low 0 [expr {$last - 1}]]]
+      set low [lrange $low $last end]
+    }
+    lappend order {*}[lsort -real -decreasing -index 1 $high]
+    lappend chains [lmap flop $order {lindex $flop 0}]
+  }
+  return $chains
+}
+
 # Connects one chain from port scan_in[index] to port scan_out[index]. The
 # port's tie to 0 from the RTL is taken off.
 proc scan_connect_chain {insts index} {
@@ -173,11 +212,11 @@ proc scan_drive_port {port_name net} {
 }
 
 # Stitches the chains of each clock: chains is a list of clock and the port
-# indexes of its chains.
-proc scan_stitch {chains} {
+# indexes of its chains, and order the command that orders them.
+proc scan_stitch {chains {order scan_order}} {
   foreach {clock indexes} $chains {
     set flops [scan_flops_of_clock $clock]
-    set ordered [scan_order $flops [llength $indexes]]
+    set ordered [{*}$order $flops [llength $indexes]]
     foreach insts $ordered index $indexes {
       set insts [scan_end_off_first_stage $insts $clock]
       scan_connect_chain $insts $index

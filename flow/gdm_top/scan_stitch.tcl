@@ -11,5 +11,8 @@ for {set channel 0} {$channel < 4} {incr channel} {
   }
 }
 
-scan_stitch {ck_core {16 17} ck_host {18} ck_apb {19}}
+# The top's flip-flops stand in the south strip and in the 6 um gap under
+# the partitions, 90 um apart, so each chain serves the strip in 10 um
+# columns and visits the gap once.
+scan_stitch {ck_core {16 17} ck_host {18} ck_apb {19}} {scan_order_columns 10.0 100.0}
 scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
