@@ -78,10 +78,11 @@ export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
 # sign-off; runs/gdm_top_route.rst gives the overflow and the open fix.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
-# Repair on the overflowed routes took the detours for long wires and
-# asked for 283,000 buffers, so it waits for a routable top.
-export SKIP_INCREMENTAL_REPAIR = 1
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
+# The stock repair at this step buffers every long net; the top repairs only
+# failing paths, in its own hook.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = flow/gdm_top/global_route_repair.tcl
 export SKIP_REPORT_METRICS  = 1
 
 # ---------------------------------------------------------------------------

@@ -10,6 +10,20 @@ load_design 6_1_fill.odb 6_1_fill.sdc
 source flow/gdm_top/final.tcl
 set_propagated_clock [all_clocks]
 global_connect
+
+# Timing repair can leave a port on a new net while an inner net keeps the
+# port's name. A netlist reader that joins nets to ports by name then sees
+# a loop and two drivers, so such nets are renamed.
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  set net [$block findNet $name]
+  if {$net ne "NULL" && $net ne [$bterm getNet]} {
+    set new_name "[string map {[ _ ] _} $name]inner"
+    $net rename $new_name
+    utl::info FLW 909 "final: net $name renamed $new_name, its port is on [[$bterm getNet] getName]"
+  }
+}
 orfs_write_db $::env(RESULTS_DIR)/6_final.odb
 
 source $::env(SCRIPTS_DIR)/deleteRoutingObstructions.tcl

@@ -1,0 +1,17 @@
+# ============================================================================
+# global_route_repair.tcl : timing repair on the top's global routes
+# ============================================================================
+
+# The stock step first buffers every net for slew and length on the global
+# routes, which at the top asked for 280,000 buffers on the long bus wires
+# and could not place them. Only failing paths are repaired here.
+estimate_parasitics -global_routing
+repair_timing_helper
+
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+estimate_parasitics -global_routing
+write_guides $::env(RESULTS_DIR)/route.guide
