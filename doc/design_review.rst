@@ -7,7 +7,7 @@ Ohio-GDM Design Review
 
 The plan of Ohio-GDM was reviewed before design work, with each fault shown
 by a case that fails. Rows DR-1 to DR-15 are the faults of that review, and
-rows R2-1 to R2-6 are faults found when later work changed the architecture
+rows R2-1 to R2-7 are faults found when later work changed the architecture
 or when the pipeline model ran. A fault is high when it loses or corrupts
 data or stops the design, medium when it misses a limit or needs a rule that
 the controller must keep, and low when it affects models or margins only.
@@ -260,6 +260,18 @@ covers it.
        traffic, and its overflow is counted in ``OVERFLOW``.
      - ``pipeline_masked_swap`` gives the overflow with every rule in place
        (open).
+   * - R2-7
+     - Each macro pair's 8 um pin channel carries about 1,060 pins of two
+       macros up to the partition, against about 370 vertical tracks. The
+       top's first routing pass left 11.5% of the die over global-route
+       capacity and 20,783 router violations.
+     - medium
+     - 14 um pin channels 41.5 um either side of each partition's middle
+       (163.5 of the 166 um pitch), the channel register boxes in the 6 um
+       gap under the partition, and the top's scan chains stitched in 10 um
+       columns.
+     - The top's second routing pass (``runs/gdm_top_route2.rst``): 3.7% of
+       the die over capacity at global routing and no router violations.
 
 2. Status
 =========

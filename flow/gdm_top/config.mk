@@ -60,10 +60,10 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # against the partitions' views. The trunk and branch hook
 # (flow/gdm_top/clock.tcl) is not used: with its nets listed, the builder
 # left the branches behind the clock gates unbalanced (204 ps of skew).
-export PRE_CTS_TCL       = flow/pre_cts.tcl
+export PRE_CTS_TCL       = flow/gdm_top/pre_cts.tcl
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = flow/post_cts.tcl
+export POST_CTS_TCL      = flow/gdm_top/post_cts.tcl
 # Hold is repaired 10 ps past its limit, for what flat timing across the
 # levels loses against a block timed alone.
 export HOLD_SLACK_MARGIN = 10
