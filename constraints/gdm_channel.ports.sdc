@@ -51,14 +51,15 @@ set_load 4  $scan_out
 # PHY, ck_core
 # ---------------------------------------------------------------------------
 # The top times its PHY ports from the mean edge of its own registers,
-# while this partition's port registers may be clocked up to 30 ps off that
-# edge. PHY nets have no room for hold buffers at the top, so the partition
-# takes the 30 ps on its own side of the pins.
+# while the port registers of the west partition, farthest from the clock
+# port, were clocked 40 ps after that edge at FF. PHY nets have no room for
+# hold buffers at the top, so the partition takes 50 ps on its own side of
+# its input pins and 40 ps on its outputs.
 set core [at_mean_arrival ck_core]
 set_input_delay  {*}$core -max 330 $phy_in
-set_input_delay  {*}$core -min -30 $phy_in
+set_input_delay  {*}$core -min -50 $phy_in
 set_output_delay {*}$core -max 350 $phy_out
-set_output_delay {*}$core -min -30 $phy_out
+set_output_delay {*}$core -min -40 $phy_out
 
 # ---------------------------------------------------------------------------
 # Resident-row macros, ck_core

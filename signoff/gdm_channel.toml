@@ -47,8 +47,8 @@ sdc  = ["constraints/gdm_channel.shift.sdc"]
 [[timing.port]]
 name = "phy_*"
 modes = ["func", "shift"]
-input_ns = [-0.030, 0.330]
-output_ns = [-0.030, 0.350]
+input_ns = [-0.050, 0.330]
+output_ns = [-0.040, 0.350]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
