@@ -194,7 +194,8 @@ covers it.
      - Four macros and two 8 um pin channels take 149 of 150 um, and the
        macros fill the 84 um band with no halo.
      - low
-     - Partition 156 x 72 um and die 664 x 216 um, with halos around the
+     - Partition 156 x 72 um and die 664 x 216 um (217.35 um since the PHY
+       port buffers), with halos around the
        macro band.
      - The floorplan check runs in CI on the partition's outline and macro
        band. Its utilization on the floorplan, 54.03% against 54%, is an

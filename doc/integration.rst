@@ -5,7 +5,7 @@ Ohio-GDM Integration Notes
 1. Block
 ========
 
-Ohio-GDM is delivered as the hard block ``gdm_top``, 664 x 216 um in ASAP7,
+Ohio-GDM is delivered as the hard block ``gdm_top``, 664 x 217.35 um in ASAP7,
 with the four channel partitions ``u_ch0`` to ``u_ch3`` inside it. The PHY
 abuts the north edge, where the ports of channel n lie straight above
 partition n, channel 0 at the west. The host link, APB, scan, clocks and

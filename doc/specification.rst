@@ -541,7 +541,7 @@ macros under a partition        163.5 of 166 um 4 x 33.25 um and two 14 um pin
 die width                       664 um          4 x 156 + 3 x 10 + 2 x 5 um
 channels between partitions     10 um           within the limit of 12 um
 south strip                     46 um           40 um keep-out and 6 um above it
-die height                      216 um          46 + 6 + 84 + 6 + 72 + 2 um
+die height                      217.35 um       46 + 6 + 84 + 6 + 72 + 3.35 um
 ==============================  ==============  =====================================
 
 The regions are placed as in the following table. Coordinates are in um from
@@ -553,7 +553,7 @@ Region                      x                   y                Contents
 partitions                  5 + 166c to         142 to 214       ``u_ch<c>``, channel 0 west
                             161 + 166c
 channels between them       10 um wide          142 to 214       top routing and clock only
-north margin                0 to 664            214 to 216       PHY pin stubs
+north margin                0 to 664            214 to 217.35    PHY port buffers
 upper halo                  0 to 664            136 to 142       repeaters, hold buffers,
                                                                  channel register boxes
 macro band                  0 to 664            52 to 136        sixteen resident-row macros
@@ -576,6 +576,14 @@ neighbouring channel. The buses climb over the macros on M5 to M7 into the
 partition's south pins. The 6 um halos give 22 rows above and below the band
 for the bus repeaters and the hold buffers at the macro inputs, and the load
 multiplexers sit in the pin channels.
+
+Every port of the top meets a buffer of its own at the port, because the
+sign-off command asks for one at each port that switches. The PHY ports,
+straight above their partition's pins, get theirs in the four rows of the
+3.35 um north margin, and the few microns of wire from there to the
+partition take no repair at this level, since the partition meets their hold
+on its own side, with input data up to 50 ps early and outputs held 40 ps
+past the mean clock edge.
 
 The top's own cells take about 2,944 um2 (16,000 x 0.16 um2 x 1.15). With the
 macros (44,688 um2) they fill 49% of the area that the partitions and the

@@ -10,11 +10,19 @@ set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 set clocks {ck_core ck_host ck_apb}
 set added 0
 
-# A port wired straight to a hardened block's pin meets that block's own
-# port buffer, so it needs none at this level.
-proc block_only {net} {
+# Sign-off asks for a buffer at every port that switches, also where the
+# port runs straight to a partition pin. Where that pin lies next to the
+# port, the net beyond the buffer is kept from repair too, since the
+# partition meets its timing on its own side.
+proc block_beside {net bterm} {
+  set port [$bterm getBBox]
   foreach iterm [$net getITerms] {
     if {![[[$iterm getInst] getMaster] isBlock]} {
+      return 0
+    }
+    set pin [$iterm getBBox]
+    set distance [expr {abs([$pin xMin] - [$port xMin]) + abs([$pin yMin] - [$port yMin])}]
+    if {$distance > [ord::microns_to_dbu 10.0]} {
       return 0
     }
   }
@@ -37,9 +45,7 @@ foreach bterm [$block getBTerms] {
   if {[$net getSigType] in {POWER GROUND} || [llength [$net getITerms]] == 0} {
     continue
   }
-  if {[block_only $net]} {
-    continue
-  }
+  set to_block [block_beside $net $bterm]
   if {[buffer_only $net]} {
     set_dont_touch [$net getName]
     continue
@@ -48,9 +54,14 @@ foreach bterm [$block getBTerms] {
   # side, so the port's net keeps its name.
   set inst [odb::dbInst_create $block $master port_buffer_$added]
   set inner_net [odb::dbNet_create $block port_inner_$added]
+  $net setDoNotTouch 0
   foreach iterm [$net getITerms] {
+    set load [$iterm getInst]
+    set held [$load isDoNotTouch]
+    $load setDoNotTouch 0
     $iterm disconnect
     $iterm connect $inner_net
+    $load setDoNotTouch $held
   }
   if {[$bterm getIoType] eq "INPUT"} {
     [$inst findITerm A] connect $net
@@ -63,6 +74,9 @@ foreach bterm [$block getBTerms] {
   $inst setLocation [$box xMin] [$box yMin]
   $inst setPlacementStatus PLACED
   set_dont_touch [$net getName]
+  if {$to_block} {
+    set_dont_touch [$inner_net getName]
+  }
   incr added
 }
 

@@ -28,8 +28,9 @@ export SDC_FILE        = constraints/gdm_top.func.sdc
 # ---------------------------------------------------------------------------
 # Floorplan
 # ---------------------------------------------------------------------------
-export DIE_AREA        = 0 0 664 216
-export CORE_AREA       = 1.08 1.08 662.958 214.92
+# The north margin of 3.35 um holds four rows for the PHY port buffers.
+export DIE_AREA        = 0 0 664 217.35
+export CORE_AREA       = 1.08 1.08 662.958 216.27
 # The pin script places the partitions and macros first, since the PHY
 # ports line up with the partitions' pins.
 export FOOTPRINT_TCL   = flow/gdm_top/pins.tcl

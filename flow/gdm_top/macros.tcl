@@ -34,13 +34,14 @@ proc snap {value} {
 # Partitions
 # ---------------------------------------------------------------------------
 # Four in a row along the north edge, channel 0 at the west, with 10 um
-# channels between them and 2 um left above for the PHY port stubs.
+# channels between them and 3.35 um left above for the PHY port buffers.
 set partition_width  156.0
 set partition_height 72.0
 set channel 10.0
+set north_margin 3.35
 set row_width [expr {4 * $partition_width + 3 * $channel}]
 set west [expr {($die_width - $row_width) / 2.0}]
-set partition_y [expr {$die_height - 2.0 - $partition_height}]
+set partition_y [expr {$die_height - $north_margin - $partition_height}]
 
 for {set c 0} {$c < 4} {incr c} {
   set x [expr {$west + $c * ($partition_width + $channel)}]
