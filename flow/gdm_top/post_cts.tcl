@@ -68,22 +68,89 @@ foreach iterm $::macro_clock_pins {
 }
 detailed_placement
 
-# Ports wired straight to a partition pin have 2 um of wire at this level,
-# and the partition meets their hold on its own side, so repair leaves them.
+# Ports wired straight to a partition pin next to them have a few um of wire
+# at this level, and the partition meets their hold on its own side, so
+# repair leaves them.
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
   if {$net eq "NULL" || [llength [$net getITerms]] == 0} {
     continue
   }
-  set block_only 1
+  set port [$bterm getBBox]
+  set beside 1
   foreach net_iterm [$net getITerms] {
-    if {![[[$net_iterm getInst] getMaster] isBlock]} {
-      set block_only 0
+    set pin [$net_iterm getBBox]
+    set distance [expr {abs([$pin xMin] - [$port xMin]) + abs([$pin yMin] - [$port yMin])}]
+    if {![[[$net_iterm getInst] getMaster] isBlock] || $distance > [ord::microns_to_dbu 10.0]} {
+      set beside 0
     }
   }
-  if {$block_only} {
+  if {$beside} {
     set_dont_touch [$net getName]
   }
 }
+
+# scan_mode runs from the south edge to the four partitions, up to 600 um,
+# and its case analysis keeps it out of repair. Each partition gets its own
+# chain of repeaters, 60 um apart, east or west along the south strip, up
+# the nearest macro pin channel and along the gap under the partition. The
+# repeaters are held from later repair, which takes out buffers on nets
+# that the constraints hold constant.
+proc repeat_along {path spacing master driver_net prefix} {
+  set block [ord::get_db_block]
+  set points {}
+  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
+    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+    set steps [expr {int($length / $spacing)}]
+    for {set step 1} {$step <= $steps} {incr step} {
+      set fraction [expr {double($step) * $spacing / $length}]
+      lappend points [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]
+    }
+  }
+  lappend points {*}[lrange $path end-1 end]
+  set net $driver_net
+  set index 0
+  foreach {x y} $points {
+    set name ${prefix}_$index
+    set inst [odb::dbInst_create $block $master $name]
+    [$inst findITerm A] connect $net
+    set net [odb::dbNet_create $block ${name}_out]
+    [$inst findITerm Y] connect $net
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 1
+    incr index
+  }
+  return $net
+}
+
+set mode_port [$block findBTerm scan_mode]
+set mode_net [$mode_port getNet]
+set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set port_box [$mode_port getBBox]
+set port_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set strip_y 30.0
+set gap_y 139.0
+set index 0
+foreach iterm [$mode_net getITerms] {
+  set inst [$iterm getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  set pin_x [ord::dbu_to_microns $pin_x]
+  set box [$inst getBBox]
+  set middle [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+  set channel_x [expr {$pin_x < $middle ? $middle - 41.5 : $middle + 41.5}]
+  set path [list $port_x $strip_y $channel_x $strip_y $channel_x $gap_y $pin_x $gap_y]
+  $iterm disconnect
+  set last [repeat_along $path 60.0 $repeater $mode_net scan_mode_repeater_$index]
+  $iterm connect $last
+  set_dont_touch [$last getName]
+  incr index
+}
+set_dont_touch [$mode_net getName]
+detailed_placement
+utl::info FLW 913 "scan_mode: $index partitions fed through repeater chains"
 
 source flow/post_cts.tcl

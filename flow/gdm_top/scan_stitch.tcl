@@ -15,4 +15,6 @@ for {set channel 0} {$channel < 4} {incr channel} {
 # the partitions, 90 um apart, so each chain serves the strip in 10 um
 # columns and visits the gap once.
 scan_stitch {ck_core {16 17} ck_host {18} ck_apb {19}} {scan_order_columns 10.0 100.0}
-scan_enable_tree scan_en BUFx4_ASAP7_75t_L 24
+# Leaves of 24 and then 16 scan enables on BUFx4 reached 333 and 344 ps of
+# slew at SS against 320.
+scan_enable_tree scan_en BUFx6f_ASAP7_75t_L 12
