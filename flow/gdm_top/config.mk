@@ -74,11 +74,17 @@ export TNS_END_PERCENT   = 100
 # Routing
 # ---------------------------------------------------------------------------
 export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
-# The first pass routes with the overflow left in the macro band, and the
-# detailed router stops after 20 passes, so that the top reaches GDS and
-# sign-off; runs/gdm_top_route.rst gives the overflow and the open fix.
+# Global routing ends with about 4% of the die over its adjusted capacity
+# at the mouths of the macro pin channels, where every edge still has free
+# tracks, and detailed routing clears it (runs/gdm_top_route2.rst). The
+# detailed router stops after 20 passes, so that a top that does not close
+# still reaches GDS and sign-off.
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
+# Misses left on the extracted routes are repaired by the ECO step of the
+# top's detailed routing, 5 ps past each limit.
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
 # The stock repair at this step buffers every long net; the top repairs only
 # failing paths, in its own hook.

@@ -1,9 +1,9 @@
 # ============================================================================
-# detail_route.tcl : top's first routing pass, kept with its open nets
+# detail_route.tcl : top's detailed routing and its ECO
 # ============================================================================
 
-# The stock step stops on a design with open nets. The first pass of the
-# top keeps its database so that the later stages, the GDS and sign-off can
+# The stock step stops on a design with open nets. The top keeps its
+# database in that case, so that the later stages, the GDS and sign-off can
 # run and show what is left.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_1_grt.odb 5_1_grt.sdc
@@ -14,8 +14,10 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
 
+source flow/gdm_top/eco.tcl
+
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {
-  utl::warn FLW 907 "detailed route: nets are left open in this pass"
+  utl::warn FLW 907 "detailed route: nets are left open"
 }
 orfs_write_db $::env(RESULTS_DIR)/5_2_route.odb

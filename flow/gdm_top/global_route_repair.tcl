@@ -5,6 +5,14 @@
 # The stock step first buffers every net for slew and length on the global
 # routes, which at the top asked for 280,000 buffers on the long bus wires
 # and could not place them. Only failing paths are repaired here.
+# The stage's SDC copy carries no timing derates, so the committed
+# constraints are read again, with the scan ports free as after the tree.
+set ::clock_tree_built 1
+read_sdc $::env(GDM_SDC)
+foreach port {scan_en scan_mode} {
+  unset_case_analysis [get_ports $port]
+}
+
 estimate_parasitics -global_routing
 repair_timing_helper
 

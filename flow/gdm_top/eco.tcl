@@ -1,0 +1,130 @@
+# ============================================================================
+# eco.tcl : timing and slew repair on the top's extracted routes
+# ============================================================================
+
+# Timing is repaired on the global routes, where the top's long wires read
+# shorter than they route: the extracted layout missed hold by up to 25 ps
+# on macro write data and row-table scan inputs, and setup by 10 ps on an
+# unload word. Those ends are repaired here on the extraction of each
+# corner with the committed constraints, and only the nets that the repair
+# touched are routed again.
+set spef $::env(RESULTS_DIR)/5_2_eco.spef
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $spef
+}
+set ::clock_tree_built 1
+read_sdc $::env(GDM_SDC)
+foreach port {scan_en scan_mode} {
+  unset_case_analysis [get_ports $port]
+}
+
+# Instances, places and sizes before the repair
+set block [ord::get_db_block]
+array set before {}
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+global_route -start_incremental
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Slew misses on the routes are few, and the design repair on extracted
+# wires rebuffered thousands of nets, so each driver of a pin over its
+# limit takes the next drive strength of its own kind instead.
+proc slew_violators {} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set text [sta::redirect_string_end]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+
+proc next_drive {master_name} {
+  if {![regexp {^(\w+?)x(\d+)(f?)_ASAP7_75t_(\w+)$} $master_name -> base drive suffix flavour]} {
+    return ""
+  }
+  set best ""
+  set best_drive 0
+  foreach cell [get_lib_cells -quiet */${base}x*_ASAP7_75t_${flavour}] {
+    set name [get_name $cell]
+    if {[regexp {^\w+?x(\d+)f?_} $name -> other] && $other > $drive && ($best eq "" || $other < $best_drive)} {
+      if {[dont_use_cell $name]} {
+        continue
+      }
+      set best $name
+      set best_drive $other
+    }
+  }
+  return $best
+}
+
+proc dont_use_cell {name} {
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+for {set round 0} {$round < 2} {incr round} {
+  set resized 0
+  foreach pin_name [slew_violators] {
+    set pin [get_pins -quiet $pin_name]
+    if {![llength $pin]} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {[$inst isDoNotTouch] && ![string match scan_* [$inst getName]]} {
+        continue
+      }
+      set bigger [next_drive [[$inst getMaster] getName]]
+      if {$bigger ne ""} {
+        $inst swapMaster [[ord::get_db] findMaster $bigger]
+        incr resized
+      }
+    }
+  }
+  utl::info FLW 914 "eco: round $round, $resized drivers of slew misses made stronger"
+  if {!$resized} {
+    break
+  }
+}
+detailed_placement
+
+# Nets of new, moved and resized cells lose their wires and are routed
+# again.
+set touched {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName]]
+  if {[info exists before($name)] && $before($name) eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::info FLW 912 "eco: [dict size $touched] nets of new, moved or resized cells routed again"
+
+global_route -end_incremental
+detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
