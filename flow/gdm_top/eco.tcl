@@ -34,7 +34,8 @@ repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
 # Slew misses on the routes are few, and the design repair on extracted
 # wires rebuffered thousands of nets, so each driver of a pin over its
-# limit takes the next drive strength of its own kind instead.
+# limit takes the next drive strength of its own kind instead. The scan
+# enable tree's held buffers are resized too.
 proc slew_violators {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators
@@ -76,8 +77,30 @@ proc dont_use_cell {name} {
   return 0
 }
 
-for {set round 0} {$round < 2} {incr round} {
+# A driver that has no stronger size, such as a partition pin or the
+# largest buffer, gets a buffer halfway along the wire to the load instead.
+proc split_to_load {pin driver} {
+  set block [ord::get_db_block]
+  set load [sta::sta_to_db_pin $pin]
+  set source [sta::sta_to_db_pin $driver]
+  lassign [$load getAvgXY] found load_x load_y
+  lassign [$source getAvgXY] found source_x source_y
+  set name eco_split_[incr ::eco_splits]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
+  set net [$load getNet]
+  $load disconnect
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $out
+  $load connect $out
+  $buffer setLocation [expr {($load_x + $source_x) / 2}] [expr {($load_y + $source_y) / 2}]
+  $buffer setPlacementStatus PLACED
+}
+
+set ::eco_splits 0
+for {set round 0} {$round < 3} {incr round} {
   set resized 0
+  set split 0
   foreach pin_name [slew_violators] {
     set pin [get_pins -quiet $pin_name]
     if {![llength $pin]} {
@@ -85,21 +108,29 @@ for {set round 0} {$round < 2} {incr round} {
     }
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      if {[$inst isDoNotTouch] && ![string match scan_* [$inst getName]]} {
-        continue
+      set bigger ""
+      if {![[$inst getMaster] isBlock]} {
+        set bigger [next_drive [[$inst getMaster] getName]]
       }
-      set bigger [next_drive [[$inst getMaster] getName]]
       if {$bigger ne ""} {
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
         $inst swapMaster [[ord::get_db] findMaster $bigger]
+        $inst setDoNotTouch $held
         incr resized
+      } elseif {![catch {split_to_load $pin $driver} message]} {
+        incr split
+      } else {
+        utl::warn FLW 915 "eco: [get_full_name $pin] keeps its slew miss: $message"
       }
     }
   }
-  utl::info FLW 914 "eco: round $round, $resized drivers of slew misses made stronger"
-  if {!$resized} {
+  utl::info FLW 914 "eco: round $round, $resized drivers of slew misses made stronger, $split wires split"
+  if {!$resized && !$split} {
     break
   }
 }
+
 detailed_placement
 
 # Nets of new, moved and resized cells lose their wires and are routed
