@@ -21,11 +21,11 @@ SIGNOFF_CORES ?= 8
 ci-function: ci-function-channel ci-function-top
 
 ci-function-channel:
-	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/gdm_channel.function
 
 ci-function-top:
-	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants \
+	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
 	  --out build/signoff/gdm_top.function
 
 # ---------------------------------------------------------------------------
