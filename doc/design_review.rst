@@ -187,8 +187,8 @@ covers it.
      - The project has its own behavioural models with the LEF pin names.
      - The 11 bench runs pass on RTL, in the simulator and in the sign-off
        command's bench check at both levels. The partition's routed netlist
-       passes the command's gate-level simulation. The top's gate-level
-       simulation is not run yet. ``test=staging`` and ``test=rows``
+       passes the command's gate-level simulation, and so does the top's
+       (22 of 22 runs). ``test=staging`` and ``test=rows``
        overwrite words, which an OR-ing model fails.
    * - DR-15
      - Four macros and two 8 um pin channels take 149 of 150 um, and the
@@ -239,17 +239,17 @@ covers it.
        release are both synchronous and timed.
      - ``test=reset_core``, ``test=reset_host`` and ``test=reset_apb``
        pass. The reset is a timed input in the partition's passing sign-off,
-       and the per-channel reset copies met the top's placed timing. The
-       top's sign-off timing is not run yet.
+       and the per-channel reset copies pass the top's sign-off timing on
+       its second routing pass.
    * - R2-5
      - The top's IR-drop check had no figure for the partitions' current.
      - medium
      - None in the design. The sign-off command adds each hardened block's
        own run power by default, and the partition's power is stated in the
        Ohio-GDM Specification, section 7.1.
-     - The partition's own run gives 49.5 mW in its passing sign-off. The
-       top's ir check, which adds that figure for each partition, is not run
-       yet.
+     - The partition's own run gives 49.9 mW in its passing sign-off. The
+       top's ir check adds that figure for each partition and misses its 2%
+       limit with 10.67% (listed in ``signoff/pending``).
    * - R2-6
      - WR and WRM to new addresses in every cycle, alternating between two
        bank groups during a row swap, overflow staging even with the margin
@@ -277,11 +277,11 @@ covers it.
 2. Status
 =========
 
-The partition was routed to GDS, passes the whole sign-off command, and
-passes its own checks on the same layout. The 11 bench runs pass at both
-levels, and both models run with one open finding (R2-6). The pipelined top
-met placed timing before its load and unload buses were narrowed, and it is
-now being routed, so none of its sign-off items has run. The rows whose cover needs the routed top therefore stay open
-(DR-6, DR-10, DR-13, DR-14, DR-15, R2-4 and R2-5). DR-13 also lacks its
-fix, DR-15 has the listed utilization miss, and R2-6 stays open as a stated
+The partition was routed to GDS and passes the whole sign-off command and
+its own checks on the same layout. The 11 bench runs pass at both levels,
+and both models run with one open finding (R2-6). The top is routed with no
+router violations, and its sign-off run passes timing, equivalence,
+gate-level simulation, routing, DRC and LVS, while IR drop and slew on a
+few pins stay open (``runs/gdm_top_route2.rst``). DR-13 lacks its fix,
+DR-15 has the listed utilization miss, and R2-6 stays open as a stated
 limit of the commit bound.

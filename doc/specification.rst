@@ -535,8 +535,8 @@ band below them. The following table derives its size.
 ==============================  ==============  =====================================
 Figure                          Value           Derivation
 ==============================  ==============  =====================================
-macros under a partition        163.5 of 166 um 4 x 33.25 um and two 14 um pin
-                                                channels, within the
+macros under a partition        163.5 um        4 x 33.25 um and two 14 um pin
+                                                channels, within the 166 um
                                                 partition pitch
 die width                       664 um          4 x 156 + 3 x 10 + 2 x 5 um
 channels between partitions     10 um           within the limit of 12 um

@@ -91,7 +91,7 @@ inserted 17,169 buffers.
 
 A whole run of the sign-off command on this pass ends with 10 checks passed
 and the rest failed, each listed in ``signoff/pending`` with its figure
-(``runs/signoff/gdm_top.txt`` has the command's lines). The passed checks
+(``runs/signoff/gdm_top_run1.txt`` has the command's lines). The passed checks
 are lock, design, size, grid, placement, macros, bench, coverage (lines and
 branches), mutants and goals (``bench_bursts_per_kcycle`` 1000). The
 following lines are copied from the command's output::

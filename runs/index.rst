@@ -19,9 +19,13 @@ gdm_channel, R2               routed  +61.4      0         --          741 GR   
 gdm_channel, R5 (signed off)  routed  +65.3 SO   0         +7.6 SO     918 GR     0       5,214
 gdm_top, 64-bit buses         placed  +26.1      0         +9.4 FF     --         --      8,819
 gdm_top, first routing pass   routed  -457.4 GR  -135,775  -17.3 FF    66,570 GR  20,783  8,704
+gdm_channel, PHY hold 50/40   routed  +19.8 SO   0         +4.2 SO     477 GR     0       5,323
+gdm_top, second pass, run 6   routed  +12.8 SO   0         -12.3 SO    7,653 GR   0       9,029
+gdm_top, second pass, run 11  routed  +3.8 SO    0         +4.7 SO     10,001 GR  0       9,367
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
-``staging_depth.rst``, ``gdm_channel_route.rst`` and ``gdm_top_route.rst``;
+``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
+``gdm_top_route2.rst`` and ``rtl_freeze.rst``;
 the sign-off excerpts
 are in ``signoff/``.
