@@ -847,6 +847,19 @@ miss stands in ``signoff/pending`` with its figure. CI runs the command's
 lock, design, bench and mutant checks and its early check of each level's
 constraints on every landing.
 
+The mutant check catches every mutant that it draws in the partition. At the
+top, two survivors remain within the bars, because no port or register can
+show them. The first holds the core reset of channel 1 high in
+``beat_reset_n`` of the registers beside the partition. The link reset
+reaches that gate one cycle after the core reset, so only the first cycle of
+a core reset changes, in which the unload word clears a cycle late. The
+engine is already in reset then and captures zeros, and every load word
+takes four new beats before its macro write. The second resets
+``read_done`` in the staging of channel 1 to one, so the boundary registers
+of the staging read take the macro's output during reset. Every read hit
+and commit after the reset reads the macro again and captures its word
+before the word is used.
+
 The workload run of the testbench reports the lowest of the four channels'
 bursts per 1,000 cycles in its sustained window, and the goal is 1,000, one
 burst a cycle.
