@@ -30,9 +30,12 @@ keep their places.
 The partition's whole sign-off run passes on the RTL of the freeze
 (``signoff/gdm_channel.txt``). At the top, the bench, coverage, mutant,
 equivalence and gate-level checks pass on the same RTL
-(``signoff/gdm_top.txt``). The mutant check passes its bars at both levels,
-with three mutants surviving at the top and one at the partition; better
-tests for them touch only the testbench and are open.
+(``signoff/gdm_top.txt``). The mutant check passes its bars at both levels.
+Two later bench cases catch two of the top's four survivors (29 of 30 in
+the full draw and 19 of 20 in the control draw, in a mutant run of the
+testbench at commit ``8ca2469``); the other two change nothing that a port
+or register can show (Ohio-GDM Specification, section 9), and the
+partition's draw has no survivor.
 
 3. Changes after freeze
 -----------------------
