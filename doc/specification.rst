@@ -844,8 +844,8 @@ run needs the partition's pass on the same layout and RTL. The design is
 signed off when one full build gives SIGNOFF PASS at both levels with the
 skew schedule unchanged and the project's own checks pass. Until then each
 miss stands in ``signoff/pending`` with its figure. CI runs the command's
-lock, design, bench and mutant checks and its early check of each level's
-constraints on every landing.
+lock, design, bench, mutant and coverage checks and its early check of each
+level's constraints on every landing.
 
 The mutant check catches every mutant that it draws in the partition. At the
 top, two survivors remain within the bars, because no port or register can
