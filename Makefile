@@ -31,6 +31,15 @@ ci-function-top:
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
+# The function checks of both levels and the partition's flow run side by
+# side within the machine's 15 cores. The top's early check needs only the
+# partition's pins and timing, so CI takes them from the placed partition
+# rather than routing it.
+CI_SIGNOFF_CORES ?= 5
+CI_FLOW_THREADS  ?= 4
+
 .PHONY: test
 
-test: ci-function ci-flow
+test:
+	$(MAKE) --no-print-directory -j 3 --output-sync=target SIGNOFF_CORES=$(CI_SIGNOFF_CORES) \
+	  FLOW_THREADS=$(CI_FLOW_THREADS) VIEW_STAGE=3_place ci-function-channel ci-function-top ci-flow

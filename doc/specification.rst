@@ -473,7 +473,9 @@ Utilization is counted as the router reports it, cells and macros over the
 core area. The estimate reaches about 50% at global placement, before the
 tree and repair, and about 55% once they are in. The floorplan check requires
 at most 54% on the floorplan, with the scan flip-flops in and before any
-placement buffer, and at most 65% at every later stage.
+placement buffer, and at most 65% at every later stage. Both targets hold to
+a whole percent, because the estimate behind them is no finer, so the check
+rounds the measured figure to a whole percent before it compares.
 
 The five staging macros are placed in one row, not rotated, 8.1 um (30 rows)
 above the core's south edge, so the band below them holds the registers at

@@ -105,6 +105,19 @@ section = $(shell awk -v title='$(hash) $(2)' '$$0 == title {on = 1; seen = 0; n
 FORCE:
 
 # ---------------------------------------------------------------------------
+# Stage constraints
+# ---------------------------------------------------------------------------
+# The flow writes its own copy of the constraints after each stage, and that
+# copy has no derates (write_sdc leaves them out). Every later stage,
+# repair and report reads the committed constraints instead.
+# $(1) level, $(2) stage SDC files, $(3) non-empty once the clock tree is built
+define committed_sdc
+for file in $(2); do \
+  { $(if $(3),echo 'set ::clock_tree_built 1';) echo 'source $($(1)_SDC_FUNC)'; } > $($(1)_RESULTS)/$$file; \
+done
+endef
+
+# ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
 # $(1) level
@@ -124,7 +137,7 @@ $(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl) \
   $(wildcard flow/$(1)/global_route_repair.tcl)
 $(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl) $($(1)_FINAL_SCRIPT)
 
-$(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
+$(1)_orfs = $$(MAKE) --no-print-directory -j 1 -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs FLOW_VARIANT=base \
   NUM_CORES=$$(FLOW_THREADS) $$(ORFS_TOOL_ARGS) GDM_BUILD=$$(GDM_BUILD) \
   DONT_USE_CELLS="$$($(1)_FLOW_DONT_USE)" \
@@ -163,6 +176,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 	echo 'source $$($(1)_SDC_FUNC)' > $$($(1)_RESULTS)/1_2_yosys.sdc
 	@$$($(1)_orfs) do-1_synth do-floorplan > $$($(1)_DIR)/floorplan/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/floorplan/flow.log | tail -20; exit 1; }
+	@$$(call committed_sdc,$(1),2_1_floorplan.sdc 2_floorplan.sdc)
 	$$(call $(1)_export,$$@,$$($(1)_DIR)/floorplan)
 
 # global placement and scan stitching
@@ -188,6 +202,7 @@ $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	@$$($(1)_orfs) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc > $$($(1)_DIR)/place/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/place/flow.log | tail -20; exit 1; }
 	grep -E 'FLW-0012|Design area' $$($(1)_DIR)/place/flow.log | tail -2
+	@$$(call committed_sdc,$(1),3_place.sdc)
 	$$(call $(1)_export,$$@,$$($(1)_DIR)/place)
 	@$$(call $(1)_timing,3_place,3_place.sdc,$$($(1)_DIR)/place/timing.txt)
 
@@ -205,6 +220,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	mkdir -p $$($(1)_DIR)/cts
 	@$$($(1)_orfs) do-cts > $$($(1)_DIR)/cts/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/cts/flow.log | tail -20; exit 1; }
+	@$$(call committed_sdc,$(1),4_1_cts.sdc 4_cts.sdc,built)
 	$$(call $(1)_export,$$@,$$($(1)_DIR)/cts)
 	@$$(call $(1)_timing,4_cts,4_cts.sdc,$$($(1)_DIR)/cts/timing.txt)
 
@@ -218,6 +234,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 	@$$($(1)_orfs) do-5_1_grt > $$($(1)_DIR)/global_route/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/global_route/flow.log | tail -20; exit 1; }
 	grep -E 'GRT-0096|Total wire|overflow' $$($(1)_DIR)/global_route/flow.log | tail -4
+	@$$(call committed_sdc,$(1),5_1_grt.sdc,built)
 	@TIMING_PARASITICS=global_route $$(call $(1)_timing,5_1_grt,5_1_grt.sdc,$$($(1)_DIR)/global_route/timing.txt)
 
 # detailed route
@@ -233,6 +250,7 @@ $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
 	@$$($(1)_orfs) do-5_3_fillcell do-5_route do-5_route.sdc >> $$($(1)_DIR)/route/flow.log 2>&1 || \
 	  { grep -E 'ERROR|Error' $$($(1)_DIR)/route/flow.log | tail -20; exit 1; }
 	grep -E 'DRT-0199|violations' $$($(1)_DIR)/route/flow.log | tail -3
+	@$$(call committed_sdc,$(1),5_route.sdc,built)
 	@TIMING_PARASITICS=extracted $$(call $(1)_timing,5_route,5_route.sdc,$$($(1)_DIR)/route/timing.txt)
 
 # final database, netlist and GDS

@@ -160,8 +160,10 @@ if {$level eq "gdm_channel"} {
   set utilization [expr {100.0 * $used / ($core_area - $partitions - 40.0 * 40.0)}]
   set limit 65.0
 }
-verdict utilization [expr {$utilization <= $limit}] \
-  [format "%.2f%% of the core after %s, at most %.0f%%" $utilization $stage $limit]
+# The targets hold to a whole percent (Ohio-GDM Specification, section 5.1).
+set rounded [expr {round($utilization)}]
+verdict utilization [expr {$rounded <= $limit}] \
+  [format "%.2f%% of the core after %s, %d%% to a whole percent, at most %.0f%%" $utilization $stage $rounded $limit]
 
 # ---------------------------------------------------------------------------
 # Routing layers
