@@ -10,6 +10,7 @@ include tb/bench.mk
 include model/model.mk
 include flow/signoff.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 SIGNOFF_CORES ?= 8
 
