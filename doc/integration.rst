@@ -171,34 +171,82 @@ that the address held before the failed write.
 6. Hand-off views
 =================
 
-Each level is handed off with the views in the following table. The
-Makefile builds them from a clean checkout.
+Each level is handed off with the views of its routed layout, built by
+``make handoff`` once ``make signoff`` has left the final databases. The
+views are written to ``build/handoff/<level>/`` and are never committed.
+``build/handoff/manifest.tsv`` lists every file with its sha256, its source
+and the sha256 of that source. A view that is missing or empty, a LEF or
+Liberty file that does not read back with the pins of the other, or a
+partition view that is older than the partition's final database or newer
+than the top's fails the target.
 
-============  ================================  ================================
-View          ``gdm_channel``                   ``gdm_top``
-============  ================================  ================================
-GDS           routed layout                     routed layout, partitions merged
-LEF           abstract for the top              abstract for chip integration
-Liberty       one file a corner, SS and FF      one file a corner, SS and FF
-netlist       routed Verilog, scan stitched     routed Verilog, scan stitched
-SPEF          one file a corner                 one file a corner
-SDC           ``func`` and ``shift``            ``func`` and ``shift``
-skew          its rows of the skew schedule     its rows of the skew schedule
-hold buffers  hold-buffer area                  hold-buffer area
-============  ================================  ================================
+At this revision the partition is signed off, and the top is routed but not
+yet signed off. The views of both levels are built from their routed
+layouts.
 
-Each Liberty view is written in a session of its own with one corner loaded,
-because with several corners loaded the fast view takes the slow
-clock-to-output delays and hides hold at the next level. The views are written
-from an SDC without ``set_driving_cell``, because a driver on the clock port
-would be counted into every arc. SPEF is extracted with maximum RC at SS and
-minimum RC at FF. The kit's ``fakeram7_256x256`` and ``fakeregfile_64x64``
-have no layout, so both GDS files hold them as empty cells to be replaced by
-the real macros, and every timing figure that involves them rests on their
+6.1 Views
+---------
+
+The views of each level (``<level>`` is ``gdm_channel`` or ``gdm_top``) are
+given in the following table. Files lie in the level's folder, except the
+skew schedule, which both levels share, and ``6_final`` is the level's final
+database.
+
+==============  ====================  ==============================  ======================================
+View            Corner or mode        File                            Source
+==============  ====================  ==============================  ======================================
+GDS             --                    ``<level>.gds``                 final GDS, partitions merged in the top
+LEF             --                    ``<level>.lef``                 abstract of ``6_final``
+Liberty         slow, typical, fast   ``<level>_<corner>.lib``        timing model of ``6_final`` with its
+                                                                      extracted wires and built tree
+netlist         --                    ``<level>.v``                   final netlist, scan stitched
+SPEF            slow, typical, fast   ``<level>_<corner>.spef``       extraction of ``6_final``
+SDC             ``func``, ``shift``   ``<level>.<mode>.sdc``          committed constraints
+SDC, shared     both modes            ``<level>.ports.sdc``           committed constraints
+hold buffers    --                    ``hold_area.txt``               final DEF (section 6.2)
+skew schedule   ``ck_core``           ``skew_schedule.tsv``           committed schedule, both levels
+==============  ====================  ==============================  ======================================
+
+The partition's LEF and Liberty are the views that the top is built on. The
+top's are written the same way. Each Liberty file is written in a session of
+its own with one corner loaded, because with several corners loaded the fast
+view takes the slow clock-to-output delays and hides hold at the next level.
+The views are written from the functional constraints without
+``set_driving_cell``, because a driver on the clock port would be counted
+into every arc. The top's model leaves out its exceptions between clocks,
+which name ``-to``, so an arc across a clock crossing can be tighter there
+than in the layout.
+
+ASAP7 has one set of extraction rules, which serves every corner, so the
+three SPEF files of a level hold the same extraction, and a timing run takes
+its corner from the Liberty files read with them. Each mode's SDC sources the
+level's ``ports.sdc`` from its own folder, and that file takes
+``at_mean_arrival`` from the sign-off command's SDC helper, which the
+integrator's timing must also read. The kit's ``fakeram7_256x256`` and ``fakeregfile_64x64`` have no
+layout, so both GDS files hold them as empty cells to be replaced by the
+real macros, and every timing figure that involves them rests on their
 typical-only views.
 
-At this revision the partition is routed to GDS and signed off. The top is
-being routed, and none of its views has been built from a routed layout.
+6.2 Hold buffers
+----------------
+
+Hold repair names each buffer that it inserts ``hold<N>``, with an HB or BUF
+cell, and keeps the name when a later repair resizes it. The hold-buffer
+area of a level is the area of these buffers as a share of the level's
+standard-cell area. Macros, partitions, taps and fillers are not counted, so
+the top's share covers its own logic alone. Each level's share, as the hand-off measured it
+on the routed layouts, is given in the following table.
+
+===============  ============  ==================  ====================  ===========
+Level            Hold buffers  Area                Standard cells        Limit
+===============  ============  ==================  ====================  ===========
+``gdm_channel``  4,383         354.6 um2, 6.66%    34,576, 5,323.0 um2   under 8%
+``gdm_top``      4,480         349.1 um2, 3.73%    64,509, 9,367.2 um2   under 10%
+===============  ============  ==================  ====================  ===========
+
+The PHY nets take no hold repair at the top, since the partition meets their
+hold on its own side. A share at or over its limit fails the hand-off, and
+``hold_area.txt`` then holds the figure.
 
 7. Scan
 =======
