@@ -132,3 +132,43 @@ handoff:
 	exit $$status
 	@cd $(HANDOFF_DIR) && find . -path ./logs -prune -o -type f -printf '%s\t%p\n' | sort -k2
 	@echo "PASS handoff: $$(($$(wc -l < $(HANDOFF_DIR)/manifest.tsv) - 1)) files in $(HANDOFF_DIR), listed in manifest.tsv"
+
+# ---------------------------------------------------------------------------
+# Bad inputs
+# ---------------------------------------------------------------------------
+# The hand-off must refuse a scratch tree of links to the build, first with
+# the top's extraction taken away, then with a partition Liberty view cut
+# short. The cut view keeps its time, so that only the read-back can see it.
+HANDOFF_BAD_DIR   = $(GDM_BUILD)/handoff_bad
+HANDOFF_BAD_BUILD = $(HANDOFF_BAD_DIR)/build
+
+# $(1) name, $(2) pattern of the expected FAIL line
+define handoff_expect_failure
+	@if $(MAKE) --no-print-directory handoff GDM_BUILD=$(HANDOFF_BAD_BUILD) > $(HANDOFF_BAD_DIR)/$(1).log 2>&1; then \
+	  echo "FAIL handoff passed the bad input $(1)"; exit 1; \
+	fi; \
+	grep '^FAIL' $(HANDOFF_BAD_DIR)/$(1).log; \
+	grep -qE '$(2)' $(HANDOFF_BAD_DIR)/$(1).log \
+	  || { echo "FAIL handoff refused $(1) for another reason"; exit 1; }
+endef
+
+bad_spef = $(HANDOFF_BAD_BUILD)/gdm_top/orfs/results/asap7/gdm_top/base/6_final.spef
+bad_lib  = $(HANDOFF_BAD_BUILD)/gdm_channel/views/gdm_channel_fast.lib
+
+.PHONY: handoff-bad
+handoff-bad:
+	rm -rf $(HANDOFF_BAD_DIR)
+	mkdir -p $(HANDOFF_BAD_BUILD)
+	cp -as $(abspath $(gdm_channel_DIR) $(gdm_top_DIR)) $(HANDOFF_BAD_BUILD)/
+
+	rm $(bad_spef)
+	$(call handoff_expect_failure,no_top_spef,^FAIL handoff: .*/gdm_top/.*/6_final.spef is missing)
+	ln -s $(abspath $(gdm_top_RESULTS))/6_final.spef $(bad_spef)
+
+	rm $(bad_lib)
+	head -c 3000000 $(gdm_top_VIEWS)/gdm_channel_fast.lib > $(bad_lib)
+	touch -r $(gdm_top_VIEWS)/gdm_channel_fast.lib $(bad_lib)
+	$(call handoff_expect_failure,cut_liberty,^FAIL handoff: gdm_channel views do not read back)
+
+	rm -rf $(HANDOFF_BAD_BUILD)
+	@echo "PASS handoff refused a missing extraction and a cut Liberty view"
