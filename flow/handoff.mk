@@ -2,9 +2,9 @@
 # handoff.mk : views of both levels for chip integration
 # ============================================================================
 
-HANDOFF_DIR     = $(GDM_BUILD)/handoff
-HANDOFF_CORNERS = slow typical fast
-HANDOFF_MODES   = func shift
+HANDOFF_DIR      = $(GDM_BUILD)/handoff
+HANDOFF_CORNERS  = slow typical fast
+HANDOFF_MODES    = func shift
 HANDOFF_TECH_LEF = $(ASAP7_LEF)/asap7_tech_1x_201209.lef
 
 # ---------------------------------------------------------------------------
@@ -69,7 +69,7 @@ endef
 define handoff_read_back
 	@CHECK_LEVEL=$(1) CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) CHECK_LEF=$(HANDOFF_DIR)/$(1)/$(1).lef \
 	  CHECK_LIBS="$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib)" \
-	  $(PNR_EXE) -exit -no_init flow/check_views.tcl > $(HANDOFF_DIR)/logs/$(1)_check_views.log 2>&1; \
+	  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/check_views.tcl > $(HANDOFF_DIR)/logs/$(1)_check_views.log 2>&1; \
 	  status=$$?; grep -E '^(PASS|FAIL)' $(HANDOFF_DIR)/logs/$(1)_check_views.log; \
 	  if [ $$status -ne 0 ]; then tail -5 $(HANDOFF_DIR)/logs/$(1)_check_views.log; echo "FAIL handoff: $(1) views do not read back"; exit 1; fi
 endef
