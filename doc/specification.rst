@@ -849,16 +849,34 @@ level's constraints on every landing.
 
 The mutant check catches every mutant that it draws in the partition. At the
 top, two survivors remain within the bars, because no port or register can
-show them. The first holds the core reset of channel 1 high in
-``beat_reset_n`` of the registers beside the partition. The link reset
-reaches that gate one cycle after the core reset, so only the first cycle of
-a core reset changes, in which the unload word clears a cycle late. The
-engine is already in reset then and captures zeros, and every load word
-takes four new beats before its macro write. The second resets
-``read_done`` in the staging of channel 1 to one, so the boundary registers
-of the staging read take the macro's output during reset. Every read hit
-and commit after the reset reads the macro again and captures its word
-before the word is used.
+show them. They are given in the following table.
+
+=======  =======  =============================================================
+Mutant   Draw     Change
+=======  =======  =============================================================
+26       all      ``rst_core_n`` held high in ``beat_reset_n`` of ``u_regs_c1``
+92       control  reset value of ``read_done`` in ``u_ch1.u_staging`` set to 1
+=======  =======  =============================================================
+
+In mutant 26 the beat registers beside the partition of channel 1 follow the
+link reset alone. The link reset is formed from the first stage of the core
+reset's distribution and reaches these registers two stages later, one cycle
+after the partition's reset. It is released only after the link has
+restarted, long after the core reset ends, and a host reset leaves the core
+reset high. Only the first cycle of a core reset therefore changes. In that
+cycle the unload word clears a cycle late and the load word can shift in one
+more beat. The engine is already in reset then and captures zeros instead of
+the unload beat. The partition's registers are reset on the same edge, so no
+macro write takes the changed load word, and every later load word takes
+four new beats before its macro write.
+
+In mutant 92 the boundary registers of the staging read in channel 1 take
+the macro's output in every cycle of reset and in the first cycle after it,
+where they would otherwise keep their last word. Reset empties the staging,
+so no read hit or commit can use a word from before it. Every read hit and
+commit after the reset reads the macro and captures its own word before the
+word is used, and the write merge and the commit port take these registers
+only then.
 
 The workload run of the testbench reports the lowest of the four channels'
 bursts per 1,000 cycles in its sustained window, and the goal is 1,000, one
