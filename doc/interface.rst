@@ -290,25 +290,30 @@ matches was written at least four commands earlier. The bytes of the three
 youngest writes are forwarded from the fold pipeline, and a WR enables every
 byte, so neither of these reads the port.
 Every cycle that no command claims is offered to the oldest due commit, and
-a poisoned or retired entry is dropped without the port. Commits then wait
-only for claiming hits and for macro slots taken by reads and load or unload
-accesses. While at most 8 of any 16 consecutive cycles carry a command that
-claims the port, an entry is committed or dropped within
-16 cycles of its window closing, so ``STAGE_OCCUPANCY`` stays below W+16 and
-no write overflows.
+a poisoned or retired entry is dropped without the port. A commit then waits
+only for claiming commands, for a read of its own macro and for older commits
+on the shared write bus. A load or unload access never holds a commit back.
+It takes a macro cycle that reads and commits leave (section 6.2).
 
-The bound excludes the following traffic. Under it staging can fill, and a
-write that finds it full is an overflow, counted in ``OVERFLOW`` as section
-5.1 states.
+The bound on the commit delay needs one rule beyond the timings of section
+4.1: at most 8 of any 16 consecutive cycles carry a command that claims the
+port. Under traffic that keeps the timings and this claim limit, an entry is
+committed or dropped within 16 cycles of its window closing, so
+``STAGE_OCCUPANCY`` stays below W+16 and no write overflows. This includes WR and WRM to new addresses in
+every cycle, to any bank groups, while row swaps run. The derivation is given
+in the Ohio-GDM Specification, section 3.5.
 
-- A longer run of claiming commands, which holds commits back while it
-  lasts.
-- WR and WRM to new addresses in every cycle, alternating between two bank
-  groups, while a row swap of the channel is in progress. A load or unload
-  access on one macro can then fall in the cycle of a WRM row read on the
-  other, so neither macro takes a commit and the shared write bus idles. At
-  one write a cycle each lost cycle is never made up, so this traffic can
-  overflow whatever the window.
+The bound does not cover the following traffic. Under it staging can fill,
+and a write that finds it full is an overflow, counted in ``OVERFLOW`` as
+section 5.1 states.
+
+- Column commands to one bank group closer than tCCDL, or WRMs to one bank
+  group closer than tWRM. Both are counted in ``VIOL``, and both can ask a
+  macro for more accesses than it has cycles.
+- More than 8 claiming commands in 16 consecutive cycles, which hold commits
+  back while they last. Read hits allocate nothing, so a run of them alone
+  never overflows. A WRM that folds an entry four or more commands older
+  adds an entry, and a run that holds such WRMs can fill staging.
 
 5.6 Precharge
 -------------
@@ -393,11 +398,14 @@ partition drives ``rr_ce`` and ``rr_addr`` of the bank's macro with
 load word to that macro. Unload data is on ``rr_rdata`` in the next cycle.
 The top registers ``ld_grant`` before it acts on it, so it changes the
 request two cycles after the grant, and the partition ignores ``ld_req`` in
-the cycle after a grant. The partition registers the request, so the grant
-comes 3 cycles after ``ld_req`` rises, or 4 when a read holds the macro's
-slot. On each macro, reads are served first, then a load or unload access,
-then commits. The engine spaces its requests at least 8 cycles apart, so a
-commit loses at most one slot in eight.
+the cycle after a grant. On each macro, reads are served first, then
+commits, then a load or unload access. The partition registers the request,
+so the grant comes 3 cycles after ``ld_req`` rises when the macro is free,
+and later by the cycles in which a read or a commit holds it. Under traffic
+that keeps the timings of section 4.1, the access waits at most 2(W+16)+12
+cycles, so the grant comes at most 2(W+16)+15 cycles after ``ld_req`` rises
+(111 cycles at the largest window of 32). The engine spaces its requests at
+least 8 cycles apart.
 
 6.3 Row table
 -------------

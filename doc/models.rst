@@ -162,11 +162,12 @@ one macro write. Commits are modelled from the issue of the oldest due entry
 to its free. The staging read is sampled one cycle after issue and enters
 the commit queue one cycle later. The queue has 4 places, and a commit is
 issued only while fewer than 4 are in flight between issue and write. Each
-macro serves a read first, then a load or unload access, then commits.
+macro serves a read first, then commits, then a load or unload access.
 ``rr_wdata`` carries one commit write a cycle, which goes to the oldest
 commit whose macro is free, so commits keep age order on each macro. An
 entry is freed in the cycle after its commit write and stays visible until
-then.
+then. A load or unload request is held until a macro cycle is left for it,
+and its wait is counted.
 
 3.2 Sizes and scaling
 ---------------------
@@ -180,25 +181,30 @@ Item                       Model               Design
 Macros (bank groups)       2                   4
 Addresses                  3, and new ones     16 banks x 64 columns
 tCCDL, tWRM                2, 4                2, 4 (minimum)
-Load or unload access      1 in 8 cycles       1 in 8 cycles
+Load or unload requests    8 cycles apart      8 cycles apart
+Load or unload wait        8 (4 for flow)      2(W + 16) + 12
 Forwarding history         3                   3
 Commit queue               4                   4
 Window W                   8 (1 for flow)      8 to D - 16 (8 to 32)
-Margin M                   7                   16
+Margin M                   6                   16
 Depth D                    3, 2, or W + M      48
 =========================  ==================  ====================================
 
 The margin is a number of cycles, not a share of the depth. It is the worst
 delay from the close of a window to the free of the entry, set by the commit
-latency and by the slots that reads, WRM reads and the load access take from
-a macro. Two macros at tCCDL 2 carry the same load per macro as four, and
+latency, by the slots that reads and WRM reads take from a macro and by the
+shared write bus. A load or unload access takes no slot that a commit asks
+for. Two macros at tCCDL 2 carry the same load per macro as four, and
 the write bus is shared in both, so the margin carries over in cycles, and
 D = W + M in the model as D = W + 16 in the design. The window cannot shrink
 below 7 (section 5), so a depth of 6 cannot hold a window and its margin.
-Traffic with hits runs at W = 8 and D = 15. Traffic without hits runs at
-W = 1 and D = 8, because there a window is only a delay and nothing reads a
-staged word. The worst margin measured over the traffic that has a bound is
-7 cycles (a margin of 6 overflows), within the 16 of the specification.
+Traffic with hits runs at W = 8 and D = 14. Traffic without hits runs at
+W = 1 and D = 7, because there a window is only a delay and nothing reads a
+staged word, and once more at W = 8 for the wait of a load or unload access,
+which grows with the window. The worst margin measured is 6 cycles (a margin
+of 5 overflows), within the 16 of the specification. The worst wait of a
+load or unload access is 4 cycles at W = 1 and 8 cycles at W = 8 (a bound of
+7 fails), within the design's bound of 2(W + 16) + 12 cycles.
 
 3.3 Traffic
 -----------
@@ -222,6 +228,9 @@ same address           one write to a new address, then WR and WRM to one addres
 read hits              6 writes, then read hits in every cycle
 writes and reads       WR to new or reused addresses and read hits in turn
 masked swap            WR and WRM to new addresses, with load or unload requests
+mixed                  RD that misses, WR and WRM to new addresses, in any legal order,
+                       with load or unload requests
+mixed window           the same without WRM, at W = 8
 =====================  ===============================================================
 
 3.4 Properties
@@ -248,6 +257,9 @@ No overflow, occupancy within W + M    under sustained traffic with W at its max
 Commit within the margin               at most M cycles after the window closes, not
                                        counting cycles in which a hit or fold holds
                                        the staging read port
+Load or unload wait within its bound   a held request is served within the
+                                       configured number of cycles under sustained
+                                       traffic
 =====================================  ==============================================
 
 3.5 Left out
@@ -258,10 +270,14 @@ only, as is the timing between ``row_old_busy``, ``row_open`` and the start of
 a swap in the top. Only lane 0 of one address carries data, and the load
 and unload accesses take slots but carry no data. A clean write's own
 burst, DBI, EDC and error injection timing are not modelled, and poisoning
-is a free choice. Sustained traffic without hits runs with a window of 1.
-Random traffic is limited to 4 commands, or to 3 with long gaps. Four bank
-groups are not modelled, so a stream in which each of four bank groups hits
-an entry 4 or more cycles older in turn is unchecked.
+is a free choice. Sustained traffic without hits runs with a window of 1,
+and the mixed traffic once more at a window of 8 without WRMs, because with
+them it does not finish within 300 s. Random traffic is limited to 4
+commands, or to 3 with long gaps. Four bank groups are not modelled, so a
+stream in which each of four bank groups hits an entry 4 or more cycles
+older in turn is unchecked. Streams that break the claim limit of the
+Ohio-GDM Interface Specification, section 5.5, are not generated, except
+read hits alone, which allocate nothing.
 
 The model issues at most one entry and frees one entry a cycle and writes a
 commit in the cycle in which it is chosen. ``gdm_staging`` can drop one
@@ -273,40 +289,45 @@ ahead is not checked.
 4. Results
 ==========
 
-The last ``make model`` run gave the results in the following table. Run
-times are those of the verifier on 4 threads, without the rumur and gcc
-steps, and the whole target took about 5.5 minutes.
+``make model`` on the committed models gave the results in the following
+table. Run times are those of the verifier on 3 threads, without the rumur
+and gcc steps, and the whole target took about 10.5 minutes.
 
 ==============================  ===========  ========  ===========================================
 Configuration                   States       Time (s)  Outcome
 ==============================  ===========  ========  ===========================================
-messages                          4,087,688        66  no error
-pipeline_random                  21,746,598       102  no error
-pipeline_sparse                   1,881,165         8  no error
-pipeline_new_writes                   2,073         0  no error, M = 7
-pipeline_full_writes                  1,117         0  no error, M = 7
-pipeline_same_address                72,915         1  no error, M = 7
-pipeline_read_hits                    2,073         1  no error, M = 7
-pipeline_writes_and_reads           141,537         1  no error, M = 7
-messages_ready_at_act                55,705         0  read returns the youngest clean write
-messages_credit_in_restart           21,048         0  emulator holds more credits than places
-messages_framing_lost                 5,474         0  link up only once every RESTART is answered
-messages_stale_ack                    1,059         0  link up only once every RESTART is answered
-messages_image_on_data              476,675         2  image takes a filler beat
-messages_message_cut              4,085,556        71  drains once the controller stops
-pipeline_window_6                    46,161         0  commit read a word before it was written
-pipeline_retire_after_free          416,029         1  retire of an entry freed and allocated again
-pipeline_fold_claims                  5,485         0  overflow under sustained traffic
-pipeline_age_order                    5,014         0  overflow with a margin of 16
-pipeline_margin_6                       185         0  overflow with a margin of 6
-pipeline_masked_swap                332,094         3  overflow with a margin of 16 (open)
+messages                          4,087,688        82  no error
+pipeline_random                  21,554,512       142  no error
+pipeline_sparse                   1,839,312        12  no error
+pipeline_new_writes                   1,853         0  no error, M = 6
+pipeline_full_writes                    421         0  no error, M = 6
+pipeline_same_address                28,767         0  no error, M = 6
+pipeline_read_hits                    2,151         0  no error, M = 6
+pipeline_writes_and_reads           122,473         2  no error, M = 6
+pipeline_masked_swap                 20,933         0  no error, M = 6, wait within 4
+pipeline_mixed                    3,704,187        78  no error, M = 6, wait within 4
+pipeline_mixed_window             5,965,661       103  no error, M = 6, wait within 8
+messages_ready_at_act               232,006         2  read returns the youngest clean write
+messages_credit_in_restart           53,070         0  emulator holds more credits than device places
+messages_framing_lost                24,260         0  link up only once every RESTART is answered
+messages_stale_ack                      809         0  link up only once every RESTART is answered
+messages_image_on_data              411,353         3  image takes a filler beat
+messages_message_cut              4,085,556        87  drains once the controller stops
+pipeline_window_6                   603,579         2  commit read a word before its entry was written
+pipeline_retire_after_free          216,324         1  retire of an entry freed and allocated again
+pipeline_fold_claims                  3,563         0  overflow under sustained traffic
+pipeline_age_order                  147,329         2  overflow under sustained traffic
+pipeline_load_first                 291,382         4  overflow under sustained traffic
+pipeline_margin_5                        94         0  overflow under sustained traffic
+pipeline_load_wait_7                834,829         9  load or unload access waits longer than its bound
 ==============================  ===========  ========  ===========================================
 
 The counterexample configurations pass when they report the error named in
 the last column, with the rule of section 5 that fixes it turned off.
-``pipeline_masked_swap`` reports the open finding of section 5.2 with every
-rule in place. State counts of counterexamples change from run to run,
-because the threads reach the error in a different order.
+``pipeline_margin_5`` and ``pipeline_load_wait_7`` instead set the margin and
+the bound on the wait one below the worst figures measured, so that both
+properties are seen to fail. State counts of counterexamples change from run
+to run, because the threads reach the error in a different order.
 
 5. Findings and rules decided
 =============================
@@ -390,6 +411,12 @@ pipeline_age_order            sustained writes to new addresses with a     commi
                               idles the shared write bus, each lost cycle  oldest commit that can write
                               is kept, staging overflows even with a       (model_commit_order)
                               margin of 16
+pipeline_load_first           WR and WRM to new addresses alternating two  a commit takes its macro before a load
+                              bank groups during a swap, a load access on  or unload access, which takes the
+                              one macro and a WRM read on the other leave  cycles that reads and commits leave
+                              the write bus idle, at one write a cycle     (model_commit_first)
+                              the lost cycle is never made up, staging
+                              overflows even with a margin of 16
 pipeline_window_6             with a window of 6 a commit samples the      the window in use is at least 7 cycles,
                               staging word before the entry is written     and the minimum of 8 leaves one
                                                                            (model_window_minimum)
@@ -402,17 +429,13 @@ compare, and the WRM then takes that entry's full word in place of the row
 word. The worst margin fell from 12 cycles to 7, because a commit no longer
 reads and merges its row word.
 
-One finding is open. With WR and WRM to new addresses in every cycle,
-alternating between two bank groups, and a swap in progress, the load
-access on one macro can fall in the cycle of a WRM read slot on the other.
-Neither macro can then take a commit, the write bus idles, and at one write
-a cycle the lost cycle is never made up. Staging overflows with a margin of
-16 in the model, and a margin of 32 only delays the overflow, so this
-traffic has no bound. Without load or unload requests the same traffic
-needs a margin of 6. ``pipeline_masked_swap`` reproduces the overflow. The
-bound of 16 cycles does not hold for this traffic, and in this revision the
-specification excludes it from the bound and counts its overflow in
-``OVERFLOW`` (Ohio-GDM Interface Specification, section 5.5).
+With the load or unload access served before commits, the write bus idles
+under WR and WRM in every cycle during a swap, and the lost cycle is never
+made up, whatever the margin (``pipeline_load_first``). With commits first,
+the same traffic needs a margin of 6, as it does without any swap, and the
+access waits at most 3 cycles. ``pipeline_age_order`` now needs both rules
+off: with commits first, age order over all commits no longer overflows the
+model's traffic, but the design keeps age order on each macro only.
 
 Sustained read hits take the staging read port in every cycle, and no
 commit is issued while they last. Occupancy does not grow, because reads
@@ -439,10 +462,12 @@ The following points were not model-checked:
 
 - Four bank groups. A stream in which the bank groups in turn read or
   fold-write entries 4 or more cycles older can hold the staging read port
-  in every cycle while masked writes allocate, which would overflow. It
-  needs more addresses than the model can carry within 300 s.
-- Sustained WR and WRM to new addresses with a swap in progress, for which
-  no margin holds (section 5.2).
+  in every cycle while masked writes allocate, which overflows. The claim
+  limit of the Ohio-GDM Interface Specification, section 5.5, excludes it,
+  and it needs more addresses than the model can carry within 300 s.
+- The wait of a load or unload access at the design's windows. The model
+  measures it at windows of 1 and 8 only, and the design's bound of
+  2(W + 16) + 12 cycles is derived by hand.
 - Random traffic beyond 4 commands, messages beyond 5 commands in the
   regular target, and sustained traffic that mixes every class at once.
 - The timing of ``row_old_busy`` and ``row_wr`` against the swap decision in

@@ -240,8 +240,11 @@ dropped and every older entry is free.
 The rules that the ports show (fold, poisoning, read results, commit order,
 precharge and every case where two requests meet) are given in the Ohio-GDM
 Interface Specification, sections 5.1 to 5.7, and are not repeated here. The
-staging RTL asserts that occupancy never exceeds the window in use plus 16 and
-that no entry is overwritten before it is freed.
+staging RTL asserts that no entry is overwritten before it is freed, and that
+occupancy never exceeds the window in use plus 16 while the column commands
+keep tCCDL and tWRM at their minimums of 2 and 4 and the claim limit. A
+closer pair of commands or a longer claim run sets the occupancy check aside
+until staging is empty again, because such traffic may fill staging.
 
 Depths from 32 to 128 are accepted. Five 64-word macros bound this design at
 64, because a larger depth needs ten macros, which the partition's outline
@@ -257,59 +260,73 @@ Each channel has four ``fakeram7_256x256`` macros in the top, one for each
 bank group, so macro g holds the four 2 KB rows of banks 4g to 4g+3.
 ``gdm_rr_port`` drives the address, chip enable and write enable of all four
 and their shared write-data bus. Each cycle it serves each macro in this
-order: a read at its fixed slot (when the bank check passed), a pending load
-or unload access, then commits in age order. The write bus carries at most one
-commit write a cycle. The macro has no byte mask, so a WRM to a ready bank
-reads its row word at its own read slot, like a RD, and its fold lays the new
-bytes over the older staged bytes over that word. Every staged entry then
-holds a full word and every commit is a single write. An older clean entry to
-the same word is either folded into the WRM's entry or committed before the
-WRM's row read, so no byte is lost. Two commits to one word can be in flight
-together, because a younger clean entry to a word always carries every byte
-of the older one (the fold rule).
+order: a read at its fixed slot (when the bank check passed), then commits in
+age order, then a pending load or unload access. The write bus carries at
+most one commit write a cycle. The macro has no byte mask, so a WRM to a
+ready bank reads its row word at its own read slot, like a RD, and its fold
+lays the new bytes over the older staged bytes over that word. Every staged
+entry then holds a full word and every commit is a single write. An older
+clean entry to the same word is either folded into the WRM's entry or
+committed before the WRM's row read, so no byte is lost. Two commits to one
+word can be in flight together, because a younger clean entry to a word
+always carries every byte of the older one (the fold rule).
 
 The margin of 16 cycles between the deepest window and the staging depth
-covers the delay of a commit after its window closes. It is derived from the
-slot budget of one macro in the following table, taken over any 8 cycles.
+covers the delay of a commit after its window closes. The following table
+gives the use of one macro in any 8 cycles.
 
 ==============================  ======  ==========================================
 Use of one macro                Slots   Bound
 ==============================  ======  ==========================================
 reads and WRM row reads         4       tCCDL of at least 2 cycles
-load or unload                  1       engine requests at least 8 cycles apart
-left for commits                3
-commits asked for, at most      4       one a write, at tCCDL of at least 2
+commits asked for, at most      4       one write a group, at tCCDL of at least 2
+load or unload                  rest    engine requests at least 8 cycles apart
 ==============================  ======  ==========================================
 
-Commits fall behind by at most one slot in 8 cycles, and only while the group
-is read at full rate and the commits of an earlier burst of writes to it come
-due. The commits due at a time come from writes W cycles earlier, and reads
-and writes of one group share its column slots, so such a stretch lasts at
-most W cycles. The backlog is then at most W/8 slots, and with 3 slots in 8
-left it clears in W/3 cycles. With a margin m the window is at most D-m, and
-the delay (D-m)/3 fits within m once m is D/4 or more. For D = 64 that is
-16 cycles, with the window at most 48. This design has D = 48, which needs
-12 cycles, and keeps the margin of 16, so its window is at most 32.
+Reads and commits never ask one macro for more cycles than it has, and a
+load or unload access takes only the cycles that they leave. A commit
+therefore waits only for claiming commands at the staging read port, for a
+read of its own macro and for older commits on the shared write bus. Reads
+of one macro are at least 2 cycles apart, so a commit that is the oldest of
+its macro waits at most one cycle for the macro. One column command is
+executed a cycle, so at most one macro is read in a cycle, and the write bus
+idles while commits wait only when every waiting commit belongs to the macro
+being read. Writes to one bank group come due at most one in two cycles, so
+such a backlog drains faster than it fills and the lost cycle is made up,
+even with WR and WRM in every cycle. A commit takes 6 cycles from its issue
+to the free of its entry (staging read, capture, the choice two cycles ahead
+of the write, the write, and the free in the next cycle). The pipeline model
+measures a worst delay of 6 cycles from the close of a window to the free,
+for every command stream that it generates at tCCDL and tWRM with load and
+unload requests at any legal time, and a margin of 5 overflows (section
+3.6). The margin of 16 keeps 10 cycles over that figure.
 
-The derivation counts slots on one macro. A WRM asks two of them, its row
-read and its commit, and tWRM of at least 4 with tCCDL of at least 2 keeps a
-group's column commands at or below three slots in four. It leaves out the
-few cycles that a commit spends in the pipeline once it has its slots, and a
-stream in which most column commands claim the staging read port (read hits
-and WRM folds), which holds commits back while it lasts (Ohio-GDM Interface
-Specification, section 5.5). Both are cases of the pipeline model
-(section 3.6).
+A load or unload access of macro g waits while every cycle carries a read or
+a commit of g. Take a stretch of L such cycles. Every column command to the
+group in the stretch gives at most one of its busy cycles (its read, or the
+commit of its write), and a WRM two. Commands to the group are at least
+tCCDL = 2 apart and WRMs tWRM = 4 apart, which gives at most L/2+1 and
+L/4+1 of them. The other busy cycles are commits of entries already staged
+when the stretch starts, which were allocated within the last W+16 cycles
+and number at most (W+16)/2+1. Then L is at most (W+16)/2 + L/2 + L/4 + 3,
+so L is at most 2(W+16)+12, which is 108 cycles at the largest window of 32. With the 3 cycles of the
+request and grant registers, the grant comes at most 2(W+16)+15 cycles after
+the request. The pipeline model measures a worst wait of 8 cycles at its
+window of 8, so the bound is far from tight. Over a long stretch reads and
+commits take at most three cycles in four of a macro, beyond the commits
+staged at its start, because a group has a column command at most every
+other cycle and at most every other one is a WRM. The engine's spacing of
+8 cycles hides a wait of up to 5 cycles, so a row swap is slowed only by
+stretches like the one above, and each of them needs a burst of writes to the
+group before it.
 
-Counting one macro also misses the write bus that the four macros share.
-With WR and WRM to new addresses in every cycle, alternating between two
-bank groups while a row swap is in progress, a load or unload access on one
-macro can fall in the cycle of a WRM row read on the other. Neither macro
-then takes a commit, the write bus idles, and at one write a cycle the lost
-cycle is never made up. The pipeline model overflows under this traffic
-with the margin of 16, and a margin of 32 only delays the overflow, so no
-margin bounds it. The bound of 16 cycles therefore excludes this traffic.
-Staging can overflow under it, and the overflow is counted in ``OVERFLOW``
-(Ohio-GDM Interface Specification, sections 5.1 and 5.5).
+The bound leaves out a stream in which most column commands claim the staging
+read port (read hits and WRM folds), which holds commits back while it lasts.
+Read hits allocate nothing, but a WRM that folds an entry four or more
+commands older allocates one, and over four bank groups at tWRM = 4 such WRMs
+can claim every cycle while the oldest clean entry waits for the port. The
+Ohio-GDM Interface Specification, section 5.5, therefore limits claiming
+commands to 8 in any 16 consecutive cycles.
 
 3.6 Protocol models
 -------------------
@@ -341,9 +358,10 @@ latest number.
 
 Both models run, and every configuration ends with its expected outcome.
 Each counterexample of a rule that a model settled is a testbench case.
-One finding is open, the overflow under sustained WR and WRM during a row
-swap (section 3.5). The configurations, results and rules are given in the
-Ohio-GDM Protocol Models, sections 4 and 5.
+The pipeline model finds no overflow for any command stream that it generates
+at tCCDL and tWRM, sustained WR and WRM during a swap included, and it
+bounds the wait of a load or unload access. The configurations, results and
+rules are given in the Ohio-GDM Protocol Models, sections 4 and 5.
 
 4. Top level
 ============

@@ -11,12 +11,12 @@ model_check = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
 
 # sustained traffic runs with the window at its scaled minimum and the
 # smallest margin that holds
-SUSTAINED_HITS = WINDOW=8 MARGIN=7 DEPTH=15
-SUSTAINED_FLOW = WINDOW=1 MARGIN=7 DEPTH=8
+SUSTAINED_HITS = WINDOW=8 MARGIN=6 DEPTH=14 LOAD_WAIT=8
+SUSTAINED_FLOW = WINDOW=1 MARGIN=6 DEPTH=7 LOAD_WAIT=4
 
-.PHONY: model model-messages model-pipeline model-counterexamples model-open
+.PHONY: model model-messages model-pipeline model-counterexamples
 
-model: model-messages model-pipeline model-counterexamples model-open
+model: model-messages model-pipeline model-counterexamples
 
 # ---------------------------------------------------------------------------
 # Message model
@@ -35,6 +35,9 @@ model-pipeline:
 	$(model_check) model/pipeline.m pipeline_same_address pass TRAFFIC=2 $(SUSTAINED_HITS)
 	$(model_check) model/pipeline.m pipeline_read_hits pass TRAFFIC=3 $(SUSTAINED_HITS)
 	$(model_check) model/pipeline.m pipeline_writes_and_reads pass TRAFFIC=4 $(SUSTAINED_HITS)
+	$(model_check) model/pipeline.m pipeline_masked_swap pass TRAFFIC=1 $(SUSTAINED_FLOW)
+	$(model_check) model/pipeline.m pipeline_mixed pass TRAFFIC=6 $(SUSTAINED_FLOW)
+	$(model_check) model/pipeline.m pipeline_mixed_window pass TRAFFIC=6 $(SUSTAINED_HITS) MASKED=false
 
 # ---------------------------------------------------------------------------
 # Counterexamples, each with the rule that fixes it turned off
@@ -59,13 +62,10 @@ model-counterexamples:
 	$(model_check) model/pipeline.m pipeline_fold_claims \
 	  "overflow under sustained traffic" TRAFFIC=2 $(SUSTAINED_HITS) FORWARD_NO_CLAIM=false WR_NO_SOURCE=false
 	$(model_check) model/pipeline.m pipeline_age_order \
-	  "overflow under sustained traffic" TRAFFIC=5 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_ORDER=0
-	$(model_check) model/pipeline.m pipeline_margin_6 \
-	  "overflow under sustained traffic" TRAFFIC=5 $(SUSTAINED_FLOW) MARGIN=6 DEPTH=7
-
-# ---------------------------------------------------------------------------
-# Open finding, reported with every rule in place
-# ---------------------------------------------------------------------------
-model-open:
-	$(model_check) model/pipeline.m pipeline_masked_swap \
-	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17
+	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_ORDER=0 COMMIT_FIRST=false
+	$(model_check) model/pipeline.m pipeline_load_first \
+	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_FIRST=false
+	$(model_check) model/pipeline.m pipeline_margin_5 \
+	  "overflow under sustained traffic" TRAFFIC=1 $(SUSTAINED_FLOW) MARGIN=5 DEPTH=6
+	$(model_check) model/pipeline.m pipeline_load_wait_7 \
+	  "load or unload access waits longer than its bound" TRAFFIC=6 $(SUSTAINED_HITS) MASKED=false LOAD_WAIT=7

@@ -13,10 +13,12 @@ const
   BUDGET   : 4;      -- column commands of random traffic
   LOADS    : 1;      -- load or unload requests of random traffic
   SWAPPING : true;   -- load or unload requests during sustained traffic
+  MASKED   : true;   -- WRMs in traffic 6
   MAX_GAP  : 3;      -- idle cycles between random commands
   TCCDL    : 2;
   TWRM     : 4;
   LOAD_GAP : 8;      -- spacing of load and unload requests
+  LOAD_WAIT : 8;     -- longest wait of a load or unload access
   PREFIX   : 6;      -- writes before the reads of traffic 3
   QUEUE    : 4;      -- commit queue places, and commits in flight
 
@@ -27,10 +29,12 @@ const
 --   3  read hits after a burst of writes
 --   4  full writes and read hits in turn
 --   5  full writes to new addresses
+--   6  reads that miss and writes to new addresses, in any legal order
   TRAFFIC  : 0;
 
 -- Rules settled by the model. Each one set to false, or COMMIT_ORDER set to
 -- 0, gives back the counterexample that it fixes (see model.mk).
+  COMMIT_FIRST     : true;   -- commits take a macro before a load or unload
   FORWARD_NO_CLAIM : true;
   WR_NO_SOURCE     : true;
   RETIRE_CANCEL    : true;
@@ -144,6 +148,7 @@ var
   load_busy  : boolean;
   load_group : group_t;
   load_gap   : 0..LOAD_GAP;
+  load_wait  : 0..LOAD_WAIT;
 
   -- traffic
   budget     : 0..BUDGET;
@@ -211,6 +216,7 @@ begin
   load_busy := false;
   undefine load_group;
   load_gap := 0;
+  load_wait := 0;
   budget := BUDGET;
   loads := LOADS;
   gap := 0;
@@ -221,6 +227,21 @@ begin
     last_wrm[g] := TWRM;
   end;
   expected := 0;
+end;
+
+-- -----------------------------------------------------------------------------
+-- Load and unload access
+-- -----------------------------------------------------------------------------
+
+procedure serve_load(var busy : array [group_t] of boolean);
+begin
+  if load_busy & !busy[load_group] then
+    busy[load_group] := true;
+    load_busy := false;
+    undefine load_group;
+    load_gap := LOAD_GAP - 1;
+    load_wait := 0;
+  end;
 end;
 
 -- -----------------------------------------------------------------------------
@@ -386,11 +407,8 @@ begin
   if pipe[7].kind = RD | pipe[7].kind = WRM then
     busy[pipe[7].group] := true;
   end;
-  if load_busy & !busy[load_group] then
-    busy[load_group] := true;
-    load_busy := false;
-    undefine load_group;
-    load_gap := LOAD_GAP - 1;
+  if !COMMIT_FIRST then
+    serve_load(busy);
   end;
 
   wdata := false;
@@ -428,6 +446,17 @@ begin
         k := k + 1;
       end;
     end;
+  end;
+
+  -- a load or unload access takes the macro cycles that reads and commits
+  -- leave
+  if COMMIT_FIRST then
+    serve_load(busy);
+  end;
+  -- random traffic leaves the wait uncounted, so that it adds no states
+  if load_busy & TRAFFIC != 0 then
+    assert load_wait < LOAD_WAIT "load or unload access waits longer than its bound";
+    load_wait := load_wait + 1;
   end;
 
   -- commit read data enters the queue at the end of t+2
@@ -471,10 +500,10 @@ begin
     end;
   end;
 
-  -- staging macro write at the end of n+10. Traffic 1 and 5 run with a
-  -- window of 1 and never read a staged word, so their words are not kept.
+  -- staging macro write at the end of n+10. Traffic 1, 5 and 6 never hit,
+  -- so nothing reads a staged word and the words are not kept.
   alias p : pipe[10] do
-    if is_write(p.kind) & p.staged & !p.poisoned & TRAFFIC != 1 & TRAFFIC != 5 then
+    if is_write(p.kind) & p.staged & !p.poisoned & TRAFFIC != 1 & TRAFFIC != 5 & TRAFFIC != 6 then
       stage_ram[p.slot] := p.data;
     end;
   end;
@@ -656,6 +685,8 @@ begin
     return op = 4 | op = 12 | op = 14 | op = 15;
   case 5:
     return op = 14 | op = 15;
+  case 6:
+    return op = 1 | op = 3 | op = 14 | op = 15 | MASKED & op >= 16;
   else
     return false;
   end;
