@@ -112,7 +112,6 @@ module gdm_rr_port (
   logic [3:0] load_want;
 
   assign load_want = (load_request && granted == 4'd0) ? 4'd1 << load_bank[3:2] : 4'd0;
-  assign load_next = load_want & ~read_next;
 
   always_ff @(posedge ck_core) begin
     if (!rst_core_n) begin
@@ -151,9 +150,12 @@ module gdm_rr_port (
   logic             choose_arrival;
   logic             choose_upcoming;
   logic             choose;
+  logic [3:0]       commit_next;
 
-  // A load that a read holds off leaves its macro busy all the same.
-  assign busy_next = read_next | load_want;
+  // A load or unload never holds a commit back. It takes the cycles that
+  // reads and commits leave, because at one write a cycle a cycle lost on
+  // the shared write bus is never made up.
+  assign busy_next = read_next;
 
   // Candidates by age: queue entries, the commit arriving now (which takes a
   // place at the end of this cycle), then the commit arriving next.
@@ -170,6 +172,24 @@ module gdm_rr_port (
   assign choose_arrival  = enqueue && !busy_next[stage_bank[3:2]] && eligible == '0;
   assign choose_upcoming = commit_upcoming && !busy_next[commit_upcoming_group] && eligible == '0 && !choose_arrival;
   assign choose          = eligible != '0 || (enqueue && !busy_next[stage_bank[3:2]]) || (commit_upcoming && !busy_next[commit_upcoming_group]);
+
+  // macro of the chosen commit
+  always_comb begin
+    commit_next = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (chosen[i]) begin
+        commit_next = commit_next | entry_group[i];
+      end
+    end
+    if (choose_arrival) begin
+      commit_next = commit_next | (4'd1 << stage_bank[3:2]);
+    end
+    if (choose_upcoming) begin
+      commit_next = commit_next | (4'd1 << commit_upcoming_group);
+    end
+  end
+
+  assign load_next = load_want & ~read_next & ~commit_next;
 
   always_ff @(posedge ck_core) begin
     if (!rst_core_n) begin

@@ -928,9 +928,65 @@ module gdm_staging #(
     end
   end
 
+  // The occupancy bound holds only while column commands keep tCCDL and
+  // tWRM at their minimums and at most 8 commands in 16 cycles claim the
+  // read port. Closer traffic may fill staging, so it sets the bound aside
+  // until staging is empty again.
+  logic [3:0][2:0] since_column;
+  logic [3:0][2:0] since_masked;
+  logic [15:1]     claim_history;
+  logic            bound_armed;
+  logic            closer;
+  logic [4:0]      claims;
+  logic [1:0]      check_group;
+
+  assign check_group = check_bank[3:2];
+
+  always_comb begin
+    claims = 5'(hit_claim);
+    for (int k = 1; k <= 15; k++) begin
+      claims = claims + 5'(claim_history[k]);
+    end
+    closer = claims > 5'd8;
+    if (check_valid && (check_read || check_write) && since_column[check_group] < 3'd2) begin
+      closer = 1'b1;
+    end
+    if (check_valid && check_write && check_masked && since_masked[check_group] < 3'd4) begin
+      closer = 1'b1;
+    end
+  end
+
+  always @(posedge ck_core) begin
+    if (rst_core_n !== 1'b1) begin
+      since_column  <= {4{3'd7}};
+      since_masked  <= {4{3'd7}};
+      claim_history <= '0;
+      bound_armed   <= 1'b1;
+    end else begin
+      for (int g = 0; g < 4; g++) begin
+        if (check_valid && (check_read || check_write) && check_group == 2'(g)) begin
+          since_column[g] <= 3'd1;
+        end else if (since_column[g] != 3'd7) begin
+          since_column[g] <= since_column[g] + 3'd1;
+        end
+        if (check_valid && check_write && check_masked && check_group == 2'(g)) begin
+          since_masked[g] <= 3'd1;
+        end else if (since_masked[g] != 3'd7) begin
+          since_masked[g] <= since_masked[g] + 3'd1;
+        end
+      end
+      claim_history <= {claim_history[14:1], hit_claim};
+      if (closer) begin
+        bound_armed <= 1'b0;
+      end else if (allocate_pointer == free_pointer) begin
+        bound_armed <= 1'b1;
+      end
+    end
+  end
+
   depth_in_range: assert property (@(posedge ck_core) DEPTH >= 24 && DEPTH <= 64);
   no_overwrite: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
-  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) pointer_distance(free_pointer, allocate_pointer) <= 7'(window) + 7'd16);
+  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1 || !bound_armed) pointer_distance(free_pointer, allocate_pointer) <= 7'(window) + 7'd16);
 `endif
 
 endmodule
