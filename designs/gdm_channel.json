@@ -59,7 +59,8 @@
       "+test=timing",
       "+test=reset_core",
       "+test=reset_host",
-      "+test=reset_apb"
+      "+test=reset_apb",
+      "+test=overflow"
     ],
     "seconds": 40
   },
