@@ -145,11 +145,10 @@ replay on EDC mismatch   a write whose EDC disagrees with the controller's own C
 replay window            ``WINDOW`` set to the controller's replay window in cycles,
                          within the range of the Ohio-GDM Interface
                          Specification, section 5.1
-staging traffic          within the commit bound of the Ohio-GDM Interface
-                         Specification, section 5.5. More than 8 claiming read hits
-                         or WRM folds in 16 cycles, and WR and WRM to new addresses
-                         in every cycle across two bank groups during a row swap,
-                         can overflow staging, which is counted in ``OVERFLOW``
+staging traffic          at most 8 claiming read hits or WRM folds in any 16
+                         cycles (Ohio-GDM Interface Specification, section 5.5).
+                         More can overflow staging, which is counted in
+                         ``OVERFLOW``
 =======================  ============================================================
 
 The swap queue sets the tRCD that a controller needs. A swap takes about
@@ -161,6 +160,14 @@ the whole device. The largest value, 2,047, still covers only one, so a
 controller that leaves row misses outstanding on two channels at once will
 read banks that are not ready. Such reads are counted in
 ``NOTREADY`` and return error data.
+
+A word access of a swap takes only the macro cycles that reads and commits
+leave. Steady traffic leaves at least one cycle in four of each macro,
+which the engine's spacing of 8 cycles absorbs, but a stretch in which the
+swapped bank group is read at the full rate while an earlier burst of
+writes to it commits can hold one access for up to 2(W+16)+12 cycles
+(Ohio-GDM Interface Specification, section 6.2). A controller that keeps
+such traffic on the group of a swap needs the margin in tRCD.
 
 The controller compares the EDC of each write, which arrives as given in the
 Ohio-GDM Interface Specification, section 3.4, with its own CRC. An injected
