@@ -105,13 +105,16 @@ covers it.
        one, the shared host FIFO fills and swaps stop on every channel.
        Commits also fall about W/2 behind after such a burst.
      - medium
-     - One slot in eight is kept for a pending load or unload. WRMs to one
-       bank group are at least four cycles apart (programmed, counted). The
-       window margin is derived from the slot budget.
+     - A load or unload access takes the macro cycles that reads and
+       commits leave, and waits at most 2(W+16)+12 cycles, derived from
+       tCCDL and tWRM. WRMs to one bank group are at least four cycles apart
+       (programmed, counted). The window margin is derived from the slot
+       budget without a slot kept for loads.
      - ``test=rows`` passes, with masked writes to the bank group of a
-       swap. The pipeline model's random traffic includes a load access and
-       finds no error. Sustained WR and WRM to new addresses during a swap
-       still overflow (R2-6).
+       swap. ``test=workload`` passes, with a dirty row swapped on every
+       channel under WR and WRM in every cycle. The pipeline model finds no
+       wait above 8 cycles at its window of 8 (``pipeline_mixed_window``),
+       and ``pipeline_load_wait_7`` fails one below it.
    * - DR-8
      - A swap takes about 1,000 cycles, but a GDDR6 controller reads tRCD
        after the activate, so every row miss reads a bank that is not ready.
@@ -257,10 +260,15 @@ covers it.
        leave the shared write bus idle, and at one write a cycle the lost
        cycle is never made up.
      - medium
-     - None in this revision. The specification's bound excludes this
-       traffic, and its overflow is counted in ``OVERFLOW``.
-     - ``pipeline_masked_swap`` gives the overflow with every rule in place
-       (open).
+     - A commit takes its macro before a load or unload access, so the
+       write bus idles only when every waiting commit belongs to the macro
+       being read. The specification's bound covers this traffic.
+     - ``test=overflow`` passes, with no overflow under this traffic and
+       the occupancy assertion armed. ``test=workload`` passes at 1000
+       bursts a kcycle with this traffic during a swap on every channel.
+       ``pipeline_masked_swap`` finds no overflow with a margin of 6, and
+       ``pipeline_load_first`` gives the overflow back with loads served
+       first.
    * - R2-7
      - Each macro pair's 8 um pin channel carries about 1,060 pins of two
        macros up to the partition, against about 370 vertical tracks. The
@@ -279,9 +287,8 @@ covers it.
 
 The partition was routed to GDS and passes the whole sign-off command and
 its own checks on the same layout. The 11 bench runs pass at both levels,
-and both models run with one open finding (R2-6). The top is routed with no
+and both models run with no open finding. The top is routed with no
 router violations, and its sign-off run passes timing, equivalence,
 gate-level simulation, routing, DRC and LVS, while IR drop and slew on a
 few pins stay open (``runs/gdm_top_route2.rst``). DR-13 lacks its fix,
-DR-15 has the listed utilization miss, and R2-6 stays open as a stated
-limit of the commit bound.
+and DR-15 has the listed utilization miss.
