@@ -402,7 +402,7 @@ the cycle after a grant. On each macro, reads are served first, then
 commits, then a load or unload access. The partition registers the request,
 so the grant comes 3 cycles after ``ld_req`` rises when the macro is free,
 and later by the cycles in which a read or a commit holds it. Under traffic
-that keeps the timings of section 4.1, the access waits at most 2(W+16)+12
+within the commit bound of section 5.5, the access waits at most 2(W+16)+12
 cycles, so the grant comes at most 2(W+16)+15 cycles after ``ld_req`` rises
 (111 cycles at the largest window of 32). The engine spaces its requests at
 least 8 cycles apart.

@@ -302,7 +302,8 @@ unload requests at any legal time, and a margin of 5 overflows (section
 3.6). The margin of 16 keeps 10 cycles over that figure.
 
 A load or unload access of macro g waits while every cycle carries a read or
-a commit of g. Take a stretch of L such cycles. Every column command to the
+a commit of g. Take a stretch of L such cycles under traffic within the
+commit bound. Every column command to the
 group in the stretch gives at most one of its busy cycles (its read, or the
 commit of its write), and a WRM two. Commands to the group are at least
 tCCDL = 2 apart and WRMs tWRM = 4 apart, which gives at most L/2+1 and
