@@ -9,6 +9,9 @@ GDM_BUILD    ?= build
 PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 
+# Offsets that the clock tree step applies and the clock check measures
+GDM_SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
+
 SIGNOFF_SDC_DIR = /opt/signoff
 
 empty :=
@@ -118,8 +121,8 @@ $(1)_NETLIST = $(GDM_BUILD)/$(1)/synth/$(1).v
 $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
   flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl $(wildcard flow/$(1)/regions.tcl)
 $(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
-$(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl $(wildcard flow/$(1)/clock.tcl) \
-  $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl)
+$(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/skew_schedule.tcl $(GDM_SKEW_SCHEDULE) \
+  $(wildcard flow/$(1)/clock.tcl) $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl)
 $(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl) \
   $(wildcard flow/$(1)/global_route_repair.tcl)
 $(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl) $($(1)_FINAL_SCRIPT)
@@ -128,7 +131,7 @@ $(1)_orfs = $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$$($(1)_CONFIG) WORK_HOME=$$($(1)_DIR)/orfs FLOW_VARIANT=base \
   NUM_CORES=$$(FLOW_THREADS) $$(ORFS_TOOL_ARGS) GDM_BUILD=$$(GDM_BUILD) \
   DONT_USE_CELLS="$$($(1)_FLOW_DONT_USE)" \
-  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) GDM_SDC=$$($(1)_SDC_FUNC) \
+  SYNTH_NETLIST_FILES=$$($(1)_NETLIST) GDM_SDC=$$($(1)_SDC_FUNC) GDM_SKEW_SCHEDULE=$$(GDM_SKEW_SCHEDULE) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # $(1) stage file, $(2) folder for its views

@@ -1,6 +1,8 @@
 # ============================================================================
-# post_cts.tcl : port budgets on the built tree, then setup repair
+# post_cts.tcl : skew schedule and port budgets, then repair
 # ============================================================================
+
+source flow/skew_schedule.tcl
 
 # The flow's own SDC copy was written before the tree, so the port budgets
 # are read again from the source to count from the mean clock arrival.

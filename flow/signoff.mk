@@ -55,7 +55,7 @@ define clock_tree_rule
 $(CHECKS_DIR)/clock_tree_$(1)_$(2).txt: FORCE
 	@mkdir -p $$(@D)
 	@$$(call flat_inputs,$(1)) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" \
-	  FLAT_SDC=constraints/$(1).func.sdc CLOCK_SCHEDULE=constraints/skew_schedule.tsv CLOCK_REPORT=$$@ \
+	  FLAT_SDC=constraints/$(1).func.sdc CLOCK_SCHEDULE=$(GDM_SKEW_SCHEDULE) CLOCK_REPORT=$$@ \
 	  CLOCK_INSERTION_LIMIT_PS=$$(CLOCK_INSERTION_$(1)) CLOCK_SPREAD_LIMIT_PS=$$(CLOCK_SPREAD_LIMIT_PS) \
 	  CLOCK_OFFSET_TOLERANCE_PS=$$(CLOCK_OFFSET_TOLERANCE_PS) \
 	  $$(PNR_EXE) -exit -no_init -threads $$(FLOW_THREADS) scripts/clock_tree.tcl > $$(@:.txt=.log) 2>&1 || \
@@ -86,7 +86,7 @@ own-checks-bad: clock-tree-bad flat-timing-bad
 
 clock-tree-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
-	awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "STG" {$$4 = 120} {print}' constraints/skew_schedule.tsv > $(CHECKS_DIR)/bad/skew_schedule.tsv
+	awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "STG" {$$4 = 120} {print}' $(GDM_SKEW_SCHEDULE) > $(CHECKS_DIR)/bad/skew_schedule.tsv
 	@if $(call flat_inputs,gdm_channel) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
 	     FLAT_SDC=constraints/gdm_channel.func.sdc CLOCK_SCHEDULE=$(CHECKS_DIR)/bad/skew_schedule.tsv \
 	     CLOCK_REPORT=$(CHECKS_DIR)/bad/clock_tree.txt CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_gdm_channel) \
