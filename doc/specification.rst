@@ -698,7 +698,7 @@ rules apply.
   hold-buffer area stays within its limit.
 
 The schedule has the groups in the following table. Every group is at 0 ps
-at this revision, as the paragraph after the table explains.
+at this revision, for the reason that the routed slack below shows.
 
 =======  =================================  =================================  ==============================
 Group    Sinks clocked earlier              Paths served                       Cost
@@ -713,14 +713,35 @@ BANK     decode registers, against the      decode into the bank-state update  s
          bank-state registers                                                  path, hold into bank state
 =======  =================================  =================================  ==============================
 
-RR serves hold more than setup. A macro read has about 500 ps of slack before
-any offset, and the macro inputs need about 30 ps more hold at FF than the
-wires give (both estimates). STG starts at zero, because the match vector and
-the select are registered (section 3.2). It is raised only if placed timing
-shows a miss into the staging read address. The partition's placed timing
-had +103.7 ps on the STG paths and +151.3 ps on the BANK paths, so neither
-takes an offset. RR stays at zero until the top's placed timing shows the
-read paths short, and the partition's input budget of 360 ps holds them.
+The routed levels give the slack of each group's paths in the following
+table, setup at SS and hold at FF. Paths out are launched from the group's
+clock pins and paths in are captured at them. An earlier clock adds its offset
+to the setup slack out and the hold slack in, and takes it from the other two.
+
+=======  ==========  ==========  ==========  ==========  ====================
+Group    Setup out   Setup in    Hold out    Hold in     Worst setup of level
+=======  ==========  ==========  ==========  ==========  ====================
+RR       +30.0 ps    +8.2 ps     +157.0 ps   +23.0 ps    +8.2 ps (top)
+STG      +89.9 ps    +101.4 ps   +12.9 ps    +8.2 ps     +15.3 ps (partition)
+BANK     +172.3 ps   +181.7 ps   +14.4 ps    +21.4 ps    +15.3 ps (partition)
+=======  ==========  ==========  ==========  ==========  ====================
+
+No offset raises the worst setup slack of its level, so every group is at
+0 ps. The top's worst paths run from the partitions' load select through the
+top's load multiplexer into the macros' write data, and an earlier RR clock
+would take from them what it gives the reads. The partition's worst paths end
+at the read and write CRC registers, which no group launches or captures. A
+trial partition with STG at 40 ps and BANK at 30 ps lost 2.5 ps of worst setup
+slack and needed hold buffers of 8.63% of its standard-cell area, over the
+limit of 8%.
+
+An offset is applied by the clock tree step, after the tree is built and
+before timing repair. The leaf buffers that drive the group climb the tree
+one buffer level at a time until the mean offset over SS and FF meets the
+row, and a leaf that also drives other sinks gets a copy for the group's
+sinks. The group is thus taken earlier and no other sink gets later, so an
+offset costs no insertion delay. The clock tree check measures each group
+against its row at SS and at FF, within 25 ps.
 
 An offset trades setup on one side of a register for hold on the other. The
 schedule follows the treatment of constructive skew in EE382 Processor Design,
