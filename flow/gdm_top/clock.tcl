@@ -2,7 +2,7 @@
 # clock.tcl : ck_core trunk and branches of equal length to the partitions
 # ============================================================================
 
-source flow/pre_cts.tcl
+source flow/gdm_top/pre_cts.tcl
 
 # The trunk runs from the ck_core port west of the PLL keep-out along the
 # lower halo, just above the south strip, to a tap in the middle of the die. Two branches of 166 um lead
@@ -13,7 +13,8 @@ source flow/pre_cts.tcl
 # Hooks are sourced inside a procedure, so what trunk_buffer reads is global.
 set block [ord::get_db_block]
 set ::trunk_block $block
-set ::trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+# SLVT trunk buffers reach the partitions 48 ps sooner at SS than LVT ones.
+set ::trunk_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set trunk_y 47.0
 set branch_y 139.0
 set tap_x [expr {[ord::dbu_to_microns [[$block getDieArea] dx]] / 2.0}]
@@ -57,7 +58,7 @@ set port_box [[$block findBTerm ck_core] getBBox]
 set port_x [ord::dbu_to_microns [$port_box xMin]]
 set net $port_net
 set steps 3
-for {set step 1} {$step <= $steps} {incr step} {
+for {set step 0} {$step <= $steps} {incr step} {
   set x [expr {$port_x - ($port_x - $tap_x) * $step / double($steps)}]
   set net [trunk_buffer ck_core_trunk_$step $x $trunk_y $net]
 }
@@ -75,7 +76,8 @@ foreach side {west east} offset {-166.0 166.0} {
   lappend branch_nets $sub_net
   foreach leaf {0 1} leaf_offset {-83.0 83.0} {
     set leaf_x [expr {$sub_tap_x + $leaf_offset}]
-    set leaf_net [trunk_buffer ck_core_${side}_leaf_$leaf $leaf_x $branch_y $sub_net]
+    set rise_net [trunk_buffer ck_core_${side}_rise_$leaf $leaf_x $trunk_y $sub_net]
+    set leaf_net [trunk_buffer ck_core_${side}_leaf_$leaf $leaf_x $branch_y $rise_net]
     foreach iterm $partition_pins {
       set box [[$iterm getInst] getBBox]
       set centre [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]

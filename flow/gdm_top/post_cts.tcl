@@ -2,13 +2,19 @@
 # post_cts.tcl : macro clock pins onto the register tree, then repair
 # ============================================================================
 
+# On the trunk the tree builder builds each gated net apart, so the clock
+# gates are moved to their branch depth there.
+if {[[ord::get_db_block] findInst ck_core_trunk_0] ne "NULL"} {
+  source flow/gdm_top/gate_balance.tcl
+}
+
 # Each macro is clocked beside the ck_core leaf whose buffer stands nearest
 # to its clock pin. Leaves that feed a partition are early by the
 # partition's own tree and are passed by.
 set block [ord::get_db_block]
 set leaves {}
 foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_ck_core [$net getName]]} {
+  if {![string match clknet_leaf_*_ck_core* [$net getName]]} {
     continue
   }
   set driver ""
