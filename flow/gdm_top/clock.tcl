@@ -4,12 +4,14 @@
 
 source flow/gdm_top/pre_cts.tcl
 
-# The trunk runs from the ck_core port west of the PLL keep-out along the
-# lower halo, just above the south strip, to a tap in the middle of the die. Two branches of 166 um lead
-# from the tap to sub-taps, and each sub-tap feeds two partitions 83 um to
-# either side, so every partition's pin is the same length of wire from the
-# tap and the balance found at SS holds at FF. The tree builder then builds
-# the top's own sinks from the tap, balanced against the partitions' views.
+# The trunk starts with a buffer at the ck_core port, west of the PLL
+# keep-out, and runs along the lower halo, just above the south strip, to a
+# tap in the middle of the die. Two branches of 166 um lead from the tap to
+# sub-taps, and each sub-tap feeds two partitions 83 um to either side, each
+# through a buffer below the partition and one at its pin. Every partition's
+# pin is thus the same length of wire from the tap, and the balance found at
+# SS holds at FF. The tree builder then builds the top's own sinks from the
+# tap, and flow/gdm_top/gate_balance.tcl places the clock gates after it.
 # Hooks are sourced inside a procedure, so what trunk_buffer reads is global.
 set block [ord::get_db_block]
 set ::trunk_block $block
