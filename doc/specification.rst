@@ -670,13 +670,37 @@ nominal. No sink is clocked later than that, so the spread of 100 ps is the
 only margin on the limit.
 
 The partition's routed tree, built with SLVT clock buffers, has an
-insertion delay of 212.0 ps at SS and a spread of 33 ps. The top does not
-use the trunk and branches described above at this revision. A hook that
-builds them is written, but with its nets given to the tree builder the
-branches behind the clock gates were left unbalanced (204 ps of skew). The
-top's tree is therefore built by the tree builder from the port, and the
-balance of the four partitions at SS and FF is checked only once the
-insertion-delay and skew script runs on the routed top.
+insertion delay of 216.1 ps at SS and a spread of 38.4 ps. The top does not
+use the trunk and branches described above at this revision, and its tree is
+built by the tree builder from the port. The routed figures of the top are
+given in the following table, measured flat at nominal delay. A partition's
+arrival is read at the input of its first clock buffer.
+
+=====================================  ==========  ==========
+Figure                                 SS          FF
+=====================================  ==========  ==========
+insertion delay                        590.1 ps    367.8 ps
+spread outside the skew schedule       92.4 ps     61.9 ps
+arrival at ``u_ch0``                   334.9 ps    225.1 ps
+arrival at ``u_ch1``                   350.1 ps    227.5 ps
+arrival at ``u_ch2``                   326.9 ps    210.9 ps
+arrival at ``u_ch3``                   341.5 ps    224.0 ps
+=====================================  ==========  ==========
+
+The trunk was built and routed once more on this revision. With its nets
+given to the tree builder, each net behind a clock gate becomes a tree of
+its own and the gates hang at the leaves of the tap's tree, which left the
+gated flip-flops one gate and one gated tree late (204 ps of skew). The
+trunk's hook therefore moves every clock gate up the tap's tree through a
+feed buffer of its own until its flip-flops meet the mean of the ungated
+ones, and trims the rest with small buffers. With SLVT trunk buffers the
+four partitions were reached within 9.6 ps of each other at SS (328.6 to
+338.2 ps) and 8.8 ps at FF (240.9 to 249.7 ps), over the 270 ps budget of the
+table above. The tap's tree, which serves the top's own sinks from the middle
+of the die, spread from 499 to 596 ps at SS once routed, and the gated
+registers of ``u_regs_c3`` reached 612 ps. The trunk thus gave 612.3 ps of
+insertion and 121.6 ps of spread at SS, over both limits, so the stock tree
+is kept.
 
 6.2 Skew schedule
 -----------------
@@ -854,6 +878,22 @@ bits 0 to 15 and has its own chains on bits 16 to 19, as given in the
 Ohio-GDM Interface Specification, section 9. Chains are stitched by placement after the first
 global placement, and no chain ends on the first stage of a synchronizer. At
 10 ns a chain of 1,816 flip-flops shifts in 18.2 us.
+
+No chain needs a lockup latch. Every chain shifts on one clock, and each
+partition's chains run whole between the top's scan ports, so no link joins
+a partition's flip-flop to one of the top's. Every link is a hold path in
+``shift``, and hold repair covers the clock skew between its two flip-flops.
+The following table gives the worst hold slack of the links, from flat
+timing of the routed top in ``shift`` at FF.
+
+==========================================  ======  ================
+Links                                       Count   Worst hold slack
+==========================================  ======  ================
+flip-flop to flip-flop, in a partition      29,036  +4.9 ps
+flip-flop to flip-flop, in the top          7,430   +4.9 ps
+top scan port to a partition's chain        16      +96.4 ps
+top scan port to a top chain                4       +3.4 ps
+==========================================  ======  ================
 
 9. Sign-off
 ===========

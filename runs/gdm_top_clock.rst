@@ -70,8 +70,8 @@ trial was not routed.
 3. Rebuild
 ----------
 
-Both levels were rebuilt from the floorplan with the schedule script in
-place (``make gdm_channel-final gdm_channel-views gdm_top-final``). With
+The partition was rebuilt from its floorplan and the top from synthesis,
+with the schedule script in place (``make gdm_channel-final gdm_channel-views gdm_top-final``). With
 every row at 0 ps the script only reads the table, and both layouts came out
 with exactly the figures of the layouts before it.
 
@@ -96,8 +96,74 @@ The clock check still refuses a schedule whose STG row reads 120 ps
    FAIL STG            pins   672  offset  120.0 ps  measured    4.3 ps  earliest  183.1  latest  190.1
    PASS: the clock tree check refused the altered schedule
 
-4. Not checked
+4. The top's trunk
+------------------
+
+The trunk and branch hook (``flow/gdm_top/clock.tcl``) had been left unused
+because the tree builder, given the tap's net and every gated net, built
+each gated net as a tree of its own below a gate that hung at a leaf of the
+tap's tree. The gated flip-flops then came one gate and one gated tree after
+the others. Built again on this revision with its first LVT trunk, the gated
+groups were 85 to 242 ps late at placement and the partitions were reached
+at 427 ps at SS, since the port drove 96 um of wire before the first buffer
+(83.6 ps, 190 ps of slew).
+
+The hook now puts a buffer at the port, uses BUFx16f SLVT buffers for the
+trunk and adds a buffer under each partition before the climb to its pin.
+After the tree, ``flow/gdm_top/gate_balance.tcl`` gives every clock gate a
+feed buffer beside a net of the tap's tree and moves it up until the gated
+flip-flops reach the mean of the ungated ones over SS and FF, then adds
+BUFx2 buffers in series where a gate went too far. At placement this put
+every top group between 492 and 545 ps at SS. Routed, it did not hold:
+
+===================================  ==============  ==============
+Figure (SS / FF)                     Stock tree      Trunk
+===================================  ==============  ==============
+insertion                            590.1 / 367.8   612.3 / 420.7
+spread outside the schedule          92.4 / 61.9     121.6 / 99.6
+RR measured                          -19.9 / -9.4    -30.9 / -22.1
+arrival at ``u_ch0``                 334.9 / 225.1   335.6 / 247.5
+arrival at ``u_ch1``                 350.1 / 227.5   338.2 / 249.7
+arrival at ``u_ch2``                 326.9 / 210.9   330.7 / 242.8
+arrival at ``u_ch3``                 341.5 / 224.0   328.6 / 240.9
+flat setup SS / hold FF              +8.2 / +3.4     +6.7 / +4.9
+hold buffers                         4,480 (3.73%)   8,237 (6.53%)
+===================================  ==============  ==============
+
+The partitions' arrivals are read at the input of each partition's first
+clock buffer. The trunk reached them within 9.6 ps at SS, against 23.2 ps
+for the stock tree, but the tap's own tree spread from 499 to 596 ps once
+routed, and the gated registers of ``u_regs_c3`` came last::
+
+   gdm_top slow: FAIL insertion  latest  612.3 ps  limit  600.0 ps
+   gdm_top slow: FAIL spread      121.6 ps over 32208 pins outside the schedule  limit  100.0 ps
+   gdm_top slow:      latest    612.3 ps at u_regs_c3.unload_word[235]$_DFF_P_/CLK
+
+The top therefore keeps the stock tree, and the hook stays unused. The
+partitions were not the problem: the tap's tree would have to be balanced on
+routed parasitics, not on placement estimates, before the trunk can beat
+the stock tree.
+
+5. Scan shift hold
+------------------
+
+Flat timing of the routed top in ``shift`` at FF gives the worst hold slack
+of every chain link. No link runs between a partition's flip-flop and one of
+the top's, and every chain shifts on one clock, so no lockup latch is
+needed.
+
+==========================================  ======  ================
+Links                                       Count   Worst hold slack
+==========================================  ======  ================
+flip-flop to flip-flop, in a partition      29,036  +4.9 ps
+flip-flop to flip-flop, in the top          7,430   +4.9 ps
+top scan port to a partition's chain        16      +96.4 ps
+top scan port to a top chain                4       +3.4 ps
+==========================================  ======  ================
+
+6. Not checked
 --------------
 
-The sign-off command was not run on either rebuilt level. The RR trial was
-judged at the clock tree step only, on estimated parasitics.
+The sign-off command was not run on either rebuilt level, nor on the
+trunk's layout. The RR trial was judged at the clock tree step only, on
+estimated parasitics. The trunk's scan shift hold was not measured.

@@ -26,6 +26,6 @@ gdm_top, second pass, run 11  routed  +3.8 SO    0         +4.7 SO     10,001 GR
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
-``gdm_top_route2.rst`` and ``rtl_freeze.rst``;
+``gdm_top_route2.rst``, ``rtl_freeze.rst`` and ``gdm_top_clock.rst``;
 the sign-off excerpts
 are in ``signoff/``.
