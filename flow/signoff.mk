@@ -77,6 +77,31 @@ clock-tree:
 	status=0; for report in $(CLOCK_TREE_REPORTS); do $(MAKE) --no-print-directory $$report || status=1; done; exit $$status
 
 # ---------------------------------------------------------------------------
+# Slack around the skew schedule's groups
+# ---------------------------------------------------------------------------
+# A report, not a check: the worst setup at SS and hold at FF of the paths
+# out of and into each group, beside the level's worst paths.
+# $(1) level, $(2) corner
+define skew_slack_rule
+$(CHECKS_DIR)/skew_slack_$(1)_$(2).txt: FORCE
+	@mkdir -p $$(@D)
+	@$$(call flat_inputs,$(1)) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" \
+	  FLAT_SDC=constraints/$(1).func.sdc CLOCK_SCHEDULE=$(GDM_SKEW_SCHEDULE) SKEW_REPORT=$$@ \
+	  $$(PNR_EXE) -exit -no_init -threads $$(FLOW_THREADS) scripts/skew_slack.tcl > $$(@:.txt=.log) 2>&1 || \
+	  { tail -20 $$(@:.txt=.log); echo "FAIL skew slack $(1) $(2): the script stopped"; exit 1; }
+	@sed 's/^/$(1) $(2): /' $$@
+endef
+
+SKEW_SLACK_REPORTS =
+$(foreach level,$(LEVELS),$(foreach corner,slow fast, \
+  $(eval $(call skew_slack_rule,$(level),$(corner))) \
+  $(eval SKEW_SLACK_REPORTS += $(CHECKS_DIR)/skew_slack_$(level)_$(corner).txt)))
+
+.PHONY: skew-slack
+skew-slack:
+	status=0; for report in $(SKEW_SLACK_REPORTS); do $(MAKE) --no-print-directory $$report || status=1; done; exit $$status
+
+# ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
 # A schedule row that the tree does not hold, and constraints that no layout

@@ -14,7 +14,7 @@ and parasitics, built at 4 threads.
 
 The following table gives the worst slack of the paths launched from each
 group's clock pins (out) and captured at them (in), on the routed levels
-with every offset at 0 ps.
+with every offset at 0 ps (``make skew-slack``).
 
 =======  ===========  ==========  ==========  ==========  ==========
 Group    Level        Setup out   Setup in    Hold out    Hold in
