@@ -144,6 +144,12 @@ foreach row [skew_rows $skew_table $skew_level] {
       dict set members $name $iterm
     }
   }
+  # A row at 0 ps that matches nothing is left to the clock tree check, so
+  # that a renamed register does not stop the layout.
+  if {![dict size $members] && $offset == 0.0} {
+    utl::warn FLW 923 "clock: skew group $group ($query) matches no ck_core sink"
+    continue
+  }
   if {![dict size $members]} {
     error "clock: skew group $group ($query) matches no ck_core sink"
   }
