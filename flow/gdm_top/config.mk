@@ -61,8 +61,7 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # against the partitions' views. The trunk and branch hook
 # (flow/gdm_top/clock.tcl, with flow/gdm_top/gate_balance.tcl after the
 # tree) is not used: routed, it reached the partitions evenly but its tap's
-# tree came to 612 ps of insertion and 122 ps of spread at SS
-# (runs/gdm_top_clock.rst).
+# tree came to 612 ps of insertion and 122 ps of spread at SS.
 export PRE_CTS_TCL       = flow/gdm_top/pre_cts.tcl
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1

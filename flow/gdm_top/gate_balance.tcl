@@ -5,9 +5,9 @@
 # With its nets listed, the tree builder builds each gated net as a tree of
 # its own and hangs the clock gates at the leaves of the tap's tree, so the
 # gated flip-flops came one gate and one gated tree after the others. Each
-# gate's clock pin is moved up the tap's tree until its flip-flops meet the
-# mean of the ungated ones, over SS and FF. The trunk's own buffers
-# (ck_core_*) are never passed.
+# gate is fed from higher up the tap's tree until its flip-flops meet the
+# mean of the ungated ones, over SS and FF, and a gate that went too far is
+# trimmed. The trunk's own buffers (ck_core_*) are never passed.
 set gate_margin 8.0
 
 proc gate_sinks {net} {
