@@ -14,6 +14,16 @@ foreach port {scan_en scan_mode} {
 }
 
 estimate_parasitics -global_routing
+
+# On the trunk, the tap's tree is balanced again on the global routes.
+if {[[ord::get_db_block] findInst ck_core_trunk_0] ne "NULL"} {
+  global_route -start_incremental
+  source flow/gdm_top/clock_routes.tcl
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
 repair_timing_helper
 
 global_route -start_incremental
