@@ -698,9 +698,10 @@ four partitions were reached within 9.6 ps of each other at SS (328.6 to
 338.2 ps) and 8.8 ps at FF (240.9 to 249.7 ps), over the 270 ps budget of the
 table above. The tap's tree, which serves the top's own sinks from the middle
 of the die, spread from 499 to 596 ps at SS once routed, and the gated
-registers of ``u_regs_c3`` reached 612 ps. The trunk thus gave 612.3 ps of
-insertion and 121.6 ps of spread at SS, over both limits, so the stock tree
-is kept.
+registers of ``u_regs_c3`` reached 612 ps, for 612.3 ps of insertion and
+121.6 ps of spread at SS. Balanced once more on the global routes, the tap's
+tree gave 592.0 ps of insertion and 102.3 ps of spread. Neither beats the
+stock tree, so the stock tree is kept.
 
 6.2 Skew schedule
 -----------------

@@ -139,10 +139,27 @@ routed, and the gated registers of ``u_regs_c3`` came last::
    gdm_top slow: FAIL spread      121.6 ps over 32208 pins outside the schedule  limit  100.0 ps
    gdm_top slow:      latest    612.3 ps at u_regs_c3.unload_word[235]$_DFF_P_/CLK
 
-The top therefore keeps the stock tree, and the hook stays unused. The
-partitions were not the problem: the tap's tree would have to be balanced on
-routed parasitics, not on placement estimates, before the trunk can beat
-the stock tree.
+The partitions were not the problem, so the tap's tree was balanced once
+more on the global routes (``flow/gdm_top/clock_routes.tcl``, from the
+global route hook, on the trunk only). Every leaf buffer of the top's
+registers and macros later than the mean by over 15 ps was fed from one
+level higher, and every earlier one got BUFx2 buffers in series: 106 leaves
+moved and 113 buffers were added. The same pass on the extracted routes,
+ahead of the ECO step, made things worse and was dropped. The following
+table gives the three routed trunks beside the stock tree, at SS.
+
+==================================  ==========  ============  ===========
+Tree                                Insertion   Spread        RR measured
+==================================  ==========  ============  ===========
+stock tree                          590.1 ps    92.4 ps       -19.9 ps
+trunk, gates balanced at the tree   612.3 ps    121.6 ps      -30.9 ps
+trunk, leaves balanced at GR        592.0 ps    102.3 ps      -29.6 ps
+trunk, again on the extraction      691.6 ps    185.9 ps      -32.8 ps
+==================================  ==========  ============  ===========
+
+The best trunk comes within 2 ps of the stock tree's insertion but still
+fails the spread limit and the RR row, so the top keeps the stock tree and
+the trunk's hooks stay unused.
 
 5. Scan shift hold
 ------------------

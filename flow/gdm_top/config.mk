@@ -59,9 +59,10 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # ---------------------------------------------------------------------------
 # The tree builder builds the whole ck_core tree from the port, balanced
 # against the partitions' views. The trunk and branch hook
-# (flow/gdm_top/clock.tcl, with flow/gdm_top/gate_balance.tcl after the
-# tree) is not used: routed, it reached the partitions evenly but its tap's
-# tree came to 612 ps of insertion and 122 ps of spread at SS.
+# (flow/gdm_top/clock.tcl, with gate_balance.tcl after the tree and
+# clock_routes.tcl on the global routes) is not used: routed, it reached the
+# partitions evenly, but its best tap's tree came to 592 ps of insertion and
+# 102 ps of spread at SS, against 590 and 92 ps for the stock tree.
 export PRE_CTS_TCL       = flow/gdm_top/pre_cts.tcl
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export SKIP_CTS_REPAIR_TIMING = 1
