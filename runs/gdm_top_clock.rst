@@ -27,9 +27,12 @@ BANK     gdm_channel  +172.3      +181.7      +14.4       +21.4
 
 The top's worst setup paths end at the resident-row macros' write data::
 
-   W 8.2 u_ch2/u_rr_port.rr_ld_sel[3]$_SDFF_PP0_/QN -> u_rr_c2_g3.u_ram/wd_in[20]
-   W 9.6 u_ch2/u_rr_port.rr_ld_sel[1]$_SDFF_PP0_/QN -> u_rr_c2_g1.u_ram/wd_in[18]
-   W 15.3 u_ch2/u_rd_path.merge_word[142]$_DFF_P_/QN -> u_ch2/u_rd_path.read_crc_held[27]$_DFF_P_/D
+   gdm_top slow: RR    in       8.2 ps  u_ch2/u_rr_port.rr_ld_sel[3]$_SDFF_PP0_/QN -> u_rr_c2_g3.u_ram/wd_in[20]
+   gdm_top slow: worst paths of the level
+   gdm_top slow:            8.2 ps  u_ch2/u_rr_port.rr_ld_sel[3]$_SDFF_PP0_/QN -> u_rr_c2_g3.u_ram/wd_in[20]
+   gdm_top slow:            9.6 ps  u_ch2/u_rr_port.rr_ld_sel[1]$_SDFF_PP0_/QN -> u_rr_c2_g1.u_ram/wd_in[18]
+   gdm_top slow:           13.0 ps  u_ch2/u_rr_port.rr_ld_sel[1]$_SDFF_PP0_/QN -> u_rr_c2_g1.u_ram/wd_in[6]
+   gdm_top slow:           15.3 ps  u_ch2/u_rd_path.merge_word[142]$_DFF_P_/QN -> u_ch2/u_rd_path.read_crc_held[27]$_DFF_P_/D
 
 These are paths into the RR group, so an earlier macro clock costs them
 exactly what it gives the reads (+30.0 ps). The partition's worst paths end
@@ -71,9 +74,10 @@ trial was not routed.
 ----------
 
 The partition was rebuilt from its floorplan and the top from synthesis,
-with the schedule script in place (``make gdm_channel-final gdm_channel-views gdm_top-final``). With
-every row at 0 ps the script only reads the table, and both layouts came out
-with exactly the figures of the layouts before it.
+with the schedule script in place (``make gdm_channel-final
+gdm_channel-views gdm_top-final``). With every row at 0 ps the script
+changes nothing, and both layouts came out with exactly the figures of the
+layouts before it.
 
 ===========================  ==============  ==============
 Figure                       gdm_channel     gdm_top
@@ -183,4 +187,5 @@ top scan port to a top chain                4       +3.4 ps
 
 The sign-off command was not run on either rebuilt level, nor on the
 trunk's layout. The RR trial was judged at the clock tree step only, on
-estimated parasitics. The trunk's scan shift hold was not measured.
+estimated parasitics. The trunk's scan shift hold was not measured, nor
+were the flat timing and hold buffers of the second and third trunks.
