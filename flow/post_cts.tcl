@@ -9,13 +9,19 @@ source flow/skew_schedule.tcl
 set ::clock_tree_built 1
 read_sdc $::env(GDM_SDC)
 
-# The functional constraints hold the scan enables low. They are freed here
-# so that hold repair also sees the shift paths from flop to flop.
+estimate_parasitics -placement
+
+# Setup is repaired with the scan enables held low. Freed, they would put
+# the scan enable tree on functional paths of 889 ps, and repair then strings
+# weak inverters on it that break the slew limit at its pins.
+repair_timing_helper -setup
+
+# The functional constraints hold the scan enables low. They are freed for
+# hold repair, so that it also sees the shift paths from flop to flop.
 foreach port {scan_en scan_mode} {
   if {[llength [get_ports -quiet $port]]} {
     unset_case_analysis [get_ports $port]
   }
 }
-estimate_parasitics -placement
-repair_timing_helper
+repair_timing_helper -hold
 detailed_placement

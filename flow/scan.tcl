@@ -329,15 +329,25 @@ proc scan_enable_tree {port_name buffer fanout} {
     incr added [scan_split_net $net $buffer $fanout "${port_name}_tree_$index"]
     incr index
   }
-  # Later repair would merge the small nets of the tree again.
+  # Placement's repair leaves small inverters in the tree, sized for the
+  # placed wires, which break the slew limit once routed. Every driver of the
+  # tree is at least of drive strength 4, and later repair would merge the
+  # small nets of the tree again, so none is touched after this.
+  set resized 0
   foreach net [scan_tree_nets [scan_port_net $port_name]] {
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-        $inst setDoNotTouch 1
+      set name [[$inst getMaster] getName]
+      if {![$iterm isOutputSignal] || ![regexp {^(BUF|INV)x(p?[0-9]+)f?_ASAP7_75t_(.+)$} $name -> kind strength vt]} {
+        continue
       }
+      if {[string match p* $strength] || $strength < 4} {
+        $inst swapMaster [[ord::get_db] findMaster ${kind}x4_ASAP7_75t_$vt]
+        incr resized
+      }
+      $inst setDoNotTouch 1
     }
   }
   global_connect
-  utl::info FLW 903 "scan: $added buffers added to the tree of $port_name"
+  utl::info FLW 903 "scan: $added buffers added to the tree of $port_name, $resized drivers sized up"
 }
