@@ -14,17 +14,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ---------------------------------------------------------------------------
 # Core grid
 # ---------------------------------------------------------------------------
-# Cell rails on M1 and M2, straps on M5 and M6 where cells stand, M7 over
-# everything to reach the partitions' M6 pins, and the M8 and M9 mesh that
-# the bumps feed.
+# M8 and M9 carry only the supplies, so their straps are 2 um wide, M8's
+# MAXWIDTH, with the 1 um that wide parallel straps need between them.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 10.8 -offset 4.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 6.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.0   -pitch 21.6 -offset 6.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.0   -pitch 6.0  -offset 3.0
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -36,13 +35,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ---------------------------------------------------------------------------
 # Partitions
 # ---------------------------------------------------------------------------
-# The top's M7 straps land on the partitions' M6 supply pins.
+# M7 crosses each partition's M6 supply pins at their own pitch of 4.32 um.
+# The drop check draws a partition's current from the middle of each pin,
+# so most of the partition's drop at this level lies along those pins.
 define_pdn_grid -name partitions -macro -cells gdm_channel -voltage_domains CORE
+add_pdn_stripe -grid partitions -layer M7 -width 0.544 -spacing 0.128 -pitch 4.32 -offset 1.0
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid partitions -layers {M7 M8}
 
 # ---------------------------------------------------------------------------
 # Resident-row macros
 # ---------------------------------------------------------------------------
-# Their rails run on M4; the core's M5 straps pass over them.
+# Their rails run on M4 across the macro, under M5 straps of their own.
 define_pdn_grid -name resident_rows -macro -cells fakeram7_256x256 -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid resident_rows -layer M5 -width 0.12  -spacing 0.072 -pitch 4.32 -offset 1.0
+add_pdn_stripe -grid resident_rows -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 1.0
 add_pdn_connect -grid resident_rows -layers {M4 M5}
+add_pdn_connect -grid resident_rows -layers {M5 M6}
+add_pdn_connect -grid resident_rows -layers {M6 M7} -cut_pitch {0.078 0.078}
