@@ -248,8 +248,9 @@ covers it.
        own run power by default, and the partition's power is stated in the
        Ohio-GDM Specification, section 7.1.
      - The partition's own run gives 49.9 mW in its passing sign-off. The
-       top's ir check adds that figure for each partition and misses its 2%
-       limit with 10.67% (listed in ``signoff/pending``).
+       top's ir check adds that figure for each partition. It missed its 2%
+       limit with 10.67% on the first grid, and passes at 1.59% with the
+       grid and bump array of the Ohio-GDM Specification, section 7.2.
    * - R2-6
      - WR and WRM to new addresses in every cycle, alternating between two
        bank groups during a row swap, overflow staging even with the margin

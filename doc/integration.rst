@@ -221,9 +221,11 @@ most 1,816 flip-flops, so a full shift takes about 18.2 us.
 8. Power
 ========
 
-The block is fed from a flip-chip bump array on M9. The bumps of each rail
-lie on a 50 um square lattice, and the VDD and VSS lattices are offset by half
-a pitch in both directions. The block's static drop, from the bumps to the
-cells, uses the whole of the specification's 3% limit, so the package must
-hold the full supply at the bumps. The power estimate and the derivation of the
-pitch are given in the Ohio-GDM Specification, section 7.
+The block is fed from a flip-chip bump array on M9. The bumps of each rail lie
+on a square lattice, 36 um apart over each partition and 50 um apart below the
+partitions, and the VDD and VSS lattices are offset by half a pitch in both
+directions. Each rail has 71 bumps with 16 um pads. The block's static drop,
+from the bumps to the cells, uses the whole of the specification's 3% limit,
+so the package must hold the full supply at the bumps. The measured power and
+the derivation of the pitch are given in the Ohio-GDM Specification,
+section 7.

@@ -744,32 +744,45 @@ its own.
 7. Power
 ========
 
-7.1 Estimate
-------------
+7.1 Measured power
+------------------
 
-The power of the design is estimated in the following table at the typical
-corner (0.7 V). The macro figures are the specification's, and the logic
-figures are estimates to be replaced by the measured power of each level.
+The power of the design at the typical corner (0.7 V) is given in the
+following table, as the sign-off command measures it on the routed layouts
+in the workload run. A macro's figure is the power of its Liberty view plus
+the specification's allowance for its array, 6 mW for a resident-row macro
+and 2 mW for a staging macro.
 
-=========================================  =======  ========  ========
-Item                                       Count    Each      Total
-=========================================  =======  ========  ========
-``fakeram7_256x256``                       16       6 mW      96 mW
-``fakeregfile_64x64``                      20       2 mW      40 mW
-partition logic and clock                  4        20 mW     80 mW
-top logic and clock                        1        10 mW     10 mW
-total                                                         226 mW
-=========================================  =======  ========  ========
+=========================================  =======  =========  =========
+Item                                       Count    Each       Total
+=========================================  =======  =========  =========
+``fakeram7_256x256``                       16       9.18 mW    146.9 mW
+``fakeregfile_64x64``                      20       8.19 mW    163.9 mW
+partition logic and clock                  4        8.94 mW    35.8 mW
+top logic and clock                        1        10.9 mW    10.9 mW
+total                                                          357.6 mW
+=========================================  =======  =========  =========
 
-A partition draws about 30 mW, 10 mW in its staging macros and 20 mW in
-logic. The logic figure counts about 7,000 flip-flops at about 2 uW of clock
-power each at 1.125 GHz, and the switching of the data path at full rate. At
-the top, the sign-off command adds each partition's power from that
-partition's own run.
+A partition draws 49.9 mW, divided as in the following table. Leakage
+(0.69 mW) is counted in each group.
 
-The partition's sign-off run measures 49.5 mW, against the 30 mW of the
-estimate. The top's figures in section 7.2 rest on the estimate and are
-checked by the top's drop check, which has not run.
+=========================================  =========
+Group                                      Power
+=========================================  =========
+clock tree                                 2.19 mW
+flip-flops                                 5.06 mW
+combinational logic                        1.69 mW
+staging macros                             40.97 mW
+total                                      49.90 mW
+=========================================  =========
+
+The earlier estimate of 30 mW a partition counted 2 mW for each staging
+macro and 20 mW of logic. The logic draws less than half of that, but the
+staging macro's Liberty view charges 1.345 pJ on each edge of each clock pin
+(6.06 mW at 1.125 GHz) whether or not the macro is read or written. Its read
+and write enables are high in 11% of the workload's cycles. The
+resident-row macro's single clock pin draws 3.03 mW in the same way, with
+its chip enable high in 6% of the cycles.
 
 7.2 IR drop
 -----------
@@ -786,40 +799,102 @@ Level            Share    At 0.7 V
 
 The partition grid has rails on M1 and M2 at every row, straps on M5 at a
 pitch of 2.16 um and on M6 at 4.32 um, with the M6 straps as the partition's
-supply pins. At 30 mW over the outline the cells draw 3.8 uA an um2, so a
-rail carries about 2 uA an um and drops about 0.1 mV between straps. The
-drop of the cells is therefore mostly in the vias from M2 to M5. A staging
-macro takes its 2 mW through its own M4 rails, and with M5 straps at
-4.32 um its drop reached 1.06%. The M5 straps are therefore at 2.16 um, and
-the partition's drop check passes within its share.
+supply pins. The partition's logic draws 1.1 uA an um2 over the outline, so
+a rail carries about 0.6 uA an um and drops well under 0.1 mV between
+straps. The drop of the cells is therefore mostly in the vias from M2 to M5.
+A staging macro takes its 8.2 mW through its own M4 rails, and with M5
+straps at 4.32 um the partition's drop reached 1.06%. The M5 straps are
+therefore at 2.16 um, and the partition's drop check passes at 0.61%.
 
-The top is fed from a flip-chip bump array on M9. Its grid has rails on M1
-and M2, straps on M5 to M7 at a pitch of 10.8 um, and a mesh of 1.6 um straps
-on M8 and M9 at a pitch of 21.6 um. The M7 straps land on the partitions' M6
-pins. The bump pitch is derived from the drop in the M8 and M9 mesh. Each
-rail's straps cover 7.4% of each layer, and at about 0.4 ohm a square this is
-a sheet of about 5.4 ohm a square for each rail. A bump at the centre of an
-area A of uniform load feeds a current I = J A, and the worst drop, midway
-between bumps, is about (R I / 2 pi)(ln(b/a) - 1/2), with b the radius of a
-disc of area A and a the radius over which the bump feeds the straps. The
-following table gives the figures.
+The top is fed from a flip-chip bump array on M9, and its grid is derived
+from the current density of each region at the measured power. The
+following table gives the loads of one rail.
 
-=========================================  ======================
-Figure                                     Value
-=========================================  ======================
-current of each rail                       323 mA (226 mW at 0.7 V)
-mean current density J                     2.25 uA an um2
-bumps of one rail                          50 um square lattice
-both rails, offset by half a pitch         35 um checkerboard
-current of a bump                          5.6 mA
-feed radius a, 16 um pad                   8 um
-mesh drop at 50 um                         3.7 mV (0.5%)
-mesh drop at 70 um                         10 mV (1.5%)
-=========================================  ======================
+==========================  =========  ==========  ===============  ===================
+Region                      Power      Current     Area             Density
+==========================  =========  ==========  ===============  ===================
+partition                   49.9 mW    71.3 mA     156 x 72 um      6.3 uA/um2
+resident-row macro          9.18 mW    13.1 mA     33.25 x 84 um    4.7 uA/um2
+macro band, average         146.9 mW   210 mA      664 x 84 um      3.8 uA/um2
+top's cells                 10.9 mW    15.6 mA     about 55,000     0.3 uA/um2
+                                                   um2
+==========================  =========  ==========  ===============  ===================
 
-A pitch of 50 um for each rail keeps the mesh at about a quarter of the top's
-share and leaves the rest to the vias and straps below M8. These figures are
-estimates until the top's drop check runs.
+The grid is given in the following table. Coverage counts both rails.
+
+=======  ========================  ========  ==========  ==========
+Layer    Where                     Width     Pitch       Coverage
+=======  ========================  ========  ==========  ==========
+M1, M2   every row                 0.018 um  0.54 um     rails
+M5       cells                     0.12 um   5.4 um      4.4%
+M5       resident-row macros       0.12 um   4.32 um     5.6%
+M6       cells                     0.288 um  10.8 um     5.3%
+M6       resident-row macros       0.288 um  8.64 um     6.7%
+M7       cells and macros          0.544 um  10.8 um     10.1%
+M7       partitions                0.544 um  4.32 um     25.2%
+M8, M9   whole die                 2.0 um    6.0 um      66.7%
+=======  ========================  ========  ==========  ==========
+
+Each step below was judged by running the drop analysis of the sign-off
+command on the routed top with the candidate grid, before the top was built
+again. The figures are the worst drop on VDD.
+
+Bumps. A bump feeds the load of its lattice cell, a current of J p^2 for a
+rail's pitch p. Over a partition a pitch of 36 um puts eight bumps of each
+rail on it, 8.9 mA each. Below the partitions the macro band averages
+3.8 uA an um2, and a pitch of 50 um gives about 9.4 mA a bump. Each rail's
+lattice is offset from the other's by half a pitch, so neighbouring pads of
+16 um stand 25.5 um apart over a partition and 35 um below. With a 50 um
+pitch over the partitions too, 15.9 mA a bump, the drop was 2.30% against
+1.59% at 36 um.
+
+M8 and M9. They carry no signal, so their straps are as wide as the kit
+allows, 2 um (M8's MAXWIDTH in the technology LEF, and rules M8.W.5 and
+M9.W.5 of the DRC deck), with the 1 um between them that rules M8.S.8 and
+M9.S.8 ask for along wide straps. At 6 um a rail they cover a third of each
+layer for each rail, a sheet of 1.2 ohm a square against 5.4 ohm a square at
+1.6 um and 21.6 um. The spreading drop of a bump, (R I / 2 pi)(ln(b/a) -
+1/2) with b the radius of a disc of its lattice cell and a the pad's 8 um,
+is then 0.7 mV over a partition and 1.4 mV below. The wider straps alone
+took the drop from 10.67% to 4.48%, and the bumps to 2.84%.
+
+M7 over the partitions. A partition's supply pins are 16 M6 straps of each
+rail, 0.288 um wide at 4.32 um. The drop check draws the partition's current
+from the middle of each pin, so 4.5 mA a pin runs along 1.3 ohm an um of M6
+from the M7 straps to the middle. M7 over a partition therefore follows the
+pin pitch, 0.544 um straps (the widest of M7's width table) at 4.32 um, with
+a via array at each of the 36 x 16 crossings of a rail. The drop fell from
+2.84% to 1.59%, nearly all of it in the pins and the vias to them.
+
+M5 and M6 over the macro band. A resident-row macro's 13.1 mA comes through
+109 M4 rails of each supply, 0.096 um wide and 0.768 um apart across the
+macro. M5 straps at 4.32 um take 1.6 mA each, and M6 straps at 8.64 um pass
+the current to M7 at 10.8 um. Each span of M5 and M6 then drops about
+0.7 mV (J L^2 R / 8 along the strap), against 2.9 mV for M5 at 10.8 um, and
+the drop at the macros fell from 1.04% to 0.71%.
+
+Cells. The top's cells draw 0.3 uA an um2 on average, but clock and port
+buffers are local loads of several uA each. M5 straps at 5.4 um in place of
+10.8 um took the cells beside the pin channels from 1.24% to 0.67%. M6
+stays at 10.8 um under the cells, because it carries most of the top's
+horizontal routing (46% of its tracks at global routing).
+
+The drop measured by the top's drop check is given in the following table.
+
+=================================================  ========  ========
+Region                                             VDD       VSS
+=================================================  ========  ========
+partitions                                         1.59%     1.28%
+resident-row macros                                0.71%     0.75%
+cells in the pin channels (y 52 to 136 um)         0.70%     0.80%
+upper halo (y 136 to 142 um)                       0.48%     0.45%
+south strip and lower halo (y below 52 um)         0.55%     0.53%
+north margin and channels between partitions       0.55%     0.41%
+=================================================  ========  ========
+
+The worst drop is 11.2 mV (1.59%) on VDD and 9.0 mV (1.28%) on VSS, both at
+a partition, within the top's share of 2%. The largest current in one
+branch of the grid is 6.5 mA.
 
 8. Scan
 =======
