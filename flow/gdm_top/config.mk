@@ -42,6 +42,7 @@ export MACRO_ROWS_HALO_X   = 1.08
 export MACRO_ROWS_HALO_Y   = 1.08
 
 export PDN_TCL         = flow/gdm_top/pdn.tcl
+export POST_PDN_TCL    = flow/gdm_top/pdn_ends.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
