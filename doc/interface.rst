@@ -289,19 +289,24 @@ it needs the older bytes (a read hit or the fold of a WRM), and the entry it
 matches was written at least four commands earlier. The bytes of the three
 youngest writes are forwarded from the fold pipeline, and a WR enables every
 byte, so neither of these reads the port.
-Every cycle that no command claims is offered to the oldest due commit, and
-a poisoned or retired entry is dropped without the port. A commit then waits
+Every cycle that no command claims is offered to the oldest due clean entry.
+Every poisoned or retired due entry ahead of it is dropped in the same cycle
+without the port, so drops never take a port cycle from a commit. A commit then waits
 only for claiming commands, for a read of its own macro and for older commits
 on the shared write bus. A load or unload access never holds a commit back.
 It takes a macro cycle that reads and commits leave (section 6.2).
 
 The bound on the commit delay needs one rule beyond the timings of section
-4.1: at most 8 of any 16 consecutive cycles carry a command that claims the
-port. Under traffic that keeps the timings and this claim limit, an entry is
-committed or dropped within 16 cycles of its window closing, so
-``STAGE_OCCUPANCY`` stays below W+16 and no write overflows. This includes WR and WRM to new addresses in
-every cycle, to any bank groups, while row swaps run. The derivation is given
-in the Ohio-GDM Specification, section 3.5.
+4.1: at most 3 of any 16 consecutive cycles carry a command that claims the
+port (the claim limit). Under traffic that keeps the timings and the claim
+limit, an entry is committed or dropped within W·3/13+6 cycles of its window
+closing, which is at most 14 cycles at the largest window of 32. Staging
+then holds at most W+16 entries, where W is the largest window in use since
+occupancy was last within that bound (section 5.7), and no write overflows.
+This includes WR and WRM to new addresses in every cycle, to any bank groups,
+while row swaps run, and a window-long burst of writes followed by claims at
+the limit. The derivation is given in the Ohio-GDM Specification, section
+3.5.
 
 The bound does not cover the following traffic. Under it staging can fill,
 and a write that finds it full is an overflow, counted in ``OVERFLOW`` as
@@ -310,8 +315,10 @@ section 5.1 states.
 - Column commands to one bank group closer than tCCDL, or WRMs to one bank
   group closer than tWRM. Both are counted in ``VIOL``, and both can ask a
   macro for more accesses than it has cycles.
-- More than 8 claiming commands in 16 consecutive cycles, which hold commits
-  back while they last. Read hits allocate nothing, so a run of them alone
+- More than 3 claiming commands in 16 consecutive cycles, which hold commits
+  back while they last. After a burst of writes the due entries then pile up
+  faster than the free port cycles can take them, and the backlog stays for
+  as long as a write comes in every free cycle. Read hits allocate nothing, so a run of them alone
   never overflows. A WRM that folds an entry four or more commands older
   adds an entry, and a run that holds such WRMs can fill staging.
 
@@ -348,6 +355,12 @@ APB write to a field in use                     timings apply from the next comm
                                                 checked; the window in use moves to a
                                                 new WINDOW by one cycle in every two,
                                                 and windows keep their order
+decrease of ``WINDOW`` under a write in         the entries whose windows closed early
+every cycle                                     stay due until the writes leave free
+                                                port cycles, so occupancy stays up to
+                                                the old window plus 16 (37 entries
+                                                after a write from 32 to 8), and
+                                                nothing overflows
 ==============================================  ============================================
 
 6. Partition ports to the top
@@ -445,12 +458,32 @@ is requested if the bank is closed or open on the resident row again. The
 requested row is recorded as resident. If the open row changes during a
 load, the loaded row becomes resident and ready (clean) and a second swap
 follows. The engine serves one transfer at a time,
-taking banks in round-robin order. A swap takes about 1,100 cycles, so tRCD
-must cover the number of swaps that the controller leaves outstanding. One
-engine serves all four channels and tRCD is at most 2,047 cycles, so one
-outstanding swap in the whole device is covered. A column command that
-reaches a bank whose swap has not finished is counted in ``NOTREADY``
-(section 4.2).
+taking banks in round-robin order.
+
+A swap moves 128 words (64 unloaded and 64 loaded). The engine spaces its
+word requests 8 cycles apart, so on a macro that no read or commit holds a
+swap takes about 1,100 cycles with its messages. Under legal traffic to the
+swapping bank's group each word access can wait up to 2(W+16)+15 cycles
+(section 6.2). The worst swap time is therefore 128 times that wait, 14,208
+cycles at W = 32, plus the old-row drain and the messages, which is taken as
+15,000 cycles. The following table gives the tRCD coverage that follows.
+
+=====================================  ================  =======================
+Traffic to the swapping bank's group   Worst swap        Covered by tRCD
+=====================================  ================  =======================
+none during the swap                   about 1,100       one outstanding swap in
+                                                         the device
+within the commit bound (section 5.5)  15,000 at W = 32  none, tRCD is at most
+                                                         2,047
+=====================================  ================  =======================
+
+One engine serves all four channels, so the cover of the first row holds
+only while the controller leaves one swap outstanding in the whole device. A
+swap that outlasts the programmed tRCD leaves the bank not ready. A column
+command that reaches the bank before ``row_ready`` is counted in
+``NOTREADY``, a read returns error data and a write is staged poisoned
+(section 4.2). The controller can avoid this by holding back traffic to the
+group, or by waiting for ``ROWSTATE`` to show the bank ready.
 
 6.4 Configuration and status
 ----------------------------

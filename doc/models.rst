@@ -231,6 +231,11 @@ masked swap            WR and WRM to new addresses, with load or unload requests
 mixed                  RD that misses, WR and WRM to new addresses, in any legal order,
                        with load or unload requests
 mixed window           the same without WRM, at W = 8
+claims 16, claims 32   a window of WR to new addresses, then WRM folds at the claim
+                       limit (3 in 16 cycles) with WR to new addresses between them,
+                       at W = 16 and W = 32, without load or unload requests
+retired runs           in every 16 cycles, WR to three tracked words, the same WRs
+                       again, which retire the first three, and WR to new addresses
 =====================  ===============================================================
 
 3.4 Properties
@@ -254,9 +259,9 @@ Row holds the youngest clean write     once staging drains (no lost or duplicate
                                        commit, commits to one word in age order,
                                        and no stale row word in a full commit)
 No overflow, occupancy within W + M    under sustained traffic with W at its maximum
-Commit within the margin               at most M cycles after the window closes, not
-                                       counting cycles in which a hit or fold holds
-                                       the staging read port
+Commit within the margin               at most M cycles after the window closes,
+                                       claimed cycles included, except in the hit
+                                       runs, which break the claim limit
 Load or unload wait within its bound   a held request is served within the
                                        configured number of cycles under sustained
                                        traffic
@@ -279,12 +284,13 @@ older in turn is unchecked. Streams that break the claim limit of the
 Ohio-GDM Interface Specification, section 5.5, are not generated, except
 read hits alone, which allocate nothing.
 
-The model issues at most one entry and frees one entry a cycle and writes a
-commit in the cycle in which it is chosen. ``gdm_staging`` can drop one
-entry and issue the next in one cycle and frees two a cycle, and
-``gdm_rr_port`` chooses each access two cycles ahead of its slot. The
-model is therefore slower to free entries than the RTL, and the choice
-ahead is not checked.
+The model drops every due retired or poisoned entry ahead of the oldest due
+clean one and issues that one in a cycle, as ``gdm_staging`` does. It frees
+one entry a cycle, or two in the claim and retired-run configurations as the
+RTL does, and writes a commit in the cycle in which it is chosen, while
+``gdm_rr_port`` chooses each access two cycles ahead of its slot. The choice
+ahead is not checked. The model has no ``WINDOW`` write, so a change of the
+window in mid-traffic is covered by the bench only.
 
 4. Results
 ==========
@@ -439,9 +445,20 @@ model's traffic, but the design keeps age order on each macro only.
 
 Sustained read hits take the staging read port in every cycle, and no
 commit is issued while they last. Occupancy does not grow, because reads
-allocate nothing. The model checks the margin with the cycles held by hits
-or folds left out, as the Ohio-GDM Interface Specification states in
-section 5.5 (model_read_hit_stream).
+allocate nothing. Such runs break the claim limit, so their configurations
+check the margin with the claimed cycles left out (model_read_hit_stream).
+
+Every other configuration counts the claimed cycles in the margin. A window
+of writes to new addresses followed by folds at 8 claims in 16 cycles leaves
+a backlog of due entries that a write in every free cycle never drains, so
+the model overflows a depth of 48 at W = 32 (``pipeline_claims_8``). At the
+claim limit of 3 in 16 the same stream needs a margin of 9 at W = 16 and 11
+at W = 32, and one less overflows (``pipeline_claims_margin_8``). A run of
+three retired entries among writes in every cycle needs a margin of 5 at
+W = 8 (``pipeline_retired_margin_4`` overflows with 4). With one drop a
+cycle the model needs the same margin for that stream, because two
+bank groups cannot carry the four retired entries in a row of the case that
+failed on four groups, so that case is covered by the bench.
 
 The model also confirmed the following rules as written:
 

@@ -231,18 +231,24 @@ any length and says how in its comments.
 
 A command claims the staging read port at n+6 only when its compare hit, a
 read for its hit and a write for its fold source. Every other slot goes to the
-oldest due commit. A due entry that is retired or poisoned needs no slot and
-is dropped, one a cycle. A due clean entry, old-row entries included, takes
-the next free slot and enters the commit queue of ``gdm_rr_port``. An entry is
-freed in the cycle after the macro has sampled its commit write, or once it is
-dropped and every older entry is free.
+oldest due clean entry. A due entry that is retired or poisoned needs no
+slot. The issue pointer passes every such entry up to the oldest due clean
+entry in one cycle, so a run of drops never costs a port slot, and an entry
+that a fold retires in that cycle counts as retired. A due clean entry,
+old-row entries included, takes the next free slot and enters the commit
+queue of ``gdm_rr_port``. An entry is freed in the cycle after the macro has
+sampled its commit write, or once it is dropped and every older entry is
+free. Two entries are freed a cycle.
 
 The rules that the ports show (fold, poisoning, read results, commit order,
 precharge and every case where two requests meet) are given in the Ohio-GDM
 Interface Specification, sections 5.1 to 5.7, and are not repeated here. The
 staging RTL asserts that no entry is overwritten before it is freed, and that
-occupancy never exceeds the window in use plus 16 while the column commands
-keep tCCDL and tWRM at their minimums of 2 and 4 and the claim limit. A
+occupancy never exceeds W+16 while the column commands keep tCCDL and tWRM
+at their minimums of 2 and 4 and the claim limit. W is the largest window in
+use since occupancy was last within the bound of the window in use, because
+after a decrease of ``WINDOW`` under writes in every cycle the entries whose
+windows closed early stay due until the traffic leaves free port cycles. A
 closer pair of commands or a longer claim run sets the occupancy check aside
 until staging is empty again, because such traffic may fill staging.
 
@@ -286,7 +292,8 @@ load or unload                  rest    engine requests at least 8 cycles apart
 Reads and commits never ask one macro for more cycles than it has, and a
 load or unload access takes only the cycles that they leave. A commit
 therefore waits only for claiming commands at the staging read port, for a
-read of its own macro and for older commits on the shared write bus. Reads
+read of its own macro and for older commits on the shared write bus. Drops
+take no port cycle (section 3.4). Reads
 of one macro are at least 2 cycles apart, so a commit that is the oldest of
 its macro waits at most one cycle for the macro. One column command is
 executed a cycle, so at most one macro is read in a cycle, and the write bus
@@ -299,11 +306,29 @@ of the write, the write, and the free in the next cycle). The pipeline model
 measures a worst delay of 6 cycles from the close of a window to the free,
 for every command stream that it generates at tCCDL and tWRM with load and
 unload requests at any legal time, and a margin of 5 overflows (section
-3.6). The margin of 16 keeps 10 cycles over that figure.
+3.6).
+
+Claiming commands take port cycles that no later cycle gives back, because
+the port serves at most one commit a cycle. With at most k claims in any 16
+cycles the port offers 16-k cycles in 16. After a burst of W writes to new
+addresses, windows close at one a cycle for W cycles while claims come at
+the limit, so about W·k/(16-k) due entries pile up. If a write then comes
+in every unclaimed cycle and each fold retires one entry for each entry that
+it allocates, due entries arrive as fast as the port takes them and the
+backlog never drains. The worst delay is therefore about W·k/(16-k)+6
+cycles, counting the claimed cycles in it. With the claim limit of 3 in 16
+of the Ohio-GDM Interface Specification, section 5.5, this is W·3/13+6, or
+13.4 cycles at W = 32. The pipeline model measures 9 cycles at W = 16 and
+11 at W = 32 for this stream, with the claimed cycles counted, and a run of
+retired entries among writes in every cycle needs 5 at W = 8. The margin of
+16 keeps 2.6 cycles over the derived figure at the largest window. A limit
+of 8 in 16 would give W+6, which the margin covers only up to W = 10, and
+the pipeline model overflows a depth of 48 with it at W = 32.
 
 A load or unload access of macro g waits while every cycle carries a read or
 a commit of g. Take a stretch of L such cycles under traffic within the
-commit bound. Every column command to the
+commit bound, where no entry waits more than 16 cycles after its window
+closes. Every column command to the
 group in the stretch gives at most one of its busy cycles (its read, or the
 commit of its write), and a WRM two. Commands to the group are at least
 tCCDL = 2 apart and WRMs tWRM = 4 apart, which gives at most L/2+1 and
@@ -319,7 +344,10 @@ staged at its start, because a group has a column command at most every
 other cycle and at most every other one is a WRM. The engine's spacing of
 8 cycles hides a wait of up to 5 cycles, so a row swap is slowed only by
 stretches like the one above, and each of them needs a burst of writes to the
-group before it.
+group before it. Phased traffic can repeat such a burst for the whole swap,
+so the worst swap time under legal traffic is taken from the bound on every
+one of its 128 accesses. The Ohio-GDM Interface Specification, section 6.3,
+states it and the tRCD coverage that follows.
 
 The bound leaves out a stream in which most column commands claim the staging
 read port (read hits and WRM folds), which holds commits back while it lasts.
@@ -327,7 +355,8 @@ Read hits allocate nothing, but a WRM that folds an entry four or more
 commands older allocates one, and over four bank groups at tWRM = 4 such WRMs
 can claim every cycle while the oldest clean entry waits for the port. The
 Ohio-GDM Interface Specification, section 5.5, therefore limits claiming
-commands to 8 in any 16 consecutive cycles.
+commands to 3 in any 16 consecutive cycles, the value that the derivation
+above fits into the margin at the largest window.
 
 3.6 Protocol models
 -------------------

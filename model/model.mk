@@ -10,9 +10,15 @@ model_check = MODEL_BUILD=$(MODEL_BUILD) MODEL_THREADS=$(MODEL_THREADS) \
   MODEL_LIMIT=$(MODEL_LIMIT) bash model/check.sh
 
 # sustained traffic runs with the window at its scaled minimum and the
-# smallest margin that holds
-SUSTAINED_HITS = WINDOW=8 MARGIN=6 DEPTH=14 LOAD_WAIT=8
+# smallest margin that holds. Reads and folds of the hit runs claim the port
+# beyond the claim limit, so their delay leaves the claimed cycles out.
+SUSTAINED_HITS = WINDOW=8 MARGIN=6 DEPTH=14 LOAD_WAIT=8 LATE_CLAIMED=false
 SUSTAINED_FLOW = WINDOW=1 MARGIN=6 DEPTH=7 LOAD_WAIT=4
+
+# a window-long burst of new writes, then folds at the claim limit
+CLAIM_BURST_16 = WINDOW=16 MARGIN=9 DEPTH=25 CLAIMS=3 SWAPPING=false FREE_RATE=2
+CLAIM_BURST_32 = WINDOW=32 MARGIN=11 DEPTH=43 CLAIMS=3 SWAPPING=false FREE_RATE=2
+RETIRED_RUNS   = WINDOW=8 MARGIN=5 DEPTH=13 SWAPPING=false FREE_RATE=2
 
 .PHONY: model model-messages model-pipeline model-counterexamples
 
@@ -38,6 +44,9 @@ model-pipeline:
 	$(model_check) model/pipeline.m pipeline_masked_swap pass TRAFFIC=1 $(SUSTAINED_FLOW)
 	$(model_check) model/pipeline.m pipeline_mixed pass TRAFFIC=6 $(SUSTAINED_FLOW)
 	$(model_check) model/pipeline.m pipeline_mixed_window pass TRAFFIC=6 $(SUSTAINED_HITS) MASKED=false
+	$(model_check) model/pipeline.m pipeline_claims_16 pass TRAFFIC=7 $(CLAIM_BURST_16)
+	$(model_check) model/pipeline.m pipeline_claims_32 pass TRAFFIC=7 $(CLAIM_BURST_32)
+	$(model_check) model/pipeline.m pipeline_retired_runs pass TRAFFIC=8 $(RETIRED_RUNS)
 
 # ---------------------------------------------------------------------------
 # Counterexamples, each with the rule that fixes it turned off
@@ -67,5 +76,11 @@ model-counterexamples:
 	  "overflow under sustained traffic" TRAFFIC=1 WINDOW=1 MARGIN=16 DEPTH=17 COMMIT_FIRST=false
 	$(model_check) model/pipeline.m pipeline_margin_5 \
 	  "overflow under sustained traffic" TRAFFIC=1 $(SUSTAINED_FLOW) MARGIN=5 DEPTH=6
+	$(model_check) model/pipeline.m pipeline_claims_8 \
+	  "overflow under sustained traffic" TRAFFIC=7 $(CLAIM_BURST_32) MARGIN=16 DEPTH=48 CLAIMS=8
+	$(model_check) model/pipeline.m pipeline_claims_margin_8 \
+	  "overflow under sustained traffic" TRAFFIC=7 $(CLAIM_BURST_16) MARGIN=8 DEPTH=24
+	$(model_check) model/pipeline.m pipeline_retired_margin_4 \
+	  "overflow under sustained traffic" TRAFFIC=8 $(RETIRED_RUNS) MARGIN=4 DEPTH=12
 	$(model_check) model/pipeline.m pipeline_load_wait_7 \
 	  "load or unload access waits longer than its bound" TRAFFIC=6 $(SUSTAINED_HITS) MASKED=false LOAD_WAIT=7

@@ -21,6 +21,7 @@ const
   LOAD_WAIT : 8;     -- longest wait of a load or unload access
   PREFIX   : 6;      -- writes before the reads of traffic 3
   QUEUE    : 4;      -- commit queue places, and commits in flight
+  CLAIMS   : 3;      -- claiming commands in 16 cycles of traffic 7
 
 -- Traffic 0 is BUDGET random commands at any spacing. Traffic 1 to 5 issue
 -- one column command every cycle at legal spacing:
@@ -30,6 +31,11 @@ const
 --   4  full writes and read hits in turn
 --   5  full writes to new addresses
 --   6  reads that miss and writes to new addresses, in any legal order
+--   7  a window of writes to new addresses, then CLAIMS WRM folds in every
+--      16 cycles with writes to new addresses between them
+--   8  a window of writes to new addresses, then in every 16 cycles WR to
+--      three tracked words, the same WRs again, which retire the first
+--      three, and writes to new addresses
   TRAFFIC  : 0;
 
 -- Rules settled by the model. Each one set to false, or COMMIT_ORDER set to
@@ -39,6 +45,8 @@ const
   WR_NO_SOURCE     : true;
   RETIRE_CANCEL    : true;
   COMMIT_ORDER     : 1;      -- age order kept over 0 all, 1 a macro, 2 a word
+  DROP_ALL         : true;   -- every due retired or poisoned entry dropped at once
+  LATE_CLAIMED     : true;   -- claimed cycles count in the commit delay
   FREE_RATE        : 1;      -- entries freed a cycle
 
 -- -----------------------------------------------------------------------------
@@ -156,6 +164,8 @@ var
   gap        : 0..MAX_GAP;
   cycle      : 0..PREFIX;
   odd        : boolean;
+  burst      : 0..WINDOW;
+  slot16     : 0..15;
   last_col   : array [group_t] of 0..TWRM;
   last_wrm   : array [group_t] of 0..TWRM;
 
@@ -222,6 +232,8 @@ begin
   gap := 0;
   cycle := 0;
   odd := false;
+  burst := 0;
+  slot16 := 0;
   for g : group_t do
     last_col[g] := TWRM;
     last_wrm[g] := TWRM;
@@ -267,6 +279,7 @@ var new         : command_t;
     next_ok     : boolean;
     head        : slot_t;
     freed       : 0..FREE_RATE;
+    dropping    : boolean;
     k           : 0..QUEUE;
 begin
 
@@ -483,13 +496,17 @@ begin
 
   -- issue or drop at the issue pointer, oldest entry only. A commit is
   -- issued only against a free place in the commit queue.
-  if issued < allocated then
+  -- Without DROP_ALL one entry is dropped a cycle and nothing else issues.
+  dropping := true;
+  while dropping & issued < allocated do
     head := slot_at(issued);
+    dropping := false;
     alias e : entry[head] do
       if e.age >= WINDOW then
         if e.retired | e.poisoned then
           e.phase := DROPPED;
           issued := issued + 1;
+          dropping := DROP_ALL;
         elsif !claim & queued + (read2_ok ? 1 : 0) < QUEUE then
           e.phase := ISSUED;
           read1 := head;
@@ -520,13 +537,12 @@ begin
     end;
   end;
 
-  -- ages, and lateness once the window has closed, not counting cycles in
-  -- which a hit or fold held the staging read port
+  -- ages, and lateness once the window has closed
   for j : slot_t do
     if !isundefined(entry[j].phase) then
       if entry[j].age < WINDOW then
         entry[j].age := entry[j].age + 1;
-      elsif entry[j].late <= MARGIN & !claim then
+      elsif entry[j].late <= MARGIN & (LATE_CLAIMED | !claim) then
         entry[j].late := entry[j].late + 1;
       end;
       assert TRAFFIC = 0 | entry[j].late <= MARGIN
@@ -606,6 +622,11 @@ begin
       cycle := cycle + 1;
     end;
     odd := !odd;
+    if burst < WINDOW then
+      burst := burst + 1;
+    else
+      slot16 := (slot16 + 1) % 16;
+    end;
   end;
 end;
 
@@ -687,6 +708,20 @@ begin
     return op = 14 | op = 15;
   case 6:
     return op = 1 | op = 3 | op = 14 | op = 15 | MASKED & op >= 16;
+  case 7:
+    if burst < WINDOW | slot16 % 4 >= 2 | slot16 / 4 * 2 + slot16 % 4 >= CLAIMS then
+      return op = (odd ? 15 : 14);
+    end;
+    return op = (odd ? 13 : 7);
+  case 8:
+    if burst < WINDOW | slot16 >= 8 | slot16 = 3 | slot16 = 7 then
+      return op = (odd ? 15 : 14);
+    end;
+    switch slot16 % 4
+    case 0:  return op = 4;
+    case 1:  return op = 12;
+    else     return op = 10;
+    end;
   else
     return false;
   end;
