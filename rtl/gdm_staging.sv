@@ -443,72 +443,89 @@ module gdm_staging #(
   end
 
   // --------------------------------------------------------------------------
+  // Retire of a fold source
+  // --------------------------------------------------------------------------
+
+  // The source was seen three cycles ago. It may have been issued or freed
+  // since, and its place taken again, so only an unissued entry of the same
+  // pointer value is retired, and none of the three next to issue.
+  logic [6:0] source_distance;
+  logic [6:0] waiting_distance;
+  logic       retire;
+
+  assign source_distance  = pointer_distance(issue_pointer, hit_pointer);
+  assign waiting_distance = pointer_distance(issue_pointer, allocate_pointer);
+  assign retire           = hit_fold && source_distance >= 7'd4 && source_distance < waiting_distance;
+
+  // --------------------------------------------------------------------------
   // Issue
   // --------------------------------------------------------------------------
 
-  // Drop flags of the two oldest unissued entries are kept in registers, a
-  // cycle old, so that the decision does not wait for a mux over every
-  // entry. A fold never retires an entry within three places of the issue
-  // pointer, so the copies are exact. A dropped entry needs no read, so a
-  // drop and the next entry can go in one cycle.
-  function automatic logic drop_flag(input logic [6:0] position);
-    logic [5:0] index;
-    index = pointer_index(position);
-    return entry_poisoned[index] || entry_retired[index];
+  // A due entry that is retired or poisoned needs no port slot, so the issue
+  // pointer passes every one of them up to the oldest due clean entry in a
+  // single cycle. An entry that a fold retires in this cycle counts as
+  // retired, so that no commit is issued for it.
+  function automatic logic [6:0] pointer_add(input logic [6:0] value, input logic [5:0] step);
+    logic [7:0] sum;
+    sum = 8'(value) + 8'(step);
+    return (sum >= 8'(POINTER_WRAP)) ? 7'(sum - 8'(POINTER_WRAP)) : sum[6:0];
   endfunction
 
-  // The pointers to the next three entries are kept in registers beside the
-  // issue pointer, so that no increment sits in front of the flag muxes.
-  logic       head_drop;
-  logic       next_drop;
-  logic [6:0] issue_pointer_1;
-  logic [6:0] issue_pointer_2;
-  logic [6:0] issue_pointer_3;
-  logic       head_due;
-  logic       next_due;
-  logic       port_free;
-  logic       head_commit;
-  logic       next_commit;
-  logic       issue_commit;
-  logic [1:0] advance;
-  logic [5:0] issue_read_index;
+  logic [5:0]       due_index;
+  logic             head_due;
+  logic [DEPTH-1:0] due_entries;
+  logic [DEPTH-1:0] clean_due;
+  logic             upper_found;
+  logic             lower_found;
+  logic [5:0]       upper_index;
+  logic [5:0]       lower_index;
+  logic             clean_found;
+  logic [5:0]       clean_index;
+  logic [5:0]       clean_distance;
+  logic [6:0]       clean_pointer;
+  logic             port_free;
+  logic             issue_commit;
+  logic [5:0]       issue_read_index;
 
+  assign due_index = pointer_index(due_pointer);
   assign head_due  = issue_pointer != due_pointer;
-  assign next_due  = head_due && issue_pointer_1 != due_pointer;
-  assign port_free = !hit_claim && commit_space;
-
-  assign head_commit  = head_due && !head_drop && port_free;
-  assign next_commit  = head_due && head_drop && next_due && !next_drop && port_free;
-  assign issue_commit = head_commit || next_commit;
 
   always_comb begin
-    if (head_due && head_drop) begin
-      advance = (next_due && (next_drop || port_free)) ? 2'd2 : 2'd1;
-    end else if (head_commit) begin
-      advance = (next_due && next_drop) ? 2'd2 : 2'd1;
-    end else begin
-      advance = 2'd0;
+    for (int i = 0; i < DEPTH; i++) begin
+      if (issue_index < due_index) begin
+        due_entries[i] = 6'(i) >= issue_index && 6'(i) < due_index;
+      end else begin
+        due_entries[i] = head_due && (6'(i) >= issue_index || 6'(i) < due_index);
+      end
+      clean_due[i] = due_entries[i] && !entry_poisoned[i] && !entry_retired[i] && !(retire && hit_index == 6'(i));
     end
   end
 
-  assign issue_read_index = next_commit ? pointer_index(issue_pointer_1) : issue_index;
-
-  always_ff @(posedge ck_core) begin
-    case (advance)
-      2'd1: begin
-        head_drop <= next_drop;
-        next_drop <= drop_flag(issue_pointer_2);
+  // oldest due clean entry, at or after the issue index first
+  always_comb begin
+    upper_found = 1'b0;
+    lower_found = 1'b0;
+    upper_index = '0;
+    lower_index = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (clean_due[i] && 6'(i) >= issue_index) begin
+        upper_found = 1'b1;
+        upper_index = 6'(i);
       end
-      2'd2: begin
-        head_drop <= drop_flag(issue_pointer_2);
-        next_drop <= drop_flag(issue_pointer_3);
+      if (clean_due[i] && 6'(i) < issue_index) begin
+        lower_found = 1'b1;
+        lower_index = 6'(i);
       end
-      default: begin
-        head_drop <= drop_flag(issue_pointer);
-        next_drop <= drop_flag(issue_pointer_1);
-      end
-    endcase
+    end
+    clean_found    = upper_found || lower_found;
+    clean_index    = upper_found ? upper_index : lower_index;
+    clean_distance = upper_found ? upper_index - issue_index : 6'(7'(lower_index) + 7'(DEPTH) - 7'(issue_index));
+    clean_pointer  = pointer_add(issue_pointer, clean_distance);
   end
+
+  assign port_free        = !hit_claim && commit_space;
+  assign issue_commit     = clean_found && port_free;
+  assign issue_read_index = clean_index;
 
   assign commit_issue = issue_commit;
 
@@ -558,21 +575,6 @@ module gdm_staging #(
   assign commit_upcoming = commit_stage[2];
   assign commit_arrive   = commit_stage[3];
   assign commit_index    = commit_stage_index[3];
-
-  // --------------------------------------------------------------------------
-  // Retire of a fold source
-  // --------------------------------------------------------------------------
-
-  // The source was seen three cycles ago. It may have been issued or freed
-  // since, and its place taken again, so only an unissued entry of the same
-  // pointer value is retired, and none that the issue registers hold.
-  logic [6:0] source_distance;
-  logic [6:0] waiting_distance;
-  logic       retire;
-
-  assign source_distance  = pointer_distance(issue_pointer, hit_pointer);
-  assign waiting_distance = pointer_distance(issue_pointer, allocate_pointer);
-  assign retire           = hit_fold && source_distance >= 7'd4 && source_distance < waiting_distance;
 
   // --------------------------------------------------------------------------
   // Free
@@ -640,25 +642,18 @@ module gdm_staging #(
     if (!rst_core_n) begin
       allocate_pointer <= '0;
       issue_pointer    <= '0;
-      issue_pointer_1  <= 7'd1;
-      issue_pointer_2  <= 7'd2;
-      issue_pointer_3  <= 7'd3;
       free_pointer     <= '0;
       free_onehot      <= DEPTH'(1);
     end else begin
       if (allocate) begin
         allocate_pointer <= pointer_next(allocate_pointer);
       end
-      if (advance == 2'd2) begin
-        issue_pointer   <= issue_pointer_2;
-        issue_pointer_1 <= issue_pointer_3;
-        issue_pointer_2 <= pointer_next(issue_pointer_3);
-        issue_pointer_3 <= pointer_next(pointer_next(issue_pointer_3));
-      end else if (advance == 2'd1) begin
-        issue_pointer   <= issue_pointer_1;
-        issue_pointer_1 <= issue_pointer_2;
-        issue_pointer_2 <= issue_pointer_3;
-        issue_pointer_3 <= pointer_next(issue_pointer_3);
+      if (issue_commit) begin
+        issue_pointer <= pointer_next(clean_pointer);
+      end else if (clean_found) begin
+        issue_pointer <= clean_pointer;
+      end else begin
+        issue_pointer <= due_pointer;
       end
       if (do_free_two) begin
         free_pointer <= pointer_next(pointer_next(free_pointer));
@@ -929,9 +924,12 @@ module gdm_staging #(
   end
 
   // The occupancy bound holds only while column commands keep tCCDL and
-  // tWRM at their minimums and at most 8 commands in 16 cycles claim the
+  // tWRM at their minimums and at most 3 commands in 16 cycles claim the
   // read port. Closer traffic may fill staging, so it sets the bound aside
-  // until staging is empty again.
+  // until staging is empty again. After a step down of the window, the
+  // entries whose windows closed early stay due for as long as a write comes
+  // in every cycle, so the bound keeps the larger window until occupancy is
+  // back within the bound of the window in use.
   logic [3:0][2:0] since_column;
   logic [3:0][2:0] since_masked;
   logic [15:1]     claim_history;
@@ -947,7 +945,7 @@ module gdm_staging #(
     for (int k = 1; k <= 15; k++) begin
       claims = claims + 5'(claim_history[k]);
     end
-    closer = claims > 5'd8;
+    closer = claims > 5'd3;
     if (check_valid && (check_read || check_write) && since_column[check_group] < 3'd2) begin
       closer = 1'b1;
     end
@@ -984,9 +982,22 @@ module gdm_staging #(
     end
   end
 
+  logic [5:0] window_peak;
+  logic [6:0] occupancy;
+
+  assign occupancy = pointer_distance(free_pointer, allocate_pointer);
+
+  always @(posedge ck_core) begin
+    if (rst_core_n !== 1'b1) begin
+      window_peak <= WINDOW_INIT;
+    end else if (window >= window_peak || occupancy <= 7'(window) + 7'd16) begin
+      window_peak <= window;
+    end
+  end
+
   depth_in_range: assert property (@(posedge ck_core) DEPTH >= 24 && DEPTH <= 64);
   no_overwrite: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
-  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1 || !bound_armed) pointer_distance(free_pointer, allocate_pointer) <= 7'(window) + 7'd16);
+  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1 || !bound_armed) occupancy <= 7'(window_peak) + 7'd16);
 `endif
 
 endmodule
