@@ -282,13 +282,139 @@ covers it.
      - The top's second routing pass (``runs/gdm_top_route2.rst``): 3.7% of
        the die over capacity at global routing and no router violations.
 
+A review of the changed staging and port rules, with a cycle model of the
+rules as stated, found the faults R3-1 to R3-4 and checked R3-5 to R3-9. The
+following table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - At W = 32, 32 cycles of WR to new addresses over the four bank groups
+       are followed by WRMs to two words of groups 0 and 2 that each fold
+       the write four commands older, 8 claims in 16 cycles, with WR to new
+       addresses in the other cycles. The burst's windows close one a cycle
+       while the port is free in half the cycles, so about 16 due entries
+       pile up, and a write in every free cycle keeps them from draining. A
+       commit comes 30 cycles after its window closes and staging overflows
+       from W = 26. The margin was derived without the claimed cycles.
+     - high
+     - The claim limit is 3 in 16 cycles (Ohio-GDM Interface Specification,
+       section 5.5). The margin derivation of the Ohio-GDM Specification,
+       section 3.5, counts the claimed cycles and gives W·3/13+6 cycles,
+       13.4 at W = 32. The occupancy assertion and the bench's claim rule
+       use the new limit, and traffic beyond it stays excluded.
+     - ``pipeline_claims_16`` and ``pipeline_claims_32`` pass with margins
+       of 9 and 11 with the claimed cycles counted, and
+       ``pipeline_claims_8`` overflows a depth of 48 at 8 claims in 16.
+       ``test=overflow`` step "claims at the limit after a burst of writes"
+       at W = 32 checks ``OVERFLOW`` and ``STAGE_OCCUPANCY``.
+   * - R3-2
+     - In every 16 cycles, four writes to new words, then the same words
+       written again, which retires the first four, then writes to new
+       addresses. The four retired entries come due together and were
+       dropped one a cycle, each in a free port cycle that a commit needed.
+       At W = 24 commits came 20 cycles late, and the occupancy assertion
+       fired on legal traffic.
+     - medium
+     - The issue pointer passes every retired or poisoned due entry up to
+       the oldest due clean entry in one cycle, and an entry retired in that
+       cycle counts as retired. Dropped entries are freed two a cycle.
+     - ``test=overflow`` step "runs of retired entries at W = 24" with the
+       occupancy assertion armed. ``pipeline_retired_runs`` passes with a
+       margin of 5, and ``pipeline_retired_margin_4`` overflows.
+   * - R3-3
+     - A write of ``WINDOW`` from 32 to 8 during WR to new addresses in every
+       cycle closes windows at 1.5 a cycle for 48 cycles, so about 24 due
+       entries pile up. Occupancy reaches 37 against a bound of 24, and the
+       RTL assertion fails on a legal register write.
+     - medium
+     - The bound is stated and asserted against the largest window in use
+       since occupancy was last within the bound of the window in use,
+       because under a write in every cycle the early-closed entries stay
+       due until the traffic leaves free port cycles. The ``WINDOW`` row of
+       the Ohio-GDM Interface Specification, section 5.7, gives the outcome.
+     - ``test=overflow`` step "WINDOW written from 32 to 8 under writes"
+       with the occupancy assertion armed.
+   * - R3-4
+     - Bank 0 swaps while banks 1 to 3 of its group carry phased traffic at
+       W = 32, 32 cycles of WR and then 40 of WRM and RD in turn. 64 word
+       accesses take up to 925 cycles against 507 on an idle macro, so the
+       swap no longer fits the largest tRCD that the interface claimed to
+       cover it.
+     - medium
+     - The Ohio-GDM Interface Specification, section 6.3, states a worst
+       swap time under legal traffic of 128 accesses at 2(W+16)+15 cycles
+       each, taken as 15,000 cycles at W = 32, which no tRCD covers. It
+       states that tRCD covers a swap only while the group has no traffic,
+       and that a command to a bank still swapping meets the not-ready
+       outcome of section 4.2.
+     - ``test=overflow`` step "row swap under phased traffic to its bank
+       group" measures ACT to ready against the stated worst swap time.
+   * - R3-5
+     - Checked: the bound on the load or unload wait. Its algebra holds,
+       L ≤ 2(W+16)+12, and the grant comes at 111 cycles at W = 32. Its
+       premise, that staged entries are at most W+16 cycles old, rests on
+       the commit bound that R3-1 broke.
+     - low
+     - The premise is restated on the commit bound with the new claim
+       limit.
+     - ``pipeline_load_wait_7`` and ``pipeline_mixed_window``.
+   * - R3-6
+     - Checked: sustained WR and WRM to new addresses in one, two and four
+       bank groups during a swap, with W from 8 to 32. The worst delay is 6
+       cycles and the write bus never idles because of a load or unload.
+     - low
+     - None needed.
+     - ``pipeline_masked_swap``, ``pipeline_mixed`` and
+       ``pipeline_load_first``.
+   * - R3-7
+     - Checked: PRE with staged writes, old-row entries and the commit order
+       per word with commits first. The unload reads the committed word, and
+       two commits in flight to one word land in age order.
+     - low
+     - None needed. The old-row drain is slower under the claim limit, which
+       the worst swap time of R3-4 includes.
+     - ``messages_ready_at_act``, ``pipeline_random`` and the bench row
+       "PRE and ACT with writes still staged".
+   * - R3-8
+     - Checked: ``WINDOW`` at its minimum and maximum. At W = 8 a commit
+       read leaves one cycle after the entry's write, and at 6 both fall on
+       one edge (``pipeline_window_6``). The maximum of 32 needed the fix of
+       R3-1.
+     - low
+     - None needed for the minimum. The maximum holds with the claim limit
+       of R3-1.
+     - ``pipeline_window_6`` and ``pipeline_claims_32``.
+   * - R3-9
+     - Checked: a core reset in the middle of a swap. The request, grant,
+       commit queue and staging registers clear on the edge of the engine
+       and the row table, and no stale grant can meet a request.
+     - low
+     - None needed.
+     - The core-reset case of ``test=reset_core`` in mid-swap.
+
 2. Status
 =========
 
 The partition was routed to GDS and passes the whole sign-off command and
-its own checks on the same layout. The 11 bench runs pass at both levels,
+its own checks on the same layout. The 12 bench runs pass at both levels,
 and both models run with no open finding. The top is routed with no
 router violations, and its sign-off run passes timing, equivalence,
 gate-level simulation, routing, DRC and LVS, while IR drop and slew on a
 few pins stay open (``runs/gdm_top_route2.rst``). DR-13 lacks its fix,
 and DR-15 has the listed utilization miss.
+
+The fixes of R3-1 to R3-3 change the staging RTL, which has not been placed
+and routed since, so the partition's layout and its sign-off predate them.
+The swap of R3-4 took 1,998 cycles from ACT to ready in the bench, within
+the stated worst of 15,000 and just under the largest tRCD. The one-drop-a-cycle
+stream of R3-2 could not be built in the pipeline model, which has two bank
+groups, and the RTL before the fix dropped two entries a cycle and passes the
+bench step of R3-2, so that step has not been seen to fail.
