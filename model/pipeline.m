@@ -622,7 +622,8 @@ begin
       cycle := cycle + 1;
     end;
     odd := !odd;
-    if burst < WINDOW then
+    if TRAFFIC < 7 then
+    elsif burst < WINDOW then
       burst := burst + 1;
     else
       slot16 := (slot16 + 1) % 16;
