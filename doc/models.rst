@@ -313,6 +313,9 @@ pipeline_writes_and_reads           122,473         2  no error, M = 6
 pipeline_masked_swap                 20,933         0  no error, M = 6, wait within 4
 pipeline_mixed                    3,704,187        78  no error, M = 6, wait within 4
 pipeline_mixed_window             5,965,661       103  no error, M = 6, wait within 8
+pipeline_claims_16                      457         0  no error, M = 9, claimed cycles counted
+pipeline_claims_32                      749         0  no error, M = 11, claimed cycles counted
+pipeline_retired_runs                   226         0  no error, M = 5
 messages_ready_at_act               232,006         2  read returns the youngest clean write
 messages_credit_in_restart           53,070         0  emulator holds more credits than device places
 messages_framing_lost                24,260         0  link up only once every RESTART is answered
@@ -325,6 +328,9 @@ pipeline_fold_claims                  3,563         0  overflow under sustained 
 pipeline_age_order                  147,329         2  overflow under sustained traffic
 pipeline_load_first                 291,382         4  overflow under sustained traffic
 pipeline_margin_5                        94         0  overflow under sustained traffic
+pipeline_claims_8                        66         0  overflow under sustained traffic
+pipeline_claims_margin_8                 59         0  overflow under sustained traffic
+pipeline_retired_margin_4                13         0  overflow under sustained traffic
 pipeline_load_wait_7                834,829         9  load or unload access waits longer than its bound
 ==============================  ===========  ========  ===========================================
 
