@@ -104,29 +104,57 @@ M4     8.14 / 0.71%    6.13 / 0.75%
 M1     8.08 / 0.55%    6.02 / 0.62%
 =====  ==============  ==============
 
-3. Routing
+3. DRC and the narrow M7 straps
+-------------------------------
+
+The DRC deck on the first build's GDS found three markers of one rule in its
+295 sampled windows:
+
+::
+
+    fail rule/V7.M7.EN.1: 3 of 'Min. enclosure of V7 by M7 on at least two opposite sides : 11nm'
+         at (414.93, 140.06), (580.94, 140.06), (248.98, 140.06)
+
+Each lies in the 2.5 um gap between the two macros of a pair. The gap holds
+rows 0.34 um wide, and with the macros' grids on either side the grid
+generator bridges their rails with 32 nm M7 straps. Where such a strap ends
+on an M8 strap, its V7 cut stands 9 nm from the line end. A build with the
+macro grid taking no halo across the macros' width, so that the core grid
+served the gaps, raised the global-route congestion to 24,522 tracks, and
+the router stalled at about 170 violations (shorts on M2 in the lower halo).
+That build was stopped. The grid of the first build now stands with a hook
+after the grid generator (``flow/gdm_top/pdn_ends.tcl``) that lengthens those
+strap ends by 0.1 um, 4 on VDD and 7 on VSS.
+
+4. Routing
 ----------
 
 Global routing took the following congestion, in tracks over the adjusted
-capacity, and detailed routing ended clean in both runs.
+capacity, and detailed routing ended clean in each build that ran to the
+end. The first build is the one of sections 1 and 2, and the final build
+adds the strap ends of section 3.
 
-==================================  ==========  ==========
-Figure                              Pass 2      This pass
-==================================  ==========  ==========
-congestion on M5                    326         750
-congestion on M6                    7,681       9,222
-congestion on M7                    283         685
-congestion, all layers              11,730      14,631
-edges over capacity after repair    9,356       10,565
-tightest area                       131%        135%
-router violations                   0           0
-==================================  ==========  ==========
+==================================  ==========  ===========  ===========
+Figure                              Pass 2      First build  Final build
+==================================  ==========  ===========  ===========
+congestion on M5                    326         750          1,105
+congestion on M6                    7,681       9,222        9,763
+congestion on M7                    283         685          1,137
+congestion, all layers              11,730      14,631       16,373
+tracks over capacity after repair   10,001      11,599       12,496
+tightest area                       131%        135%         134%
+router passes to zero violations    10          6            10
+router violations after the ECO     0           0            0
+==================================  ==========  ===========  ===========
 
 The tightest area is still at the mouth of a macro pin channel at the top of
-the band, (214.3, 131.1) um. The router reached zero after six passes, against ten on
-the second pass, and the ECO step left no violation.
+the band, near (214.3, 132) um. The grid takes more of M5 in the strip
+(straps at 5.4 um), of M6 over the macros (8.64 um) and of M7 over the
+partitions. Builds also differ from run to run: the first and final builds,
+whose grids differ only in eleven strap ends, came to 14,631 and 16,373
+tracks.
 
-4. Partition power
+5. Partition power
 ------------------
 
 The partition's 49.9 mW (``signoff/gdm_channel``, power) is 2.19 mW of
@@ -156,13 +184,14 @@ Proposed for the partition's rebuild:
 Once the partition draws less, the partition M7 pitch and bump pitch of
 section 7.2 keep more margin, and neither needs to change.
 
-5. Not checked
+6. Not checked
 --------------
 
 - Timing was not signed off on the rebuilt top. The flow's own report on the
-  extracted routes has setup at +51.5 ps (second pass: +12.1 ps), but hold misses
-  at SS by 30.8 ps on 24 endpoints and at FF by 26.4 ps on 103 (second pass:
-  17.7 ps on 3 and 21.3 ps on 43), mostly scan inputs.
+  final build's extracted routes has setup at +46.9 ps (second pass:
+  +12.1 ps), and hold misses at SS by 16.1 ps on 12 endpoints and at FF by
+  17.7 ps on 111 (second pass: 17.7 ps on 3 and 21.3 ps on 43), mostly scan
+  inputs.
 - The routing, grid, electrical and LVS checks of the sign-off command were
   not run on this pass.
 - Current density is not judged by the check. The largest branch current is
