@@ -886,10 +886,10 @@ Region                                             VDD       VSS
 =================================================  ========  ========
 partitions                                         1.59%     1.28%
 resident-row macros                                0.71%     0.75%
-cells in the pin channels (y 52 to 136 um)         0.70%     0.80%
-upper halo (y 136 to 142 um)                       0.48%     0.45%
-south strip and lower halo (y below 52 um)         0.55%     0.53%
-north margin and channels between partitions       0.55%     0.41%
+cells in the pin channels (y 52 to 136 um)         0.64%     0.82%
+upper halo (y 136 to 142 um)                       0.56%     0.43%
+south strip and lower halo (y below 52 um)         0.45%     0.51%
+north margin and channels between partitions       0.55%     0.24%
 =================================================  ========  ========
 
 The worst drop is 11.2 mV (1.59%) on VDD and 9.0 mV (1.28%) on VSS, both at

@@ -71,23 +71,24 @@ The sign-off run (``--only ir``) on the rebuilt top reports:
     VDD  Worstcase IR drop: 1.12e-02 V  Percentage drop: 1.59 %  Maximum current: 5.81e-03 A
     VSS  Worstcase IR drop: 8.96e-03 V  Percentage drop: 1.28 %  Maximum current: 6.49e-03 A
 
-The voltage files give one voltage for each instance pin. The worst drop
-on each region is given in the following table, before (the second
-pass's sign-off) and after.
+The final build (section 3) gives the same worst figures. The voltage files
+give one voltage for each instance pin. The worst drop on each region is
+given in the following table, before (the second pass's sign-off) and after
+(the final build).
 
 =================================================  ==============  ==============
 Region                                             VDD             VSS
 =================================================  ==============  ==============
 partitions                                         10.67 / 1.59%   8.09 / 1.28%
 resident-row macros                                4.67 / 0.71%    4.84 / 0.75%
-cells in the pin channels (y 52 to 136 um)         4.77 / 0.70%    4.75 / 0.80%
-upper halo (y 136 to 142 um)                       4.95 / 0.48%    4.71 / 0.45%
-south strip and lower halo (y below 52 um)         3.79 / 0.55%    3.86 / 0.53%
-north margin and channels between partitions       8.08 / 0.55%    6.02 / 0.41%
+cells in the pin channels (y 52 to 136 um)         4.77 / 0.64%    4.75 / 0.82%
+upper halo (y 136 to 142 um)                       4.95 / 0.56%    4.71 / 0.43%
+south strip and lower halo (y below 52 um)         3.79 / 0.45%    3.86 / 0.51%
+north margin and channels between partitions       8.08 / 0.55%    6.02 / 0.24%
 =================================================  ==============  ==============
 
-The drop on each layer is the worst drop over the grid's nodes on that
-layer. The node voltages were rebuilt from the branch currents in
+The drop on each layer, on the first build, is the worst drop over the
+grid's nodes on that layer. The node voltages were rebuilt from the branch currents in
 ``ir/NET.current.csv`` and the resistances of the same network, visiting
 nodes from the bumps down, and they give the check's worst figure exactly.
 The worst node on M6 is a partition pin.
