@@ -193,6 +193,9 @@ section 7.2 keep more margin, and neither needs to change.
   +12.1 ps), and hold misses at SS by 16.1 ps on 12 endpoints and at FF by
   17.7 ps on 111 (second pass: 17.7 ps on 3 and 21.3 ps on 43), mostly scan
   inputs.
+- The DRC run on the final build's GDS had not finished when this record was
+  written. Its three windows that held the V7.M7.EN.1 markers were done and
+  clean, with 156 of the 295 windows read.
 - The routing, grid, electrical and LVS checks of the sign-off command were
   not run on this pass.
 - Current density is not judged by the check. The largest branch current is
