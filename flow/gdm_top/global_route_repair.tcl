@@ -5,14 +5,8 @@
 # The stock step first buffers every net for slew and length on the global
 # routes, which at the top asked for 280,000 buffers on the long bus wires
 # and could not place them. Only failing paths are repaired here.
-# The stage's SDC copy carries no timing derates, so the committed
-# constraints are read again, with the scan ports free as after the tree.
 set ::clock_tree_built 1
 read_sdc $::env(GDM_SDC)
-foreach port {scan_en scan_mode} {
-  unset_case_analysis [get_ports $port]
-}
-
 estimate_parasitics -global_routing
 
 # On the trunk, the tap's tree is balanced again on the global routes.
@@ -24,7 +18,14 @@ if {[[ord::get_db_block] findInst ck_core_trunk_0] ne "NULL"} {
   estimate_parasitics -global_routing
 }
 
-repair_timing_helper
+# Setup and hold are repaired once each, setup with the scan enables held
+# low as after the tree. Left to alternate, the two repairs undid each other
+# on one build, and the hold misses grew from 23 ps to 347 ps.
+repair_timing_helper -setup
+foreach port {scan_en scan_mode} {
+  unset_case_analysis [get_ports $port]
+}
+repair_timing_helper -hold
 
 global_route -start_incremental
 detailed_placement
