@@ -65,7 +65,9 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # partitions evenly, but its best tap's tree came to 592 ps of insertion and
 # 102 ps of spread at SS, against 590 and 92 ps for the stock tree.
 export PRE_CTS_TCL       = flow/gdm_top/pre_cts.tcl
-export CTS_BUF_LIST      = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+# The tree's buffers are SLVT, as in the partition; repair keeps to the
+# other flavors (pre_cts.tcl lifts the bar for the tree alone).
+export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = flow/gdm_top/post_cts.tcl
 # Hold is repaired 10 ps past its limit, for what flat timing across the
@@ -85,9 +87,13 @@ export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
 export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 # Misses left on the extracted routes are repaired by the ECO step of the
-# top's detailed routing, 5 ps past each limit.
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+# top's detailed routing, 5 ps past each limit. A setup margin of 15 ps
+# reworked 808 nets, and their new routes took 35 ps from the macro write
+# data.
+export ECO_SETUP_MARGIN   = 5
+export ECO_HOLD_MARGIN    = 5
+# The cells' slew limit in their Liberty, in ps
+export ECO_MAX_TRANSITION = 320
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
 # The stock repair at this step buffers every long net; the top repairs only
 # failing paths, in its own hook.

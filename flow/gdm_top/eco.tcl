@@ -32,6 +32,11 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
 
+# Sign-off read the worst resident-row read path 3 to 7 ps short of the
+# flow's figure. Paths within twice the margin are sized up once more, with
+# no new buffers, so that no further nets change their routes.
+repair_timing -setup -setup_margin [expr {2 * $::env(ECO_SETUP_MARGIN)}] -sequence "sizeup,swap" -skip_pin_swap -verbose
+
 # Slew misses on the routes are few, and the design repair on extracted
 # wires rebuffered thousands of nets, so each driver of a pin over its
 # limit takes the next drive strength of its own kind instead. The scan
@@ -96,6 +101,10 @@ proc split_to_load {pin driver} {
   $buffer setLocation [expr {($load_x + $source_x) / 2}] [expr {($load_y + $source_y) / 2}]
   $buffer setPlacementStatus PLACED
 }
+
+# Sign-off's extraction read these slews up to 15% above the flow's, so
+# the misses are judged here against 85% of the limit.
+set_max_transition [expr {0.85 * $::env(ECO_MAX_TRANSITION)}] [current_design]
 
 set ::eco_splits 0
 for {set round 0} {$round < 3} {incr round} {

@@ -2,6 +2,9 @@
 # post_cts.tcl : macro clock pins onto the register tree, then repair
 # ============================================================================
 
+# SLVT buffers served the tree alone (pre_cts.tcl).
+set_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
+
 # On the trunk the tree builder builds each gated net apart, so the clock
 # gates are moved to their branch depth there.
 if {[[ord::get_db_block] findInst ck_core_trunk_0] ne "NULL"} {
