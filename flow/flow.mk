@@ -272,8 +272,18 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
 	cp $$($(1)_RESULTS)/6_final.v $$($(1)_DIR)/final/$(1).v
 	cp $$($(1)_RESULTS)/6_final.sdc $$($(1)_DIR)/final/$(1).sdc
 	rm -f $$($(1)_DIR)/final/$(1).spef
-	if [ -f $$($(1)_RESULTS)/6_final.spef ]; then cp $$($(1)_RESULTS)/6_final.spef $$($(1)_DIR)/final/$(1).spef; fi
 	cp $$($(1)_RESULTS)/6_final.gds $$@
+
+# Parasitics of the final layout for flat timing and the hand-off. They are
+# extracted from the DEF by OpenROAD, as the sign-off command extracts them:
+# the layout tool's own extraction of the same routes gave a resident-row
+# macro's output net 4.37 fF against 3.87 fF, and flat timing then missed a
+# read path that sign-off passes.
+$$($(1)_DIR)/final/$(1).spef: $$($(1)_DIR)/final/$(1).gds flow/extract.tcl
+	EXTRACT_DEF=$$($(1)_DIR)/final/$(1).def EXTRACT_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
+	  EXTRACT_RULES=$$(ASAP7)/rcx_patterns.rules EXTRACT_SPEF=$$@ \
+	  $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/extract.tcl > $$($(1)_DIR)/final/extract.log 2>&1 || \
+	  { tail -20 $$($(1)_DIR)/final/extract.log; rm -f $$@; exit 1; }
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-final-image
@@ -284,7 +294,7 @@ $(1)-place: $$($(1)_RESULTS)/3_place.odb
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb
 $(1)-global-route: $$($(1)_RESULTS)/5_1_grt.odb
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
-$(1)-final: $$($(1)_DIR)/final/$(1).gds
+$(1)-final: $$($(1)_DIR)/final/$(1).gds $$($(1)_DIR)/final/$(1).spef
 
 $(1)-image: $(1)-place
 	QT_QPA_PLATFORM=offscreen IMAGE_WIDTH=$$($(1)_IMAGE_WIDTH) IMAGE_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
