@@ -279,7 +279,8 @@ if {$level eq "gdm_top"} {
   }
   verdict partitions [expr {[llength $partitions] == 4 && ![llength $faults]}] "faults: [join [lrange $faults 0 4] {, }]"
 
-  # Four macros under each partition in two facing pairs.
+  # Four macros under each partition in two facing pairs, with a pin
+  # channel of 14 um between each pair (Ohio-GDM Specification, section 5.2).
   set faults {}
   for {set c 0} {$c < 4} {incr c} {
     set partition [[$block findInst u_ch$c] getBBox]
@@ -291,7 +292,7 @@ if {$level eq "gdm_top"} {
         continue
       }
       set gap [um [expr {[[$east_inst getBBox] xMin] - [[$west_inst getBBox] xMax]}]]
-      if {[$west_inst getOrient] ne "R180" || [$east_inst getOrient] ne "MX" || abs($gap - 8.0) > 0.2} {
+      if {[$west_inst getOrient] ne "R180" || [$east_inst getOrient] ne "MX" || abs($gap - 14.0) > 0.2} {
         lappend faults [format "c%d g%d %s g%d %s gap %.2f" $c $west [$west_inst getOrient] $east [$east_inst getOrient] $gap]
       }
       foreach inst [list $west_inst $east_inst] {
