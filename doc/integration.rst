@@ -36,6 +36,28 @@ integrator's and must be kept short. No instance of the block and
 no signal wire lies in the keep-out. The block's power mesh on M8 and M9
 passes over it.
 
+The clock tree of each level was measured flat on the final layouts
+(``make clock-tree``, ``runs/closure.rst``), with the figures of the
+following table. Insertion counts from the block's port to the latest
+register or macro clock pin, and the spread is that of every ``ck_core``
+sink outside the skew schedule.
+
+===========================  ==============  ==============  ===========
+Figure                       SS              FF              Limit
+===========================  ==============  ==============  ===========
+``ck_core`` insertion        527.9 ps        351.2 ps        600 ps
+``ck_core`` spread           78.1 ps         61.3 ps         100 ps
+insertion inside a           200.3 ps        121.2 ps        230 ps
+partition
+resident-row macros against  -0.9 ps         -1.2 ps         schedule 0,
+the mean (group RR)                                          within 25 ps
+===========================  ==============  ==============  ===========
+
+Every row of the skew schedule (``skew_schedule.tsv`` in the hand-off) is
+0 ps, each with the routed figures that show that an offset gains nothing
+(Ohio-GDM Specification, section 6.2). The clock scripts read the table, so
+a changed offset changes the built tree.
+
 The port budgets that the integrator must meet are given in the following
 table. Each counts from the mean clock arrival of its domain at the block's
 port registers.
@@ -187,9 +209,7 @@ Liberty file that does not read back with the pins of the other, or a
 partition view that is older than the partition's final database or newer
 than the top's fails the target.
 
-At this revision the partition is signed off, and the top is routed but not
-yet signed off. The views of both levels are built from their routed
-layouts.
+The views of both levels are built from the final layouts of section 9.
 
 6.1 Views
 ---------
@@ -207,7 +227,7 @@ LEF             --                    ``<level>.lef``                 abstract o
 Liberty         slow, typical, fast   ``<level>_<corner>.lib``        timing model of ``6_final`` with its
                                                                       extracted wires and built tree
 netlist         --                    ``<level>.v``                   final netlist, scan stitched
-SPEF            slow, typical, fast   ``<level>_<corner>.spef``       extraction of ``6_final``
+SPEF            slow, typical, fast   ``<level>_<corner>.spef``       OpenROAD's extraction of the final DEF
 SDC             ``func``, ``shift``   ``<level>.<mode>.sdc``          committed constraints
 SDC, shared     both modes            ``<level>.ports.sdc``           committed constraints
 hold buffers    --                    ``hold_area.txt``               final DEF (section 6.2)
@@ -247,8 +267,8 @@ on the routed layouts, is given in the following table.
 ===============  ============  ==================  ====================  ===========
 Level            Hold buffers  Area                Standard cells        Limit
 ===============  ============  ==================  ====================  ===========
-``gdm_channel``  4,383         354.6 um2, 6.66%    34,576, 5,323.0 um2   under 8%
-``gdm_top``      4,480         349.1 um2, 3.73%    64,509, 9,367.2 um2   under 10%
+``gdm_channel``  4,118         333.9 um2, 6.19%    35,375, 5,393.2 um2   under 8%
+``gdm_top``      6,084         490.1 um2, 4.71%    76,688, 10,399.1 um2  under 10%
 ===============  ============  ==================  ====================  ===========
 
 The PHY nets take no hold repair at the top, since the partition meets their
@@ -270,11 +290,39 @@ the following.
   its own domain.
 - Meet the scan port budgets of section 2.
 
-The reset synchronizers are not on the chains. A partition chain holds at
-most 1,816 flip-flops, so a full shift takes about 18.2 us.
+The reset synchronizers are not on the chains. The chains and their
+lengths on the final layout are given in the following table. The longest
+chain holds 2,995 flip-flops, so a full shift takes about 30 us at 10 ns.
+
+=============  ======  ===========  =============
+Chains         Count   Clock        Flip-flops
+=============  ======  ===========  =============
+0 to 15        16      ``ck_core``  1,810 each, through the partitions
+16 and 17      2       ``ck_core``  2,995 each
+18             1       ``ck_host``  1,359
+19             1       ``ck_apb``   85
+=============  ======  ===========  =============
 
 8. Power
 ========
+
+The power of each level on the workload run of the testbench, at the
+typical corner, is given in the following table. The macros' figures rest
+on their typical-only views and on the specification's 6 mW and 2 mW per
+macro, so they are estimates.
+
+===============  ===============  ==============================
+Level            Power            Static drop (share)
+===============  ===============  ==============================
+``gdm_channel``  52.6 mW          0.62% VDD, 0.58% VSS (1.0%)
+``gdm_top``      373.9 mW         1.68% VDD, 1.35% VSS (2.0%)
+===============  ===============  ==============================
+
+The drop limit of 3% on each rail is shared between the levels, because
+their drops add: 1.0% in a partition and 2.0% at the top. The partition's
+supply pins are its M6 straps, which the top's M7 straps join at the
+partition's own pitch of 4.32 um. The top's mesh is on M8 and M9, 2 um
+straps at 6 um.
 
 The block is fed from a flip-chip bump array on M9. The bumps of each rail lie
 on a square lattice, 36 um apart over each partition and 50 um apart below the
@@ -284,3 +332,28 @@ from the bumps to the cells, uses the whole of the specification's 3% limit,
 so the package must hold the full supply at the bumps. The measured power and
 the derivation of the pitch are given in the Ohio-GDM Specification,
 section 7.
+
+9. Open items and what was not checked
+======================================
+
+The partition is signed off. The top is not: its whole sign-off run passes
+every check but the mutant check, which catches 25 of 30 mutants against a
+bar of 85% (``runs/signoff/gdm_top.txt``). The following items are open or were
+not checked, each with its figure.
+
+- The top closes setup with little margin: +0.3 ps at SS in the sign-off
+  command's slack check, on a read of a resident-row macro (``u_rr_c3_g1``
+  into ``u_regs_c3.unload_word``), and +18.8 ps flat.
+- The staging macros and the resident-row macros draw their clock-pin
+  energy in every cycle, about 27 mW in each partition and 46 mW in the
+  resident-row array, although they are accessed in about one cycle in ten.
+  Gating their clocks by their enables would recover most of it. This needs
+  an RTL change and was not made.
+- The macros' timing and power rest on typical-only views, and their GDS
+  cells are empty, to be replaced by the real macros.
+- Current density in the grid is not judged by the drop check, and the
+  package's landing of 16 um pads 25.5 um apart over the partitions was not
+  checked.
+- The shared SDC helper that the constraints source must be present in the
+  integrator's timing environment (section 6.1).
+

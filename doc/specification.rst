@@ -720,24 +720,31 @@ nominal. No sink is clocked later than that, so the spread of 100 ps is the
 only margin on the limit.
 
 The partition's routed tree, built with SLVT clock buffers, has an
-insertion delay of 216.1 ps at SS and a spread of 38.4 ps. The top does not
+insertion delay of 200.3 ps at SS and a spread of 23.7 ps. The top does not
 use the trunk and branches described above at this revision, and its tree is
-built by the tree builder from the port. The routed figures of the top are
-given in the following table, measured flat at nominal delay. A partition's
-arrival is read at the input of its first clock buffer.
+built by the tree builder from the port, also with SLVT clock buffers, since
+with LVT buffers the insertion came to 607.8 ps at SS on the final grid
+(``runs/closure.rst``). The routed figures of the top are given in the
+following table, measured flat at nominal delay on the final layouts. A
+partition's arrival is read at the input of its first clock buffer.
 
 =====================================  ==========  ==========
 Figure                                 SS          FF
 =====================================  ==========  ==========
-insertion delay                        590.1 ps    367.8 ps
-spread outside the skew schedule       92.4 ps     61.9 ps
-arrival at ``u_ch0``                   334.9 ps    225.1 ps
-arrival at ``u_ch1``                   350.1 ps    227.5 ps
-arrival at ``u_ch2``                   326.9 ps    210.9 ps
-arrival at ``u_ch3``                   341.5 ps    224.0 ps
+insertion delay                        527.9 ps    351.2 ps
+spread outside the skew schedule       78.1 ps     61.3 ps
+arrival at ``u_ch0``                   309.1 ps    216.0 ps
+arrival at ``u_ch1``                   283.7 ps    192.3 ps
+arrival at ``u_ch2``                   288.2 ps    195.1 ps
+arrival at ``u_ch3``                   317.7 ps    222.8 ps
 =====================================  ==========  ==========
 
-The trunk was built and routed once more on this revision. With its nets
+The arrivals at the partitions exceed the 270 ps of the budget by up to
+48 ps, and the partition's own tree stays within its 230 ps, so the
+insertion limit of 600 ps is met with 72 ps to spare at SS.
+
+The trunk was built and routed on the grid before the final one, and its
+figures come from the layout tool's extraction (``runs/gdm_top_clock.rst``). With its nets
 given to the tree builder, each net behind a clock gate becomes a tree of
 its own and the gates hang at the leaves of the tap's tree, which left the
 gated flip-flops one gate and one gated tree late (204 ps of skew). The
@@ -844,32 +851,35 @@ its own.
 ------------------
 
 The power of the design at the typical corner (0.7 V) is given in the
-following table, as the sign-off command measures it on the routed layouts
-in the workload run. A macro's figure is the power of its Liberty view plus
+following table, as the sign-off command measures it on the final layouts
+in the workload run (``runs/signoff/gdm_top.txt``). The macros' figures
+rest on their typical-only views and are estimates. A macro's figure is the power of its Liberty view plus
 the specification's allowance for its array, 6 mW for a resident-row macro
 and 2 mW for a staging macro.
 
 =========================================  =======  =========  =========
 Item                                       Count    Each       Total
 =========================================  =======  =========  =========
-``fakeram7_256x256``                       16       9.18 mW    146.9 mW
-``fakeregfile_64x64``                      20       8.19 mW    163.9 mW
-partition logic and clock                  4        8.94 mW    35.8 mW
-top logic and clock                        1        10.9 mW    10.9 mW
-total                                                          357.6 mW
+``fakeram7_256x256``                       16       9.20 mW    147.2 mW
+``fakeregfile_64x64``                      20       8.20 mW    164.0 mW
+partition logic and clock                  4        11.56 mW   46.2 mW
+top logic and clock                        1        16.5 mW    16.5 mW
+total                                                          373.9 mW
 =========================================  =======  =========  =========
 
-A partition draws 49.9 mW, divided as in the following table. Leakage
-(0.69 mW) is counted in each group.
+A partition draws 52.6 mW on the final layout (``runs/closure.rst``),
+divided as in the following table. Leakage (0.69 mW) is counted in each
+group. The run before the change of the staging rules drew 49.9 mW, with
+the same macro power and less activity in the shorter workload.
 
 =========================================  =========
 Group                                      Power
 =========================================  =========
-clock tree                                 2.19 mW
-flip-flops                                 5.06 mW
-combinational logic                        1.69 mW
-staging macros                             40.97 mW
-total                                      49.90 mW
+clock tree                                 2.65 mW
+flip-flops                                 6.23 mW
+combinational logic                        2.68 mW
+staging macros                             41.00 mW
+total                                      52.56 mW
 =========================================  =========
 
 The earlier estimate of 30 mW a partition counted 2 mW for each staging
@@ -1069,37 +1079,44 @@ The workload run of the testbench reports the lowest of the four channels'
 bursts per 1,000 cycles in its sustained window, and the goal is 1,000, one
 burst a cycle.
 
-The partition's whole run gives SIGNOFF PASS with 28 checks passed and
-49.5 mW. The top's run has not started, because the top is still being
-routed.
+The partition's whole run on its final layout gives SIGNOFF PASS with 28
+checks passed, 52.6 mW on the workload and a drop of 0.62%
+(``runs/signoff/gdm_channel.txt``). The top's whole run on its final layout
+passes 28 checks and fails the mutant check, with 25 of 30 mutants caught
+against the bar of 85% and 18 of 20 in the control draw
+(``runs/signoff/gdm_top.txt``). Its survivors are the two of the table
+above (numbered 29 and 92 in that run), one in the reset value of the row
+engine's load request, and four in the staging issue logic of section 3.4,
+which changed after freeze.
 
 The project's own checks cover what the command does not measure. They are
-given in the following table with their results at this revision.
+given in the following table with their results on the final layouts of
+both levels (``runs/closure.rst``).
 
-==========================  ==============================================  ==================  ==========
+==========================  ==============================================  ==================  ===================
 Check                       Limit                                           ``gdm_channel``     ``gdm_top``
-==========================  ==============================================  ==================  ==========
-flat timing                 no negative setup or hold slack at SS and FF,   +59.5 ps setup,     not run
-                            ``func`` and ``shift``                          +7.8 ps hold
-insertion delay and spread  600 ps from the port, 100 ps outside the        212.0 ps at SS,     not run
-                            schedule, offsets at most 150 ps                33 ps spread
-hold-buffer area            under 8% of cell area in a partition, 10% at    4.48%               not run
+==========================  ==============================================  ==================  ===================
+flat timing                 no negative setup or hold slack at SS and FF,   +22.4 ps setup,     +18.8 ps setup,
+                            ``func`` and ``shift``                          +3.1 ps hold        +6.0 ps hold
+insertion delay and spread  600 ps from the port, 100 ps outside the        200.3 ps at SS,     527.9 ps at SS,
+                            schedule, offsets at most 150 ps                23.7 ps spread      78.1 ps spread
+hold-buffer area            under 8% of cell area in a partition, 10% at    6.19%               4.71%
                             top
-SLVT share                  at most 28% of cells                            7.48%               not run
-floorplan                   utilization (section 5.1), keep-outs, pin       one listed miss     placed
+SLVT share                  at most 28% of cells                            5.44%               4.89%
+floorplan                   utilization (section 5.1), keep-outs, pin       met                 met
                             sides, macro orientation, scan chains,
                             routing layers
-scan shift                  every chain shifts a pattern through            4 chains            not run
-reset state                 no control output unknown after reset, in a     met                 not run
+scan shift                  every chain shifts a pattern through            4 chains            20 chains
+reset state                 no control output unknown after reset, in a     met                 met
                             four-state simulation
-==========================  ==============================================  ==================  ==========
+==========================  ==============================================  ==================  ===================
 
-The partition's figures are measured on its routed layout, on which the
-insertion limit inside the partition is 230 ps (section 6.1). Its listed
-miss is the utilization on the floorplan, 54.03% against 54%. The top's
-floorplan check passed on its placed layout before the load and unload
-buses were narrowed to 64 bits. Its other checks ran only on earlier placed
-layouts and wait for the routed top.
+The partition's insertion limit inside the partition is 230 ps (section
+6.1). At FF the insertion is 121.2 ps in the partition and 351.2 ps at the
+top. Flat timing and the clock check read parasitics that OpenROAD's
+extractor takes from each level's final DEF, as the sign-off command's
+extraction does, because the layout tool's own extraction gave the wires
+of a resident-row read up to 13% more capacitance.
 
 The floorplan check is ``scripts/check_floorplan.tcl`` and runs in CI. The
 scan shift, reset state, hold-buffer area and SLVT share checks are the

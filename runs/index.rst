@@ -22,10 +22,15 @@ gdm_top, first routing pass   routed  -457.4 GR  -135,775  -17.3 FF    66,570 GR
 gdm_channel, PHY hold 50/40   routed  +19.8 SO   0         +4.2 SO     477 GR     0       5,323
 gdm_top, second pass, run 6   routed  +12.8 SO   0         -12.3 SO    7,653 GR   0       9,029
 gdm_top, second pass, run 11  routed  +3.8 SO    0         +4.7 SO     10,001 GR  0       9,367
+gdm_top, derived grid         routed  --         --        --          12,496 GR  0       --
+gdm_channel, commit-first     routed  +23.1 SO   0         +3.3 SO     860 GR     0       5,393
+gdm_top, LVT tree             routed  +4.5 SO    0         +6.3 SO     --         0       --
+gdm_top, SLVT tree, ECO       routed  +0.3 SO    0         +5.0 SO     8,868 GR   0       10,399
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
-``gdm_top_route2.rst``, ``rtl_freeze.rst`` and ``gdm_top_clock.rst``;
-the sign-off excerpts
-are in ``signoff/``.
+``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
+``gdm_top_ir.rst`` and ``closure.rst``; the sign-off excerpts are in
+``signoff/``. The derived grid's run is the top's drop run
+(``gdm_top_ir.rst``), which was not timed by the sign-off command.

@@ -40,4 +40,24 @@ partition's draw has no survivor.
 3. Changes after freeze
 -----------------------
 
-None.
+The staging overflowed under legal traffic (design review R2-6), which
+broke the requirement of one burst per cycle per channel, sustained. The
+partition's RTL was therefore changed after freeze in two commits, each
+after the specification and the pipeline model had changed and the new
+rules had been reviewed (design review rows R3-1 to R3-9).
+
+=========  ================================================================
+Commit     Change
+=========  ================================================================
+bfb9e58    ``gdm_rr_port``: a commit takes its macro ahead of a load or
+           unload access, which takes the cycles that reads and commits
+           leave
+83200d2    ``gdm_staging``: every retired or poisoned due entry ahead of
+           the issue pointer is passed in one cycle, and the occupancy
+           assertion follows the claim limit of 3 in 16 and the largest
+           window in use
+=========  ================================================================
+
+The outlines, the ports of both levels and the top's RTL are unchanged.
+The partition synthesizes to 26,211 cells. Both levels were laid out again
+and signed off on this RTL (``closure.rst``).

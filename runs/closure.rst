@@ -1,0 +1,125 @@
+Closure on the commit-first staging
+===================================
+
+The staging and macro-port rules changed after RTL freeze (Ohio-GDM
+Interface Specification, section 5.5, and design review rows R2-6 and R3-1
+to R3-9): a commit takes its macro ahead of a load or unload access, the
+claim limit is 3 in any 16 cycles, and due entries that are retired or
+poisoned are passed in one cycle. Both levels were rebuilt from that RTL on
+the top's new grid (``gdm_top_ir.rst``), with every stage reading the
+committed constraints. This record gives what broke on the way to sign-off,
+the fix of each, and the figures of the final layouts. The partition's
+layout is that of commit 0f6bd94 and the top's that of commit 03b00c1.
+
+1. Partition
+------------
+
+The first routed partition on the new RTL failed the electrical check:
+16 scan-enable pins at SS had a slew of 0.353 ns against 0.32 ns. Their
+driver was an ``INVx2`` that placement's repair had put into the scan
+enable tree, which the tree's own buffers then fed. Setup repair after the
+clock tree also rebuffered the tree, because the scan enables were freed of
+their case analysis for hold repair and the tree then lay on functional
+paths of 889 ps. Setup repair now runs with the scan enables held low, hold
+repair with them free, and every driver of the tree is sized to at least
+drive strength 4 (288 drivers) and held from later repair.
+
+::
+
+    PASS  slack        36 of 36 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  mutants      2 of 2 items passed
+    SIGNOFF PASS gdm_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The run's figures are setup +23.1 ps, hold +3.3 ps, 52.6 mW on the
+workload, and a drop of 0.62% on VDD and 0.58% on VSS against the
+partition's share of 1%. The mutant check caught 28 of 30 (all) and 18 of
+20 (control). The four survivors all lie in the new issue logic of
+``gdm_staging``.
+
+2. Top
+------
+
+Four faults were found and fixed in turn, each judged on the routed top
+with the sign-off command's slack and electrical checks alone.
+
+- Global-route repair did not end on the new partition views. Setup and
+  hold repair, alternating inside one call, undid each other: the hold
+  misses grew from 23 ps to 347 ps in three rounds. Each now runs once,
+  setup with the scan enables held low.
+- With LVT clock buffers the ``ck_core`` insertion came to 607.8 ps at SS on
+  the new grid, over the limit of 600 ps. The tree now takes SLVT buffers
+  (697 cells), which gave 551.3 ps, a spread of 88.4 ps and the
+  resident-row macros within 0.4 ps of the mean. Repair keeps to the other
+  flavors.
+- On that tree the read of ``u_rr_c3_g1`` into ``u_regs_c3.unload_word``
+  missed setup by 4.8 ps at sign-off and three scan-enable pins broke the
+  slew limit. An ECO setup margin of 15 ps was tried: it rerouted 808 nets
+  and took 35 ps from the macro write data, so it was dropped.
+- The ECO step now judges slew against 85% of the cells' limit and sizes
+  up, without new buffers, the paths within twice its setup margin.
+
+The following table gives the figures on the routed top before and after
+the last two fixes. The column of the LVT tree comes from two builds with
+the same tree settings: its sign-off figures from the first rebuild of the
+top, its clock and flat figures from the build just before the change of
+tree.
+
+==========================================  ===============  ==============
+Figure                                      LVT tree         final
+==========================================  ===============  ==============
+``ck_core`` insertion, SS (own check)       607.8 ps         527.9 ps
+spread outside the schedule, SS             92.2 ps          78.1 ps
+setup, sign-off ``slack``                   +4.5 ps          +0.3 ps
+hold, sign-off ``slack``                    +6.3 ps          +5.0 ps
+slew misses, sign-off ``electrical``        1 pin            none
+flat setup, ``func``, SS (own check)        +12.7 ps         +18.8 ps
+==========================================  ===============  ==============
+
+Global routing ended with 8,868 tracks of congestion after repair and the
+router with no violations.
+
+The flat timing check first read the layout tool's own extraction of each
+level and missed setup by 4.7 ps at SS on the same read path, 7.3 ps slower
+than the sign-off command timed it. The macro's output net ``_11575_`` had
+4.37 fF in that extraction against 3.87 fF in the sign-off command's, on the
+same routes and rules. OpenROAD's extractor, which the sign-off command
+uses, gives 3.87 fF from the final DEF, so the final parasitics of each
+level are now extracted that way (``flow/extract.tcl``). The flat checks
+then give the figures of the table above and of section 9 of the
+specification: +18.8 ps setup at SS and +6.0 ps hold at FF at the top, with
+527.9 ps of insertion and 78.1 ps of spread. The column of the LVT tree
+and the clock figures in the list of fixes come from the layout tool's
+extraction.
+
+3. Whole run of the top
+-----------------------
+
+The whole sign-off run of the top on its final layout, after the
+partition's passing run, ends as follows (``signoff/gdm_top.txt``).
+
+::
+
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    FAIL  mutants      1 of 2 items passed
+            fail all: 83.333 % (at least 85), 25 of 30 caught (2 others proved equivalent)
+    SIGNOFF FAIL gdm_top (not signed off): 28 passed; failed: mutants
+
+The drop is 1.68% on VDD and 1.35% on VSS against the top's share of 2%,
+and the power 373.9 mW on the workload. Of the seven survivors, two are the
+equivalent mutants of the specification, section 9, four lie in the staging
+issue logic that changed after freeze, and one sets the reset value of the
+row engine's load request. The earlier bench caught that one only through
+the commits that a load request starved, which the commit-first macro port
+no longer allows. The miss is listed in ``signoff/pending``.
+
+4. Not checked
+--------------
+
+The trunk of section 6.1 of the specification was not built again on the
+SLVT tree. No offset of the skew schedule was tried after the change of
+tree; the groups' slacks on the final layout are those of ``make
+skew-slack``. The sign-off command's via resistances were tried in the ECO
+step's extraction and changed nothing in its result, so they were taken out
+again.
