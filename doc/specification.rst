@@ -256,8 +256,10 @@ Depths from 32 to 128 are accepted. Five 64-word macros bound this design at
 64, because a larger depth needs ten macros, which the partition's outline
 does not hold (section 5.1). A depth of 32 uses the same five macros. The
 depth is set to 48, the value whose partition comes nearest the estimate of
-26,000 instances (25,980 synthesized cells against 27,217 at 64); the upper
-16 words of each macro are unused.
+26,000 instances. At 48 the partition synthesizes to 26,216 cells, of which
+7,240 are registers, with a cell area of 5,188.2 um2. A depth of 64 gave
+27,217 cells in a synthesis before the last staging changes. The upper 16
+words of each macro are unused.
 
 3.5 Resident-row access and the commit margin
 ---------------------------------------------
