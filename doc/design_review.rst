@@ -416,5 +416,7 @@ and routed since, so the partition's layout and its sign-off predate them.
 The swap of R3-4 took 1,998 cycles from ACT to ready in the bench, within
 the stated worst of 15,000 and just under the largest tRCD. The one-drop-a-cycle
 stream of R3-2 could not be built in the pipeline model, which has two bank
-groups, and the RTL before the fix dropped two entries a cycle and passes the
-bench step of R3-2, so that step has not been seen to fail.
+groups. The bench step of R3-2 fails on a staging that drops one entry a
+cycle only in free port cycles, but not on one that drops one entry in any
+cycle, which only the step of R3-1 catches (Ohio-GDM Protocol Models,
+section 5.3).

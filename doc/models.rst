@@ -295,43 +295,45 @@ window in mid-traffic is covered by the bench only.
 4. Results
 ==========
 
-``make model`` on the committed models gave the results in the following
-table. Run times are those of the verifier on 3 threads, without the rumur
-and gcc steps, and the whole target took about 10.5 minutes.
+One run of ``make model MODEL_THREADS=3`` on the committed models gave the
+results in the following table, every row included. Run times are those of
+the verifier, without the rumur and gcc steps, and the whole target took
+652 s. Every configuration ended with its expected outcome, and every
+counterexample still reports its error.
 
 ==============================  ===========  ========  ===========================================
 Configuration                   States       Time (s)  Outcome
 ==============================  ===========  ========  ===========================================
-messages                          4,087,688        82  no error
-pipeline_random                  21,554,512       142  no error
-pipeline_sparse                   1,839,312        12  no error
+messages                          4,087,688        87  no error
+pipeline_random                  21,652,737       146  no error
+pipeline_sparse                   1,850,403        12  no error
 pipeline_new_writes                   1,853         0  no error, M = 6
 pipeline_full_writes                    421         0  no error, M = 6
-pipeline_same_address                28,767         0  no error, M = 6
+pipeline_same_address                28,767         1  no error, M = 6
 pipeline_read_hits                    2,151         0  no error, M = 6
 pipeline_writes_and_reads           122,473         2  no error, M = 6
-pipeline_masked_swap                 20,933         0  no error, M = 6, wait within 4
-pipeline_mixed                    3,704,187        78  no error, M = 6, wait within 4
-pipeline_mixed_window             5,965,661       103  no error, M = 6, wait within 8
+pipeline_masked_swap                 20,933         1  no error, M = 6, wait within 4
+pipeline_mixed                    3,704,187        74  no error, M = 6, wait within 4
+pipeline_mixed_window             5,965,661        99  no error, M = 6, wait within 8
 pipeline_claims_16                      457         0  no error, M = 9, claimed cycles counted
 pipeline_claims_32                      749         0  no error, M = 11, claimed cycles counted
 pipeline_retired_runs                   226         0  no error, M = 5
-messages_ready_at_act               232,006         2  read returns the youngest clean write
-messages_credit_in_restart           53,070         0  emulator holds more credits than device places
-messages_framing_lost                24,260         0  link up only once every RESTART is answered
-messages_stale_ack                      809         0  link up only once every RESTART is answered
-messages_image_on_data              411,353         3  image takes a filler beat
-messages_message_cut              4,085,556        87  drains once the controller stops
-pipeline_window_6                   603,579         2  commit read a word before its entry was written
-pipeline_retire_after_free          216,324         1  retire of an entry freed and allocated again
-pipeline_fold_claims                  3,563         0  overflow under sustained traffic
-pipeline_age_order                  147,329         2  overflow under sustained traffic
-pipeline_load_first                 291,382         4  overflow under sustained traffic
-pipeline_margin_5                        94         0  overflow under sustained traffic
+messages_ready_at_act               152,696         1  read returns the youngest clean write
+messages_credit_in_restart          336,520         2  emulator holds more credits than device places
+messages_framing_lost               107,077         0  link up only once every RESTART is answered
+messages_stale_ack                      998         0  link up only once every RESTART is answered
+messages_image_on_data              870,552         6  image takes a filler beat
+messages_message_cut              4,085,556        89  drains once the controller stops
+pipeline_window_6                   427,955         2  commit read a word before its entry was written
+pipeline_retire_after_free          218,568         1  retire of an entry freed and allocated again
+pipeline_fold_claims                  4,698         0  overflow under sustained traffic
+pipeline_age_order                  135,594         1  overflow under sustained traffic
+pipeline_load_first                 374,250         5  overflow under sustained traffic
+pipeline_margin_5                       511         0  overflow under sustained traffic
 pipeline_claims_8                        66         0  overflow under sustained traffic
 pipeline_claims_margin_8                 59         0  overflow under sustained traffic
 pipeline_retired_margin_4                13         0  overflow under sustained traffic
-pipeline_load_wait_7                834,829         9  load or unload access waits longer than its bound
+pipeline_load_wait_7                816,589        10  load or unload access waits longer than its bound
 ==============================  ===========  ========  ===========================================
 
 The counterexample configurations pass when they report the error named in
@@ -478,6 +480,36 @@ It fixed two details. The youngest match is selected relative to the
 allocation pointer registered with the match vector, and one entry freed a
 cycle is enough.
 
+5.3 Bench steps seen to fail
+----------------------------
+
+Two bench steps of the overflow run were run on inputs that they must fail
+on, with the outcomes in the following table. The staging changes were made
+in scratch copies of ``gdm_staging`` outside the repository.
+
+========================  ======================================  ==============================================
+Step                      Bad input                               Outcome
+========================  ======================================  ==============================================
+claims at the limit       ``+claims=8``, a fold in every second   BENCH FAIL, ``OVERFLOW`` at 8 on every channel
+after a burst             cycle
+claims at the limit       staging that drops one retired or       BENCH FAIL, ``OVERFLOW`` at 52 on every channel
+after a burst             poisoned entry a cycle                  and wrong read data
+runs of retired entries   the same staging, with or without the   no error of its own, ``OVERFLOW`` unchanged and
+                          WRM folds of the step                   ``STAGE_OCCUPANCY`` within 40
+runs of retired entries   staging that drops one entry a cycle,   occupancy assertion of ``gdm_staging`` fails
+                          only in a free port cycle               in the step
+========================  ======================================  ==============================================
+
+The step of retired runs was given WRMs in slots 8, 10 and 12 of every 16
+cycles that fold the entry four commands older, at the claim limit, so that
+seven entries are dropped in every 16 cycles. It still cannot fail on a
+staging that drops one entry in any cycle. With one column command a cycle
+every allocation costs such a staging one cycle, a drop or a commit, and a
+cycle claimed by a hit can still take a drop, so it keeps up with every
+legal stream that starts from an empty staging. That weakness stays, and
+only the step of claims after a burst, whose backlog is built beforehand,
+catches such a staging.
+
 6. Unchecked
 ============
 
@@ -493,6 +525,14 @@ The following points were not model-checked:
   2(W + 16) + 12 cycles is derived by hand.
 - Random traffic beyond 4 commands, messages beyond 5 commands in the
   regular target, and sustained traffic that mixes every class at once.
+- A write of ``WINDOW`` under traffic, the fix of finding R3-3 of the
+  Ohio-GDM Design Review. The model has no ``WINDOW`` write, so no model
+  run covers that fix, and only the bench step "WINDOW written from 32 to 8
+  under writes" checks it.
+- The swap time under traffic to the swapping bank's group, finding R3-4.
+  No model run covers it. The bench measures one swap, which took 1,998
+  cycles from ACT to ready against the stated worst of 15,000, and that
+  worst figure is derived by hand.
 - The timing of ``row_old_busy`` and ``row_wr`` against the swap decision in
   the top.
 - The RTL's choice of a macro access two cycles ahead of its slot, its two
