@@ -483,9 +483,10 @@ cycle is enough.
 5.3 Bench steps seen to fail
 ----------------------------
 
-Two bench steps of the overflow run were run on inputs that they must fail
-on, with the outcomes in the following table. The staging changes were made
-in scratch copies of ``gdm_staging`` outside the repository.
+Two bench steps of the overflow run and one of the staging run were run on
+inputs that they must fail on, with the outcomes in the following table. The
+staging changes were made in scratch copies of ``gdm_staging`` outside the
+repository.
 
 ========================  ======================================  ==============================================
 Step                      Bad input                               Outcome
@@ -498,6 +499,14 @@ runs of retired entries   the same staging, with or without the   no error of it
                           WRM folds of the step                   ``STAGE_OCCUPANCY`` within 40
 runs of retired entries   staging that drops one entry a cycle,   occupancy assertion of ``gdm_staging`` fails
                           only in a free port cycle               in the step
+due drops across the      issue that misses entry 9 of a due      BENCH FAIL, the clean entry after the drops is
+staging wrap, runs of 23  range across the wrap                   never committed, 40 read errors
+due drops across the      issue that finds no lower entry at      BENCH FAIL, as above
+staging wrap, runs of 23  entry 5 when it follows the wrap
+due drops across the      issue of entry 1 in place of a clean    no error, the dropped entry's commit into a
+staging wrap, runs of 23  entry 5 after the wrap                  closed bank is not seen on its resident row
+due drops across the      due range across the wrap that ends     no error, the run of drops is not due in front
+staging wrap, runs of 29  before entry 28 from due index 29 to 31 of the issue pointer when the reads stop
 ========================  ======================================  ==============================================
 
 The step of retired runs was given WRMs in slots 8, 10 and 12 of every 16
@@ -509,6 +518,14 @@ cycle claimed by a hit can still take a drop, so it keeps up with every
 legal stream that starts from an empty staging. That weakness stays, and
 only the step of claims after a burst, whose backlog is built beforehand,
 catches such a staging.
+
+The step of due drops across the staging wrap parks the issue pointer on a
+clean entry with read hits, so that a run of poisoned entries that ends past
+the wrap comes due in front of it. The runs of 29 drops did not fail on the
+bad due range that ends before entry 28. Their 31 writes take nearly the
+whole largest window, and the first entry's window can close before the
+first read hit claims the port, so the run does not come due at once. That
+bad input and the issue of entry 1 in place of entry 5 stay unchecked.
 
 6. Unchecked
 ============
