@@ -59,5 +59,6 @@ bfb9e58    ``gdm_rr_port``: a commit takes its macro ahead of a load or
 =========  ================================================================
 
 The outlines, the ports of both levels and the top's RTL are unchanged.
-The partition synthesizes to 26,211 cells. Both levels were laid out again
-and signed off on this RTL (``closure.rst``).
+The partition synthesizes to 26,216 cells, 26,211 of them logic as the
+sign-off command counts them. Both levels were laid out again on this RTL,
+and the partition was signed off on it (``closure.rst``).
