@@ -1046,9 +1046,15 @@ miss stands in ``signoff/pending`` with its figure. CI runs the command's
 lock, design, bench, mutant and coverage checks and its early check of each
 level's constraints on every landing.
 
-The mutant check catches every mutant that it draws in the partition. At the
-top, two survivors remain within the bars, because no port or register can
-show them. They are given in the following table.
+In the partition's final run the mutant check catches 28 of 30 mutants in
+the full draw and 18 of 20 in the control draw, within its bars. All four
+survivors lie in the staging issue logic that passes due drops in one cycle
+(section 3.4). A later step of the staging run, drops across the wrap of the
+staging, catches two of them (97 and 98 of that run). The other two (14 and
+15) change the issue order only after at least 29 due drops ahead of a
+waiting clean entry, or commit a dropped entry into a closed bank, and no
+test reaches or shows them yet. At the top, two survivors change nothing
+that a port or register can show. They are given in the following table.
 
 =======  =======  =============================================================
 Mutant   Draw     Change
