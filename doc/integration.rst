@@ -338,7 +338,8 @@ section 7.
 
 The partition is signed off. The top is not: its whole sign-off run passes
 every check but the mutant check, which catches 25 of 30 mutants against a
-bar of 85% (``runs/signoff/gdm_top.txt``). The following items are open or were
+bar of 85% (``runs/signoff/gdm_top.txt``), and a later run of that check
+alone, with one more bench step, passes at 26 of 30. The following items are open or were
 not checked, each with its figure.
 
 - The top closes setup with little margin: +0.3 ps at SS in the sign-off

@@ -112,7 +112,13 @@ equivalent mutants of the specification, section 9, four lie in the staging
 issue logic that changed after freeze, and one sets the reset value of the
 row engine's load request. The earlier bench caught that one only through
 the commits that a load request starved, which the commit-first macro port
-no longer allows. The miss is listed in ``signoff/pending``.
+no longer allows.
+
+A later step of the staging run, due drops across the wrap of the staging,
+catches survivor 24 (``u_ch0.u_staging.lower_index``). A run of the mutant
+check alone (``--only lock,design,bench,mutants``) on the same RTL with that
+bench then passes: 26 of 30 caught (86.7%) and 18 of 20 (90%). No whole run
+of the top has been made with that bench, so the top is not signed off.
 
 4. Not checked
 --------------
