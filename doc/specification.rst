@@ -1090,12 +1090,12 @@ burst a cycle.
 The partition's whole run on its final layout gives SIGNOFF PASS with 28
 checks passed, 52.6 mW on the workload and a drop of 0.62%
 (``runs/signoff/gdm_channel.txt``). The top's whole run on its final layout
-passes 28 checks and fails the mutant check, with 25 of 30 mutants caught
-against the bar of 85% and 18 of 20 in the control draw
-(``runs/signoff/gdm_top.txt``). Its survivors are the two of the table
-above (numbered 29 and 92 in that run), one in the reset value of the row
-engine's load request, and four in the staging issue logic of section 3.4,
-which changed after freeze.
+gives SIGNOFF PASS with 29 checks passed, 26 of 30 mutants caught against
+the bar of 85% and 18 of 20 in the control draw (``runs/signoff/gdm_top.txt``).
+Its survivors are the two of the table above (numbered 29 and 92 in that
+run), one in the reset value of the row engine's load request (12), and
+three in the staging issue logic of section 3.4 (20, 25 and 95), which
+changed after freeze.
 
 The project's own checks cover what the command does not measure. They are
 given in the following table with their results on the final layouts of

@@ -95,8 +95,8 @@ extraction.
 3. Whole run of the top
 -----------------------
 
-The whole sign-off run of the top on its final layout, after the
-partition's passing run, ends as follows (``signoff/gdm_top.txt``).
+The first whole sign-off run of the top on its final layout, after the
+partition's passing run, ended as follows.
 
 ::
 
@@ -118,7 +118,25 @@ A later step of the staging run, due drops across the wrap of the staging,
 catches survivor 24 (``u_ch0.u_staging.lower_index``). A run of the mutant
 check alone (``--only lock,design,bench,mutants``) on the same RTL with that
 bench then passes: 26 of 30 caught (86.7%) and 18 of 20 (90%). No whole run
-of the top has been made with that bench, so the top is not signed off.
+of the top had been made with that bench at that point.
+
+The whole run was then made again at commit 6afbc53, with that bench, on
+the same layouts and after the partition's passing run. It ends as follows
+(``runs/signoff/gdm_top.txt``).
+
+::
+
+    PASS  slack        42 of 42 items passed, 320 s
+    PASS  ir           2 of 2 items passed, 2356 s
+    PASS  mutants      2 of 2 items passed, 2376 s
+    PASS  levels       1 of 1 items passed, 0 s
+    SIGNOFF PASS gdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal those of the first whole run (setup +0.3 ps, hold
++5.0 ps, 373.9 mW), and the mutant check catches 26 of 30 and 18 of 20.
+The survivors are 12 (the reset value of the row engine's load request),
+20, 25 and 95 in the staging issue logic, and the two equivalent mutants
+29 and 92 of the specification, section 9.
 
 4. Not checked
 --------------
