@@ -483,7 +483,7 @@ cycle is enough.
 5.3 Bench steps seen to fail
 ----------------------------
 
-Two bench steps of the overflow run and one of the staging run were run on
+Two bench steps of the overflow run and four of the staging run were run on
 inputs that they must fail on, with the outcomes in the following table. The
 staging changes were made in scratch copies of ``gdm_staging`` outside the
 repository.
@@ -507,6 +507,16 @@ due drops across the      issue of entry 1 in place of a clean    no error, the 
 staging wrap, runs of 23  entry 5 after the wrap                  closed bank is not seen on its resident row
 due drops across the      due range across the wrap that ends     no error, the run of drops is not due in front
 staging wrap, runs of 29  before entry 28 from due index 29 to 31 of the issue pointer when the reads stop
+due drops around all of   the same due range                      BENCH FAIL, the last entry of the pass is never
+staging                                                           committed, 40 read errors
+due drops around all of   issue that finds no lower entry at      BENCH FAIL, as above
+staging                   entry 31
+due drops around all of   free pointer of channel 3 that steps    BENCH FAIL, ``OVERFLOW`` of channel 3 at 28
+staging                   from 92 to 0 in a double free           where 0 is expected
+due drops around all of   issue of entry 41 in place of a clean   no error, the extra commit is a retired WRM to
+staging                   entry 45 below the issue index          entry 45's address, overwritten by its commit
+fold sources retired as   issue that ignores a retire of entry    BENCH FAIL, the completion of the extra commit
+they are passed           29 in the same cycle                    retires the last WRM, 36 read errors
 ========================  ======================================  ==============================================
 
 The step of retired runs was given WRMs in slots 8, 10 and 12 of every 16
@@ -524,8 +534,14 @@ clean entry with read hits, so that a run of poisoned entries that ends past
 the wrap comes due in front of it. The runs of 29 drops did not fail on the
 bad due range that ends before entry 28. Their 31 writes take nearly the
 whole largest window, and the first entry's window can close before the
-first read hit claims the port, so the run does not come due at once. That
-bad input and the issue of entry 1 in place of entry 5 stay unchecked.
+first read hit claims the port, so the run does not come due at once. The
+step of due drops around all of staging starts its read hits 28 cycles after
+the clean entry, since a window closes 35 cycles after the command, and
+fails on that bad due range. The issue of entry 1 in place of entry 5 and of
+entry 41 in place of entry 45 stay unchecked. A poisoned write is never
+written to the macro, so a commit of a drop repeats the word of the last
+clean write to its place, and a commit of a retired WRM is overwritten by
+the commit of the WRM that retired it.
 
 6. Unchecked
 ============

@@ -1050,11 +1050,31 @@ In the partition's final run the mutant check catches 28 of 30 mutants in
 the full draw and 18 of 20 in the control draw, within its bars. All four
 survivors lie in the staging issue logic that passes due drops in one cycle
 (section 3.4). A later step of the staging run, drops across the wrap of the
-staging, catches two of them (97 and 98 of that run). The other two (14 and
-15) change the issue order only after at least 29 due drops ahead of a
-waiting clean entry, or commit a dropped entry into a closed bank, and no
-test reaches or shows them yet. At the top, two survivors change nothing
-that a port or register can show. They are given in the following table.
+staging, catches two of them (97 and 98 of that run). Mutant 14 leaves entry
+28 out of a due range that wraps from an issue index above 28 to a due index
+of 29 to 31. The step of due drops around all of staging reaches that range
+on every channel, and the last entry of the pass is then never committed,
+which its reads show.
+
+Mutant 15 issues entry 41 in place of entry 45 where entry 45 is the oldest
+due clean entry below the issue index. The issue index is then 46 or 47, so
+this follows only the commit of entry 46 with the other 47 places due and
+entry 45 the only clean one among them. The step of due drops around all of
+staging reaches this state on every channel, and the mutant shows nothing
+there. Entry 46 is held from its window close on by read hits, so a command
+in each of those cycles claims the port, and every entry allocated in them,
+entry 41 among them, is a WRM that a later WRM to the same address retires,
+up to entry 45. The extra commit writes a word of entry 45's address, which
+entry 45's commit overwrites next, and reads hit entry 45 in between. The
+mutant can show only where entry 46 is held by four older commits that wait
+for a macro read in every cycle, so that entry 41 can be a write that error
+injection poisons. A poisoned write leaves the macro word of the last clean
+write to its place, whose commit is then repeated, and that is seen only
+where the address has newer data in its row. No step holds a commit in that
+way, so mutant 15 stays a survivor.
+
+At the top, two survivors change nothing that a port or register can show.
+They are given in the following table.
 
 =======  =======  =============================================================
 Mutant   Draw     Change
@@ -1095,7 +1115,16 @@ against the bar of 85% and 18 of 20 in the control draw
 (``runs/signoff/gdm_top.txt``). Its survivors are the two of the table
 above (numbered 29 and 92 in that run), one in the reset value of the row
 engine's load request, and four in the staging issue logic of section 3.4,
-which changed after freeze.
+which changed after freeze. The step of drops across the wrap catches one of
+these four. The other three (20, 25 and 95 of the later run of the mutant
+check alone) fail the staging run when applied to a scratch copy of the RTL.
+The step of due drops around all of staging catches a free pointer of
+channel 3 that steps from 92 to 0 in a double free, with ``OVERFLOW`` at 28
+where none is expected, and a lower search of channel 0 that never takes
+entry 31. The step of fold sources retired as they are passed catches an
+issue in channel 2 that ignores a retire of entry 29 in the same cycle. The
+commit of that retired entry completes after its place is allocated again,
+which retires the new entry, and its read returns the older word.
 
 The project's own checks cover what the command does not measure. They are
 given in the following table with their results on the final layouts of
