@@ -120,7 +120,51 @@ check alone (``--only lock,design,bench,mutants``) on the same RTL with that
 bench then passes: 26 of 30 caught (86.7%) and 18 of 20 (90%). No whole run
 of the top has been made with that bench, so the top is not signed off.
 
-4. Not checked
+4. Staging survivors
+--------------------
+
+The survivors in the new issue logic need a due range that covers nearly
+all of staging, or a retire in the very cycle that the issue pointer passes
+its source. The runs of 29 drops of the wrap step do not hold their clean
+entry, whose window closes 35 cycles after its command, before their first
+read hit at 31 cycles. Two steps were added at the end of the staging run,
+each swept over all 48 entries. Due drops around all of staging holds a
+clean entry with read hits from the 28th cycle on, while drops and a chain
+of WRMs that retire one another fill the other 47 places. Fold sources
+retired as they are passed place a WR's retire in the cycle after a held
+entry's commit, and WRMs and reads to the source's bank group then keep
+that group's macro busy while staging fills up to the source's place.
+
+Each mutant was applied by hand to a scratch copy of ``gdm_staging`` (the
+top's mutants in their own channel only) and failed the staging run as the
+following table gives. Mutant 15 of the partition is reached on every
+channel and shows nothing (Ohio-GDM Specification, section 9).
+
+=============  ================================  ==========================================
+Mutant         Step                              Outcome
+=============  ================================  ==========================================
+partition 14   due drops around all of staging   BENCH FAIL, 40 read errors
+partition 15   due drops around all of staging   BENCH PASS
+top 20         due drops around all of staging   BENCH FAIL, ``OVERFLOW`` of ch3 at 28
+top 25         fold sources retired as passed    BENCH FAIL, 9 read errors on ch2
+top 95         due drops around all of staging   BENCH FAIL, 40 read errors
+=============  ================================  ==========================================
+
+The partition's mutant check alone on that bench
+(``--only lock,design,bench,mutants``) then gives the following.
+
+::
+
+    PASS  bench        15 of 15 items passed, 708 s
+    PASS  mutants      2 of 2 items passed, 1542 s
+            note: survivor 15 (all): rtl/gdm_staging.sv:515: bit 2 of a constant inverted in 'if (clean_due[i] && 6'(i) < issue_index) begin', in the logic of u_staging.lower_index
+
+It catches 29 of 30 mutants (96.7%, one more set aside by the command's
+rule) and 20 of 20 in the control draw. The staging run grows from 73,830
+to 96,690 cycles and the whole bench from 395,374 to 418,234, 17.1 s of
+simulation in all. The top's mutant check has not been run on this bench.
+
+5. Not checked
 --------------
 
 The trunk of section 6.1 of the specification was not built again on the
