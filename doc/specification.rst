@@ -1092,10 +1092,15 @@ checks passed, 52.6 mW on the workload and a drop of 0.62%
 (``runs/signoff/gdm_channel.txt``). The top's whole run on its final layout
 gives SIGNOFF PASS with 29 checks passed, 26 of 30 mutants caught against
 the bar of 85% and 18 of 20 in the control draw (``runs/signoff/gdm_top.txt``).
-Its survivors are the two of the table above (numbered 29 and 92 in that
-run), one in the reset value of the row engine's load request (12), and
-three in the staging issue logic of section 3.4 (20, 25 and 95), which
-changed after freeze.
+Its survivors are the two of the table above (numbered 29 and 92 in that run),
+one in the reset value of the row engine's load request (12), and three in the
+staging issue logic of section 3.4 (20, 25 and 95), which changed after
+freeze. A later step of the host reset run catches mutant 12 alone. It opens
+banks of channels 1 to 3 during the reset, so a swap starts within a few
+cycles of the engine's release, while reads and commits fill every cycle of
+bank group 0 of channel 0. A request to channel 0 left set by reset is then
+still waiting when the swap starts on another channel. Only a grant of the
+swap's own channel clears it, so the first swap never finishes.
 
 The project's own checks cover what the command does not measure. They are
 given in the following table with their results on the final layouts of
