@@ -1124,6 +1124,12 @@ entry 31. The step of fold sources retired as they are passed catches an
 issue in channel 2 that ignores a retire of entry 29 in the same cycle. The
 commit of that retired entry completes after its place is allocated again,
 which retires the new entry, and its read returns the older word.
+A later step of the host reset run catches mutant 12. It opens
+banks of channels 1 to 3 during the reset, so a swap starts within a few
+cycles of the engine's release, while reads and commits fill every cycle of
+bank group 0 of channel 0. A request to channel 0 left set by reset is then
+still waiting when the swap starts on another channel. Only a grant of the
+swap's own channel clears it, so the first swap never finishes.
 
 The project's own checks cover what the command does not measure. They are
 given in the following table with their results on the final layouts of
