@@ -892,6 +892,11 @@ and write enables are high in 11% of the workload's cycles. The
 resident-row macro's single clock pin draws 3.03 mW in the same way, with
 its chip enable high in 6% of the cycles.
 
+Clock gates in front of the macros would recover most of this power. A
+trial measured 31.2 mW a partition with its staging macros gated, but its
+top was not brought to sign-off (``runs/macro_clock_gates.rst``), so the
+design keeps its macros on the free-running clock.
+
 7.2 IR drop
 -----------
 
@@ -1130,6 +1135,13 @@ cycles of the engine's release, while reads and commits fill every cycle of
 bank group 0 of channel 0. A request to channel 0 left set by reset is then
 still waiting when the swap starts on another channel. Only a grant of the
 swap's own channel clears it, so the first swap never finishes.
+
+Release 1.0 (commit abff3e6) was run with the command's release bars at
+both levels on the same layouts, with the bench that holds the steps above.
+The partition gives SIGNOFF PASS with 29 checks, its mutant check catching
+29 of 30 and 20 of 20 with survivor 15 left, and the top gives SIGNOFF PASS
+with 30 checks, catching 29 of 30 and 19 of 20, its survivors being the two
+mutants of the table above (``runs/release.rst``).
 
 The project's own checks cover what the command does not measure. They are
 given in the following table with their results on the final layouts of

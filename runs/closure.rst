@@ -180,7 +180,11 @@ The partition's mutant check alone on that bench
 It catches 29 of 30 mutants (96.7%, one more set aside by the command's
 rule) and 20 of 20 in the control draw. The staging run grows from 73,830
 to 96,690 cycles and the whole bench from 395,374 to 418,234, 17.1 s of
-simulation in all. The top's mutant check has not been run on this bench.
+simulation in all. A step of the host reset run catches the row engine's
+survivor 12 (Ohio-GDM Specification, section 9). With both, the release
+runs of commit abff3e6 catch 29 of 30 and 20 of 20 in the partition and 29
+of 30 and 19 of 20 at the top, whose survivors are then only the two
+equivalent mutants (``release.rst``).
 
 5. Not checked
 --------------

@@ -26,11 +26,12 @@ gdm_top, derived grid         routed  --         --        --          12,496 GR
 gdm_channel, commit-first     routed  +23.1 SO   0         +3.3 SO     860 GR     0       5,393
 gdm_top, LVT tree             routed  +4.5 SO    0         +6.3 SO     --         0       --
 gdm_top, SLVT tree, ECO       routed  +0.3 SO    0         +5.0 SO     8,868 GR   0       10,399
+gdm_top, macro gates (trial)  routed  +25.3 SO   0         +3.8 SO     --         --      --
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
-``gdm_top_ir.rst`` and ``closure.rst``; the sign-off excerpts are in
+``gdm_top_ir.rst``, ``closure.rst``, ``release.rst`` and ``macro_clock_gates.rst``; the sign-off excerpts are in
 ``signoff/``. The derived grid's run is the top's drop run
 (``gdm_top_ir.rst``), which was not timed by the sign-off command.
