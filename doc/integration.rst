@@ -336,10 +336,8 @@ section 7.
 9. Open items and what was not checked
 ======================================
 
-The partition is signed off. The top is not: its whole sign-off run passes
-every check but the mutant check, which catches 25 of 30 mutants against a
-bar of 85% (``runs/signoff/gdm_top.txt``), and a later run of that check
-alone, with one more bench step, passes at 26 of 30. The following items are open or were
+Both levels are signed off in release 1.0, whose release runs end SIGNOFF
+PASS at both levels (``runs/release.rst``). The following items are open or were
 not checked, each with its figure.
 
 - The top closes setup with little margin: +0.3 ps at SS in the sign-off
@@ -348,8 +346,9 @@ not checked, each with its figure.
 - The staging macros and the resident-row macros draw their clock-pin
   energy in every cycle, about 27 mW in each partition and 46 mW in the
   resident-row array, although they are accessed in about one cycle in ten.
-  Gating their clocks by their enables would recover most of it. This needs
-  an RTL change and was not made.
+  Gating their clocks by their enables would recover most of it. A trial
+  measured 31.2 mW a partition against 52.6 mW, but its top was not closed
+  (``runs/macro_clock_gates.rst``), so release 1.0 has no macro gates.
 - The macros' timing and power rest on typical-only views, and their GDS
   cells are empty, to be replaced by the real macros.
 - Current density in the grid is not judged by the drop check, and the
