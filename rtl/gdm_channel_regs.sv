@@ -80,8 +80,12 @@ module gdm_channel_regs (
   logic         beat_active_next;
   logic         load_clk;
   logic [255:0] load_word_q;
+  logic [3:0][3:0] load_select;
   logic [1:0]   group_q;
   logic [3:0]   unload_take;
+  logic [1:0]   capture_clk;
+  logic [1:0][255:0] unload_capture;
+  logic [1:0]   capture_take;
   logic [3:0]   unload_left;
   logic         unload_clk;
   logic [255:0] unload_word;
@@ -159,8 +163,20 @@ module gdm_channel_regs (
     load_word_q <= {load_beat, load_word_q[255:64]};
   end
 
+  // rr_ld_sel leaves the partition a cycle ahead of the macro write and is
+  // registered beside the macro, once for each quarter of the word, so that
+  // no select register drives more than 64 multiplexers. The long path into
+  // the macro's write data then starts in the macro band.
+  always_ff @(posedge clk) begin
+    for (int g = 0; g < 4; g++) begin
+      load_select[g] <= {4{rr_ld_sel[g]}};
+    end
+  end
+
   for (genvar g = 0; g < 4; g++) begin : g_group
-    assign macro_wdata[g] = rr_ld_sel[g] ? load_word_q : rr_wdata;
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      assign macro_wdata[g][64 * q +: 64] = load_select[g][q] ? load_word_q[64 * q +: 64] : rr_wdata[64 * q +: 64];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -179,29 +195,45 @@ module gdm_channel_regs (
   always_ff @(posedge clk) begin
     if (!beat_active_next) begin
       unload_take <= 4'd0;
+      capture_take <= 2'd0;
       unload_left <= 4'd0;
     end else begin
       unload_take <= (ld_grant && !ld_write) ? 4'd1 << group_q : 4'd0;
-      unload_left <= (unload_take != 4'd0) ? 4'b1111 : unload_left >> 1;
+      capture_take <= {unload_take[3] | unload_take[2], unload_take[1] | unload_take[0]};
+      unload_left <= (capture_take != 2'd0) ? 4'b1111 : unload_left >> 1;
     end
   end
 
-  // The word is taken in the cycle after the grant and leaves lowest beat
-  // first, one beat a cycle. Zeros shift in behind it, so the beat is zero
-  // at rest and the engine takes the OR of the four channels.
+  // The read data is captured beside its macro pair (groups 0 and 1, groups
+  // 2 and 3) in the cycle after the read, and the unload word takes it a
+  // cycle later, so neither path crosses the die after a macro access.
+  for (genvar p = 0; p < 2; p++) begin : g_pair
+    gdm_clock_gate u_capture_gate (
+      .clk         (clk),
+      .enable      (unload_take[2 * p] | unload_take[2 * p + 1]),
+      .test_enable (test_enable),
+      .gated_clk   (capture_clk[p])
+    );
+
+    always_ff @(posedge capture_clk[p]) begin
+      unload_capture[p] <= unload_take[2 * p] ? macro_rdata[2 * p] : macro_rdata[2 * p + 1];
+    end
+  end
+
+  // The word leaves lowest beat first, one beat a cycle. Zeros shift in
+  // behind it, so the beat is zero at rest and the engine takes the OR of
+  // the four channels.
   gdm_clock_gate u_unload_gate (
     .clk         (clk),
-    .enable      ((unload_take != 4'd0) || unload_left[0] || !beat_reset_n),
+    .enable      ((capture_take != 2'd0) || unload_left[0] || !beat_reset_n),
     .test_enable (test_enable),
     .gated_clk   (unload_clk)
   );
 
   always_ff @(posedge unload_clk) begin
     unload_word <= {64'd0, unload_left[0] ? unload_word[255:64] : 192'd0}
-                 | (unload_take[0] ? macro_rdata[0] : 256'd0)
-                 | (unload_take[1] ? macro_rdata[1] : 256'd0)
-                 | (unload_take[2] ? macro_rdata[2] : 256'd0)
-                 | (unload_take[3] ? macro_rdata[3] : 256'd0);
+                 | (capture_take[0] ? unload_capture[0] : 256'd0)
+                 | (capture_take[1] ? unload_capture[1] : 256'd0);
   end
 
   assign unload_beat = unload_word[63:0];

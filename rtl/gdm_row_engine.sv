@@ -82,7 +82,7 @@ module gdm_row_engine (
   logic         last_word;
 
   // unload capture
-  logic [5:1]   unload_stage;
+  logic [6:1]   unload_stage;
   logic         capture_clk;
   logic         even_clk;
   logic [63:0]  capture_beat;
@@ -153,7 +153,7 @@ module gdm_row_engine (
         end
         // UNLOAD_END follows the last data beat, and only a complete
         // UNLOAD gets one, so the emulator never writes a cut row.
-        if (push_data && unload_stage[5] && word_index[6]) begin
+        if (push_data && unload_stage[6] && word_index[6]) begin
           end_pending <= 1'b1;
         end
         if (push && end_pending) begin
@@ -222,21 +222,21 @@ module gdm_row_engine (
   // unload capture and transmit framing
   // ---------------------------------------------------------------------------
 
-  // The channel sends its word in four beats from the cycle after the grant
-  // is seen here, and the other channels' beats are zero then. Bit i of
+  // The channel sends its word in four beats from the second cycle after the
+  // grant is seen here, and the other channels' beats are zero then. Bit i of
   // unload_stage marks cycle i after that grant. Each odd beat is pushed
   // with the even beat before it as one 128-bit half.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       unload_stage <= '0;
     end else begin
-      unload_stage <= {unload_stage[4:1], grant & unload};
+      unload_stage <= {unload_stage[5:1], grant & unload};
     end
   end
 
   gdm_clock_gate u_capture_gate (
     .clk         (clk),
-    .enable      ((|unload_stage[4:1]) || !rst_n),
+    .enable      ((|unload_stage[5:2]) || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (capture_clk)
   );
@@ -251,7 +251,7 @@ module gdm_row_engine (
 
   gdm_clock_gate u_even_gate (
     .clk         (clk),
-    .enable      (unload_stage[2] || unload_stage[4] || !rst_n),
+    .enable      (unload_stage[3] || unload_stage[5] || !rst_n),
     .test_enable (test_enable),
     .gated_clk   (even_clk)
   );
@@ -264,7 +264,7 @@ module gdm_row_engine (
     end
   end
 
-  assign data_ready = unload_stage[3] | unload_stage[5];
+  assign data_ready = unload_stage[4] | unload_stage[6];
 
   assign header = {unload ? UNLOAD : LOAD_REQ, channel, bank, row, 102'd0};
   assign end_header = {UNLOAD_END, channel, bank, row, 102'd0};

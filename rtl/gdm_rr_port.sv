@@ -324,6 +324,9 @@ module gdm_rr_port (
 
   logic [3:0] access_read;
 
+  // The load select leaves a cycle ahead of the macro write, so that the top
+  // can register it beside each macro pair. ld_write is the value that
+  // load_write takes at the same edge.
   always_ff @(posedge ck_core) begin
     if (!rst_core_n) begin
       rr_ce       <= '0;
@@ -334,7 +337,7 @@ module gdm_rr_port (
     end else begin
       rr_ce       <= read_slot | load_slot | write_slot;
       rr_we       <= write_slot | (load_write ? load_slot : 4'd0);
-      rr_ld_sel   <= load_write ? load_slot : 4'd0;
+      rr_ld_sel   <= ld_write ? load_next : 4'd0;
       ld_grant    <= load_slot != 4'd0;
       access_read <= read_slot;
     end

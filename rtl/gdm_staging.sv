@@ -724,26 +724,28 @@ module gdm_staging #(
 
   for (genvar m = 0; m < 4; m++) begin : g_data
     gdm_stage_ram u_stage (
-      .clk   (ck_core),
-      .wen   (write_enable),
-      .waddr (write_address),
-      .wdata (merge_data[64 * m +: 64]),
-      .wmask ({64{1'b1}}),
-      .ren   (read_enable),
-      .raddr (read_address),
-      .rdata (data_word[m])
+      .clk         (ck_core),
+      .test_enable (scan_en),
+      .wen         (write_enable),
+      .waddr       (write_address),
+      .wdata       (merge_data[64 * m +: 64]),
+      .wmask       ({64{1'b1}}),
+      .ren         (read_enable),
+      .raddr       (read_address),
+      .rdata       (data_word[m])
     );
   end
 
   gdm_stage_ram u_stage_m (
-    .clk   (ck_core),
-    .wen   (write_enable),
-    .waddr (write_address),
-    .wdata ({54'd0, write_location}),
-    .wmask ({54'd0, {10{1'b1}}}),
-    .ren   (read_enable),
-    .raddr (read_address),
-    .rdata (status_word)
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .wen         (write_enable),
+    .waddr       (write_address),
+    .wdata       ({54'd0, write_location}),
+    .wmask       ({54'd0, {10{1'b1}}}),
+    .ren         (read_enable),
+    .raddr       (read_address),
+    .rdata       (status_word)
   );
 
   // --------------------------------------------------------------------------

@@ -724,147 +724,163 @@ module gdm_top (
   end
 
   gdm_rr_ram u_rr_c0_g0 (
-    .clk   (ck_core),
-    .ce    (rr_ce[0][0]),
-    .we    (rr_we[0][0]),
-    .addr  (rr_addr[0][7:0]),
-    .wdata (macro_wdata[0]),
-    .rdata (macro_rdata[0])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[0][0]),
+    .we          (rr_we[0][0]),
+    .addr        (rr_addr[0][7:0]),
+    .wdata       (macro_wdata[0]),
+    .rdata       (macro_rdata[0])
   );
 
   gdm_rr_ram u_rr_c0_g1 (
-    .clk   (ck_core),
-    .ce    (rr_ce[0][1]),
-    .we    (rr_we[0][1]),
-    .addr  (rr_addr[0][15:8]),
-    .wdata (macro_wdata[1]),
-    .rdata (macro_rdata[1])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[0][1]),
+    .we          (rr_we[0][1]),
+    .addr        (rr_addr[0][15:8]),
+    .wdata       (macro_wdata[1]),
+    .rdata       (macro_rdata[1])
   );
 
   gdm_rr_ram u_rr_c0_g2 (
-    .clk   (ck_core),
-    .ce    (rr_ce[0][2]),
-    .we    (rr_we[0][2]),
-    .addr  (rr_addr[0][23:16]),
-    .wdata (macro_wdata[2]),
-    .rdata (macro_rdata[2])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[0][2]),
+    .we          (rr_we[0][2]),
+    .addr        (rr_addr[0][23:16]),
+    .wdata       (macro_wdata[2]),
+    .rdata       (macro_rdata[2])
   );
 
   gdm_rr_ram u_rr_c0_g3 (
-    .clk   (ck_core),
-    .ce    (rr_ce[0][3]),
-    .we    (rr_we[0][3]),
-    .addr  (rr_addr[0][31:24]),
-    .wdata (macro_wdata[3]),
-    .rdata (macro_rdata[3])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[0][3]),
+    .we          (rr_we[0][3]),
+    .addr        (rr_addr[0][31:24]),
+    .wdata       (macro_wdata[3]),
+    .rdata       (macro_rdata[3])
   );
 
   gdm_rr_ram u_rr_c1_g0 (
-    .clk   (ck_core),
-    .ce    (rr_ce[1][0]),
-    .we    (rr_we[1][0]),
-    .addr  (rr_addr[1][7:0]),
-    .wdata (macro_wdata[4]),
-    .rdata (macro_rdata[4])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[1][0]),
+    .we          (rr_we[1][0]),
+    .addr        (rr_addr[1][7:0]),
+    .wdata       (macro_wdata[4]),
+    .rdata       (macro_rdata[4])
   );
 
   gdm_rr_ram u_rr_c1_g1 (
-    .clk   (ck_core),
-    .ce    (rr_ce[1][1]),
-    .we    (rr_we[1][1]),
-    .addr  (rr_addr[1][15:8]),
-    .wdata (macro_wdata[5]),
-    .rdata (macro_rdata[5])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[1][1]),
+    .we          (rr_we[1][1]),
+    .addr        (rr_addr[1][15:8]),
+    .wdata       (macro_wdata[5]),
+    .rdata       (macro_rdata[5])
   );
 
   gdm_rr_ram u_rr_c1_g2 (
-    .clk   (ck_core),
-    .ce    (rr_ce[1][2]),
-    .we    (rr_we[1][2]),
-    .addr  (rr_addr[1][23:16]),
-    .wdata (macro_wdata[6]),
-    .rdata (macro_rdata[6])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[1][2]),
+    .we          (rr_we[1][2]),
+    .addr        (rr_addr[1][23:16]),
+    .wdata       (macro_wdata[6]),
+    .rdata       (macro_rdata[6])
   );
 
   gdm_rr_ram u_rr_c1_g3 (
-    .clk   (ck_core),
-    .ce    (rr_ce[1][3]),
-    .we    (rr_we[1][3]),
-    .addr  (rr_addr[1][31:24]),
-    .wdata (macro_wdata[7]),
-    .rdata (macro_rdata[7])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[1][3]),
+    .we          (rr_we[1][3]),
+    .addr        (rr_addr[1][31:24]),
+    .wdata       (macro_wdata[7]),
+    .rdata       (macro_rdata[7])
   );
 
   gdm_rr_ram u_rr_c2_g0 (
-    .clk   (ck_core),
-    .ce    (rr_ce[2][0]),
-    .we    (rr_we[2][0]),
-    .addr  (rr_addr[2][7:0]),
-    .wdata (macro_wdata[8]),
-    .rdata (macro_rdata[8])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[2][0]),
+    .we          (rr_we[2][0]),
+    .addr        (rr_addr[2][7:0]),
+    .wdata       (macro_wdata[8]),
+    .rdata       (macro_rdata[8])
   );
 
   gdm_rr_ram u_rr_c2_g1 (
-    .clk   (ck_core),
-    .ce    (rr_ce[2][1]),
-    .we    (rr_we[2][1]),
-    .addr  (rr_addr[2][15:8]),
-    .wdata (macro_wdata[9]),
-    .rdata (macro_rdata[9])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[2][1]),
+    .we          (rr_we[2][1]),
+    .addr        (rr_addr[2][15:8]),
+    .wdata       (macro_wdata[9]),
+    .rdata       (macro_rdata[9])
   );
 
   gdm_rr_ram u_rr_c2_g2 (
-    .clk   (ck_core),
-    .ce    (rr_ce[2][2]),
-    .we    (rr_we[2][2]),
-    .addr  (rr_addr[2][23:16]),
-    .wdata (macro_wdata[10]),
-    .rdata (macro_rdata[10])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[2][2]),
+    .we          (rr_we[2][2]),
+    .addr        (rr_addr[2][23:16]),
+    .wdata       (macro_wdata[10]),
+    .rdata       (macro_rdata[10])
   );
 
   gdm_rr_ram u_rr_c2_g3 (
-    .clk   (ck_core),
-    .ce    (rr_ce[2][3]),
-    .we    (rr_we[2][3]),
-    .addr  (rr_addr[2][31:24]),
-    .wdata (macro_wdata[11]),
-    .rdata (macro_rdata[11])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[2][3]),
+    .we          (rr_we[2][3]),
+    .addr        (rr_addr[2][31:24]),
+    .wdata       (macro_wdata[11]),
+    .rdata       (macro_rdata[11])
   );
 
   gdm_rr_ram u_rr_c3_g0 (
-    .clk   (ck_core),
-    .ce    (rr_ce[3][0]),
-    .we    (rr_we[3][0]),
-    .addr  (rr_addr[3][7:0]),
-    .wdata (macro_wdata[12]),
-    .rdata (macro_rdata[12])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[3][0]),
+    .we          (rr_we[3][0]),
+    .addr        (rr_addr[3][7:0]),
+    .wdata       (macro_wdata[12]),
+    .rdata       (macro_rdata[12])
   );
 
   gdm_rr_ram u_rr_c3_g1 (
-    .clk   (ck_core),
-    .ce    (rr_ce[3][1]),
-    .we    (rr_we[3][1]),
-    .addr  (rr_addr[3][15:8]),
-    .wdata (macro_wdata[13]),
-    .rdata (macro_rdata[13])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[3][1]),
+    .we          (rr_we[3][1]),
+    .addr        (rr_addr[3][15:8]),
+    .wdata       (macro_wdata[13]),
+    .rdata       (macro_rdata[13])
   );
 
   gdm_rr_ram u_rr_c3_g2 (
-    .clk   (ck_core),
-    .ce    (rr_ce[3][2]),
-    .we    (rr_we[3][2]),
-    .addr  (rr_addr[3][23:16]),
-    .wdata (macro_wdata[14]),
-    .rdata (macro_rdata[14])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[3][2]),
+    .we          (rr_we[3][2]),
+    .addr        (rr_addr[3][23:16]),
+    .wdata       (macro_wdata[14]),
+    .rdata       (macro_rdata[14])
   );
 
   gdm_rr_ram u_rr_c3_g3 (
-    .clk   (ck_core),
-    .ce    (rr_ce[3][3]),
-    .we    (rr_we[3][3]),
-    .addr  (rr_addr[3][31:24]),
-    .wdata (macro_wdata[15]),
-    .rdata (macro_rdata[15])
+    .clk         (ck_core),
+    .test_enable (scan_en),
+    .ce          (rr_ce[3][3]),
+    .we          (rr_we[3][3]),
+    .addr        (rr_addr[3][31:24]),
+    .wdata       (macro_wdata[15]),
+    .rdata       (macro_rdata[15])
   );
 
   // ===========================================================================

@@ -1,0 +1,23 @@
+// ============================================================================
+// ICGx8DC_ASAP7_75t_SL.sv : behavioural clock gate for simulation
+// ============================================================================
+
+module ICGx8DC_ASAP7_75t_SL (
+  input  logic CLK,
+  input  logic ENA,
+  input  logic SE,
+  output logic GCLK
+);
+
+  logic enable_latched;
+
+  // transparent while the clock is low
+  always_latch begin
+    if (!CLK) begin
+      enable_latched = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latched;
+
+endmodule
