@@ -383,12 +383,15 @@ Port             Dir    Width  Function
 ``rr_ce``        out    4      chip enable of macro g
 ``rr_we``        out    4      write enable of macro g
 ``rr_ld_sel``    out    4      macro g takes its write data from the load word
+                               in the next cycle
 ``rr_wdata``     out    256    write data shared by the four macros
 ``rr_rdata``     in     1024   read data of macro g in bits [256g+255:256g]
 ===============  =====  =====  ===================================================
 
 A macro samples its inputs at the rising edge that ends the cycle in which
 they are driven, and its read data is on ``rr_rdata`` in the next cycle.
+``rr_ld_sel`` is the exception: it is driven one cycle ahead of the write
+that it selects for, and the top registers it beside the macro.
 
 6.2 Load and unload access
 --------------------------
@@ -407,8 +410,9 @@ Port           Dir    Width  Function
 
 The request is held until ``ld_grant``. In the cycle of the grant the
 partition drives ``rr_ce`` and ``rr_addr`` of the bank's macro with
-``rr_we`` and ``rr_ld_sel`` equal to ``ld_write``, and the top drives the
-load word to that macro. Unload data is on ``rr_rdata`` in the next cycle.
+``rr_we`` equal to ``ld_write``, ``rr_ld_sel`` of that macro equals
+``ld_write`` in the cycle before, and the top drives the load word to that
+macro. Unload data is on ``rr_rdata`` in the next cycle.
 The top registers ``ld_grant`` before it acts on it, so it changes the
 request two cycles after the grant, and the partition ignores ``ld_req`` in
 the cycle after a grant. On each macro, reads are served first, then

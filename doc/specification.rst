@@ -406,9 +406,15 @@ wrapper ``gdm_rr_ram``, named ``u_rr_c<c>_g<g>`` for channel c and bank
 group g. Each holds 8 KB, four rows of 2 KB, and the array holds one row for
 each of the 64 banks.
 
+Each macro is clocked through its own clock gate (section 6.4), enabled by
+its chip enable, so it sees a clock edge only in a cycle with an access.
+
 Each channel has a register block in the top beside its macros. It holds the
 channel's load word and unload word, and load data reaches a macro through a
-256-bit multiplexer there, selected by ``rr_ld_sel``. Words cross between
+256-bit multiplexer beside the macro. The partition sends ``rr_ld_sel`` one
+cycle ahead of the macro write, and the block registers it beside the macro
+in four copies, one for each 64-bit quarter of the multiplexer, so the long
+path into the macro's write data starts in the macro band. Words cross between
 this block and the engine in the south strip over 64-bit buses, as four beats
 in consecutive ``ck_core`` cycles, lowest beat first. Every bus runs from a
 register at one end to a register at the other. The following table gives
@@ -426,9 +432,15 @@ The load bus is shared, because the engine sends one word at a time to one
 channel. A shared bus needs a quarter of the wires and launch registers of
 four. Each load beat shifts into the block's word. The engine raises
 ``ld_req`` at the third beat at the earliest, so the word is complete at
-least one cycle before the macro write at the grant. An unload word is taken
-from the macro's read bus in the cycle after the grant and leaves in the next
-four cycles. The engine takes the OR of the four unload buses.
+least one cycle before the macro write at the grant. An unload read is
+captured beside its macro pair (bank groups 0 and 1, bank groups 2 and 3) in
+the cycle after the grant. The unload word takes it one cycle later and sends
+it in the next four cycles, so its first beat reaches the engine two cycles
+after the engine sees the grant. In release 1.0 the word was taken straight
+from the macro's read bus, one cycle earlier, and that path crossed the die
+after the macro access. Unloads have no fixed latency, so the added cycle
+moves only the start of each word's two pushes into the transmit FIFO. The
+engine takes the OR of the four unload buses.
 
 A reset of ``ck_core`` or ``ck_host`` clears the beat registers and their
 control at both ends, and the block's copy of the link reset follows the
@@ -845,6 +857,44 @@ budgets of every clock count from the mean clock arrival of its domain and
 are given in the Ohio-GDM Integration Notes, section 2. In ``shift`` every
 clock runs at 10 ns from its own port, and ``scan_en`` has a buffer tree of
 its own.
+
+6.4 Macro clock gates
+---------------------
+
+A macro's clock pin draws power on every edge, accessed or not (section 7.1),
+so every macro is clocked through a clock gate of its own behind the wrapper
+``gdm_clock_gate``. The gate is enabled by the registered enables that drive
+the macro's own enables in the same cycle, so it passes exactly the edges at
+which the macro captures an access, and ``scan_en`` is its test enable. The
+following table gives the gates.
+
+=====================  =======  =========================  =====================================
+Macro                  Gates    Enable                     Clock pins driven
+=====================  =======  =========================  =====================================
+staging, a partition   5        ``wen`` or ``ren``         ``wclk`` and ``rclk`` on one net
+resident-row, the top  16       ``ce``                     ``clk``
+=====================  =======  =========================  =====================================
+
+Each gate is an ``ICGx8DC_ASAP7_75t_SL`` placed at its macro's clock pins,
+and the flow holds it and its output net from repair. The wrapper's default
+``ICGx1_ASAP7_75t_R`` took 171 ps at SS into the pin in a trial, which would
+have clocked the macros about 150 ps late. The tree builder does not see the
+gates. Each is fed after the tree is built from the input of the leaf buffer
+nearest to it, in place of that buffer, so that its macro is clocked about
+with the flip-flops of that leaf. The RR group of the skew schedule is the
+resident-row gates' output, and the clock tree step moves the gate's feed to
+meet the row (section 6.2).
+
+One gate drives both clock pins of a staging macro, so ``rclk`` and ``wclk``
+stay on one net. A read and a write of one word on the same edge therefore
+still return the old word (section 3.3).
+
+The test enables of each group of gates (the five of a partition, the four
+of a channel at the top) hang on a branch of their own from the ``scan_en``
+port, of buffers 60 um apart that repair does not touch. On the shared
+enable tree a hold buffer once served two gates and other loads, and its
+slew failed at both. In both modes the constraints hold ``scan_en``
+constant, so no path through these branches is timed.
 
 7. Power
 ========

@@ -61,6 +61,7 @@ gdm_channel_SDC         = constraints/gdm_channel.func.sdc constraints/gdm_chann
                           constraints/gdm_channel.ports.sdc
 gdm_channel_CLOCKS      = ck_core
 gdm_channel_CLOCK_GATE ?=
+gdm_channel_DETAIL_ROUTE_SCRIPT = flow/detail_route.tcl
 gdm_channel_FLOW_DONT_USE = $(FLOW_DONT_USE_CELLS)
 
 gdm_top_VIEWS       = $(GDM_BUILD)/gdm_channel/views
@@ -72,7 +73,7 @@ gdm_top_SDC_FUNC    = constraints/gdm_top.func.sdc
 gdm_top_SDC         = constraints/gdm_top.func.sdc constraints/gdm_top.shift.sdc \
                       constraints/gdm_top.ports.sdc
 gdm_top_CLOCKS      = ck_core ck_host ck_apb
-gdm_top_DETAIL_ROUTE_SCRIPT = flow/gdm_top/detail_route.tcl
+gdm_top_DETAIL_ROUTE_SCRIPT = flow/detail_route.tcl
 gdm_top_FINAL_SCRIPT        = flow/gdm_top/final_report.tcl
 gdm_top_CLOCK_GATE ?=
 # The top's long wires take buffers by the thousand; in SLVT they would carry
@@ -145,6 +146,7 @@ $(1)_orfs = $$(MAKE) --no-print-directory -j 1 -f $$(FLOW_HOME)/Makefile \
   NUM_CORES=$$(FLOW_THREADS) $$(ORFS_TOOL_ARGS) GDM_BUILD=$$(GDM_BUILD) \
   DONT_USE_CELLS="$$($(1)_FLOW_DONT_USE)" \
   SYNTH_NETLIST_FILES=$$($(1)_NETLIST) GDM_SDC=$$($(1)_SDC_FUNC) GDM_SKEW_SCHEDULE=$$(GDM_SKEW_SCHEDULE) \
+  GDM_OPENROAD=$$(OPENROAD) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # $(1) stage file, $(2) folder for its views
@@ -242,7 +244,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 # detailed route
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
-  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(wildcard flow/$(1)/eco.tcl),\
+  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl),\
   $$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route

@@ -1,6 +1,9 @@
 # ============================================================================
-# post_cts.tcl : skew schedule and port budgets, then repair
+# post_cts.tcl : macro gates, skew schedule and port budgets, then repair
 # ============================================================================
+
+source flow/macro_gates.tcl
+macro_gates_on_tree
 
 source flow/skew_schedule.tcl
 

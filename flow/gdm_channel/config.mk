@@ -58,7 +58,7 @@ export PRE_CTS_TCL       = flow/pre_cts.tcl
 # the LVT tree missed by 11 ps at SS once extracted.
 export CTS_BUF_LIST      = BUFx12_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx4_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL      = flow/post_cts.tcl
+export POST_CTS_TCL      = flow/gdm_channel/post_cts.tcl
 # Hold is repaired 10 ps past its limit, for what flat timing across the
 # levels loses against a block timed alone.
 export HOLD_SLACK_MARGIN = 10
@@ -69,6 +69,14 @@ export TNS_END_PERCENT   = 100
 # ---------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
 export SKIP_REPORT_METRICS  = 1
+# Misses left on the extracted routes are repaired by the ECO step of the
+# detailed routing. Hold gets the margin of the tree step, for what flat
+# timing across the levels loses.
+export DETAILED_ROUTE_END_ITERATION = 64
+export ECO_SETUP_MARGIN   = 5
+export ECO_HOLD_MARGIN    = 10
+# The cells' slew limit in their Liberty, in ps
+export ECO_MAX_TRANSITION = 320
 
 # ---------------------------------------------------------------------------
 # Finishing

@@ -63,7 +63,14 @@ set free [gate_sinks $port_net]
 if {![dict exists $free gates] || ![dict exists $free pins]} {
   error "clock: no clock gates or no ungated sinks on ck_core"
 }
-set gates [dict get $free gates]
+# Macro gates follow the skew schedule's RR row instead.
+set macro_gate_names [lmap gate [macro_gates] {$gate getName}]
+set gates {}
+foreach gate [dict get $free gates] {
+  if {[$gate getName] ni $macro_gate_names} {
+    lappend gates $gate
+  }
+}
 set ::gate_feed_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 # Estimated delay of a feeding buffer and its wire
 set ::gate_feed_delay 40.0

@@ -1,81 +1,51 @@
 # ============================================================================
-# post_cts.tcl : macro clock pins onto the register tree, then repair
+# post_cts.tcl : macro gates, clock gates and scan controls, then repair
 # ============================================================================
 
 # SLVT buffers served the tree alone (pre_cts.tcl).
 set_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
 
-# On the trunk the tree builder builds each gated net apart, so the clock
-# gates are moved to their branch depth there.
-if {[[ord::get_db_block] findInst ck_core_trunk_0] ne "NULL"} {
-  source flow/gdm_top/gate_balance.tcl
-}
+source flow/macro_gates.tcl
+macro_gates_on_tree
 
-# Each macro is clocked beside the ck_core leaf whose buffer stands nearest
-# to its clock pin. Leaves that feed a partition are early by the
-# partition's own tree and are passed by.
+# The tree builder hangs each register clock gate at a leaf, so its
+# flip-flops came one gate and one gated tree after the others. The gates
+# are moved up to their branch depth.
+source flow/gdm_top/gate_balance.tcl
+
+# Each channel's four macro gates get a test enable branch of their own,
+# east or west along the south strip from the scan_en port and up the pin
+# channel of the channel's western macro pair.
 set block [ord::get_db_block]
-set leaves {}
-foreach net [$block getNets] {
-  if {![string match clknet_leaf_*_ck_core* [$net getName]]} {
-    continue
+set enable_port [$block findBTerm scan_en]
+set port_box [$enable_port getBBox]
+set enable_x [ord::dbu_to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set strip_y 30.0
+set channel_gates {}
+foreach gate [macro_gates] {
+  if {![regexp {u_rr_c(\d)_g(\d)} [$gate getName] -> channel group]} {
+    error "clock: macro gate [$gate getName] belongs to no resident-row macro"
   }
-  set driver ""
-  set flops 0
-  set blocks 0
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$master isBlock]} {
-      incr blocks
-    } elseif {[string match SDFH* [$master getName]]} {
-      incr flops
+  dict lappend channel_gates $channel $gate
+}
+dict for {channel gates} $channel_gates {
+  set west_x ""
+  set low_y ""
+  foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set x [ord::dbu_to_microns $x]
+    set y [ord::dbu_to_microns $y]
+    if {$west_x eq "" || $x < $west_x} {
+      set west_x $x
+    }
+    if {$low_y eq "" || $y < $low_y} {
+      set low_y $y
     }
   }
-  if {$driver ne "" && $flops > 0 && $blocks == 0} {
-    lassign [$driver getAvgXY] found x y
-    lappend leaves [list $net $x $y]
-  }
+  set path [list $enable_x $strip_y $west_x $strip_y $west_x $low_y]
+  macro_gates_test_branch $gates $path scan_en_gates_c$channel
 }
-if {![llength $leaves]} {
-  error "clock: no leaf nets of ck_core"
-}
-
-# The macro gets a buffer of the leaf's own size beside its clock pin, fed
-# from the leaf buffer's input, so it arrives with that leaf's flip-flops.
-set index 0
-foreach iterm $::macro_clock_pins {
-  lassign [$iterm getAvgXY] found pin_x pin_y
-  set best ""
-  set best_distance 0
-  foreach leaf $leaves {
-    lassign $leaf net x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  foreach leaf_iterm [$best getITerms] {
-    if {[$leaf_iterm isOutputSignal]} {
-      set leaf_buffer [$leaf_iterm getInst]
-    }
-  }
-  set name clkbuf_macro_$index
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  set net [odb::dbNet_create $block ${name}_ck_core]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  $iterm connect $net
-  $buffer setLocation $pin_x $pin_y
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 911 "clock: [[$iterm getInst] getName] on $name, fed beside [$leaf_buffer getName]\
-    [format %.1f [ord::dbu_to_microns $best_distance]] um away"
-  incr index
-}
-detailed_placement
+utl::info FLW 932 "scan_en: [dict size $channel_gates] branches to the macro gates"
 
 # Ports wired straight to a partition pin next to them have a few um of wire
 # at this level, and the partition meets their hold on its own side, so
@@ -105,34 +75,6 @@ foreach bterm [$block getBTerms] {
 # the nearest macro pin channel and along the gap under the partition. The
 # repeaters are held from later repair, which takes out buffers on nets
 # that the constraints hold constant.
-proc repeat_along {path spacing master driver_net prefix} {
-  set block [ord::get_db_block]
-  set points {}
-  foreach {x0 y0} [lrange $path 0 end-2] {x1 y1} [lrange $path 2 end] {
-    set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
-    set steps [expr {int($length / $spacing)}]
-    for {set step 1} {$step <= $steps} {incr step} {
-      set fraction [expr {double($step) * $spacing / $length}]
-      lappend points [expr {$x0 + ($x1 - $x0) * $fraction}] [expr {$y0 + ($y1 - $y0) * $fraction}]
-    }
-  }
-  lappend points {*}[lrange $path end-1 end]
-  set net $driver_net
-  set index 0
-  foreach {x y} $points {
-    set name ${prefix}_$index
-    set inst [odb::dbInst_create $block $master $name]
-    [$inst findITerm A] connect $net
-    set net [odb::dbNet_create $block ${name}_out]
-    [$inst findITerm Y] connect $net
-    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
-    $inst setPlacementStatus PLACED
-    $inst setDoNotTouch 1
-    incr index
-  }
-  return $net
-}
-
 set mode_port [$block findBTerm scan_mode]
 set mode_net [$mode_port getNet]
 set repeater [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]

@@ -1,8 +1,8 @@
 # ============================================================================
-# detail_route.tcl : top's detailed routing and its ECO
+# detail_route.tcl : detailed routing and its ECO
 # ============================================================================
 
-# The stock step stops on a design with open nets. The top keeps its
+# The stock step stops on a design with open nets. The level keeps its
 # database in that case, so that the later stages, the GDS and sign-off can
 # run and show what is left.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -14,7 +14,7 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt \
   -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
   -drc_report_iter_step 5 -verbose 1
 
-source flow/gdm_top/eco.tcl
+source flow/eco.tcl
 
 check_antennas -report_file $::env(REPORTS_DIR)/drt_antennas.log
 if {![design_is_routed]} {

@@ -1,17 +1,26 @@
 # ============================================================================
-# eco.tcl : timing and slew repair on the top's extracted routes
+# eco.tcl : timing and slew repair on the extracted routes
 # ============================================================================
 
-# Timing is repaired on the global routes, where the top's long wires read
-# shorter than they route: the extracted layout missed hold by up to 25 ps
-# on macro write data and row-table scan inputs, and setup by 10 ps on an
-# unload word. Those ends are repaired here on the extraction of each
-# corner with the committed constraints, and only the nets that the repair
-# touched are routed again.
+# Timing is repaired on the global routes, where long wires read shorter
+# than they route: the top's extracted layout missed hold by up to 25 ps on
+# macro write data and row-table scan inputs, and setup by 10 ps on an
+# unload word, and the partition's missed hold by 1 ps on a PHY input. Those
+# ends are repaired here on the extraction of each corner with the committed
+# constraints, and only the nets that the repair touched are routed again.
+#
+# The repair reads the parasitics that sign-off reads: the routed layout is
+# written as DEF and extracted from it by OpenROAD with the kit's rules, as
+# for the final layout (flow/extract.tcl). The layout tool's own extraction
+# of the same routes read a resident-row macro's output net at 4.37 fF
+# against 3.87 fF.
 set spef $::env(RESULTS_DIR)/5_2_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+set def $::env(RESULTS_DIR)/5_2_eco.def
+write_def $def
+set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
+  $::env(GDM_OPENROAD) -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl \
+  > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
 foreach corner {slow fast} {
   read_spef -corner $corner $spef
 }
@@ -84,21 +93,49 @@ proc dont_use_cell {name} {
 
 # A driver that has no stronger size, such as a partition pin or the
 # largest buffer, gets a buffer halfway along the wire to the load instead.
+# A miss at the driver's own pin is the load of the whole net, so the half
+# of the loads farthest from the driver move to a buffer at their middle.
+# Clock nets and held nets are never split.
 proc split_to_load {pin driver} {
   set block [ord::get_db_block]
   set load [sta::sta_to_db_pin $pin]
   set source [sta::sta_to_db_pin $driver]
-  lassign [$load getAvgXY] found load_x load_y
+  set net [$source getNet]
+  if {[$net getSigType] eq "CLOCK" || [$net isDoNotTouch]} {
+    error "[$net getName] is a clock or held net"
+  }
   lassign [$source getAvgXY] found source_x source_y
+  if {$load eq $source} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lassign [$iterm getAvgXY] found x y
+        lappend loads [list $iterm [expr {abs($x - $source_x) + abs($y - $source_y)}] $x $y]
+      }
+    }
+    if {[llength $loads] < 2} {
+      error "[$net getName] has one load"
+    }
+    set loads [lrange [lsort -integer -decreasing -index 1 $loads] 0 [expr {[llength $loads] / 2 - 1}]]
+  } else {
+    lassign [$load getAvgXY] found load_x load_y
+    set loads [list [list $load 0 [expr {($load_x + $source_x) / 2}] [expr {($load_y + $source_y) / 2}]]]
+  }
   set name eco_split_[incr ::eco_splits]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_R] $name]
-  set net [$load getNet]
-  $load disconnect
   [$buffer findITerm A] connect $net
   set out [odb::dbNet_create $block ${name}_out]
   [$buffer findITerm Y] connect $out
-  $load connect $out
-  $buffer setLocation [expr {($load_x + $source_x) / 2}] [expr {($load_y + $source_y) / 2}]
+  set sum_x 0
+  set sum_y 0
+  foreach entry $loads {
+    lassign $entry iterm distance x y
+    $iterm disconnect
+    $iterm connect $out
+    incr sum_x $x
+    incr sum_y $y
+  }
+  $buffer setLocation [expr {$sum_x / [llength $loads]}] [expr {$sum_y / [llength $loads]}]
   $buffer setPlacementStatus PLACED
 }
 
@@ -118,7 +155,7 @@ for {set round 0} {$round < 3} {incr round} {
     foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
       set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
       set bigger ""
-      if {![[$inst getMaster] isBlock]} {
+      if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
         set bigger [next_drive [[$inst getMaster] getName]]
       }
       if {$bigger ne ""} {
@@ -168,3 +205,42 @@ utl::info FLW 912 "eco: [dict size $touched] nets of new, moved or resized cells
 
 global_route -end_incremental
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+
+# Every macro clock pin must still be reached from the ck_core port through
+# its gate and the tree's buffers.
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$net ne "NULL" && $depth < 40} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [$bterm getName]
+    }
+    set driver ""
+    foreach net_iterm [$net getITerms] {
+      if {[$net_iterm isOutputSignal]} {
+        set driver [$net_iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set input [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]
+    set input_iterm [$driver findITerm $input]
+    if {$input_iterm eq "NULL"} {
+      return ""
+    }
+    set net [$input_iterm getNet]
+  }
+  return ""
+}
+
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "gdm_channel"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [clock_source $iterm] ne "ck_core"} {
+      error "eco: [$inst getName] [[$iterm getMTerm] getName] is not reached from ck_core"
+    }
+  }
+}
