@@ -97,7 +97,7 @@ at the top keeps more than 160 ps.
 The stages' SDC copies carry no timing derates, so the repair on the global
 routes read setup about 40 ps better than sign-off. It now reads the
 committed constraints again, and detailed routing ends with an ECO step on
-the extraction of each corner (``flow/eco.tcl``, then ``flow/gdm_top/eco.tcl``): setup and hold
+the extraction of each corner (``flow/gdm_top/eco.tcl``): setup and hold
 repair 5 ps past each limit, the next drive strength for the drivers of
 slew misses (the held buffers of the scan enable tree too), a buffer halfway
 along the wire where the driver has no stronger size, and new routes only
