@@ -40,7 +40,10 @@ endef
 # Layout
 # ---------------------------------------------------------------------------
 # The stock flow runs on laypnr in place of openroad.
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+# laypnr's hold repair keeps slack in hand at ends that already meet the
+# margin, which put 656 buffers into a routed partition for one end that
+# missed by 1.2 ps; the ECO asks it to pad only the ends that miss.
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) "ECO_HOLD_ARGS=-hold_missed_only"
 
 # $(1) script, $(2) log, $(3) settings for the script; runs it in the
 # project's root.
