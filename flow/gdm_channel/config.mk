@@ -70,11 +70,12 @@ export TNS_END_PERCENT   = 100
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
 export SKIP_REPORT_METRICS  = 1
 # Misses left on the extracted routes are repaired by the ECO step of the
-# detailed routing. Hold gets the margin of the tree step, for what flat
-# timing across the levels loses.
+# detailed routing. The tree step's hold margin of 10 ps, repeated here,
+# took 715 more hold buffers for 49 ends and the buffers to 8.00% of cell
+# area, so the ECO keeps 4 ps.
 export DETAILED_ROUTE_END_ITERATION = 64
 export ECO_SETUP_MARGIN   = 5
-export ECO_HOLD_MARGIN    = 10
+export ECO_HOLD_MARGIN    = 4
 # The cells' slew limit in their Liberty, in ps
 export ECO_MAX_TRANSITION = 320
 
