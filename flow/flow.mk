@@ -145,6 +145,7 @@ $(1)_orfs = $$(MAKE) --no-print-directory -j 1 -f $$(FLOW_HOME)/Makefile \
   NUM_CORES=$$(FLOW_THREADS) $$(ORFS_TOOL_ARGS) GDM_BUILD=$$(GDM_BUILD) \
   DONT_USE_CELLS="$$($(1)_FLOW_DONT_USE)" \
   SYNTH_NETLIST_FILES=$$($(1)_NETLIST) GDM_SDC=$$($(1)_SDC_FUNC) GDM_SKEW_SCHEDULE=$$(GDM_SKEW_SCHEDULE) \
+  GDM_CLOCK_INSERTION_PS=$$(CLOCK_INSERTION_$(1)) \
   -o $$($(1)_RESULTS)/1_2_yosys.v -o $$($(1)_RESULTS)/1_2_yosys.sdc
 
 # $(1) stage file, $(2) folder for its views
