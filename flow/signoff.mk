@@ -109,19 +109,54 @@ skew-slack:
 .PHONY: own-checks-bad clock-tree-bad flat-timing-bad
 own-checks-bad: clock-tree-bad flat-timing-bad
 
+CLOCK_BAD_DIR = $(CHECKS_DIR)/bad
+
+# The partition's clock check on an altered schedule, at SS.
+# $(1) schedule, $(2) report, $(3) offset tolerance
+clock_tree_bad = $(call flat_inputs,gdm_channel) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
+  FLAT_SDC=constraints/gdm_channel.func.sdc CLOCK_SCHEDULE=$(1) CLOCK_REPORT=$(2) \
+  CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_gdm_channel) CLOCK_SPREAD_LIMIT_PS=$(CLOCK_SPREAD_LIMIT_PS) \
+  CLOCK_OFFSET_TOLERANCE_PS=$(3) \
+  $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) scripts/clock_tree.tcl > $(2:.txt=.log) 2>&1 \
+  && grep -q '^RESULT PASS' $(2)
+
+# $(1) group, $(2) offset, $(3) altered schedule
+bad_offset = awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "$(1)" {$$4 = $(2)} {print}' $(GDM_SKEW_SCHEDULE) > $(3)
+
+# STG at +120 ps is not held by a tree built to the committed schedule.
+# STG at -120 ps, with the offset tolerance opened, leaves only the spread
+# to fail: its sinks, less their offset, sit 120 ps past the others.
+# Rows at +151 and -151 ps are refused by the check and by the clock tree
+# step, which stops before it reads the design.
 clock-tree-bad:
-	@mkdir -p $(CHECKS_DIR)/bad
-	awk -F'\t' 'BEGIN {OFS = "\t"} $$1 == "STG" {$$4 = 120} {print}' $(GDM_SKEW_SCHEDULE) > $(CHECKS_DIR)/bad/skew_schedule.tsv
-	@if $(call flat_inputs,gdm_channel) FLAT_CORNER=slow FLAT_LIBS="$(FLAT_LIBS_slow)" \
-	     FLAT_SDC=constraints/gdm_channel.func.sdc CLOCK_SCHEDULE=$(CHECKS_DIR)/bad/skew_schedule.tsv \
-	     CLOCK_REPORT=$(CHECKS_DIR)/bad/clock_tree.txt CLOCK_INSERTION_LIMIT_PS=$(CLOCK_INSERTION_gdm_channel) \
-	     CLOCK_SPREAD_LIMIT_PS=$(CLOCK_SPREAD_LIMIT_PS) CLOCK_OFFSET_TOLERANCE_PS=$(CLOCK_OFFSET_TOLERANCE_PS) \
-	     $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) scripts/clock_tree.tcl > $(CHECKS_DIR)/bad/clock_tree.log 2>&1 \
-	   && grep -q '^RESULT PASS' $(CHECKS_DIR)/bad/clock_tree.txt; then \
-	  echo "FAIL: the clock tree check passed a schedule row of 120 ps that the tree does not hold"; exit 1; \
+	@mkdir -p $(CLOCK_BAD_DIR)
+	$(call bad_offset,STG,120,$(CLOCK_BAD_DIR)/skew_held.tsv)
+	@if $(call clock_tree_bad,$(CLOCK_BAD_DIR)/skew_held.tsv,$(CLOCK_BAD_DIR)/clock_tree_held.txt,$(CLOCK_OFFSET_TOLERANCE_PS)); then \
+	  echo "FAIL: the clock tree check passed a schedule row of +120 ps that the tree does not hold"; exit 1; \
 	fi
-	grep '^FAIL STG' $(CHECKS_DIR)/bad/clock_tree.txt
-	@echo "PASS: the clock tree check refused the altered schedule"
+	grep '^FAIL STG' $(CLOCK_BAD_DIR)/clock_tree_held.txt
+	$(call bad_offset,STG,-120,$(CLOCK_BAD_DIR)/skew_spread.tsv)
+	@if $(call clock_tree_bad,$(CLOCK_BAD_DIR)/skew_spread.tsv,$(CLOCK_BAD_DIR)/clock_tree_spread.txt,1000); then \
+	  echo "FAIL: the clock tree check passed a group 120 ps past the others"; exit 1; \
+	fi
+	grep '^FAIL spread' $(CLOCK_BAD_DIR)/clock_tree_spread.txt
+	grep -q '^PASS STG' $(CLOCK_BAD_DIR)/clock_tree_spread.txt
+	@for case in STG:151 BANK:-151; do \
+	  group=$${case%%:*}; offset=$${case#*:}; table=$(CLOCK_BAD_DIR)/skew_range_$$group.tsv; \
+	  awk -F'\t' -v group=$$group -v offset=$$offset 'BEGIN {OFS = "\t"} $$1 == group {$$4 = offset} {print}' \
+	    $(GDM_SKEW_SCHEDULE) > $$table; \
+	  if $(call clock_tree_bad,$$table,$(CLOCK_BAD_DIR)/clock_tree_range_$$group.txt,$(CLOCK_OFFSET_TOLERANCE_PS)); then \
+	    echo "FAIL: the clock tree check passed $$group at $$offset ps"; exit 1; \
+	  fi; \
+	  grep "^FAIL $$group offset $$offset ps lies outside" $(CLOCK_BAD_DIR)/clock_tree_range_$$group.txt || exit 1; \
+	  if DESIGN_NAME=gdm_channel GDM_SKEW_SCHEDULE=$$table GDM_CLOCK_INSERTION_PS=$(CLOCK_INSERTION_gdm_channel) \
+	       $(PNR_EXE) -exit -no_init -threads $(FLOW_THREADS) flow/skew_schedule.tcl \
+	       > $(CLOCK_BAD_DIR)/skew_range_$$group.log 2>&1; then \
+	    echo "FAIL: the clock tree step took $$group at $$offset ps"; exit 1; \
+	  fi; \
+	  grep "offset of $$group is not between" $(CLOCK_BAD_DIR)/skew_range_$$group.log || exit 1; \
+	done
+	@echo "PASS: the clock tree check and step refused the altered schedules"
 
 flat-timing-bad:
 	@mkdir -p $(CHECKS_DIR)/bad

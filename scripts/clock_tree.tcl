@@ -53,6 +53,15 @@ if {$::env(FLAT_LEVEL) eq "gdm_top"} {
   set prefixes {u_ch0/ u_ch1/ u_ch2/ u_ch3/}
 }
 
+# An offset is the group's mean arrival less that of the sinks outside the
+# schedule, so a negative one clocks the group earlier.
+set offset_limit 150.0
+set report [open $::env(CLOCK_REPORT) w]
+puts $report "level   $::env(FLAT_LEVEL)"
+puts $report "corner  $::env(FLAT_CORNER)"
+puts $report "sinks   [dict size $sinks]"
+set pass 1
+
 set rows {}
 set schedule [open [need_file $::env(CLOCK_SCHEDULE)]]
 while {[gets $schedule line] >= 0} {
@@ -70,18 +79,16 @@ while {[gets $schedule line] >= 0} {
   if {![string is double -strict $offset]} {
     error "clock tree: offset of $group is not a number: $offset"
   }
+  if {abs($offset) > $offset_limit} {
+    puts $report [format "FAIL %s offset %s ps lies outside -%.0f to +%.0f ps" $group $offset $offset_limit $offset_limit]
+    set pass 0
+  }
   if {$level eq "gdm_top" && $::env(FLAT_LEVEL) ne "gdm_top"} {
     continue
   }
   lappend rows [list $group $level $query $offset]
 }
 close $schedule
-
-set report [open $::env(CLOCK_REPORT) w]
-puts $report "level   $::env(FLAT_LEVEL)"
-puts $report "corner  $::env(FLAT_CORNER)"
-puts $report "sinks   [dict size $sinks]"
-set pass 1
 
 proc mean {values} {
   set sum 0.0
@@ -91,46 +98,76 @@ proc mean {values} {
   return [expr {$sum / max([llength $values], 1)}]
 }
 
-set scheduled {}
+# Sinks in reach of a row: a top row takes the top's own sinks, a partition
+# row those of one copy.
+proc in_reach {name level prefix} {
+  if {$level eq "gdm_top"} {
+    return [expr {![string match u_ch*/* $name]}]
+  }
+  return [string match $prefix* $name]
+}
+
+# Each scheduled sink takes its row's offset. A sink that two rows claim
+# fails, since it cannot be at both.
+set groups {}
+set offsets {}
 foreach row $rows {
   lassign $row group level query offset
-  if {$offset > 150.0 || $offset < 0.0} {
-    puts $report "FAIL $group offset $offset ps lies outside 0 to 150 ps"
+  if {[dict exists $groups $group]} {
+    puts $report "FAIL $group has two rows"
     set pass 0
   }
-  set copies $prefixes
-  if {$level eq "gdm_top"} {
-    set copies {{}}
-  }
+  set copies [expr {$level eq "gdm_top" ? {{}} : $prefixes}]
+  set shared 0
   foreach prefix $copies {
-    set group_arrivals {}
-    set other_arrivals {}
+    set members {}
     dict for {name arrival} $sinks {
-      if {$prefix ne "" && ![string match $prefix* $name]} {
-        continue
-      }
-      if {$level eq "gdm_top" && [string match u_ch*/* $name]} {
-        continue
-      }
-      if {[string match $prefix$query $name]} {
-        lappend group_arrivals $arrival
-        dict set scheduled $name 1
-      } else {
-        lappend other_arrivals $arrival
+      if {[in_reach $name $level $prefix] && [string match $prefix$query $name]} {
+        if {[dict exists $offsets $name]} {
+          incr shared
+        }
+        dict set offsets $name $offset
+        lappend members $name
       }
     }
-    if {[llength $group_arrivals] == 0} {
+    dict set groups $group $prefix $members
+  }
+  if {$shared} {
+    puts $report "FAIL $group shares $shared pins with an earlier row"
+    set pass 0
+  }
+}
+
+foreach row $rows {
+  lassign $row group level query offset
+  dict for {prefix members} [dict get $groups $group] {
+    if {[llength $members] == 0} {
       puts $report "FAIL $group $prefix$query matches no clock pin"
       set pass 0
       continue
     }
-    set measured [expr {[mean $other_arrivals] - [mean $group_arrivals]}]
+    set group_arrivals {}
+    foreach name $members {
+      lappend group_arrivals [dict get $sinks $name]
+    }
+    set other_arrivals {}
+    dict for {name arrival} $sinks {
+      if {[in_reach $name $level $prefix] && ![dict exists $offsets $name]} {
+        lappend other_arrivals $arrival
+      }
+    }
+    if {[llength $other_arrivals] == 0} {
+      puts $report "FAIL $group [string trimright $prefix /] has no sink outside the schedule to measure against"
+      set pass 0
+      continue
+    }
+    set measured [expr {[mean $group_arrivals] - [mean $other_arrivals]}]
     set status PASS
     if {abs($measured - $offset) > $offset_tolerance} {
       set status FAIL
       set pass 0
     }
-    puts $report [format "%s %-5s %-8s pins %5d  offset %6.1f ps  measured %6.1f ps  earliest %6.1f  latest %6.1f" \
+    puts $report [format "%s %-5s %-8s pins %5d  offset %+6.1f ps  measured %+6.1f ps  earliest %6.1f  latest %6.1f" \
       $status $group [string trimright $prefix /] [llength $group_arrivals] $offset $measured \
       [tcl::mathfunc::min {*}$group_arrivals] [tcl::mathfunc::max {*}$group_arrivals]]
   }
@@ -139,6 +176,7 @@ foreach row $rows {
 # ---------------------------------------------------------------------------
 # Insertion and spread
 # ---------------------------------------------------------------------------
+# Insertion takes every sink at its real arrival, a later group's too.
 set all_arrivals [dict values $sinks]
 set latest [tcl::mathfunc::max {*}$all_arrivals]
 set status PASS
@@ -148,31 +186,33 @@ if {$latest > $insertion_limit} {
 }
 puts $report [format "%s insertion  latest %6.1f ps  limit %6.1f ps" $status $latest $insertion_limit]
 
-set free {}
+# The spread takes every sink, a scheduled one at its arrival less its
+# row's offset, so that a group is held to the others and to itself.
 set earliest_pin ""
 set latest_pin ""
+set nominal {}
 dict for {name arrival} $sinks {
-  if {[dict exists $scheduled $name]} {
-    continue
+  if {[dict exists $offsets $name]} {
+    set arrival [expr {$arrival - [dict get $offsets $name]}]
   }
-  lappend free $arrival
-  if {$earliest_pin eq "" || $arrival < [dict get $sinks $earliest_pin]} {
+  dict set nominal $name $arrival
+  if {$earliest_pin eq "" || $arrival < [dict get $nominal $earliest_pin]} {
     set earliest_pin $name
   }
-  if {$latest_pin eq "" || $arrival > [dict get $sinks $latest_pin]} {
+  if {$latest_pin eq "" || $arrival > [dict get $nominal $latest_pin]} {
     set latest_pin $name
   }
 }
-set spread [expr {[tcl::mathfunc::max {*}$free] - [tcl::mathfunc::min {*}$free]}]
+set spread [expr {[dict get $nominal $latest_pin] - [dict get $nominal $earliest_pin]}]
 set status PASS
 if {$spread > $spread_limit} {
   set status FAIL
   set pass 0
 }
-puts $report [format "%s spread     %6.1f ps over %d pins outside the schedule  limit %6.1f ps" \
-  $status $spread [llength $free] $spread_limit]
-puts $report [format "     earliest %6.1f ps at %s" [dict get $sinks $earliest_pin] $earliest_pin]
-puts $report [format "     latest   %6.1f ps at %s" [dict get $sinks $latest_pin] $latest_pin]
+puts $report [format "%s spread     %6.1f ps over %d pins, %d of them less their offset  limit %6.1f ps" \
+  $status $spread [dict size $nominal] [dict size $offsets] $spread_limit]
+puts $report [format "     earliest %6.1f ps at %s" [dict get $nominal $earliest_pin] $earliest_pin]
+puts $report [format "     latest   %6.1f ps at %s" [dict get $nominal $latest_pin] $latest_pin]
 
 if {$pass} {
   puts $report "RESULT PASS"
