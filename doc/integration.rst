@@ -49,7 +49,7 @@ Figure                       SS              FF              Limit
 ``ck_core`` spread           78.1 ps         61.3 ps         100 ps
 insertion inside a           200.3 ps        121.2 ps        230 ps
 partition
-resident-row macros against  -0.9 ps         -1.2 ps         schedule 0,
+resident-row macros against  +0.9 ps         +1.2 ps         schedule 0,
 the mean (group RR)                                          within 25 ps
 ===========================  ==============  ==============  ===========
 

@@ -710,7 +710,7 @@ port to central tap (trunk)           288 um
 central tap to a partition pin        368 um
 port to the pin of ``u_ch0``          656 um        270 ps
 inside a partition                    up to 150 um  230 ps
-spread outside the skew schedule                    100 ps
+spread, scheduled sinks less offset                 100 ps
 insertion delay                                     600 ps
 ====================================  ============  ==========
 
@@ -718,8 +718,9 @@ The 270 ps allow 0.41 ps a micron of top clock wire, buffers included. That
 rests on the low resistance of M6 and M7 and is an estimate until the first
 tree is built. Each partition builds its own tree, and the top balances its
 own sinks to the clock latency of the partition's timing views, 500 ps
-nominal. No sink is clocked later than that, so the spread of 100 ps is the
-only margin on the limit.
+nominal. Only a later group of the skew schedule (section 6.2) is clocked
+later than that, so for every other sink the spread of 100 ps is the only
+margin on the limit.
 
 The partition's routed tree, built with SLVT clock buffers, has an
 insertion delay of 200.3 ps at SS and a spread of 23.7 ps. The top does not
@@ -765,27 +766,32 @@ stock tree, so the stock tree is kept.
 6.2 Skew schedule
 -----------------
 
-A few groups of sinks are clocked earlier on purpose, to move time to the
-paths that need it. Every such offset is a row of
+A few groups of sinks are clocked earlier or later on purpose, to move time
+to the paths that need it. Every such offset is a row of
 ``constraints/skew_schedule.tsv`` with its group, its clock pins found by
-query, the offset, the paths that it serves and the reason. The following
-rules apply.
+query, the offset, the paths that it serves and the reason. The offset is
+the group's mean clock arrival less the mean arrival of the level's sinks
+outside the schedule. The following rules apply.
 
-- Every offset clocks its group earlier than the nominal latency, so no sink
-  is late and the insertion limit holds.
-- No offset exceeds 150 ps, and the spread outside the schedule is at most
-  100 ps.
+- An offset lies between -150 ps and +150 ps.
+- A later offset is allowed only while the insertion delay, with the group's
+  sinks counted at their real arrival, stays within the level's limit
+  (section 6.1).
+- The spread is at most 100 ps over every sink of the level, each scheduled
+  sink counted at its arrival less its row's offset.
 - The read and write clocks of a staging macro share one net and one offset.
   A read and a write of one word on the same edge then return the old word,
   which the forwarding history covers (section 3.3).
 - An offset that moves a wide bus toward hold at FF is kept only if the
   hold-buffer area stays within its limit.
 
-The schedule has the groups in the following table. Every group is at 0 ps
-at this revision, for the reason that the routed slack below shows.
+The schedule has the groups in the following table. A negative offset clocks
+a group earlier and a positive one later. Every group is at 0 ps at this
+revision, for the reason that the routed slack below shows, and each would be
+moved earlier to serve its paths.
 
 =======  =================================  =================================  ==============================
-Group    Sinks clocked earlier              Paths served                       Cost
+Group    Sinks                              Paths served                       Cost
 =======  =================================  =================================  ==============================
 RR       resident-row macros, against the   macro reads and masked-commit      setup of the address and
          partition's boundary registers     reads into the partition, hold at  write-data paths into the
@@ -801,6 +807,7 @@ The routed levels give the slack of each group's paths in the following
 table, setup at SS and hold at FF. Paths out are launched from the group's
 clock pins and paths in are captured at them. An earlier clock adds its offset
 to the setup slack out and the hold slack in, and takes it from the other two.
+A later clock does the reverse.
 
 =======  ==========  ==========  ==========  ==========  ====================
 Group    Setup out   Setup in    Hold out    Hold in     Worst setup of level
@@ -815,17 +822,31 @@ No offset raises the worst setup slack of its level, so every group is at
 top's load multiplexer into the macros' write data, and an earlier RR clock
 would take from them what it gives the reads. The partition's worst paths end
 at the read and write CRC registers, which no group launches or captures. A
-trial partition with STG at 40 ps and BANK at 30 ps lost 2.5 ps of worst setup
+trial partition with STG 40 ps and BANK 30 ps earlier lost 2.5 ps of worst setup
 slack and needed hold buffers of 8.63% of its standard-cell area, over the
 limit of 8%.
 
 An offset is applied by the clock tree step, after the tree is built and
-before timing repair. The leaf buffers that drive the group climb the tree
-one buffer level at a time until the mean offset over SS and FF meets the
-row, and a leaf that also drives other sinks gets a copy for the group's
-sinks. The group is thus taken earlier and no other sink gets later, so an
-offset costs no insertion delay. The clock tree check measures each group
-against its row at SS and at FF, within 25 ps.
+before timing repair, until the mean offset over SS and FF is within 4 ps of
+the row. The group's drivers are the leaf buffers of its sinks. A clock gate
+(``ICG`` cell) that feeds only the group's sinks is the driver in place of
+the buffers below it. A leaf buffer that also drives other sinks gets a copy
+for the group's sinks. A clock gate is never copied or removed, so a group
+sink driven straight from a gate that also feeds other sinks stops the step.
+
+- Earlier: the drivers climb the tree one buffer level at a time, never past
+  a clock gate. Climbing loads the upper nets of the tree, so the other sinks
+  get later too, and an earlier offset can also cost insertion delay.
+- Later: a stage of delay buffers is put in front of the drivers, one beside
+  each, in the ``BUFx2`` of whichever threshold voltage the level allows that
+  lands nearest the row. Stages are added one at a time. A stage that would take the latest sink at
+  SS past the level's insertion limit is taken out, and the group is left
+  short of its row with a warning.
+
+The clock tree check measures each group against its row at SS and at FF,
+within 25 ps. Its insertion counts every sink at its real arrival, and its
+spread every sink at its arrival less its row's offset, so a group's own
+spread is bounded too.
 
 An offset trades setup on one side of a register for hold on the other. The
 schedule follows the treatment of constructive skew in EE382 Processor Design,
@@ -1152,8 +1173,8 @@ Check                       Limit                                           ``gd
 ==========================  ==============================================  ==================  ===================
 flat timing                 no negative setup or hold slack at SS and FF,   +22.4 ps setup,     +18.8 ps setup,
                             ``func`` and ``shift``                          +3.1 ps hold        +6.0 ps hold
-insertion delay and spread  600 ps from the port, 100 ps outside the        200.3 ps at SS,     527.9 ps at SS,
-                            schedule, offsets at most 150 ps                23.7 ps spread      78.1 ps spread
+insertion delay and spread  600 ps from the port, 100 ps of spread,         200.3 ps at SS,     527.9 ps at SS,
+                            offsets within 150 ps either way                23.7 ps spread      78.1 ps spread
 hold-buffer area            under 8% of cell area in a partition, 10% at    6.19%               4.71%
                             top
 SLVT share                  at most 28% of cells                            5.44%               4.89%
