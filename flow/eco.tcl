@@ -139,9 +139,11 @@ proc split_to_load {pin driver} {
   $buffer setPlacementStatus PLACED
 }
 
-# Sign-off's extraction read these slews up to 15% above the flow's, so
-# the misses are judged here against 85% of the limit.
-set_max_transition [expr {0.85 * $::env(ECO_MAX_TRANSITION)}] [current_design]
+# The routes are extracted as sign-off extracts them, so the misses are
+# judged against the limit with 3% in hand. Against the layout tool's own
+# extraction, sign-off read slews up to 15% higher, and 85% of the limit
+# was used.
+set_max_transition [expr {0.97 * $::env(ECO_MAX_TRANSITION)}] [current_design]
 
 set ::eco_splits 0
 for {set round 0} {$round < 3} {incr round} {
@@ -203,7 +205,10 @@ foreach net [dict values $touched] {
 }
 utl::info FLW 912 "eco: [dict size $touched] nets of new, moved or resized cells routed again"
 
-global_route -end_incremental
+# Global routing of the stage may have been allowed to leave congestion
+# for the detailed router, and the ECO's routes are judged alike.
+set stage_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+global_route -end_incremental {*}[expr {"-allow_congestion" in $stage_args ? "-allow_congestion" : ""}]
 detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
 
 # Every macro clock pin must still be reached from the ck_core port through

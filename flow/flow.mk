@@ -131,6 +131,12 @@ $(1)_CONFIG  = flow/$(1)/config.mk
 $(1)_RESULTS = $(GDM_BUILD)/$(1)/orfs/results/asap7/$(1)/base
 $(1)_STAGES  = $(GDM_BUILD)/$(1)/synth/stages
 $(1)_NETLIST = $(GDM_BUILD)/$(1)/synth/$(1).v
+# Timing views of a level built here, such as the partition's at the top.
+# Every stage that repairs timing reads them, so each stage's stamp covers
+# them: a new partition view reruns the top from placement, not only its
+# synthesis and floorplan.
+$(1)_BUILT_VIEWS = $$(filter $$(GDM_BUILD)/%,$$($(1)_MACRO_LIBS) $$($(1)_MACRO_LEFS)) \
+  $$(filter $$(GDM_BUILD)/%,$$(subst _slow.lib,_fast.lib,$$($(1)_MACRO_LIBS)))
 
 $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
   flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl $(wildcard flow/$(1)/regions.tcl flow/$(1)/pdn_ends.tcl)
@@ -186,7 +192,7 @@ $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_DIR)/stamps/floorplan
 
 # global placement and scan stitching
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/global_place,$$($(1)_RESULTS)/2_floorplan.odb \
-  $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_PLACE_HOOKS),$$(call section,$$($(1)_CONFIG),Placement)))
+  $$($(1)_RESULTS)/2_floorplan.sdc $$($(1)_PLACE_HOOKS) $$($(1)_BUILT_VIEWS),$$(call section,$$($(1)_CONFIG),Placement)))
 
 $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
 	@echo "== $(1): global placement"
@@ -199,7 +205,7 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_DIR)/stamps/global_place
 
 # repair and legal placement
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/place,$$($(1)_RESULTS)/3_3_place_gp.odb \
-  $$($(1)_RESULTS)/2_floorplan.sdc flow/place_repair.tcl,$$(call section,$$($(1)_CONFIG),Placement)))
+  $$($(1)_RESULTS)/2_floorplan.sdc flow/place_repair.tcl $$($(1)_BUILT_VIEWS),$$(call section,$$($(1)_CONFIG),Placement)))
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_DIR)/stamps/place
 	@echo "== $(1): repair and detailed placement"
@@ -218,7 +224,7 @@ $$($(1)_RESULTS)/5_route.sdc: $$($(1)_RESULTS)/5_route.odb
 
 # clock tree and hold repair
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/cts,$$($(1)_RESULTS)/3_place.odb \
-  $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_HOOKS),$$(call section,$$($(1)_CONFIG),Clock tree and repair)))
+  $$($(1)_RESULTS)/3_place.sdc $$($(1)_CTS_HOOKS) $$($(1)_BUILT_VIEWS),$$(call section,$$($(1)_CONFIG),Clock tree and repair)))
 
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 	@echo "== $(1): clock tree"
@@ -231,7 +237,7 @@ $$($(1)_RESULTS)/4_cts.odb: $$($(1)_DIR)/stamps/cts
 
 # global route with repair
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/global_route,$$($(1)_RESULTS)/4_cts.odb \
-  $$($(1)_RESULTS)/4_cts.sdc $$($(1)_ROUTE_HOOKS),$$(call section,$$($(1)_CONFIG),Routing)))
+  $$($(1)_RESULTS)/4_cts.sdc $$($(1)_ROUTE_HOOKS) $$($(1)_BUILT_VIEWS),$$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 	@echo "== $(1): global route"
@@ -244,7 +250,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 # detailed route
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
-  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl),\
+  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl) $$($(1)_BUILT_VIEWS),\
   $$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
