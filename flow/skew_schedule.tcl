@@ -44,6 +44,16 @@ set skew_rows [skew_rows $skew_table $skew_level $skew_limit]
 # ---------------------------------------------------------------------------
 # Tree access
 # ---------------------------------------------------------------------------
+# The macro gates are held from repair, which must not stop the step.
+proc skew_reconnect {pin net} {
+  set inst [$pin getInst]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $pin disconnect
+  $pin connect $net
+  $inst setDoNotTouch $held
+}
+
 proc skew_is_buffer {inst} {
   return [string match BUF* [[$inst getMaster] getName]]
 }
@@ -209,7 +219,16 @@ foreach row $skew_rows {
   if {![dict size $members]} {
     error "clock: skew group $group ($query) matches no ck_core sink"
   }
-  if {$offset == 0.0} {
+  # A group behind its own clock gates is clocked where the gate taps the
+  # tree, which moves from build to build, so a row at 0 ps is met too.
+  set gated 1
+  dict for {name iterm} $members {
+    set driver [skew_driver [$iterm getNet]]
+    if {$driver eq "" || ![skew_is_gate $driver]} {
+      set gated 0
+    }
+  }
+  if {$offset == 0.0 && !$gated} {
     utl::info FLW 920 "clock: skew group $group, [dict size $members] sinks, at 0 ps"
     continue
   }
@@ -334,8 +353,7 @@ foreach row $skew_rows {
         lassign $candidate driver parent gain
         set pin [skew_input $driver]
         set old_net [$pin getNet]
-        $pin disconnect
-        $pin connect [[$parent findITerm A] getNet]
+        skew_reconnect $pin [[$parent findITerm A] getNet]
         # A tree buffer left without loads goes.
         if {[llength [$old_net getITerms]] == 1} {
           odb::dbInst_destroy $parent
@@ -362,8 +380,7 @@ foreach row $skew_rows {
       $net setSigType CLOCK
       [$buffer findITerm A] connect [$pin getNet]
       [$buffer findITerm Y] connect $net
-      $pin disconnect
-      $pin connect $net
+      skew_reconnect $pin $net
       $buffer setLocation {*}[[$pin getInst] getLocation]
       $buffer setPlacementStatus PLACED
       lappend stage $buffer
@@ -393,8 +410,7 @@ foreach row $skew_rows {
       set below [[$buffer findITerm Y] getNet]
       foreach pin [$below getITerms] {
         if {[$pin getInst] ne $buffer} {
-          $pin disconnect
-          $pin connect $net
+          skew_reconnect $pin $net
         }
       }
       odb::dbInst_destroy $buffer

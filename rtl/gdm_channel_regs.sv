@@ -84,6 +84,7 @@ module gdm_channel_regs (
   logic [1:0]   group_q;
   logic [3:0]   unload_take;
   logic [1:0]   capture_clk;
+  logic [1:0][3:0] capture_group;
   logic [1:0][255:0] unload_capture;
   logic [1:0]   capture_take;
   logic [3:0]   unload_left;
@@ -206,7 +207,16 @@ module gdm_channel_regs (
 
   // The read data is captured beside its macro pair (groups 0 and 1, groups
   // 2 and 3) in the cycle after the read, and the unload word takes it a
-  // cycle later, so neither path crosses the die after a macro access.
+  // cycle later, so neither path crosses the die after a macro access. The
+  // pair's multiplexer is selected by copies of the group's low bit, one
+  // for each 64-bit quarter, taken beside the pair while the transfer's
+  // bank stands.
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 2; p++) begin
+      capture_group[p] <= {4{ld_group[0]}};
+    end
+  end
+
   for (genvar p = 0; p < 2; p++) begin : g_pair
     gdm_clock_gate u_capture_gate (
       .clk         (clk),
@@ -215,8 +225,11 @@ module gdm_channel_regs (
       .gated_clk   (capture_clk[p])
     );
 
-    always_ff @(posedge capture_clk[p]) begin
-      unload_capture[p] <= unload_take[2 * p] ? macro_rdata[2 * p] : macro_rdata[2 * p + 1];
+    for (genvar q = 0; q < 4; q++) begin : g_quarter
+      always_ff @(posedge capture_clk[p]) begin
+        unload_capture[p][64 * q +: 64] <= capture_group[p][q] ? macro_rdata[2 * p + 1][64 * q +: 64]
+                                                             : macro_rdata[2 * p][64 * q +: 64];
+      end
     end
   end
 

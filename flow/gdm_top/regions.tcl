@@ -1,5 +1,5 @@
 # ============================================================================
-# regions.tcl : top flip-flops in the south strip or beside their channel
+# regions.tcl : top flip-flops in the strip, by a channel or a macro pair
 # ============================================================================
 
 # The shared logic of the top (row table, load engine, host link, APB and
@@ -56,9 +56,24 @@ for {set c 0} {$c < 4} {incr c} {
     [expr {[$box xMin] + $box_east}] [$box yMin]]]]
 }
 
-# The load and unload words of u_regs_c<c>, with the copy of the link reset
-# that clears them, join no region. They settle by the macros, where their
-# muxes are, and only their 64-bit beats run down to the strip.
+# The capture of an unload read and its group select copies stand in the
+# pin channel of their macro pair, beside the read pins, which the turned
+# and mirrored macros bring to the upper 37 um of the channel. Left to the
+# flow they spread up to 151 um from the pair. A region keeps other cells
+# out, so the channel's lower half stays free for the write multiplexers,
+# the macro gates and their buffers. The load select copies, the load word
+# and the copy of the link reset join no region: the select copies settle
+# by the multiplexers that they drive, the load word between the pairs.
+set read_pins_height [ord::microns_to_dbu 37.0]
+for {set c 0} {$c < 4} {incr c} {
+  for {set p 0} {$p < 2} {incr p} {
+    set west [box_of u_rr_c${c}_g[expr {2 * $p}].u_ram]
+    set east [box_of u_rr_c${c}_g[expr {2 * $p + 1}].u_ram]
+    set top [expr {max([$west yMax], [$east yMax])}]
+    set pair_group($c,$p) [new_region pair_${c}_$p [list [list \
+      [$west xMax] [expr {$top - $read_pins_height}] [$east xMin] $top]]]
+  }
+}
 
 # ---------------------------------------------------------------------------
 # Members
@@ -69,7 +84,11 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^u_regs_c(\d)\.(rst_core_n|cfg_|status_partition|ld_grant_q)} $name -> c]} {
     $channel_group($c) addInst $inst
-  } elseif {[regexp {^u_regs_c\d\.(load_word_q|unload_|group_q|link_channel_n)} $name]} {
+  } elseif {[regexp {^u_regs_c(\d)\.capture_group\[(\d+)\]} $name -> c index]} {
+    $pair_group($c,[expr {$index / 4}]) addInst $inst
+  } elseif {[regexp {^u_regs_c(\d)\.unload_capture\[(\d+)\]} $name -> c index]} {
+    $pair_group($c,[expr {$index / 256}]) addInst $inst
+  } elseif {[regexp {^u_regs_c\d\.(load_select|load_word_q|link_channel_n)} $name]} {
     continue
   } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
     $strip_group addInst $inst
@@ -77,6 +96,7 @@ foreach inst [$block getInsts] {
   }
 }
 for {set c 0} {$c < 4} {incr c} {
-  utl::info FLW 906 "channel $c: [llength [$channel_group($c) getInsts]] registers by the partition"
+  utl::info FLW 906 "channel $c: [llength [$channel_group($c) getInsts]] registers by the partition,\
+    [llength [$pair_group($c,0) getInsts]] and [llength [$pair_group($c,1) getInsts]] by its macro pairs"
 }
 utl::info FLW 904 "south strip: $strip_members flip-flops"
