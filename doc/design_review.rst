@@ -176,12 +176,12 @@ covers it.
      - medium
      - One central tap, with branches of equal wire length to the four
        partitions.
-     - Not covered. The trunk and branches of equal length are written as
-       a clock hook but not used, because they left the branches behind the
-       clock gates unbalanced (204 ps of skew). The top's tree is built by
-       the tree builder from the port, and the drift between partitions is
-       unmeasured until the insertion-delay and skew script runs on the
-       routed top at SS and FF.
+     - Not covered. The trunk and branches of equal length were built on
+       the grid before the final one and dropped, because the routed tree
+       missed the spread limit (Ohio-GDM Specification, section 6.1). The
+       top's tree is built by the tree builder from the port. On the final
+       layouts the partitions are reached between 283.7 and 317.7 ps at SS
+       and between 192.3 and 222.8 ps at FF.
    * - DR-14
      - The kit's ``fakeregfile_64x64`` model has single-port pins, and both
        macros' kit models OR new data into the word, so every overwrite fails

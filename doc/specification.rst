@@ -609,10 +609,9 @@ north margin                0 to 664            214 to 217.35    PHY port buffer
 upper halo                  0 to 664            136 to 142       repeaters, hold buffers,
                                                                  channel register boxes
 macro band                  0 to 664            52 to 136        sixteen resident-row macros
-lower halo                  0 to 664            46 to 52         repeaters, clock branches
+lower halo                  0 to 664            46 to 52         repeaters
 south strip                 0 to 664            0 to 46          host link, APB, row table,
-                                                                 engine, reset synchronizers,
-                                                                 clock trunk
+                                                                 engine, reset synchronizers
 PLL keep-out                624 to 664          0 to 40          no cells, no signal wires
 ==========================  ==================  ===============  ===========================
 
@@ -694,41 +693,28 @@ Over a partition the top routes on M7 only. M8 and M9 carry no signal.
 ``ck_core`` comes from the bridge PLL, leaves the west side of its keep-out
 and enters the top at the south edge just west of it. Insertion delay is
 counted from that port to every clock pin of both levels and is at most
-600 ps. The trunk runs west along the south strip on M6 and M7, with LVT clock
-buffers, to a central tap. From there an H-shaped set of branches of equal
-wire length reaches the four partitions. Each branch climbs the macro band on
-M7 along its partition's centre line, over the 1.5 um gap where the two macro
-pairs meet, to the clock pin at the middle of the partition's south edge.
-Balancing by wire length rather than by padding cells keeps the four
-partitions together at FF as well as at SS, because cells speed up more than
-wire does. The following table gives the budget.
+600 ps. Each partition builds its own tree, and the top's tree is built by
+the tree builder from the port, balanced against the clock latency of the
+partition's timing views, 500 ps nominal. No sink is clocked later than
+that, so the spread of 100 ps is the only margin on the limit. The following
+table gives the budget.
 
 ====================================  ============  ==========
 Part                                  Wire          Budget
 ====================================  ============  ==========
-port to central tap (trunk)           288 um
-central tap to a partition pin        368 um
-port to the pin of ``u_ch0``          656 um        270 ps
+port to a partition's clock pin                     270 ps
 inside a partition                    up to 150 um  230 ps
 spread outside the skew schedule                    100 ps
 insertion delay                                     600 ps
 ====================================  ============  ==========
 
-The 270 ps allow 0.41 ps a micron of top clock wire, buffers included. That
-rests on the low resistance of M6 and M7 and is an estimate until the first
-tree is built. Each partition builds its own tree, and the top balances its
-own sinks to the clock latency of the partition's timing views, 500 ps
-nominal. No sink is clocked later than that, so the spread of 100 ps is the
-only margin on the limit.
-
-The partition's routed tree, built with SLVT clock buffers, has an
-insertion delay of 200.3 ps at SS and a spread of 23.7 ps. The top does not
-use the trunk and branches described above at this revision, and its tree is
-built by the tree builder from the port, also with SLVT clock buffers, since
-with LVT buffers the insertion came to 607.8 ps at SS on the final grid
-(``runs/closure.rst``). The routed figures of the top are given in the
-following table, measured flat at nominal delay on the final layouts. A
-partition's arrival is read at the input of its first clock buffer.
+Both trees use SLVT clock buffers. The partition's routed tree has an
+insertion delay of 200.3 ps at SS and a spread of 23.7 ps. With LVT buffers
+the top's insertion came to 607.8 ps at SS on the final grid (run record
+"Closure on the commit-first staging", section 2). The routed figures of
+the top are given in the following table, measured flat at nominal delay
+on the final layouts. A partition's arrival is read at the input of its
+first clock buffer.
 
 =====================================  ==========  ==========
 Figure                                 SS          FF
@@ -745,22 +731,21 @@ The arrivals at the partitions exceed the 270 ps of the budget by up to
 48 ps, and the partition's own tree stays within its 230 ps, so the
 insertion limit of 600 ps is met with 72 ps to spare at SS.
 
-The trunk was built and routed on the grid before the final one, and its
-figures come from the layout tool's extraction (``runs/gdm_top_clock.rst``). With its nets
-given to the tree builder, each net behind a clock gate becomes a tree of
-its own and the gates hang at the leaves of the tap's tree, which left the
-gated flip-flops one gate and one gated tree late (204 ps of skew). The
-trunk's hook therefore moves every clock gate up the tap's tree through a
-feed buffer of its own until its flip-flops meet the mean of the ungated
-ones, and trims the rest with small buffers. With SLVT trunk buffers the
-four partitions were reached within 9.6 ps of each other at SS (328.6 to
-338.2 ps) and 8.8 ps at FF (240.9 to 249.7 ps), over the 270 ps budget of the
-table above. The tap's tree, which serves the top's own sinks from the middle
-of the die, spread from 499 to 596 ps at SS once routed, and the gated
-registers of ``u_regs_c3`` reached 612 ps, for 612.3 ps of insertion and
-121.6 ps of spread at SS. Balanced once more on the global routes, the tap's
-tree gave 592.0 ps of insertion and 102.3 ps of spread. Neither beats the
-stock tree, so the stock tree is kept.
+The floorplan was drawn for a trunk along the south strip to a central tap,
+with branches of equal wire length to the four partitions, so that wire
+rather than padding cells would keep the partitions together at FF. That
+trunk is not built, because its routed tree missed the spread limit. It was
+built on the grid before the final one, with SLVT trunk buffers and the
+clock gates balanced after the tree, and timed on the layout tool's
+extraction (run record "ck_core: skew schedule and the top's tree",
+section 4). It reached the partitions within 9.6 ps of each other at SS,
+against 23.2 ps for the stock tree, but the tap's tree for the top's own
+sinks gave 612.3 ps of insertion and 121.6 ps of spread at SS, against
+590.1 ps and 92.4 ps for the stock tree of that build. Balanced once more on
+the global routes, it gave 592.0 ps and 102.3 ps, with the resident-row
+macros 29.6 ps late against the 25 ps that their row allows. The trunk was
+not built again after the tree took SLVT buffers (run record "Closure on the
+commit-first staging", section 5).
 
 6.2 Skew schedule
 -----------------

@@ -103,7 +103,7 @@ The clock check still refuses a schedule whose STG row reads 120 ps
 4. The top's trunk
 ------------------
 
-The trunk and branch hook (``flow/gdm_top/clock.tcl``) had been left unused
+The trunk and branch hook of the top's clock step had been left unused
 because the tree builder, given the tap's net and every gated net, built
 each gated net as a tree of its own below a gate that hung at a leaf of the
 tap's tree. The gated flip-flops then came one gate and one gated tree after
@@ -144,10 +144,9 @@ routed, and the gated registers of ``u_regs_c3`` came last::
    gdm_top slow:      latest    612.3 ps at u_regs_c3.unload_word[235]$_DFF_P_/CLK
 
 The partitions were not the problem, so the tap's tree was balanced once
-more on the global routes (``flow/gdm_top/clock_routes.tcl``, from the
-global route hook, on the trunk only). Every leaf buffer of the top's
-registers and macros later than the mean by over 15 ps was fed from one
-level higher, and every earlier one got BUFx2 buffers in series: 106 leaves
+more on the global routes, by a pass of the global route hook that ran on
+the trunk only. Every leaf buffer of the top's registers and macros later
+than the mean by over 15 ps was fed from one level higher, and every earlier one got BUFx2 buffers in series: 106 leaves
 moved and 113 buffers were added. The same pass on the extracted routes,
 ahead of the ECO step, made things worse and was dropped. The following
 table gives the three routed trunks beside the stock tree, at SS.
@@ -163,7 +162,8 @@ trunk, again on the extraction      691.6 ps    185.9 ps      -32.8 ps
 
 The best trunk comes within 2 ps of the stock tree's insertion but still
 fails the spread limit and the RR row, so the top keeps the stock tree and
-the trunk's hooks stay unused.
+the trunk's hooks stay unused. They were later taken out of the flow, and
+only the gate balancing step remains.
 
 5. Scan shift hold
 ------------------

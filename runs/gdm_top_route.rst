@@ -81,10 +81,9 @@ it asked for 283,000 buffers and failed to place them.
 The tree is built from the port by the tree builder, balanced against the
 partitions' views (their clock-tree path is 171 to 227 ps at SS). Its
 ``ck_core`` latency is 329 to 542 ps, and 1,821 hold buffers were added
-after it. The trunk-and-branch hook (``flow/gdm_top/clock.tcl``) is kept but
-not used: with the tap's nets listed for the builder, the branches behind
-the clock gates were left unbalanced (204 ps of skew) and hold repair
-inserted 17,169 buffers.
+after it. The trunk-and-branch clock hook is kept but not used: with the
+tap's nets listed for the builder, the branches behind the clock gates were
+left unbalanced (204 ps of skew) and hold repair inserted 17,169 buffers.
 
 5. Sign-off
 -----------

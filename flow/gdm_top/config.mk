@@ -59,11 +59,9 @@ export POST_DETAIL_PLACE_TCL = flow/place_repair.tcl
 # Clock tree and repair
 # ---------------------------------------------------------------------------
 # The tree builder builds the whole ck_core tree from the port, balanced
-# against the partitions' views. The trunk and branch hook
-# (flow/gdm_top/clock.tcl, with gate_balance.tcl after the tree and
-# clock_routes.tcl on the global routes) is not used: routed, it reached the
-# partitions evenly, but its best tap's tree came to 592 ps of insertion and
-# 102 ps of spread at SS, against 590 and 92 ps for the stock tree.
+# against the partitions' views. A trunk with branches of equal length to
+# the partitions was tried and dropped, because routed it missed the spread
+# limit of 100 ps.
 export PRE_CTS_TCL       = flow/gdm_top/pre_cts.tcl
 # The tree's buffers are SLVT, as in the partition; repair keeps to the
 # other flavors (pre_cts.tcl lifts the bar for the tree alone).

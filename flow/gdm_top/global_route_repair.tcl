@@ -9,15 +9,6 @@ set ::clock_tree_built 1
 read_sdc $::env(GDM_SDC)
 estimate_parasitics -global_routing
 
-# On the trunk, the tap's tree is balanced again on the global routes.
-if {[[ord::get_db_block] findInst ck_core_trunk_0] ne "NULL"} {
-  global_route -start_incremental
-  source flow/gdm_top/clock_routes.tcl
-  detailed_placement
-  global_route -end_incremental
-  estimate_parasitics -global_routing
-}
-
 # Setup and hold are repaired once each, setup with the scan enables held
 # low as after the tree. Left to alternate, the two repairs undid each other
 # on one build, and the hold misses grew from 23 ps to 347 ps.
