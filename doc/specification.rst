@@ -1157,9 +1157,14 @@ extractor takes from each level's final DEF, as the sign-off command's
 extraction does, because the layout tool's own extraction gave the wires
 of a resident-row read up to 13% more capacitance.
 
-The floorplan check is ``scripts/check_floorplan.tcl`` and runs in CI. The
-scan shift, reset state, hold-buffer area and SLVT share checks are the
-targets of ``scripts/checks.mk``. A check that cannot run fails.
+The floorplan check is ``scripts/check_floorplan.tcl``. CI runs it on the
+partition's floorplan and global placement, and ``make signoff`` on the final
+layouts of both levels. On a final layout it also requires every signal wire
+to stay at or below the level's top routing layer and, at the top, out of the
+PLL keep-out, because the flow's last step deletes the keep-out's routing
+obstructions before it writes the DEF. The scan shift, reset state,
+hold-buffer area and SLVT share checks are the targets of
+``scripts/checks.mk``. A check that cannot run fails.
 
 10. References
 ==============

@@ -381,17 +381,23 @@ ci-check-floorplan: gdm_channel-global-place
 	exit $$status
 
 # A layout with a turned staging macro and a pin on the wrong side must fail
-# the floorplan check.
-check-floorplan-bad: gdm_channel-global-place
-	BAD_IN=$(gdm_channel_DIR)/global_place/gdm_channel.def BAD_OUT=$(gdm_channel_DIR)/global_place/floorplan_bad.def \
-	  BAD_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
-	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl > $(gdm_channel_DIR)/global_place/floorplan_bad.log 2>&1
-	if CHECK_LEVEL=gdm_channel CHECK_STAGE=global_place CHECK_DEF=$(gdm_channel_DIR)/global_place/floorplan_bad.def \
+# the floorplan check. $(1) stage of the check, $(2) partition DEF, $(3)
+# folder for the altered layout and logs, $(4) check that the stage adds
+define floorplan_bad
+	mkdir -p $(3)
+	BAD_IN=$(2) BAD_OUT=$(3)/floorplan_bad.def BAD_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl > $(3)/floorplan_bad.log 2>&1
+	if CHECK_LEVEL=gdm_channel CHECK_STAGE=$(1) CHECK_DEF=$(3)/floorplan_bad.def \
 	     CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
-	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(gdm_channel_DIR)/global_place/floorplan_bad_check.log 2>&1; then \
-	  echo "FAIL: the floorplan check passed the altered layout"; exit 1; \
+	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(3)/floorplan_bad_check.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed the altered layout at $(1)"; exit 1; \
 	fi
-	grep '^FAIL' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
-	grep -q '^FAIL pins_north' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
-	grep -q '^FAIL staging_macros' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
-	@echo "PASS: the altered layout was refused for its pin and its macro"
+	grep '^FAIL' $(3)/floorplan_bad_check.log
+	grep -q '^FAIL pins_north' $(3)/floorplan_bad_check.log
+	grep -q '^FAIL staging_macros' $(3)/floorplan_bad_check.log
+	$(if $(4),grep -q '^FAIL $(4)' $(3)/floorplan_bad_check.log)
+	@echo "PASS: the altered layout was refused at $(1) for its pin, its macro$(if $(4), and $(4))"
+endef
+
+check-floorplan-bad: gdm_channel-global-place
+	$(call floorplan_bad,global_place,$(gdm_channel_DIR)/global_place/gdm_channel.def,$(gdm_channel_DIR)/global_place)

@@ -102,12 +102,32 @@ skew-slack:
 	status=0; for report in $(SKEW_SLACK_REPORTS); do $(MAKE) --no-print-directory $$report || status=1; done; exit $$status
 
 # ---------------------------------------------------------------------------
+# Floorplan check of the final layouts
+# ---------------------------------------------------------------------------
+# $(1) level
+define floorplan_final_rule
+.PHONY: $(1)-check-floorplan-final
+$(1)-check-floorplan-final:
+	@test -s $$($(1)_DIR)/final/$(1).def || { echo "FAIL floorplan $(1) final: no $$($(1)_DIR)/final/$(1).def"; exit 1; }
+	CHECK_LEVEL=$(1) CHECK_STAGE=final CHECK_DEF=$$($(1)_DIR)/final/$(1).def \
+	  CHECK_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call floorplan_final_rule,$(level))))
+
+.PHONY: check-floorplan-final
+check-floorplan-final:
+	status=0; for level in $(LEVELS); do $(MAKE) --no-print-directory $$level-check-floorplan-final || status=1; done; exit $$status
+
+# ---------------------------------------------------------------------------
 # Bad inputs
 # ---------------------------------------------------------------------------
 # A schedule row that the tree does not hold, and constraints that no layout
 # meets, must each fail their check.
-.PHONY: own-checks-bad clock-tree-bad flat-timing-bad
-own-checks-bad: clock-tree-bad flat-timing-bad
+# On the final layouts the floorplan check must also refuse the partition
+# altered as in CI with a wire on M7, and a top wire in the PLL keep-out.
+.PHONY: own-checks-bad clock-tree-bad flat-timing-bad check-floorplan-bad-final
+own-checks-bad: clock-tree-bad flat-timing-bad check-floorplan-bad-final
 
 clock-tree-bad:
 	@mkdir -p $(CHECKS_DIR)/bad
@@ -135,6 +155,22 @@ flat-timing-bad:
 	grep '^setup' $(CHECKS_DIR)/bad/flat_timing.txt
 	@echo "PASS: flat timing refused the tightened constraints"
 
+check-floorplan-bad-final:
+	@test -s $(gdm_channel_DIR)/final/gdm_channel.def && test -s $(gdm_top_DIR)/final/gdm_top.def \
+	  || { echo "FAIL floorplan bad inputs: a final DEF is missing"; exit 1; }
+	$(call floorplan_bad,final,$(gdm_channel_DIR)/final/gdm_channel.def,$(CHECKS_DIR)/bad,wire_layers)
+	BAD_IN=$(gdm_top_DIR)/final/gdm_top.def BAD_OUT=$(CHECKS_DIR)/bad/keep_out_wire.def \
+	  BAD_LEFS="$(SYNTH_LEF_FILES) $(gdm_top_MACRO_LEFS)" \
+	  $(OPENROAD) -exit -no_init tests/cases/keep_out_wire.tcl > $(CHECKS_DIR)/bad/keep_out_wire.log 2>&1
+	if CHECK_LEVEL=gdm_top CHECK_STAGE=final CHECK_DEF=$(CHECKS_DIR)/bad/keep_out_wire.def \
+	     CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_top_MACRO_LEFS)" \
+	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(CHECKS_DIR)/bad/keep_out_wire_check.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed a top wire in the PLL keep-out"; exit 1; \
+	fi
+	grep '^FAIL' $(CHECKS_DIR)/bad/keep_out_wire_check.log
+	grep -q '^FAIL keep_out_wires' $(CHECKS_DIR)/bad/keep_out_wire_check.log
+	@echo "PASS: the floorplan check refused a top wire in the PLL keep-out"
+
 # ---------------------------------------------------------------------------
 # Whole sign-off
 # ---------------------------------------------------------------------------
@@ -149,6 +185,7 @@ signoff:
 	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/gdm_channel || status=1; \
 	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/gdm_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
+	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory flat-timing clock-tree || status=1; \
 	$(MAKE) --no-print-directory checks-bad own-checks-bad || status=1; \
 	exit $$status

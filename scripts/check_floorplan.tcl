@@ -1,5 +1,5 @@
 # ============================================================================
-# check_floorplan.tcl : placed layout against floorplan and scan targets
+# check_floorplan.tcl : layout against floorplan, scan and routing targets
 # ============================================================================
 
 set level $::env(CHECK_LEVEL)
@@ -333,8 +333,14 @@ if {$level eq "gdm_top"} {
       set blocked 1
     }
   }
-  verdict keep_out_blockages [expr {$blocked && ![llength $missing]}] \
-    "placement blockage [expr {$blocked ? {present} : {missing}}], routing obstruction missing on: [join $missing]"
+  # The stock final step deletes every routing obstruction before it writes
+  # the DEF, so on the final layout the wires are judged instead, below.
+  if {$stage eq "final"} {
+    verdict keep_out_blockages $blocked "placement blockage [expr {$blocked ? {present} : {missing}}]"
+  } else {
+    verdict keep_out_blockages [expr {$blocked && ![llength $missing]}] \
+      "placement blockage [expr {$blocked ? {present} : {missing}}], routing obstruction missing on: [join $missing]"
+  }
 
   set clock [[$block findBTerm ck_core] getBBox]
   set offset [um [expr {$kx0 - [$clock xMax]}]]
@@ -535,6 +541,59 @@ foreach net [$block getNets] {
   set widest [expr {max($widest, $loads)}]
 }
 verdict scan_enable_tree [expr {$widest > 0 && $widest <= 32}] "widest scan enable net drives $widest flip-flops"
+
+# ---------------------------------------------------------------------------
+# Routed wires
+# ---------------------------------------------------------------------------
+# Every signal wire of the final layout stays at or below the level's top
+# layer, and at the top none enters the PLL keep-out. The keep-out lies in a
+# corner of the die, so a segment that crosses it has an end inside it.
+if {$stage eq "final"} {
+  set decoder [odb::dbWireDecoder]
+  set routed 0
+  set high_nets {}
+  set keep_out_nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net getSigType] in {POWER GROUND} || $wire eq "NULL"} {
+      continue
+    }
+    incr routed
+    set above 0
+    set inside 0
+    $decoder begin $wire
+    while {[set op [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+      if {$op == $odb::dbWireDecoder_TECH_VIA} {
+        set layer [[$decoder getTechVia] getTopLayer]
+      } elseif {$op == $odb::dbWireDecoder_VIA} {
+        set layer [[$decoder getVia] getTopLayer]
+      } else {
+        set layer [$decoder getLayer]
+      }
+      if {[$layer getRoutingLevel] > $top_level} {
+        set above 1
+      }
+      if {$level eq "gdm_top" && $op in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
+        lassign [expr {$op == $odb::dbWireDecoder_POINT ? [$decoder getPoint] : [$decoder getPoint_ext]}] x y
+        if {$x > $kx0 && $x < $kx1 && $y > $ky0 && $y < $ky1} {
+          set inside 1
+        }
+      }
+    }
+    if {$above} {
+      lappend high_nets [$net getName]
+    }
+    if {$inside} {
+      lappend keep_out_nets [$net getName]
+    }
+  }
+  verdict wire_layers [expr {$routed > 0 && ![llength $high_nets]}] \
+    "$routed routed signal nets, [llength $high_nets] with wires above $top_layer [lrange $high_nets 0 3]"
+  if {$level eq "gdm_top"} {
+    verdict keep_out_wires [expr {![llength $keep_out_nets]}] \
+      "[llength $keep_out_nets] signal nets routed into the PLL keep-out [lrange $keep_out_nets 0 3]"
+  }
+}
 
 puts [expr {$failures ? "RESULT FAIL $failures" : "RESULT PASS"}]
 if {$failures} {
