@@ -17,30 +17,53 @@ SIGNOFF_CORES ?= 8
 # ---------------------------------------------------------------------------
 # Function checks of both levels
 # ---------------------------------------------------------------------------
+# The bench, coverage and mutant checks each build their own model of the
+# bench, about a quarter of an hour on one core for its largest file, and one
+# sign-off run builds only two of them at a time. Each level's three checks
+# therefore run as sign-off runs of their own, to be started side by side
+# (make -j 6 ci-function).
+MUTANT_CORES ?= $(SIGNOFF_CORES)
+
+function_checks_bench    = lock,design,bench
+function_checks_coverage = coverage
+function_checks_mutants  = mutants
+function_cores_bench     = $(SIGNOFF_CORES)
+function_cores_coverage  = $(SIGNOFF_CORES)
+function_cores_mutants   = $(MUTANT_CORES)
+
+# $(1) level, $(2) short name, $(3) checks
+define function_rule
+.PHONY: ci-function-$(2)-$(3)
+ci-function-$(2)-$(3):
+	signoff run signoff/$(1).toml -j $$(function_cores_$(3)) --only $$(function_checks_$(3)) \
+	  --out build/signoff/$(1).$(3)
+endef
+
+$(foreach check,bench coverage mutants,$(eval $(call function_rule,gdm_channel,channel,$(check))))
+$(foreach check,bench coverage mutants,$(eval $(call function_rule,gdm_top,top,$(check))))
+
 .PHONY: ci-function ci-function-channel ci-function-top
-
 ci-function: ci-function-channel ci-function-top
-
-ci-function-channel:
-	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/gdm_channel.function
-
-ci-function-top:
-	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage \
-	  --out build/signoff/gdm_top.function
+ci-function-channel: ci-function-channel-mutants ci-function-channel-bench ci-function-channel-coverage
+ci-function-top: ci-function-top-mutants ci-function-top-bench ci-function-top-coverage
 
 # ---------------------------------------------------------------------------
 # Continuous integration
 # ---------------------------------------------------------------------------
-# The function checks of both levels and the partition's flow run side by
-# side within the machine's 15 cores. The top's early check needs only the
-# partition's pins and timing, so CI takes them from the placed partition
-# rather than routing it.
-CI_SIGNOFF_CORES ?= 5
+# The six function runs and the partition's flow start together within the
+# machine's 15 cores. Model builds fill the first quarter of an hour with one
+# busy core each, and the mutant checks, the longest, then take most of the
+# cores. The top's early check needs only the partition's pins and timing, so
+# CI takes them from the placed partition rather than routing it.
+CI_SIGNOFF_CORES ?= 2
+CI_MUTANT_CORES  ?= 6
 CI_FLOW_THREADS  ?= 4
+
+CI_GOALS = ci-function-top-mutants ci-function-channel-mutants ci-function-top-coverage \
+  ci-function-channel-coverage ci-function-top-bench ci-function-channel-bench ci-flow
 
 .PHONY: test
 
 test:
-	$(MAKE) --no-print-directory -j 3 --output-sync=target SIGNOFF_CORES=$(CI_SIGNOFF_CORES) \
-	  FLOW_THREADS=$(CI_FLOW_THREADS) VIEW_STAGE=3_place ci-function-channel ci-function-top ci-flow
+	$(MAKE) --no-print-directory -j 8 --output-sync=target SIGNOFF_CORES=$(CI_SIGNOFF_CORES) \
+	  MUTANT_CORES=$(CI_MUTANT_CORES) FLOW_THREADS=$(CI_FLOW_THREADS) VIEW_STAGE=3_place $(CI_GOALS)
