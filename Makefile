@@ -22,20 +22,16 @@ SIGNOFF_CORES ?= 8
 # sign-off run builds only two of them at a time. Each level's three checks
 # therefore run as sign-off runs of their own, to be started side by side
 # (make -j 6 ci-function).
-MUTANT_CORES ?= $(SIGNOFF_CORES)
-
+# A run's cores are SIGNOFF_CORES unless LEVEL_CHECKS_CORES gives them.
 function_checks_bench    = lock,design,bench
 function_checks_coverage = coverage
 function_checks_mutants  = mutants
-function_cores_bench     = $(SIGNOFF_CORES)
-function_cores_coverage  = $(SIGNOFF_CORES)
-function_cores_mutants   = $(MUTANT_CORES)
 
 # $(1) level, $(2) short name, $(3) checks
 define function_rule
 .PHONY: ci-function-$(2)-$(3)
 ci-function-$(2)-$(3):
-	signoff run signoff/$(1).toml -j $$(function_cores_$(3)) --only $$(function_checks_$(3)) \
+	signoff run signoff/$(1).toml -j $$(or $$($(1)_$(3)_CORES),$$(SIGNOFF_CORES)) --only $$(function_checks_$(3)) \
 	  --out build/signoff/$(1).$(3)
 endef
 
@@ -52,12 +48,14 @@ ci-function-top: ci-function-top-mutants ci-function-top-bench ci-function-top-c
 # ---------------------------------------------------------------------------
 # The six function runs and the partition's flow start together within the
 # machine's 15 cores. Model builds fill the first quarter of an hour with one
-# busy core each, and the mutant checks, the longest, then take most of the
-# cores. The top's early check needs only the partition's pins and timing, so
-# CI takes them from the placed partition rather than routing it.
-CI_SIGNOFF_CORES ?= 2
-CI_MUTANT_CORES  ?= 6
-CI_FLOW_THREADS  ?= 4
+# busy core each, and the mutant checks then take most of the cores, the
+# top's most, since its mutants run longest and end CI. The top's early check
+# needs only the partition's pins and timing, so CI takes them from the
+# placed partition rather than routing it.
+CI_SIGNOFF_CORES        ?= 2
+CI_CHANNEL_MUTANT_CORES ?= 5
+CI_TOP_MUTANT_CORES     ?= 9
+CI_FLOW_THREADS         ?= 4
 
 CI_GOALS = ci-function-top-mutants ci-function-channel-mutants ci-function-top-coverage \
   ci-function-channel-coverage ci-function-top-bench ci-function-channel-bench ci-flow
@@ -66,4 +64,5 @@ CI_GOALS = ci-function-top-mutants ci-function-channel-mutants ci-function-top-c
 
 test:
 	$(MAKE) --no-print-directory -j 8 --output-sync=target SIGNOFF_CORES=$(CI_SIGNOFF_CORES) \
-	  MUTANT_CORES=$(CI_MUTANT_CORES) FLOW_THREADS=$(CI_FLOW_THREADS) VIEW_STAGE=3_place $(CI_GOALS)
+	  gdm_channel_mutants_CORES=$(CI_CHANNEL_MUTANT_CORES) gdm_top_mutants_CORES=$(CI_TOP_MUTANT_CORES) \
+	  FLOW_THREADS=$(CI_FLOW_THREADS) VIEW_STAGE=3_place $(CI_GOALS)
