@@ -32,6 +32,7 @@ gdm_top, macro gates (trial)  routed  +25.3 SO   0         +3.8 SO     --       
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
-``gdm_top_ir.rst``, ``closure.rst``, ``release.rst`` and ``macro_clock_gates.rst``; the sign-off excerpts are in
+``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``,
+``macro_clock_gates.rst`` and ``ci.rst``; the sign-off excerpts are in
 ``signoff/``. The derived grid's run is the top's drop run
 (``gdm_top_ir.rst``), which was not timed by the sign-off command.
