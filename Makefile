@@ -21,8 +21,8 @@ SIGNOFF_CORES ?= 8
 # bench, about a quarter of an hour on one core for its largest file, and one
 # sign-off run builds only two of them at a time. Each level's three checks
 # therefore run as sign-off runs of their own, to be started side by side
-# (make -j 6 ci-function).
-# A run's cores are SIGNOFF_CORES unless LEVEL_CHECKS_CORES gives them.
+# (make -j 6 ci-function). A run takes SIGNOFF_CORES unless a setting such
+# as gdm_top_mutants_CORES gives its own.
 function_checks_bench    = lock,design,bench
 function_checks_coverage = coverage
 function_checks_mutants  = mutants
