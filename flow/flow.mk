@@ -142,9 +142,8 @@ $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/
   flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl $(wildcard flow/$(1)/regions.tcl flow/$(1)/pdn_ends.tcl)
 $(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
 $(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/skew_schedule.tcl $(GDM_SKEW_SCHEDULE) \
-  $(wildcard flow/$(1)/clock.tcl flow/$(1)/gate_balance.tcl) $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl)
-$(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl) \
-  $(wildcard flow/$(1)/global_route_repair.tcl flow/$(1)/clock_routes.tcl)
+  $(wildcard flow/$(1)/gate_balance.tcl flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl)
+$(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl flow/$(1)/global_route_repair.tcl)
 $(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl) $($(1)_FINAL_SCRIPT)
 
 $(1)_orfs = $$(MAKE) --no-print-directory -j 1 -f $$(FLOW_HOME)/Makefile \
@@ -390,17 +389,23 @@ ci-check-floorplan: gdm_channel-global-place
 	exit $$status
 
 # A layout with a turned staging macro and a pin on the wrong side must fail
-# the floorplan check.
-check-floorplan-bad: gdm_channel-global-place
-	BAD_IN=$(gdm_channel_DIR)/global_place/gdm_channel.def BAD_OUT=$(gdm_channel_DIR)/global_place/floorplan_bad.def \
-	  BAD_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
-	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl > $(gdm_channel_DIR)/global_place/floorplan_bad.log 2>&1
-	if CHECK_LEVEL=gdm_channel CHECK_STAGE=global_place CHECK_DEF=$(gdm_channel_DIR)/global_place/floorplan_bad.def \
+# the floorplan check. $(1) stage of the check, $(2) partition DEF, $(3)
+# folder for the altered layout and logs, $(4) check that the stage adds
+define floorplan_bad
+	mkdir -p $(3)
+	BAD_IN=$(2) BAD_OUT=$(3)/floorplan_bad.def BAD_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
+	  $(OPENROAD) -exit -no_init tests/cases/floorplan_bad.tcl > $(3)/floorplan_bad.log 2>&1
+	if CHECK_LEVEL=gdm_channel CHECK_STAGE=$(1) CHECK_DEF=$(3)/floorplan_bad.def \
 	     CHECK_LEFS="$(SYNTH_LEF_FILES) $(gdm_channel_MACRO_LEFS)" \
-	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(gdm_channel_DIR)/global_place/floorplan_bad_check.log 2>&1; then \
-	  echo "FAIL: the floorplan check passed the altered layout"; exit 1; \
+	     $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(3)/floorplan_bad_check.log 2>&1; then \
+	  echo "FAIL: the floorplan check passed the altered layout at $(1)"; exit 1; \
 	fi
-	grep '^FAIL' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
-	grep -q '^FAIL pins_north' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
-	grep -q '^FAIL staging_macros' $(gdm_channel_DIR)/global_place/floorplan_bad_check.log
-	@echo "PASS: the altered layout was refused for its pin and its macro"
+	grep '^FAIL' $(3)/floorplan_bad_check.log
+	grep -q '^FAIL pins_north' $(3)/floorplan_bad_check.log
+	grep -q '^FAIL staging_macros' $(3)/floorplan_bad_check.log
+	$(if $(4),grep -q '^FAIL $(4)' $(3)/floorplan_bad_check.log)
+	@echo "PASS: the altered layout was refused at $(1) for its pin, its macro$(if $(4), and $(4))"
+endef
+
+check-floorplan-bad: gdm_channel-global-place
+	$(call floorplan_bad,global_place,$(gdm_channel_DIR)/global_place/gdm_channel.def,$(gdm_channel_DIR)/global_place)

@@ -3,18 +3,18 @@ gdm_channel,bench_bursts_per_kcycle,1000
 gdm_channel,bench_cycles,22516
 gdm_channel,bench_window_end_ns,18446
 gdm_channel,bench_window_start_ns,11263
-gdm_channel,cell_area_um2,5393.19
+gdm_channel,cell_area_um2,5425.84
 gdm_channel,core_area_um2,10716.9
 gdm_channel,die_area_um2,11232
 gdm_channel,excepted_endpoints,0
 gdm_channel,exceptions,4
-gdm_channel,hold_slack_ns,0.003313
+gdm_channel,hold_slack_ns,0.006122
 gdm_channel,period_ns,0.8889
-gdm_channel,power_mw,52.5643
-gdm_channel,setup_slack_ns,0.023131
-gdm_channel,synth_cells,26211
-gdm_channel,timed_endpoints,31480
-gdm_channel,wire_length_um,320093
+gdm_channel,power_mw,31.2891
+gdm_channel,setup_slack_ns,0.019734
+gdm_channel,synth_cells,25962
+gdm_channel,timed_endpoints,31490
+gdm_channel,wire_length_um,318388
 gdm_top,bench_bursts_per_kcycle,1000
 gdm_top,bench_cycles,22516
 gdm_top,bench_window_end_ns,18446
