@@ -401,6 +401,74 @@ following table gives them in the same form.
      - None needed.
      - The core-reset case of ``test=reset_core`` in mid-swap.
 
+Release 1.1 changes the clocking of the macros and the macro write and unload
+ports (Ohio-GDM Specification, sections 4.1 and 6.4). A review of that
+change, against the requirements and the changed specification, with RTL
+harnesses that ran the old and new ports side by side, found the faults
+R5-1 to R5-5. The following table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The registers meant to stand beside a macro pair did not. The region
+       script put every unnamed flip-flop of the top in the south strip,
+       the 64 load select copies and 8 capture-take bits among them, at y
+       29 to 46 um against write-data pins at y 60 to 96 um, and the capture
+       registers spread up to 151 um from their pair. On the global routes
+       capture-take to the unload word read -80.9 ps at SS.
+     - high
+     - The capture registers and their select copies have a region in the
+       upper 37 um of their pair's pin channel, beside the read pins. The
+       load select copies join no region and settle by the multiplexers
+       that they drive.
+     - Routed top at SS: worst setup into and out of the capture registers
+       and the write data (``runs/release_1_1.rst``).
+   * - R5-2
+     - Any RR row that needed the clock step stopped it: the macro gates are
+       held from repair, and reconnecting a held gate's clock pin fails
+       (RR at -20 ps and +30 ps on the placed top). A row of 0 ps was
+       skipped, so the gate's tap error (+7.9 ps at SS, +6.3 ps at FF) was
+       never closed.
+     - high
+     - The clock step clears the hold around each reconnect, and meets a
+       row of 0 ps too when the group is driven by its own gates.
+     - Clock step with the RR row applied; clock tree check of the RR row
+       at SS and FF.
+   * - R5-3
+     - The capture multiplexer of a macro pair was selected by one register
+       per bank group with a fan-out of 256, the structure that RV1-1
+       removed on the load side: -85.1 ps on the global routes.
+     - medium
+     - Four copies of the transfer's group bit, one for each 64-bit quarter,
+       select it. The bank stands for the whole transfer.
+     - Routed top setup into the capture registers; bench unloads from both
+       groups of each pair (``test=rows``, ``test=workload``).
+   * - R5-4
+     - The specification was wrong in places: the transmit FIFO pushes (now
+       4 and 6 cycles after the grant), the macros' power on the
+       free-running clock, the RR row's reason from the release 1.0 load
+       select path, and the spacing of the test-enable buffers.
+     - low
+     - Text corrected in sections 4.3, 6.4 and 7.1. The RR row's reason is
+       taken from the routed release 1.1 top.
+     - Reading of the text against the RTL and the routed top.
+   * - R5-5
+     - The trial's slew misses were on a scan enable tree buffer and a
+       register gate's test enable, not on macro gates, and both stay on the
+       shared tree that hold repair pads.
+     - low
+     - The ECO splits a slew miss at a driver pin at its far loads, which
+       the trial's ECO could not do, and never splits a clock or held net.
+     - Electrical check of the top's whole sign-off run.
+
+
 2. Status
 =========
 

@@ -480,8 +480,9 @@ total                                                about 1,100
 ===================================================  ==========
 
 A word takes four cycles on its 64-bit bus, which the 8-cycle spacing hides.
-An unload word enters the transmit FIFO as two 128-bit halves, 3 and 5 cycles
-after the engine sees the grant, and cannot wait for space. The engine
+An unload word enters the transmit FIFO as two 128-bit halves, 4 and 6 cycles
+after the engine sees the grant (3 and 5 in release 1.0, before the unload
+capture of section 4.1), and cannot wait for space. The engine
 therefore asks for an unload word only if the FIFO held at most three of its
 eight entries in the cycle before. This leaves room for the two halves of
 the word and the two of the word before it. A load word leaves the receive
@@ -901,7 +902,7 @@ still return the old word (section 3.3).
 
 The test enables of each group of gates (the five of a partition, the four
 of a channel at the top) hang on a branch of their own from the ``scan_en``
-port, of buffers 60 um apart that repair does not touch. On the shared
+port, of buffers at most 60 um apart that repair does not touch. On the shared
 enable tree a hold buffer once served two gates and other loads, and its
 slew failed at both. In both modes the constraints hold ``scan_en``
 constant, so no path through these branches is timed.
@@ -912,9 +913,10 @@ constant, so no path through these branches is timed.
 7.1 Measured power
 ------------------
 
-The power of the design at the typical corner (0.7 V) is given in the
-following table, as the sign-off command measures it on the final layouts
-in the workload run (``runs/signoff/gdm_top.txt``). The macros' figures
+The power of release 1.0, with every macro on the free-running clock, is
+given in the following table, as the sign-off command measured it at the
+typical corner (0.7 V) on the final layouts in the workload run
+(``runs/signoff/gdm_top.txt`` of that release). The macros' figures
 rest on their typical-only views and are estimates. A macro's figure is the power of its Liberty view plus
 the specification's allowance for its array, 6 mW for a resident-row macro
 and 2 mW for a staging macro.
@@ -929,20 +931,21 @@ top logic and clock                        1        16.5 mW    16.5 mW
 total                                                          373.9 mW
 =========================================  =======  =========  =========
 
-A partition draws 52.6 mW on the final layout (``runs/closure.rst``),
-divided as in the following table. Leakage (0.69 mW) is counted in each
-group. The run before the change of the staging rules drew 49.9 mW, with
-the same macro power and less activity in the shorter workload.
+In release 1.1 each macro is clocked through its own gate (section 6.4). A
+partition draws 31.29 mW on the final layout, against 52.56 mW in release
+1.0, divided as in the following table (whole sign-off run of the release
+1.1 partition, ``runs/signoff/gdm_channel.txt``). Leakage (0.68 mW) is
+counted in each group.
 
-=========================================  =========
-Group                                      Power
-=========================================  =========
-clock tree                                 2.65 mW
-flip-flops                                 6.23 mW
-combinational logic                        2.68 mW
-staging macros                             41.00 mW
-total                                      52.56 mW
-=========================================  =========
+=========================================  ===========  ===========
+Group                                      Release 1.0  Release 1.1
+=========================================  ===========  ===========
+clock tree                                 2.65 mW      2.33 mW
+flip-flops                                 6.23 mW      6.20 mW
+combinational logic                        2.68 mW      2.71 mW
+staging macros                             41.00 mW     20.05 mW
+total                                      52.56 mW     31.29 mW
+=========================================  ===========  ===========
 
 The earlier estimate of 30 mW a partition counted 2 mW for each staging
 macro and 20 mW of logic. The logic draws less than half of that, but the
@@ -950,12 +953,9 @@ staging macro's Liberty view charges 1.345 pJ on each edge of each clock pin
 (6.06 mW at 1.125 GHz) whether or not the macro is read or written. Its read
 and write enables are high in 11% of the workload's cycles. The
 resident-row macro's single clock pin draws 3.03 mW in the same way, with
-its chip enable high in 6% of the cycles.
-
-Clock gates in front of the macros would recover most of this power. A
-trial measured 31.2 mW a partition with its staging macros gated, but its
-top was not brought to sign-off (``runs/macro_clock_gates.rst``), so the
-design keeps its macros on the free-running clock.
+its chip enable high in 6% of the cycles. The gates pass only the edges of
+those cycles. A staging macro's remaining 4.0 mW is the specification's
+allowance of 2 mW for its array and the charge of its accessed edges.
 
 7.2 IR drop
 -----------

@@ -84,9 +84,9 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^u_regs_c(\d)\.(rst_core_n|cfg_|status_partition|ld_grant_q)} $name -> c]} {
     $channel_group($c) addInst $inst
-  } elseif {[regexp {^u_regs_c(\d)\.capture_group\[(\d+)\]} $name -> c index]} {
+  } elseif {[regexp {^u_regs_c(\d)\.capture_group\\?\[(\d+)\\?\]} $name -> c index]} {
     $pair_group($c,[expr {$index / 4}]) addInst $inst
-  } elseif {[regexp {^u_regs_c(\d)\.unload_capture\[(\d+)\]} $name -> c index]} {
+  } elseif {[regexp {^u_regs_c(\d)\.unload_capture\\?\[(\d+)\\?\]} $name -> c index]} {
     $pair_group($c,[expr {$index / 256}]) addInst $inst
   } elseif {[regexp {^u_regs_c\d\.(load_select|load_word_q|link_channel_n)} $name]} {
     continue
