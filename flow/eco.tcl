@@ -14,38 +14,6 @@
 # for the final layout (flow/extract.tcl). The layout tool's own extraction
 # of the same routes read a resident-row macro's output net at 4.37 fF
 # against 3.87 fF.
-set spef $::env(RESULTS_DIR)/5_2_eco.spef
-set def $::env(RESULTS_DIR)/5_2_eco.def
-write_def $def
-set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
-  $::env(GDM_OPENROAD) -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl \
-  > $::env(LOG_DIR)/5_2_eco_extract.log 2>@1
-foreach corner {slow fast} {
-  read_spef -corner $corner $spef
-}
-set ::clock_tree_built 1
-read_sdc $::env(GDM_SDC)
-foreach port {scan_en scan_mode} {
-  unset_case_analysis [get_ports $port]
-}
-
-# Instances, places and sizes before the repair
-set block [ord::get_db_block]
-array set before {}
-foreach inst [$block getInsts] {
-  set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-global_route -start_incremental
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}] -verbose
-
-# Sign-off read the worst resident-row read path 3 to 7 ps short of the
-# flow's figure. Paths within twice the margin are sized up once more, with
-# no new buffers, so that no further nets change their routes.
-repair_timing -setup -setup_margin [expr {2 * $::env(ECO_SETUP_MARGIN)}] -sequence "sizeup,swap" -skip_pin_swap -verbose
-
 # Slew misses on the routes are few, and the design repair on extracted
 # wires rebuffered thousands of nets, so each driver of a pin over its
 # limit takes the next drive strength of its own kind instead. The scan
@@ -130,8 +98,12 @@ proc split_to_load {pin driver} {
   set sum_y 0
   foreach entry $loads {
     lassign $entry iterm distance x y
+    set load_inst [$iterm getInst]
+    set held [$load_inst isDoNotTouch]
+    $load_inst setDoNotTouch 0
     $iterm disconnect
     $iterm connect $out
+    $load_inst setDoNotTouch $held
     incr sum_x $x
     incr sum_y $y
   }
@@ -139,77 +111,133 @@ proc split_to_load {pin driver} {
   $buffer setPlacementStatus PLACED
 }
 
-# The routes are extracted as sign-off extracts them, so the misses are
-# judged against the limit with 3% in hand. Against the layout tool's own
-# extraction, sign-off read slews up to 15% higher, and 85% of the limit
-# was used.
-set_max_transition [expr {0.97 * $::env(ECO_MAX_TRANSITION)}] [current_design]
 
+# ---------------------------------------------------------------------------
+# Rounds
+# ---------------------------------------------------------------------------
+# The routes of the nets that a round touched are new, so each round is
+# judged again on a fresh extraction, and a round that finds nothing to
+# repair ends the step. Rerouting 437 nets once left a reset path 20.7 ps
+# short at sign-off after its repair to +5 ps on the old routes.
+set block [ord::get_db_block]
 set ::eco_splits 0
-for {set round 0} {$round < 3} {incr round} {
-  set resized 0
-  set split 0
-  foreach pin_name [slew_violators] {
-    set pin [get_pins -quiet $pin_name]
-    if {![llength $pin]} {
-      continue
-    }
-    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
-      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
-      set bigger ""
-      if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
-        set bigger [next_drive [[$inst getMaster] getName]]
-      }
-      if {$bigger ne ""} {
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster [[ord::get_db] findMaster $bigger]
-        $inst setDoNotTouch $held
-        incr resized
-      } elseif {![catch {split_to_load $pin $driver} message]} {
-        incr split
-      } else {
-        utl::warn FLW 915 "eco: [get_full_name $pin] keeps its slew miss: $message"
-      }
-    }
+for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  set spef $::env(RESULTS_DIR)/5_2_eco_$round.spef
+  set def $::env(RESULTS_DIR)/5_2_eco_$round.def
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
+    $::env(GDM_OPENROAD) -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl \
+    > $::env(LOG_DIR)/5_2_eco_extract_$round.log 2>@1
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
   }
-  utl::info FLW 914 "eco: round $round, $resized drivers of slew misses made stronger, $split wires split"
-  if {!$resized && !$split} {
+  set ::clock_tree_built 1
+  read_sdc $::env(GDM_SDC)
+  foreach port {scan_en scan_mode} {
+    unset_case_analysis [get_ports $port]
+  }
+
+
+  set setup_worst [sta::worst_slack -max]
+  set hold_worst [sta::worst_slack -min]
+  set_max_transition [expr {0.97 * $::env(ECO_MAX_TRANSITION)}] [current_design]
+  set slew_misses [llength [slew_violators]]
+  utl::info FLW 916 [format "eco: round %d on fresh parasitics, worst setup %.4g, worst hold %.4g, %d slew misses" \
+    $round $setup_worst $hold_worst $slew_misses]
+  if {$round > 0 && $setup_worst >= 0 && $hold_worst >= 0 && $slew_misses == 0} {
     break
   }
-}
 
-detailed_placement
-
-# Nets of new, moved and resized cells lose their wires and are routed
-# again.
-set touched {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set now [list [$inst getLocation] [[$inst getMaster] getName]]
-  if {[info exists before($name)] && $before($name) eq $now} {
-    continue
+  # Instances, places and sizes before the repair
+  set block [ord::get_db_block]
+  array unset before
+  array set before {}
+  foreach inst [$block getInsts] {
+    set before([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set touched [$net getName] $net
+
+  global_route -start_incremental
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}] -verbose
+
+  # Sign-off read the worst resident-row read path 3 to 7 ps short of the
+  # flow's figure. Paths within twice the margin are sized up once more, with
+  # no new buffers, so that no further nets change their routes.
+  repair_timing -setup -setup_margin [expr {2 * $::env(ECO_SETUP_MARGIN)}] -sequence "sizeup,swap" -skip_pin_swap -verbose
+
+  # The routes are extracted as sign-off extracts them, so the misses are
+  # judged against the limit with 3% in hand. Against the layout tool's own
+  # extraction, sign-off read slews up to 15% higher, and 85% of the limit
+  # was used.
+  set_max_transition [expr {0.97 * $::env(ECO_MAX_TRANSITION)}] [current_design]
+
+  for {set slew_round 0} {$slew_round < 3} {incr slew_round} {
+    set resized 0
+    set split 0
+    foreach pin_name [slew_violators] {
+      set pin [get_pins -quiet $pin_name]
+      if {![llength $pin]} {
+        continue
+      }
+      foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+        set bigger ""
+        if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+          set bigger [next_drive [[$inst getMaster] getName]]
+        }
+        if {$bigger ne ""} {
+          set held [$inst isDoNotTouch]
+          $inst setDoNotTouch 0
+          $inst swapMaster [[ord::get_db] findMaster $bigger]
+          $inst setDoNotTouch $held
+          incr resized
+        } elseif {![catch {split_to_load $pin $driver} message]} {
+          incr split
+        } else {
+          utl::warn FLW 915 "eco: [get_full_name $pin] keeps its slew miss: $message"
+        }
+      }
+    }
+    utl::info FLW 914 "eco: round $round, pass $slew_round, $resized drivers of slew misses made stronger, $split wires split"
+    if {!$resized && !$split} {
+      break
     }
   }
-}
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-utl::info FLW 912 "eco: [dict size $touched] nets of new, moved or resized cells routed again"
 
-# Global routing of the stage may have been allowed to leave congestion
-# for the detailed router, and the ECO's routes are judged alike.
-set stage_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
-global_route -end_incremental {*}[expr {"-allow_congestion" in $stage_args ? "-allow_congestion" : ""}]
-detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+  detailed_placement
+
+  # Nets of new, moved and resized cells lose their wires and are routed
+  # again.
+  set touched {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName]]
+    if {[info exists before($name)] && $before($name) eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [dict values $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  utl::info FLW 912 "eco: [dict size $touched] nets of new, moved or resized cells routed again"
+
+  # Global routing of the stage may have been allowed to leave congestion
+  # for the detailed router, and the ECO's routes are judged alike.
+  set stage_args [expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+  global_route -end_incremental {*}[expr {"-allow_congestion" in $stage_args ? "-allow_congestion" : ""}]
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt -verbose 1
+
+}
 
 # Every macro clock pin must still be reached from the ck_core port through
 # its gate and the tree's buffers.

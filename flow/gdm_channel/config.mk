@@ -76,6 +76,8 @@ export SKIP_REPORT_METRICS  = 1
 export DETAILED_ROUTE_END_ITERATION = 64
 export ECO_SETUP_MARGIN   = 5
 export ECO_HOLD_MARGIN    = 4
+# Repair rounds, each on a fresh extraction of the routes
+export ECO_ROUNDS         = 3
 # The cells' slew limit in their Liberty, in ps
 export ECO_MAX_TRANSITION = 320
 

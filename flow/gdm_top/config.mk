@@ -90,6 +90,8 @@ export DETAILED_ROUTE_END_ITERATION = 20
 # data.
 export ECO_SETUP_MARGIN   = 5
 export ECO_HOLD_MARGIN    = 5
+# Repair rounds, each on a fresh extraction of the routes
+export ECO_ROUNDS         = 3
 # The cells' slew limit in their Liberty, in ps
 export ECO_MAX_TRANSITION = 320
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl
