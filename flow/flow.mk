@@ -133,7 +133,8 @@ $(1)_STAGES  = $(GDM_BUILD)/$(1)/synth/stages
 $(1)_NETLIST = $(GDM_BUILD)/$(1)/synth/$(1).v
 
 $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/macros.tcl \
-  flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl $(wildcard flow/$(1)/regions.tcl flow/$(1)/pdn_ends.tcl)
+  flow/$(1)/pdn.tcl flow/$(1)/scan_swap.tcl \
+  $(wildcard flow/$(1)/regions.tcl flow/$(1)/pdn_ends.tcl flow/$(1)/fastroute.tcl)
 $(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
 $(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/skew_schedule.tcl $(GDM_SKEW_SCHEDULE) \
   $(wildcard flow/$(1)/clock.tcl flow/$(1)/gate_balance.tcl) $(wildcard flow/$(1)/pre_cts.tcl flow/$(1)/post_cts.tcl)
