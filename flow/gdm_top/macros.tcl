@@ -51,6 +51,17 @@ for {set c 0} {$c < 4} {incr c} {
   $inst setPlacementStatus FIRM
 }
 
+# The channels between partitions carry top routing and the clock only.
+# Left open, they filled with unload registers and their repeaters, and
+# some 1,000 nets then ran down a 10 um channel. The blockage is soft,
+# because the channel rows keep their taps and end caps.
+for {set c 1} {$c < 4} {incr c} {
+  set west_box [[find_inst u_ch[expr {$c - 1}]] getBBox]
+  set east_box [[find_inst u_ch$c] getBBox]
+  set blockage [odb::dbBlockage_create $block [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]
+  $blockage setSoft
+}
+
 # ---------------------------------------------------------------------------
 # Resident-row macros
 # ---------------------------------------------------------------------------

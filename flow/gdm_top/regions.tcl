@@ -42,10 +42,10 @@ set strip_group [new_region south_strip [list \
 # Channel regions
 # ---------------------------------------------------------------------------
 # The reset, configuration, status and grant registers of u_regs_c<c> that
-# serve pins of partition c stand in the 6 um gap between the partition and
-# its east macro pair, under the cfg_ and sts_ pins at the east end of its
-# south edge. The configuration pins take about 400 ps inside the partition.
-# The strip stages of the same registers join the strip.
+# serve pins of partition c stand in the top 6 um of the gap between the
+# partition and its east macro pair, under the cfg_ and sts_ pins at the east
+# end of its south edge. The configuration pins take about 400 ps inside the
+# partition. The strip stages of the same registers join the strip.
 set box_west   [ord::microns_to_dbu 124.0]
 set box_east   [ord::microns_to_dbu 156.0]
 set box_height [ord::microns_to_dbu 6.0]
@@ -56,9 +56,10 @@ for {set c 0} {$c < 4} {incr c} {
     [expr {[$box xMin] + $box_east}] [$box yMin]]]]
 }
 
-# The load and unload words of u_regs_c<c>, with the copy of the link reset
-# that clears them, join no region. They settle by the macros, where their
-# muxes are, and only their 64-bit beats run down to the strip.
+# The load and unload words of u_regs_c<c>, their captures and the select
+# registers of both (load_select, capture_take), with the copy of the link
+# reset that clears them, join no region. They settle by the macros, where
+# their muxes are, and only their 64-bit beats run down to the strip.
 
 # ---------------------------------------------------------------------------
 # Members
@@ -69,14 +70,72 @@ foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[regexp {^u_regs_c(\d)\.(rst_core_n|cfg_|status_partition|ld_grant_q)} $name -> c]} {
     $channel_group($c) addInst $inst
-  } elseif {[regexp {^u_regs_c\d\.(load_word_q|unload_|group_q|link_channel_n)} $name]} {
+  } elseif {[regexp {^u_regs_c\d\.(load_word_q|load_select|unload_|capture_take|group_q|link_channel_n)} $name]} {
     continue
   } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
     $strip_group addInst $inst
     incr strip_members
   }
 }
+
+# ---------------------------------------------------------------------------
+# Logic of the strip
+# ---------------------------------------------------------------------------
+# A region keeps out every cell that is not its member, so the strip's own
+# gates were pushed to the edges of the strip and piled up there, at the
+# bottom of the pin channels next to them (x 100 and 562 um). A gate or clock
+# gate joins the strip when every load that it reaches through other gates
+# is a flip-flop of the strip or a port.
+proc is_register {master} {
+  return [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} [$master getName]]
+}
+
+proc feeds_strip {inst} {
+  global feeds_strip_memo
+  set id [$inst getId]
+  if {[info exists feeds_strip_memo($id)]} {
+    return $feeds_strip_memo($id)
+  }
+  set feeds_strip_memo($id) 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    incr loads [llength [$net getBTerms]]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      incr loads
+      set load [$sink getInst]
+      set group [$load getGroup]
+      if {$group ne "NULL" && [$group getName] eq "south_strip"} {
+        continue
+      }
+      set master [$load getMaster]
+      if {[$master isBlock] || [is_register $master] || ![feeds_strip $load]} {
+        return 0
+      }
+    }
+  }
+  set feeds_strip_memo($id) [expr {$loads > 0}]
+  return $feeds_strip_memo($id)
+}
+
+set strip_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || [is_register $master]} {
+    continue
+  }
+  if {[feeds_strip $inst]} {
+    $strip_group addInst $inst
+    incr strip_gates
+  }
+}
+
 for {set c 0} {$c < 4} {incr c} {
   utl::info FLW 906 "channel $c: [llength [$channel_group($c) getInsts]] registers by the partition"
 }
-utl::info FLW 904 "south strip: $strip_members flip-flops"
+utl::info FLW 904 "south strip: $strip_members flip-flops, $strip_gates gates"
