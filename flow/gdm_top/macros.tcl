@@ -72,11 +72,18 @@ for {set c 1} {$c < 4} {incr c} {
 # pins up to the partition, so it is 14 um wide, and the pairs stand 41.5 um
 # either side of the partition's middle, near the ends of its bank-group pin
 # blocks. The four macros then take 163.5 um of the 166 um pitch.
+#
+# The band stands 10 um under the partitions and 2 um over the south strip.
+# The buses fan out from the pin channels to the partition's pins in that
+# upper halo, where M2 and M4 add to M6, the only horizontal layer over the
+# macros. With 6 um above and below, global routing left about four times
+# the overflow, most of it at the inner macros' pin edges.
 set macro_width  33.25
 set macro_height 84.0
 set pin_channel 14.0
 set pair_offset 41.5
-set macro_y [expr {$partition_y - 6.0 - $macro_height}]
+set upper_halo 10.0
+set macro_y [expr {$partition_y - $upper_halo - $macro_height}]
 for {set c 0} {$c < 4} {incr c} {
   set middle [expr {$partition_x($c) + $partition_width / 2.0}]
   foreach {pair_side groups} {-1 {0 1} 1 {2 3}} {

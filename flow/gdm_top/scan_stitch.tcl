@@ -11,7 +11,7 @@ for {set channel 0} {$channel < 4} {incr channel} {
   }
 }
 
-# The top's flip-flops stand in the south strip and in the 6 um gap under
+# The top's flip-flops stand in the south strip and in the 10 um gap under
 # the partitions, 90 um apart, so each chain serves the strip in 10 um
 # columns and visits the gap once.
 scan_stitch {ck_core {16 17} ck_host {18} ck_apb {19}} {scan_order_columns 10.0 100.0}
