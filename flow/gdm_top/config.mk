@@ -79,12 +79,11 @@ export TNS_END_PERCENT   = 100
 # Routing
 # ---------------------------------------------------------------------------
 export FASTROUTE_TCL        = flow/gdm_top/fastroute.tcl
-# Global routing ends with about 4% of the die over its adjusted capacity
-# at the mouths of the macro pin channels, where every edge still has free
-# tracks, and detailed routing clears it (runs/gdm_top_route2.rst). The
-# detailed router stops after 20 passes, so that a top that does not close
-# still reaches GDS and sign-off.
-export GLOBAL_ROUTE_ARGS    = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Global routing runs without -allow_congestion. The router was still
+# gaining at 30 rounds, so it gets up to 100.
+# The detailed router stops after 20 passes, so that a top that does not
+# close still reaches GDS and sign-off.
+export GLOBAL_ROUTE_ARGS    = -congestion_iterations 100 -congestion_report_iter_step 5 -verbose
 export DETAILED_ROUTE_END_ITERATION = 20
 # Misses left on the extracted routes are repaired by the ECO step of the
 # top's detailed routing, 5 ps past each limit. A setup margin of 15 ps
