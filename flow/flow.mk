@@ -85,6 +85,7 @@ LEVELS = gdm_channel gdm_top
 # Pictures are drawn wide enough to show single cells, then scaled down.
 gdm_channel_IMAGE_WIDTH = 1600
 gdm_top_IMAGE_WIDTH     = 2600
+gdm_top_KEEP_OUT        = 624 0 664 40
 
 # ---------------------------------------------------------------------------
 # Content stamps
@@ -289,7 +290,7 @@ $$($(1)_DIR)/final/$(1).spef: $$($(1)_DIR)/final/$(1).gds flow/extract.tcl
 	  { tail -20 $$($(1)_DIR)/final/extract.log; rm -f $$@; exit 1; }
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-final-image
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-final-image $(1)-congestion-image
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-global-place: $$($(1)_RESULTS)/3_3_place_gp.odb
@@ -312,6 +313,13 @@ $(1)-final-image: $(1)-final
 	  $$(OPENROAD) -exit -no_init flow/layout_image.tcl > $$($(1)_DIR)/final/image.log 2>&1
 	convert $$($(1)_DIR)/final/$(1)_full.png -resize 1200x -colors 64 $$($(1)_DIR)/final/$(1).png
 	@echo "picture in $$($(1)_DIR)/final/$(1).png"
+
+# Overflow of the global route over the blocks and macros of the clock-tree
+# stage, which global routing does not move.
+$(1)-congestion-image: $(1)-global-route
+	$$(PYTHON_EXE) flow/congestion_map.py --report $$($(1)_DIR)/orfs/reports/asap7/$(1)/base/congestion.rpt \
+	  --def $$($(1)_DIR)/cts/$(1).def $$(if $$($(1)_KEEP_OUT),--keep-out $$($(1)_KEEP_OUT)) \
+	  --png $$($(1)_DIR)/global_route/$(1)_congestion.png
 
 $(1)-check-floorplan: $(1)-place
 	CHECK_LEVEL=$(1) CHECK_STAGE=place CHECK_DEF=$$($(1)_DIR)/place/$(1).def CHECK_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
