@@ -605,7 +605,7 @@ macros under a partition        163.5 um        4 x 33.25 um and two 14 um pin
 die width                       664 um          4 x 156 + 3 x 10 + 2 x 5 um
 channels between partitions     10 um           within the limit of 12 um
 south strip                     46 um           40 um keep-out and 6 um above it
-die height                      217.35 um       46 + 6 + 84 + 6 + 72 + 3.35 um
+die height                      217.35 um       46 + 2 + 84 + 10 + 72 + 3.35 um
 ==============================  ==============  =====================================
 
 The regions are placed as in the following table. Coordinates are in um from
@@ -618,10 +618,10 @@ partitions                  5 + 166c to         142 to 214       ``u_ch<c>``, ch
                             161 + 166c
 channels between them       10 um wide          142 to 214       top routing and clock only
 north margin                0 to 664            214 to 217.35    PHY port buffers
-upper halo                  0 to 664            136 to 142       repeaters, hold buffers,
+upper halo                  0 to 664            132 to 142       repeaters, hold buffers,
                                                                  channel register boxes
-macro band                  0 to 664            52 to 136        sixteen resident-row macros
-lower halo                  0 to 664            46 to 52         repeaters, clock branches
+macro band                  0 to 664            48 to 132        sixteen resident-row macros
+lower halo                  0 to 664            46 to 48         repeaters, clock branches
 south strip                 0 to 664            0 to 46          host link, APB, row table,
                                                                  engine, reset synchronizers,
                                                                  clock trunk
@@ -637,9 +637,22 @@ both M4 pin columns face the channel and the read pins come to the north end,
 next to the partition. The pairs stand 2.5 um apart, reach 3.75 um past
 each end of the partition's width, and leave 2.5 um to the macros of the
 neighbouring channel. The buses climb over the macros on M5 to M7 into the
-partition's south pins. The 6 um halos give 22 rows above and below the band
-for the bus repeaters and the hold buffers at the macro inputs, and the load
-multiplexers sit in the pin channels.
+partition's south pins. The load multiplexers and the unload captures sit in
+the pin channels.
+
+Between the two pin channels of a partition run the shared write bus, the load
+word and the unload word, each 256 bits wide, and next to each pin channel the
+read data of the inner macro fans out to its pin block. In the top's
+congestion pass about 1,200 nets crossed an inner macro's pin edge, against
+roughly 1,400 tracks of horizontal capacity there at global routing, most of
+it on M6, the only horizontal layer over the macros. The band therefore stands
+10 um under the partitions and 2 um over the strip, so that the fan-out to the
+partition's pins has M2, M4 and M6 in 29 rows of upper halo, and the lower
+halo joins the top rows of the strip. The channels between partitions carry a
+placement blockage. The flip-flops of the shared logic, the gates that feed
+only them and the buffers that placement puts between them are held in the
+middle 460 um of the strip, while the words, captures and select registers of
+each channel settle by its macros.
 
 Every port of the top meets a buffer of its own at the port, because the
 sign-off command asks for one at each port that switches. The PHY ports,

@@ -27,11 +27,13 @@ gdm_channel, commit-first     routed  +23.1 SO   0         +3.3 SO     860 GR   
 gdm_top, LVT tree             routed  +4.5 SO    0         +6.3 SO     --         0       --
 gdm_top, SLVT tree, ECO       routed  +0.3 SO    0         +5.0 SO     8,868 GR   0       10,399
 gdm_top, macro gates (trial)  routed  +25.3 SO   0         +3.8 SO     --         --      --
+gdm_top, congestion pass      routed  +49.8      0         -24.7 FF    186 GR     0       11,166
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
-``gdm_top_ir.rst``, ``closure.rst``, ``release.rst`` and ``macro_clock_gates.rst``; the sign-off excerpts are in
+``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``, ``macro_clock_gates.rst`` and
+``gdm_top_congestion.rst``; the sign-off excerpts are in
 ``signoff/``. The derived grid's run is the top's drop run
 (``gdm_top_ir.rst``), which was not timed by the sign-off command.
