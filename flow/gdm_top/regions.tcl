@@ -42,10 +42,10 @@ set strip_group [new_region south_strip [list \
 # Channel regions
 # ---------------------------------------------------------------------------
 # The reset, configuration, status and grant registers of u_regs_c<c> that
-# serve pins of partition c stand in the 6 um gap between the partition and
-# its east macro pair, under the cfg_ and sts_ pins at the east end of its
-# south edge. The configuration pins take about 400 ps inside the partition.
-# The strip stages of the same registers join the strip.
+# serve pins of partition c stand in the top 6 um of the gap between the
+# partition and its east macro pair, under the cfg_ and sts_ pins at the east
+# end of its south edge. The configuration pins take about 400 ps inside the
+# partition. The strip stages of the same registers join the strip.
 set box_west   [ord::microns_to_dbu 124.0]
 set box_east   [ord::microns_to_dbu 156.0]
 set box_height [ord::microns_to_dbu 6.0]
@@ -61,9 +61,10 @@ for {set c 0} {$c < 4} {incr c} {
 # and mirrored macros bring to the upper 37 um of the channel. Left to the
 # flow they spread up to 151 um from the pair. A region keeps other cells
 # out, so the channel's lower half stays free for the write multiplexers,
-# the macro gates and their buffers. The load select copies, the load word
-# and the copy of the link reset join no region: the select copies settle
-# by the multiplexers that they drive, the load word between the pairs.
+# the macro gates and their buffers. The load and unload words, the load
+# select copies, the unload selects and the copy of the link reset join no
+# region: the select copies settle by the multiplexers that they drive, and
+# the words between the pairs and the strip.
 set read_pins_height [ord::microns_to_dbu 37.0]
 for {set c 0} {$c < 4} {incr c} {
   for {set p 0} {$p < 2} {incr p} {
@@ -88,15 +89,73 @@ foreach inst [$block getInsts] {
     $pair_group($c,[expr {$index / 4}]) addInst $inst
   } elseif {[regexp {^u_regs_c(\d)\.unload_capture\\?\[(\d+)\\?\]} $name -> c index]} {
     $pair_group($c,[expr {$index / 256}]) addInst $inst
-  } elseif {[regexp {^u_regs_c\d\.(load_select|load_word_q|link_channel_n)} $name]} {
+  } elseif {[regexp {^u_regs_c\d\.(load_word_q|load_select|unload_|capture_take|group_q|link_channel_n)} $name]} {
     continue
   } elseif {[string match SDFH* $master] || [string match DFF* $master]} {
     $strip_group addInst $inst
     incr strip_members
   }
 }
+
+# ---------------------------------------------------------------------------
+# Logic of the strip
+# ---------------------------------------------------------------------------
+# A region keeps out every cell that is not its member, so the strip's own
+# gates were pushed to the edges of the strip and piled up there, at the
+# bottom of the pin channels next to them (x 100 and 562 um). A gate or clock
+# gate joins the strip when every load that it reaches through other gates
+# is a flip-flop of the strip or a port.
+proc is_register {master} {
+  return [regexp {^(ASYNC_DFF|DFF|SDF|DHL|DLL)} [$master getName]]
+}
+
+proc feeds_strip {inst} {
+  global feeds_strip_memo
+  set id [$inst getId]
+  if {[info exists feeds_strip_memo($id)]} {
+    return $feeds_strip_memo($id)
+  }
+  set feeds_strip_memo($id) 0
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    incr loads [llength [$net getBTerms]]
+    foreach sink [$net getITerms] {
+      if {![$sink isInputSignal]} {
+        continue
+      }
+      incr loads
+      set load [$sink getInst]
+      set group [$load getGroup]
+      if {$group ne "NULL" && [$group getName] eq "south_strip"} {
+        continue
+      }
+      set master [$load getMaster]
+      if {[$master isBlock] || [is_register $master] || ![feeds_strip $load]} {
+        return 0
+      }
+    }
+  }
+  set feeds_strip_memo($id) [expr {$loads > 0}]
+  return $feeds_strip_memo($id)
+}
+
+set strip_gates 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$inst getGroup] ne "NULL" || [$master isBlock] || [$master getType] ne "CORE" || [is_register $master]} {
+    continue
+  }
+  if {[feeds_strip $inst]} {
+    $strip_group addInst $inst
+    incr strip_gates
+  }
+}
+
 for {set c 0} {$c < 4} {incr c} {
   utl::info FLW 906 "channel $c: [llength [$channel_group($c) getInsts]] registers by the partition,\
     [llength [$pair_group($c,0) getInsts]] and [llength [$pair_group($c,1) getInsts]] by its macro pairs"
 }
-utl::info FLW 904 "south strip: $strip_members flip-flops"
+utl::info FLW 904 "south strip: $strip_members flip-flops, $strip_gates gates"
