@@ -802,8 +802,7 @@ outside the schedule. The following rules apply.
 
 The schedule has the groups in the following table. A negative offset clocks
 a group earlier and a positive one later. Every group is at 0 ps at this
-revision, for the reason that the routed slack below shows, and each would be
-moved earlier to serve its paths.
+revision, for the reason that the routed slack below shows.
 
 =======  =================================  =================================  ==============================
 Group    Sinks                              Paths served                       Cost
@@ -818,28 +817,32 @@ BANK     decode registers, against the      decode into the bank-state update  s
          bank-state registers                                                  path, hold into bank state
 =======  =================================  =================================  ==============================
 
-The routed levels give the slack of each group's paths in the following
-table, setup at SS and hold at FF. Paths out are launched from the group's
-clock pins and paths in are captured at them. An earlier clock adds its offset
-to the setup slack out and the hold slack in, and takes it from the other two.
-A later clock does the reverse.
+The routed levels of release 1.1 give the slack of each group's paths in the
+following table, setup at SS and hold at FF, measured flat at nominal delay on
+the final layouts of commit 01ec119 (``make skew-slack``). Paths out are
+launched from the group's clock pins and paths in are captured at them. An
+earlier clock adds its offset to the setup slack out and the hold slack in,
+and takes it from the other two. A later clock does the reverse.
 
 =======  ==========  ==========  ==========  ==========  ====================
 Group    Setup out   Setup in    Hold out    Hold in     Worst setup of level
 =======  ==========  ==========  ==========  ==========  ====================
-RR       +30.0 ps    +8.2 ps     +157.0 ps   +23.0 ps    +8.2 ps (top)
-STG      +89.9 ps    +101.4 ps   +12.9 ps    +8.2 ps     +15.3 ps (partition)
-BANK     +172.3 ps   +181.7 ps   +14.4 ps    +21.4 ps    +15.3 ps (partition)
+RR       +190.8 ps   +65.7 ps    +165.6 ps   +5.8 ps     +21.9 ps (top)
+STG      +70.6 ps    +85.0 ps    +12.6 ps    +9.7 ps     +18.3 ps (partition)
+BANK     +115.6 ps   +173.6 ps   +17.7 ps    +24.4 ps    +18.3 ps (partition)
 =======  ==========  ==========  ==========  ==========  ====================
 
-No offset raises the worst setup slack of its level, so every group is at
-0 ps. The top's worst paths run from the partitions' load select through the
-top's load multiplexer into the macros' write data, and an earlier RR clock
-would take from them what it gives the reads. The partition's worst paths end
-at the read and write CRC registers, which no group launches or captures. A
-trial partition with STG 40 ps and BANK 30 ps earlier lost 2.5 ps of worst setup
-slack and needed hold buffers of 8.63% of its standard-cell area, over the
-limit of 8%.
+No offset in either direction raises the worst setup slack of its level, so
+every group stays at 0 ps. Each level's worst paths end at the partition's
+read CRC registers (+21.9 ps at the top, flat), which no group launches or
+captures. In release 1.1 the top's load select is registered beside the
+macros and the read data is captured beside them, so both sides of the RR
+group have setup to spare, and a later RR clock would break the hold of the
+load word into the write data (+5.8 ps at FF). In release 1.0 the top's worst
+path ran from the partition's load select into the macros' write data
+(+8.2 ps), and a trial partition with STG 40 ps and BANK 30 ps earlier lost
+2.5 ps of worst setup slack and needed hold buffers of 8.63% of its
+standard-cell area, over the limit of 8%.
 
 An offset is applied by the clock tree step, after the tree is built and
 before timing repair, until the mean offset over SS and FF is within 4 ps of
