@@ -158,6 +158,11 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   }
 
   global_route -start_incremental
+
+  # A level may balance its clock on the first extraction of the routes.
+  if {$round == 0 && [info exists ::env(ECO_CLOCK_BALANCE)] && $::env(ECO_CLOCK_BALANCE) ne ""} {
+    source $::env(ECO_CLOCK_BALANCE)
+  }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}[expr {[info exists ::env(ECO_HOLD_ARGS)] ? $::env(ECO_HOLD_ARGS) : {}}] -verbose
 
