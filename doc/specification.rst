@@ -947,7 +947,12 @@ top logic and clock                        1        16.5 mW    16.5 mW
 total                                                          373.9 mW
 =========================================  =======  =========  =========
 
-In release 1.1 each macro is clocked through its own gate (section 6.4). A
+In release 1.1 each macro is clocked through its own gate (section 6.4),
+with targets of at most 33 mW a partition and 260 mW for the top on the
+workload. The top draws 246.1 mW on its first release 1.1 layout (whole run
+of layout top6, ``runs/release_1_1.rst``): 104.3 mW in the sixteen
+resident-row macros (6.5 mW each), 125.2 mW in the four partitions and
+16.7 mW in the top's own logic and clock. A
 partition draws 31.29 mW on the final layout, against 52.56 mW in release
 1.0, divided as in the following table (whole sign-off run of the release
 1.1 partition, ``runs/signoff/gdm_channel.txt``). Leakage (0.68 mW) is
