@@ -141,7 +141,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
 
   set setup_worst [sta::worst_slack -max]
   set hold_worst [sta::worst_slack -min]
-  set_max_transition [expr {0.97 * $::env(ECO_MAX_TRANSITION)}] [current_design]
+  set_max_transition [expr {0.85 * $::env(ECO_MAX_TRANSITION)}] [current_design]
   set slew_misses [llength [slew_violators]]
   utl::info FLW 916 [format "eco: round %d on fresh parasitics, worst setup %.4g, worst hold %.4g, %d slew misses" \
     $round $setup_worst $hold_worst $slew_misses]
@@ -171,11 +171,11 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # no new buffers, so that no further nets change their routes.
   repair_timing -setup -setup_margin [expr {2 * $::env(ECO_SETUP_MARGIN)}] -sequence "sizeup,swap" -skip_pin_swap -verbose
 
-  # The routes are extracted as sign-off extracts them, so the misses are
-  # judged against the limit with 3% in hand. Against the layout tool's own
-  # extraction, sign-off read slews up to 15% higher, and 85% of the limit
-  # was used.
-  set_max_transition [expr {0.97 * $::env(ECO_MAX_TRANSITION)}] [current_design]
+  # The routes are extracted as sign-off extracts them, but sign-off still
+  # read a few slews up to 30% above this step's timer (0.40 ns on pins that
+  # it read under 0.31 ns), so the misses are judged against 85% of the
+  # limit, as on the layout tool's own extraction before.
+  set_max_transition [expr {0.85 * $::env(ECO_MAX_TRANSITION)}] [current_design]
 
   for {set slew_round 0} {$slew_round < 3} {incr slew_round} {
     set resized 0
