@@ -7,8 +7,9 @@ beside each macro pair (Ohio-GDM Specification, sections 4.1 and 6.4). The
 function is unchanged, and the testbench is the locked one of release 1.0.
 This record covers the builds of that change, the review that shaped them,
 and the sign-off runs made on them. Release 1.0 (commit abff3e6) stays the
-signed-off release: the top of this pass fails the project's own clock tree
-check by 13.1 ps of spread, and its release run was not made.
+signed-off release: the top's whole run on its first complete layout failed
+the sign-off command's DRC check on five power-grid line ends, and the top's
+release run was not made.
 
 1. Partition
 ------------
@@ -73,8 +74,10 @@ top2    ECO on sign-off's extraction               -119.5 ps       --           
 top3    slew margin 3%, stamps cover the views    -98.3 ps        --              stopped for the review fixes
 top4    review fixes R5-1 to R5-3                  -289.7 ps       -20.7 / +2.0    reset path and slew misses
 top5    ECO in rounds on fresh extractions         -289.7 ps       -20.4 / +2.0    8 slew misses at SE pins
-top6    strip logic in its region, macro band      +47.9 ps        +62.4 / +2.6    slack and electrical pass
-        moved, no -allow_congestion
+top6    strip logic in its region, macro band      +47.9 ps        +62.4 / +2.6    whole run: drc fails, spread
+        moved, no -allow_congestion                                                fails the own check
+top9    partition clock pins balanced in the ECO   +47.9 ps        +30.3 / +2.5    spread 95.1 ps, own checks pass
+top10   narrow M5 grid ends lengthened             +47.9 ps        +36.1 (ECO)     drc and slack pass, 2 slew misses
 ======  =========================================  ==============  ==============  ===============================
 
 Sign-off columns are setup / hold in ps from the command's slack check alone
@@ -103,24 +106,78 @@ scan shift, reset state                pass            pass
 floorplan, final layout                pass            pass
 =====================================  ==============  ====================
 
-3. Open
+3. Top6: whole run, clock spread and grid ends
+----------------------------------------------
+
+The whole run on top6 (``signoff/gdm_top_1_1_top6.txt``) passed 28 checks:
+246.1 mW on the workload, IR drop 1.22% on VDD and 1.60% on VSS, mutants 28
+of 30 and 19 of 20 with the rest proved equivalent, setup +62.4 ps and hold
++2.6 ps. It failed ``drc``::
+
+    fail rule/V5.M5.EN.1: 5 of 'Min. enclosure of V5 by M5 on at least two
+    opposite sides : 11nm' at (82.96, 46.66) in gdm_top, (414.97, 133.06) in
+    gdm_top, (248.99, 46.66) in gdm_top and 2 more
+
+Every marker lies on a partition's centre line at an edge of the macro band.
+The grid puts 24 nm M5 straps in the 2.5 um gap between a partition's two
+macro pairs, and since the band moved 4 um south their ends sit on the V5
+cut to the M6 straps with no enclosure. The grid's end step, which already
+lengthened the narrow M7 straps, now lengthens those M5 ends by 0.1 um too
+(12 of them).
+
+The own clock-tree check failed on top6 with 113.1 ps of spread at SS. Read
+flat at nominal delay, the top's ck_core registers arrive from 437.7 to
+532.8 ps (mean 470.2 ps) and the partitions' from 419.7 to 462.9 ps (mean
+435.6 ps). The tree step's estimates read the partitions late, so the
+balance is made in the ECO step on the routes' first extraction: each
+partition pin is fed through a ``BUFx4_ASAP7_75t_SL`` while the partition's
+earliest registers, read as the pin's arrival plus the early latency of its
+timing view, come before the top's earliest. Balanced to the top's mean, one
+partition stayed 5.5 ps early and the spread came to 100.1 ps. Balanced to
+the earliest (top9), each partition took one buffer, and the check passed
+with 95.1 ps at SS and 78.4 ps at FF, between the top's own earliest
+(437.7 ps at ``u_regs_c0.unload_word[212]``) and latest (532.8 ps at
+``u_row_engine.load_beat[9]``). The partitions' later clock took setup from
+their outputs, from +62.4 to +30.3 ps at sign-off. On top9 the own checks
+passed: flat setup +21.6 ps at SS and hold +5.6 ps at FF in both modes, scan
+shift, reset state, hold buffers 6.76%, SLVT 2.93% and the final floorplan.
+
+4. Top10: grid ends
+-------------------
+
+Top10 rebuilt the top from its floorplan with the lengthened M5 ends. The
+sign-off command's ``drc``, ``slack`` and ``electrical`` checks alone gave::
+
+    PASS  drc          3 of 3 items passed, 1088 s
+    PASS  slack        42 of 42 items passed, 218 s
+    FAIL  electrical   7 of 13 items passed, 218 s
+        fail slew/func/SS: 2 pins over; worst remap63842/D 0.4014 ns (at most
+        0.32), u_regs_c1.g_pair[1].u_capture_gate.g_register.u_icg/SE 0.3483 ns
+
+The ECO's last round had read no slew over 97% of the limit on the same
+extraction, so the ECO now judges slew against 85% of the limit, as it did
+on the layout tool's extraction in release 1.0. The layout of that change
+was not built in this pass. On top10 the partition balance put six buffers
+in front of the partition pins, and the own checks passed: clock insertion
+549.4 ps and spread 82.0 ps at SS, 351.2 ps and 64.1 ps at FF, RR group
+-0.4 ps at SS and +3.8 ps at FF, flat timing in both modes, scan shift,
+reset state, hold buffers 7.06%, SLVT 2.27% and the final floorplan.
+
+5. Open
 -------
 
-- The spread of 113.1 ps at SS fails the specification's 100 ps. The earliest
-  sinks are inside the partitions, from 419.7 ps at ``u_ch1``: the top's tree
-  now reaches the partitions' clock pins about 35 ps earlier than in release
-  1.0. The latest are registers of the strip behind clock gates, up to
-  532.8 ps at ``u_row_engine.load_beat[9]``, and the gate balancing step left
-  a gate 50.2 ps from the ungated mean after its third round. A balancing
-  step for the partition pins, and a look at that gate, come next. The row
-  stands in ``signoff/pending``.
+- The committed flow's top (top10 with the ECO's slew margin of 85%) was not
+  built, so its electrical check, whole run, release run and a ``make
+  signoff`` from a clean checkout were not made in this pass
+  (``signoff/pending``). The
+  figures of top6 stand in ``runs/signoff.csv``, so the next whole run must
+  record its own before a release run.
 - Global routing still leaves 1,486 tracks of overflow before the router's
   detailed passes, against the goal of none (``gdm_top_congestion.rst``
   reached 186 before the capture regions of R5-1 were added).
-- The top's whole sign-off run on top6 is recorded in section 4. Its release
-  run and a ``make signoff`` from a clean checkout were not made in this
-  pass.
-- The top's power at the workload is the whole run's (section 4); the
-  estimate before the run was about 243 mW against the target of 260 mW.
+- The ECO's own timer read the row table's reset path on top4 and top5
+  30 ps better than sign-off, on the same extraction, and the slews of the
+  capture gates' test enables 0.40 ns at sign-off where the ECO saw none
+  over 0.31 ns. Top6 removed those paths, not the gap.
 - Partition mutant 15 stays without a catching test, since the testbench is
   locked in this release.
