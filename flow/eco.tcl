@@ -126,7 +126,8 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   set def $::env(RESULTS_DIR)/5_2_eco_$round.def
   write_def $def
   set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
-  exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_RULES=$::env(RCX_RULES) EXTRACT_SPEF=$spef \
+  exec env EXTRACT_DEF=$def EXTRACT_LEFS=$lefs EXTRACT_RULES=$::env(RCX_RULES) \
+    EXTRACT_VIA_RC=$::env(PLATFORM_DIR)/setRC.tcl EXTRACT_SPEF=$spef \
     $::env(GDM_OPENROAD) -exit -no_init -threads $::env(NUM_CORES) flow/extract.tcl \
     > $::env(LOG_DIR)/5_2_eco_extract_$round.log 2>@1
   foreach corner {slow fast} {
@@ -171,10 +172,11 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # no new buffers, so that no further nets change their routes.
   repair_timing -setup -setup_margin [expr {2 * $::env(ECO_SETUP_MARGIN)}] -sequence "sizeup,swap" -skip_pin_swap -verbose
 
-  # The routes are extracted as sign-off extracts them, but sign-off still
-  # read a few slews up to 30% above this step's timer (0.40 ns on pins that
-  # it read under 0.31 ns), so the misses are judged against 85% of the
-  # limit, as on the layout tool's own extraction before.
+  # Sign-off read a few slews up to 30% above this step's timer (0.40 ns on
+  # a pin read at 0.31 ns) while the extraction counted vias at 0 ohm; with
+  # the kit's via resistance (flow/extract.tcl) the net's resistance equals
+  # sign-off's. The misses stay judged against 85% of the limit, since the
+  # layout with the corrected extraction has not yet been seen at sign-off.
   set_max_transition [expr {0.85 * $::env(ECO_MAX_TRANSITION)}] [current_design]
 
   for {set slew_round 0} {$slew_round < 3} {incr slew_round} {

@@ -251,7 +251,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 # detailed route
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
-  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl $$(wildcard flow/$(1)/partition_balance.tcl)) $$($(1)_BUILT_VIEWS),\
+  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl flow/extract.tcl $$(wildcard flow/$(1)/partition_balance.tcl)) $$($(1)_BUILT_VIEWS),\
   $$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route
@@ -290,7 +290,7 @@ $$($(1)_DIR)/final/$(1).gds: $$($(1)_DIR)/stamps/final
 # read path that sign-off passes.
 $$($(1)_DIR)/final/$(1).spef: $$($(1)_DIR)/final/$(1).gds flow/extract.tcl
 	EXTRACT_DEF=$$($(1)_DIR)/final/$(1).def EXTRACT_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
-	  EXTRACT_RULES=$$(ASAP7)/rcx_patterns.rules EXTRACT_SPEF=$$@ \
+	  EXTRACT_RULES=$$(ASAP7)/rcx_patterns.rules EXTRACT_VIA_RC=$$(ASAP7)/setRC.tcl EXTRACT_SPEF=$$@ \
 	  $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/extract.tcl > $$($(1)_DIR)/final/extract.log 2>&1 || \
 	  { tail -20 $$($(1)_DIR)/final/extract.log; rm -f $$@; exit 1; }
 
