@@ -211,14 +211,17 @@ check-floorplan-bad-final:
 # ---------------------------------------------------------------------------
 # Both levels to GDS, the partition first, then the sign-off command on each
 # level and every own check. Each part runs even when an earlier one fails,
-# and the target fails if any did.
+# and the target fails if any did. SIGNOFF_RUN_ARGS passes options to both
+# sign-off runs (--record writes their figures to runs/signoff.csv).
+SIGNOFF_RUN_ARGS ?=
+
 .PHONY: signoff
 signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gdm_channel-final gdm_channel-views || status=1; \
 	$(MAKE) --no-print-directory gdm_top-final || status=1; \
-	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) --out build/signoff/gdm_channel || status=1; \
-	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) --out build/signoff/gdm_top || status=1; \
+	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff/gdm_channel || status=1; \
+	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff/gdm_top || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory flat-timing clock-tree || status=1; \
