@@ -36,20 +36,21 @@ integrator's and must be kept short. No instance of the block and
 no signal wire lies in the keep-out. The block's power mesh on M8 and M9
 passes over it.
 
-The clock tree of each level was measured flat on the final layouts
-(``make clock-tree``, ``runs/closure.rst``), with the figures of the
-following table. Insertion counts from the block's port to the latest
-register or macro clock pin, and the spread is that of every ``ck_core``
-sink outside the skew schedule.
+The clock tree of each level was measured flat on the final layouts of
+release 1.1 (``make clock-tree``, run record "Release 1.1", section 5), with
+the figures of the following table. Insertion counts from the block's port
+to the latest register or macro clock pin, and the spread is that of every
+``ck_core`` sink, each scheduled sink counted at its arrival less its row's
+offset.
 
 ===========================  ==============  ==============  ===========
 Figure                       SS              FF              Limit
 ===========================  ==============  ==============  ===========
-``ck_core`` insertion        527.9 ps        351.2 ps        600 ps
-``ck_core`` spread           78.1 ps         61.3 ps         100 ps
-insertion inside a           200.3 ps        121.2 ps        230 ps
+``ck_core`` insertion        563.0 ps        364.9 ps        600 ps
+``ck_core`` spread           84.1 ps         65.3 ps         100 ps
+insertion inside a           204.9 ps        123.3 ps        230 ps
 partition
-resident-row macros against  +0.9 ps         +1.2 ps         schedule 0,
+resident-row macros against  +0.3 ps         +4.6 ps         schedule 0,
 the mean (group RR)                                          within 25 ps
 ===========================  ==============  ==============  ===========
 
@@ -267,8 +268,8 @@ on the routed layouts, is given in the following table.
 ===============  ============  ==================  ====================  ===========
 Level            Hold buffers  Area                Standard cells        Limit
 ===============  ============  ==================  ====================  ===========
-``gdm_channel``  4,118         333.9 um2, 6.19%    35,375, 5,393.2 um2   under 8%
-``gdm_top``      6,084         490.1 um2, 4.71%    76,688, 10,399.1 um2  under 10%
+``gdm_channel``  4,915         398.0 um2, 7.34%    35,779, 5,425.8 um2   under 8%
+``gdm_top``      9,186         784.2 um2, 7.06%    77,606, 11,115.8 um2  under 10%
 ===============  ============  ==================  ====================  ===========
 
 The PHY nets take no hold repair at the top, since the partition meets their
@@ -292,13 +293,13 @@ the following.
 
 The reset synchronizers are not on the chains. The chains and their
 lengths on the final layout are given in the following table. The longest
-chain holds 2,995 flip-flops, so a full shift takes about 30 us at 10 ns.
+chain holds 4,072 flip-flops, so a full shift takes about 41 us at 10 ns.
 
 =============  ======  ===========  =============
 Chains         Count   Clock        Flip-flops
 =============  ======  ===========  =============
 0 to 15        16      ``ck_core``  1,810 each, through the partitions
-16 and 17      2       ``ck_core``  2,995 each
+16 and 17      2       ``ck_core``  4,072 and 4,071
 18             1       ``ck_host``  1,359
 19             1       ``ck_apb``   85
 =============  ======  ===========  =============
@@ -307,15 +308,17 @@ Chains         Count   Clock        Flip-flops
 ========
 
 The power of each level on the workload run of the testbench, at the
-typical corner, is given in the following table. The macros' figures rest
+typical corner, with every macro clocked through its own gate (release 1.1),
+is given in the following table. Release 1.0 drew 52.6 mW a partition and
+373.9 mW at the top. The macros' figures rest
 on their typical-only views and on the specification's 6 mW and 2 mW per
 macro, so they are estimates.
 
 ===============  ===============  ==============================
 Level            Power            Static drop (share)
 ===============  ===============  ==============================
-``gdm_channel``  52.6 mW          0.62% VDD, 0.58% VSS (1.0%)
-``gdm_top``      373.9 mW         1.68% VDD, 1.35% VSS (2.0%)
+``gdm_channel``  31.3 mW          0.30% VDD, 0.28% VSS (1.0%)
+``gdm_top``      246.2 mW         1.00% VDD, 0.98% VSS (2.0%)
 ===============  ===============  ==============================
 
 The drop limit of 3% on each rail is shared between the levels, because

@@ -739,28 +739,36 @@ tree is built. Only a later group of the skew schedule (section 6.2) is clocked
 later than that, so for every other sink the spread of 100 ps is the only
 margin on the limit.
 
-Both trees use SLVT clock buffers. The partition's routed tree has an
-insertion delay of 200.3 ps at SS and a spread of 23.7 ps. With LVT buffers
-the top's insertion came to 607.8 ps at SS on the final grid (run record
+Both trees use SLVT clock buffers. In release 1.1 the partition's routed
+tree has an insertion delay of 204.9 ps at SS and a spread of 30.8 ps
+(release 1.0: 200.3 ps and 23.7 ps). With LVT buffers the top's insertion
+came to 607.8 ps at SS on the final grid of release 1.0 (run record
 "Closure on the commit-first staging", section 2). The routed figures of
-the top are given in the following table, measured flat at nominal delay
-on the final layouts. A partition's arrival is read at the input of its
-first clock buffer.
+the top of release 1.1 are given in the following table, measured flat at
+nominal delay on the final layouts of commit f595fd0 (``make clock-tree``,
+with the parasitics extracted as sign-off extracts them). A partition's
+arrival is read at its clock pin, the input of its first clock buffer.
 
-=====================================  ==========  ==========
-Figure                                 SS          FF
-=====================================  ==========  ==========
-insertion delay                        527.9 ps    351.2 ps
-spread outside the skew schedule       78.1 ps     61.3 ps
-arrival at ``u_ch0``                   309.1 ps    216.0 ps
-arrival at ``u_ch1``                   283.7 ps    192.3 ps
-arrival at ``u_ch2``                   288.2 ps    195.1 ps
-arrival at ``u_ch3``                   317.7 ps    222.8 ps
-=====================================  ==========  ==========
+=====================================  ==========  ==========  ==============
+Figure                                 SS          FF          Release 1.0 SS
+=====================================  ==========  ==========  ==============
+insertion delay                        563.0 ps    364.9 ps    527.9 ps
+spread, scheduled sinks less offset    84.1 ps     65.3 ps     78.1 ps
+arrival at ``u_ch0``                   350.2 ps    240.5 ps    309.1 ps
+arrival at ``u_ch1``                   338.5 ps    230.0 ps    283.7 ps
+arrival at ``u_ch2``                   335.1 ps    226.4 ps    288.2 ps
+arrival at ``u_ch3``                   344.8 ps    234.3 ps    317.7 ps
+=====================================  ==========  ==========  ==============
 
 The arrivals at the partitions exceed the 270 ps of the budget by up to
-48 ps, and the partition's own tree stays within its 230 ps, so the
-insertion limit of 600 ps is met with 72 ps to spare at SS.
+80 ps. The tree builder balances the partitions against the latency of
+their timing views, which read the routed partition early, so the step
+after routing puts buffers in front of each partition's clock pin, one at a
+time, while its earliest register comes before the top's earliest (six in
+all on the final layout, one or two a partition; run
+record "Release 1.1", section 3). The latest sink is a top register, the
+row table's, at 563.0 ps, so the insertion limit of 600 ps is met with
+37 ps to spare at SS.
 
 The floorplan was drawn for a trunk along the south strip to a central tap,
 with branches of equal wire length to the four partitions, so that wire
@@ -819,7 +827,7 @@ BANK     decode registers, against the      decode into the bank-state update  s
 
 The routed levels of release 1.1 give the slack of each group's paths in the
 following table, setup at SS and hold at FF, measured flat at nominal delay on
-the final layouts of commit 01ec119 (``make skew-slack``). Paths out are
+the final layouts of commit f595fd0 (``make skew-slack``). Paths out are
 launched from the group's clock pins and paths in are captured at them. An
 earlier clock adds its offset to the setup slack out and the hold slack in,
 and takes it from the other two. A later clock does the reverse.
@@ -827,18 +835,19 @@ and takes it from the other two. A later clock does the reverse.
 =======  ==========  ==========  ==========  ==========  ====================
 Group    Setup out   Setup in    Hold out    Hold in     Worst setup of level
 =======  ==========  ==========  ==========  ==========  ====================
-RR       +190.8 ps   +65.7 ps    +165.6 ps   +5.8 ps     +21.9 ps (top)
-STG      +70.6 ps    +85.0 ps    +12.6 ps    +9.7 ps     +18.3 ps (partition)
-BANK     +115.6 ps   +173.6 ps   +17.7 ps    +24.4 ps    +18.3 ps (partition)
+RR       +200.2 ps   +38.2 ps    +163.0 ps   +15.5 ps    +19.2 ps (top)
+STG      +68.8 ps    +81.7 ps    +12.0 ps    +9.1 ps     +16.1 ps (partition)
+BANK     +110.8 ps   +171.6 ps   +16.7 ps    +23.7 ps    +16.1 ps (partition)
 =======  ==========  ==========  ==========  ==========  ====================
 
 No offset in either direction raises the worst setup slack of its level, so
 every group stays at 0 ps. Each level's worst paths end at the partition's
-read CRC registers (+21.9 ps at the top, flat), which no group launches or
+read CRC registers (+19.2 ps at the top and +16.1 ps in the partition,
+flat), which no group launches or
 captures. In release 1.1 the top's load select is registered beside the
 macros and the read data is captured beside them, so both sides of the RR
-group have setup to spare, and a later RR clock would break the hold of the
-load word into the write data (+5.8 ps at FF). In release 1.0 the top's worst
+group have setup to spare, and a later RR clock would take from the hold of
+the registered load select into the write data (+15.5 ps at FF). In release 1.0 the top's worst
 path ran from the partition's load select into the macros' write data
 (+8.2 ps), and a trial partition with STG 40 ps and BANK 30 ps earlier lost
 2.5 ps of worst setup slack and needed hold buffers of 8.63% of its
@@ -1226,18 +1235,19 @@ mutants of the table above (``runs/release.rst``).
 
 The project's own checks cover what the command does not measure. They are
 given in the following table with their results on the final layouts of
-both levels (``runs/closure.rst``).
+both levels of release 1.1 (run record "Release 1.1", sections 5 and 6).
+Release 1.0's results are in ``runs/closure.rst``.
 
 ==========================  ==============================================  ==================  ===================
 Check                       Limit                                           ``gdm_channel``     ``gdm_top``
 ==========================  ==============================================  ==================  ===================
-flat timing                 no negative setup or hold slack at SS and FF,   +22.4 ps setup,     +18.8 ps setup,
-                            ``func`` and ``shift``                          +3.1 ps hold        +6.0 ps hold
-insertion delay and spread  600 ps from the port, 100 ps of spread,         200.3 ps at SS,     527.9 ps at SS,
-                            offsets within 150 ps either way                23.7 ps spread      78.1 ps spread
-hold-buffer area            under 8% of cell area in a partition, 10% at    6.19%               4.71%
+flat timing                 no negative setup or hold slack at SS and FF,   +16.1 ps setup,     +19.2 ps setup,
+                            ``func`` and ``shift``                          +6.1 ps hold        +6.2 ps hold
+insertion delay and spread  600 ps from the port, 100 ps of spread,         204.9 ps at SS,     563.0 ps at SS,
+                            offsets within 150 ps either way                30.8 ps spread      84.1 ps spread
+hold-buffer area            under 8% of cell area in a partition, 10% at    7.34%               7.06%
                             top
-SLVT share                  at most 28% of cells                            5.44%               4.89%
+SLVT share                  at most 28% of cells                            4.85%               2.27%
 floorplan                   utilization (section 5.1), keep-outs, pin       met                 met
                             sides, macro orientation, scan chains,
                             routing layers
@@ -1247,11 +1257,12 @@ reset state                 no control output unknown after reset, in a     met 
 ==========================  ==============================================  ==================  ===================
 
 The partition's insertion limit inside the partition is 230 ps (section
-6.1). At FF the insertion is 121.2 ps in the partition and 351.2 ps at the
+6.1). At FF the insertion is 123.3 ps in the partition and 364.9 ps at the
 top. Flat timing and the clock check read parasitics that OpenROAD's
-extractor takes from each level's final DEF, as the sign-off command's
-extraction does, because the layout tool's own extraction gave the wires
-of a resident-row read up to 13% more capacitance.
+extractor takes from each level's final DEF, with the kit's resistance on
+each via, as the sign-off command's extraction does, because the layout
+tool's own extraction gave the wires of a resident-row read up to 13% more
+capacitance, and vias at 0 ohm left a long net's resistance 26% short.
 
 The floorplan check is ``scripts/check_floorplan.tcl``. CI runs it on the
 partition's floorplan and global placement, and ``make signoff`` on the final

@@ -111,12 +111,21 @@ starts, about 14.5 minutes of build and 5 to 6 minutes of simulations. The
 nine cores of the third run shortened its simulations by half a minute,
 which the busier machine took back in the build.
 
-4. Not checked
+4. On the landed commit
+-----------------------
+
+The project's CI, on a clean checkout of main at the landing of commit
+4b6fac4 (the change above, merged), passed in 1,209 s, or 20.2 minutes,
+on this machine. That figure is the CI service's own record of the run;
+its output was not kept, so the split of the time was not read.
+
+5. Not checked
 --------------
 
 No run was made on an idle machine, nor in a fresh clone with the shared
 folder beside it, where the lock check has a lock to compare (here it was
 not applicable). The 30 minutes quoted for earlier CI were not reproduced,
-and the first run here took 37. The aim of 20 minutes is missed by about two.
+and the first run here took 37. The aim of 20 minutes was missed by about
+two minutes in the runs of section 3 and by 0.2 minutes on the landed commit.
 The top's mutant run cannot end before its preparation and build, about 16
 minutes, and the build is the sign-off command's own step.

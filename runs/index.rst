@@ -28,12 +28,16 @@ gdm_top, LVT tree             routed  +4.5 SO    0         +6.3 SO     --       
 gdm_top, SLVT tree, ECO       routed  +0.3 SO    0         +5.0 SO     8,868 GR   0       10,399
 gdm_top, macro gates (trial)  routed  +25.3 SO   0         +3.8 SO     --         --      --
 gdm_top, congestion pass      routed  +49.8      0         -24.7 FF    186 GR     0       11,166
+gdm_channel, release 1.1      routed  +19.7 SO   0         +6.1 SO     795 GR     0       5,426
+gdm_top, release 1.1, top6    routed  +62.4 SO   0         +2.6 SO     1,486 GR   5       --
+gdm_top, release 1.1, top11   routed  +29.6 SO   0         +6.2 SO     1,698 GR   0       11,116
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
 ``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``,
-``macro_clock_gates.rst``, ``ci.rst`` and ``gdm_top_congestion.rst``; the sign-off excerpts are in
+``macro_clock_gates.rst``, ``ci.rst``, ``gdm_top_congestion.rst`` and
+``release_1_1.rst``; the sign-off excerpts are in
 ``signoff/``. The derived grid's run is the top's drop run
 (``gdm_top_ir.rst``), which was not timed by the sign-off command.

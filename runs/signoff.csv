@@ -19,16 +19,16 @@ gdm_top,bench_bursts_per_kcycle,1000
 gdm_top,bench_cycles,22516
 gdm_top,bench_window_end_ns,18446
 gdm_top,bench_window_start_ns,11263
-gdm_top,cell_area_um2,10882.7
+gdm_top,cell_area_um2,11115.8
 gdm_top,core_area_um2,142430
 gdm_top,die_area_um2,144320
 gdm_top,excepted_endpoints,1288
 gdm_top,exceptions,8
-gdm_top,hold_slack_ns,0.002572
+gdm_top,hold_slack_ns,0.006201
 gdm_top,max_delays_ns,14.0889
 gdm_top,period_ns,0.8889
-gdm_top,power_mw,246.1
-gdm_top,setup_slack_ns,0.062439
+gdm_top,power_mw,246.159
+gdm_top,setup_slack_ns,0.029557
 gdm_top,synth_cells,26737
 gdm_top,timed_endpoints,61582
-gdm_top,wire_length_um,1.80831e+06
+gdm_top,wire_length_um,1.82566e+06
