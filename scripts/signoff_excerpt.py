@@ -7,7 +7,7 @@
 The excerpt holds a header given on the command line, the command's own
 output lines from its log (with the notes left out), the verdicts of its
 mutant check, and the worst setup path at SS and the worst hold path at FF
-of each mode, read from the first path of the command's timing reports.
+of each mode, the lowest slack among the paths of the command's timing\nreports.
 
     signoff_excerpt.py --log RUN.log --out OUT_FOLDER --header TEXT > EXCERPT
 
@@ -64,16 +64,23 @@ def mutant_lines(folder):
 
 
 def worst_path(folder, mode, kind, corner):
+    """The path of lowest slack among all paths of the report, which lists
+    one or more paths for each path group."""
     path = os.path.join(folder, "timing", mode, corner, kind + ".rpt")
     if not os.path.exists(path):
         fail(f"no {path}")
-    text = open(path).read()
-    start = re.search(r"^Startpoint: (\S+)", text, re.M)
-    end = re.search(r"^Endpoint: (\S+)", text, re.M)
-    slack = re.search(r"^\s*(-?[0-9.]+)\s+slack", text, re.M)
-    if not (start and end and slack):
-        fail(f"{path} has no path with a start, an end and a slack")
-    return f"{mode} {kind:5s} {corner}: {start.group(1)} -> {end.group(1)}, {float(slack.group(1)):.4f}"
+    worst = None
+    for block in re.split(r"(?m)^(?=Startpoint: )", open(path).read())[1:]:
+        start = re.search(r"^Startpoint: (\S+)", block, re.M)
+        end = re.search(r"^Endpoint: (\S+)", block, re.M)
+        slack = re.search(r"^\s*(-?[0-9.]+)\s+slack", block, re.M)
+        if not (start and end and slack):
+            fail(f"{path} has a path without a start, an end or a slack")
+        if worst is None or float(slack.group(1)) < worst[2]:
+            worst = (start.group(1), end.group(1), float(slack.group(1)))
+    if worst is None:
+        fail(f"{path} has no path")
+    return f"{mode} {kind:5s} {corner}: {worst[0]} -> {worst[1]}, {worst[2]:.4f}"
 
 
 def main():
@@ -88,7 +95,7 @@ def main():
     text += ["# Written by scripts/signoff_excerpt.py from the run's log and output folder."]
     text += output_lines(args.log)
     text += [""] + mutant_lines(args.out)
-    text += ["", "# Worst path of each mode, setup at SS and hold at FF (first path of each report):"]
+    text += ["", "# Worst path of each mode, setup at SS and hold at FF (lowest slack in each report):"]
     text += ["# start -> end, slack in ns"]
     for mode in MODES:
         for kind, corner in SIDES:
