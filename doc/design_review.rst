@@ -179,16 +179,18 @@ covers it.
      - Not covered. The trunk and branches of equal length were built on
        the grid before the final one and dropped, because the routed tree
        missed the spread limit (Ohio-GDM Specification, section 6.1). The
-       top's tree is built by the tree builder from the port. On the final
-       layouts the partitions are reached between 283.7 and 317.7 ps at SS
-       and between 192.3 and 222.8 ps at FF.
+       top's tree is built by the tree builder from the port, and the ECO
+       step balances the partitions' clock pins against the top's earliest
+       registers. On the final layouts of release 1.1 the partitions are
+       reached between 335.1 and 350.2 ps at SS and between 226.4 and
+       240.5 ps at FF, 15.1 and 14.1 ps apart.
    * - DR-14
      - The kit's ``fakeregfile_64x64`` model has single-port pins, and both
        macros' kit models OR new data into the word, so every overwrite fails
        in simulation.
      - low
      - The project has its own behavioural models with the LEF pin names.
-     - The 11 bench runs pass on RTL, in the simulator and in the sign-off
+     - The 12 bench runs pass on RTL, in the simulator and in the sign-off
        command's bench check at both levels. The partition's routed netlist
        passes the command's gate-level simulation, and so does the top's
        (22 of 22 runs). ``test=staging`` and ``test=rows``
@@ -201,10 +203,9 @@ covers it.
        port buffers), with halos around the
        macro band.
      - The floorplan check runs in CI on the partition's outline and macro
-       band. Its utilization on the floorplan, 54.03% against 54%, is an
-       open miss listed with its reason. The top's floorplan check passed on
-       its placed layout before the narrow load and unload buses and is not
-       run on the routed top yet.
+       band, and ``make signoff`` runs it on the final layouts of both
+       levels, where it passed in release 1.1. Its utilization is judged to
+       a whole percent against the limit.
    * - R2-1
      - Writes at full rate claim the staging read port for their fold in every
        cycle, so no slot is left for commits and staging overflows.
@@ -472,20 +473,15 @@ R5-1 to R5-5. The following table gives them in the same form.
 2. Status
 =========
 
-The partition was routed to GDS and passes the whole sign-off command and
-its own checks on the same layout. The 12 bench runs pass at both levels,
-and both models run with no open finding. The top is routed with no
-router violations, and its sign-off run passes timing, equivalence,
-gate-level simulation, routing, DRC and LVS, while IR drop and slew on a
-few pins stay open (``runs/gdm_top_route2.rst``). DR-13 lacks its fix,
-and DR-15 has the listed utilization miss.
-
-The fixes of R3-1 to R3-3 change the staging RTL, which has not been placed
-and routed since, so the partition's layout and its sign-off predate them.
-The swap of R3-4 took 1,998 cycles from ACT to ready in the bench, within
-the stated worst of 15,000 and just under the largest tRCD. The one-drop-a-cycle
-stream of R3-2 could not be built in the pipeline model, which has two bank
-groups. The bench step of R3-2 fails on a staging that drops one entry a
-cycle only in free port cycles, but not on one that drops one entry in any
-cycle, which only the step of R3-1 catches (Ohio-GDM Protocol Models,
-section 5.3).
+In release 1.1 (commit 0bb1d10) both levels are routed to GDS and pass the
+whole sign-off command and the project's own checks on the same layouts,
+in a ``make signoff`` from a clean checkout (Ohio-GDM Specification,
+section 9). The 12 bench runs pass at both levels and both models run
+with no open finding. The rows R5-1 to R5-5 are fixed and covered as the
+table gives, on the routed top of that release: the capture registers
+and the load select copies beside the macro pairs, the RR row met at SS
+and FF by the clock step, the capture select at a fan-out of 64, the
+corrected text, and the electrical check passing. DR-13 keeps the
+tree builder's tree in place of the central tap, with the partitions
+reached within 15.1 ps of each other at SS. Partition mutant 15 has no
+catching test, since the testbench is locked in release 1.1.

@@ -339,19 +339,26 @@ section 7.
 9. Open items and what was not checked
 ======================================
 
-Both levels are signed off in release 1.0, whose release runs end SIGNOFF
-PASS at both levels (``runs/release.rst``). The following items are open or were
-not checked, each with its figure.
+Release 1.1 (commit 0bb1d10) is signed off: a ``make signoff`` from a clean
+checkout ends SIGNOFF PASS at both levels with every own check passing, and
+the release runs end ``SIGNOFF PASS gdm_channel: 29 passed`` and
+``SIGNOFF PASS gdm_top: 30 passed`` (run record "Release 1.1", sections 6
+and 7). Release 1.0 (commit abff3e6) stays buildable. The
+following items are open or were not checked, each with its figure.
 
-- The top closes setup with little margin: +0.3 ps at SS in the sign-off
-  command's slack check, on a read of a resident-row macro (``u_rr_c3_g1``
-  into ``u_regs_c3.unload_word``), and +18.8 ps flat.
-- The staging macros and the resident-row macros draw their clock-pin
-  energy in every cycle, about 27 mW in each partition and 46 mW in the
-  resident-row array, although they are accessed in about one cycle in ten.
-  Gating their clocks by their enables would recover most of it. A trial
-  measured 31.2 mW a partition against 52.6 mW, but its top was not closed
-  (``runs/macro_clock_gates.rst``), so release 1.0 has no macro gates.
+- Global routing of the top ends with 1,698 tracks over capacity, 857 of
+  them on M6, at the mouths of the pin channels and in the capture regions
+  beside the macro pairs. The detailed router clears them, and the routed
+  top is clean in the sign-off command's DRC check, but a change that adds
+  wires there starts from a congested map.
+- The top's worst setup is +29.6 ps at SS in the sign-off command's slack
+  check, on the partitions' commit write data into a resident-row macro
+  (``u_ch2`` into ``u_rr_c2_g2``), and +19.2 ps flat, on the partitions'
+  read CRC registers. Hold is +6.2 ps at FF.
+- The layout tool's own stage reports read hold at FF up to 39.9 ps worse
+  than sign-off on the same layout, so the hand-off's timing figures are
+  those of the sign-off command and of OpenROAD's extraction with the kit's
+  via resistance (Ohio-GDM Specification, section 9).
 - The macros' timing and power rest on typical-only views, and their GDS
   cells are empty, to be replaced by the real macros.
 - Current density in the grid is not judged by the drop check, and the
@@ -359,4 +366,3 @@ not checked, each with its figure.
   checked.
 - The shared SDC helper that the constraints source must be present in the
   integrator's timing environment (section 6.1).
-

@@ -958,14 +958,14 @@ total                                                          373.9 mW
 
 In release 1.1 each macro is clocked through its own gate (section 6.4),
 with targets of at most 33 mW a partition and 260 mW for the top on the
-workload. The top draws 246.1 mW on its first release 1.1 layout (whole run
-of layout top6, ``runs/release_1_1.rst``): 104.3 mW in the sixteen
-resident-row macros (6.5 mW each), 125.2 mW in the four partitions and
-16.7 mW in the top's own logic and clock. A
-partition draws 31.29 mW on the final layout, against 52.56 mW in release
-1.0, divided as in the following table (whole sign-off run of the release
-1.1 partition, ``runs/signoff/gdm_channel.txt``). Leakage (0.68 mW) is
-counted in each group.
+workload. The top draws 246.2 mW on its final layout, against 373.9 mW in
+release 1.0 (sign-off run of the clean-checkout build, run record "Release
+1.1", section 6): 104.3 mW in the sixteen resident-row macros (6.52 mW
+each), 125.2 mW in the four partitions and 16.7 mW in the top's own logic
+and clock. A partition draws 31.29 mW on the final layout, against 52.56 mW
+in release 1.0, divided as in the following table (whole sign-off run of
+the release 1.1 partition, run record "Release 1.1", section 1). Leakage
+(0.68 mW) is counted in each group.
 
 =========================================  ===========  ===========
 Group                                      Release 1.0  Release 1.1
@@ -1202,10 +1202,10 @@ The workload run of the testbench reports the lowest of the four channels'
 bursts per 1,000 cycles in its sustained window, and the goal is 1,000, one
 burst a cycle.
 
-The partition's whole run on its final layout gives SIGNOFF PASS with 28
-checks passed, 52.6 mW on the workload and a drop of 0.62%
-(``runs/signoff/gdm_channel.txt``). The top's whole run on its final layout
-gives SIGNOFF PASS with 29 checks passed, 26 of 30 mutants caught against
+In release 1.0, the partition's whole run on its final layout gives
+SIGNOFF PASS with 28 checks passed, 52.6 mW on the workload and a drop of
+0.62% (``runs/signoff/gdm_channel.txt``). The top's whole run on its final
+layout gives SIGNOFF PASS with 29 checks passed, 26 of 30 mutants caught against
 the bar of 85% and 18 of 20 in the control draw (``runs/signoff/gdm_top.txt``).
 Its survivors are the two of the table above (numbered 29 and 92 in that
 run), one in the reset value of the row engine's load request (12), and
@@ -1225,6 +1225,20 @@ cycles of the engine's release, while reads and commits fill every cycle of
 bank group 0 of channel 0. A request to channel 0 left set by reset is then
 still waiting when the swap starts on another channel. Only a grant of the
 swap's own channel clears it, so the first swap never finishes.
+
+In release 1.1 (commit 0bb1d10), with the macro gates, the registered load
+select and the unload capture, a ``make signoff`` from a clean checkout
+gives SIGNOFF PASS at both levels, 28 checks in the partition and 29 at the
+top (run record "Release 1.1", section 6). The partition's survivor is
+mutant 15 as above. The top catches 28 of 30 in the full draw and 19 of 20
+in the control draw, with three more proved equivalent by the command. Its
+survivors are mutants 29 and 92, the two of the table above, and mutant 16,
+which holds the test enable of one resident-row gate high. That gate then
+passes every edge, so its macro is clocked in every cycle with its chip
+enable low, and by reasoning from the macro's model only its power changes.
+The release runs at commit 0bb1d10 end ``SIGNOFF PASS gdm_channel: 29
+passed`` and ``SIGNOFF PASS gdm_top: 30 passed`` (run record "Release 1.1",
+section 7).
 
 Release 1.0 (commit abff3e6) was run with the command's release bars at
 both levels on the same layouts, with the bench that holds the steps above.
