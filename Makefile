@@ -31,8 +31,8 @@ function_checks_mutants  = mutants
 define function_rule
 .PHONY: ci-function-$(2)-$(3)
 ci-function-$(2)-$(3):
-	signoff run signoff/$(1).toml -j $$(or $$($(1)_$(3)_CORES),$$(SIGNOFF_CORES)) --only $$(function_checks_$(3)) \
-	  --out build/signoff/$(1).$(3)
+	signoff run $$(call signoff_config,$(1)) -j $$(or $$($(1)_$(3)_CORES),$$(SIGNOFF_CORES)) --only $$(function_checks_$(3)) \
+	  --out $$(call signoff_out,$(1)).$(3)
 endef
 
 $(foreach check,bench coverage mutants,$(eval $(call function_rule,gdm_channel,channel,$(check))))

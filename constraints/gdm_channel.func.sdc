@@ -5,7 +5,9 @@
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-create_clock -name ck_core -period 888.9 [get_ports ck_core]
+source [file join [file dirname [info script]] grade.sdc]
+
+create_clock -name ck_core -period $core_period [get_ports ck_core]
 
 # ---------------------------------------------------------------------------
 # Mode

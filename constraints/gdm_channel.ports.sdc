@@ -3,6 +3,7 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.sdc]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -70,15 +71,15 @@ set_output_delay {*}$core -min -40 $phy_out
 # pins to the south edge (20 ps), and 100 ps of clock arrival spread outside
 # the skew schedule. The earliest read data comes 100 ps after the mean edge
 # (196 ps access less that spread).
-set_input_delay  {*}$core -max 360 $macro_in
-set_input_delay  {*}$core -min 100 $macro_in
+set_input_delay  {*}$core -max $rr_read_max $macro_in
+set_input_delay  {*}$core -min $rr_read_min $macro_in
 # Address, enables and write data: 55 ps macro setup with derate, up to
 # 125 um of top wiring to the far address pins (40 ps), the top's load mux
 # (35 ps) and the 100 ps spread. Hold asks 50 ps past the mean edge. The RR
 # row of the skew schedule is at 0 ps, so the hold buffers at the macro
 # inputs in the top cover it.
-set_output_delay {*}$core -max 230 $macro_out
-set_output_delay {*}$core -min -50 $macro_out
+set_output_delay {*}$core -max $rr_write_max $macro_out
+set_output_delay {*}$core -min $rr_write_min $macro_out
 
 # ---------------------------------------------------------------------------
 # Row table, load engine, configuration and status, ck_core

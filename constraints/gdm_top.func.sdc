@@ -5,9 +5,11 @@
 # ---------------------------------------------------------------------------
 # Clocks
 # ---------------------------------------------------------------------------
-create_clock -name ck_core -period 888.9 [get_ports ck_core]
-create_clock -name ck_host -period 3200  [get_ports ck_host]
-create_clock -name ck_apb  -period 10000 [get_ports ck_apb]
+source [file join [file dirname [info script]] grade.sdc]
+
+create_clock -name ck_core -period $core_period [get_ports ck_core]
+create_clock -name ck_host -period 3200         [get_ports ck_host]
+create_clock -name ck_apb  -period 10000        [get_ports ck_apb]
 
 # ---------------------------------------------------------------------------
 # Mode

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source /opt/signoff/sdc.tcl
+source [file join [file dirname [info script]] grade.sdc]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
@@ -32,7 +33,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram7_256x256]
 # so each path between them is bounded by one ck_core period, the shortest,
 # to keep the bits of a word within one cycle of each other; hold does not
 # apply between unrelated edges.
-set crossing_bound 888.9
+set crossing_bound $core_period
 foreach {from to} {ck_host ck_core  ck_core ck_host  ck_apb ck_core  ck_core ck_apb} {
   # Bounded crossing, see above.
   set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks $from] -to [get_clocks $to]
@@ -46,7 +47,7 @@ foreach {from to} {ck_host ck_core  ck_core ck_host  ck_apb ck_core  ck_core ck_
 # Each reset is asserted asynchronously and released through a synchronizer
 # in its own domain, so its path to the synchronizer is bounded by one period
 # of that domain and has no hold check.
-foreach {reset bound} {rst_core_n 888.9  rst_host_n 3200  rst_apb_n 10000} {
+foreach {reset bound} [list rst_core_n $core_period  rst_host_n 3200  rst_apb_n 10000] {
   # Asynchronous reset into its synchronizer, see above.
   set_max_delay $bound -ignore_clock_latency -from [get_ports $reset]
   # Asynchronous reset, no hold check.

@@ -5,12 +5,29 @@
 include tools/tools.mk
 
 FLOW_THREADS ?= 6
-GDM_BUILD    ?= build
 PYTHON_EXE   ?= python3
 OPENROAD     ?= openroad
 
+# ---------------------------------------------------------------------------
+# Speed grade
+# ---------------------------------------------------------------------------
+# Each grade builds in a folder of its own. The constraints read the grade
+# from GDM_GRADE, and the sign-off configurations of the 20 Gb/s grade end
+# in _20g.
+GRADES = 18g 20g
+GRADE ?= 18g
+$(if $(filter $(GRADE),$(GRADES)),,$(error GRADE is '$(GRADE)', not one of $(GRADES)))
+export GDM_GRADE := $(GRADE)
+GRADE_SUFFIX      = $(if $(filter 18g,$(GRADE)),,_$(GRADE))
+GDM_BUILD        ?= build/$(GRADE)
+
 # Offsets that the clock tree step applies and the clock check measures
-GDM_SKEW_SCHEDULE ?= constraints/skew_schedule.tsv
+GDM_SKEW_SCHEDULE ?= constraints/skew_schedule_$(GRADE).tsv
+
+# Sign-off configuration and design description of a level at this grade
+signoff_config = signoff/$(1)$(GRADE_SUFFIX).toml
+signoff_out    = build/signoff/$(1)$(GRADE_SUFFIX)
+design_json    = designs/$(1)$(GRADE_SUFFIX).json
 
 SIGNOFF_SDC_DIR = /opt/signoff
 
@@ -48,6 +65,8 @@ EQUIVALENCE_IGNORED_CELLS = TAPCELL_ASAP7_75t_L
 # ---------------------------------------------------------------------------
 # Levels
 # ---------------------------------------------------------------------------
+GRADE_SDC = constraints/grade.sdc constraints/grade_$(GRADE).sdc
+
 # The RTL of each level is the file list of its design description.
 design_files = $(shell $(PYTHON_EXE) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null)
 
@@ -58,7 +77,7 @@ gdm_channel_MACRO_LIBS  = $(ASAP7_LIB)/fakeregfile_64x64.lib
 gdm_channel_MACRO_LEFS  = $(ASAP7_LEF)/fakeregfile_64x64.lef
 gdm_channel_SDC_FUNC    = constraints/gdm_channel.func.sdc
 gdm_channel_SDC         = constraints/gdm_channel.func.sdc constraints/gdm_channel.shift.sdc \
-                          constraints/gdm_channel.ports.sdc
+                          constraints/gdm_channel.ports.sdc $(GRADE_SDC)
 gdm_channel_CLOCKS      = ck_core
 gdm_channel_CLOCK_GATE ?=
 gdm_channel_DETAIL_ROUTE_SCRIPT = flow/detail_route.tcl
@@ -71,7 +90,7 @@ gdm_top_MACRO_LIBS  = $(ASAP7_LIB)/fakeram7_256x256.lib $(gdm_top_VIEWS)/gdm_cha
 gdm_top_MACRO_LEFS  = $(ASAP7_LEF)/fakeram7_256x256.lef $(gdm_top_VIEWS)/gdm_channel.lef
 gdm_top_SDC_FUNC    = constraints/gdm_top.func.sdc
 gdm_top_SDC         = constraints/gdm_top.func.sdc constraints/gdm_top.shift.sdc \
-                      constraints/gdm_top.ports.sdc
+                      constraints/gdm_top.ports.sdc $(GRADE_SDC)
 gdm_top_CLOCKS      = ck_core ck_host ck_apb
 gdm_top_DETAIL_ROUTE_SCRIPT = flow/detail_route.tcl
 gdm_top_FINAL_SCRIPT        = flow/gdm_top/final_report.tcl
@@ -125,6 +144,14 @@ endef
 # ---------------------------------------------------------------------------
 # Stages of one level
 # ---------------------------------------------------------------------------
+# Path classes: every setup endpoint under the slack that the 20 Gb/s grade
+# takes from the 18 Gb/s one, or under zero at 20 Gb/s.
+CLASS_STAGE    ?= 3_place
+CLASS_SLACK_PS ?= $(if $(filter 18g,$(GRADE)),88.9,0)
+class_parasitics_3_place = placement
+class_parasitics_4_cts   = placement
+class_parasitics_5_1_grt = global_route
+
 # $(1) level
 define level_rules
 $(1)_DIR     = $(GDM_BUILD)/$(1)
@@ -294,7 +321,7 @@ $$($(1)_DIR)/final/$(1).spef: $$($(1)_DIR)/final/$(1).gds flow/extract.tcl
 	  $$(OPENROAD) -exit -no_init -threads $$(FLOW_THREADS) flow/extract.tcl > $$($(1)_DIR)/final/extract.log 2>&1 || \
 	  { tail -20 $$($(1)_DIR)/final/extract.log; rm -f $$@; exit 1; }
 
-.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early
+.PHONY: $(1)-synth $(1)-floorplan $(1)-global-place $(1)-place $(1)-image $(1)-check-floorplan $(1)-early $(1)-class-timing
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-final-image $(1)-congestion-image
 $(1)-synth: $$($(1)_NETLIST)
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
@@ -330,8 +357,17 @@ $(1)-check-floorplan: $(1)-place
 	CHECK_LEVEL=$(1) CHECK_STAGE=place CHECK_DEF=$$($(1)_DIR)/place/$(1).def CHECK_LEFS="$$(SYNTH_LEF_FILES) $$($(1)_MACRO_LEFS)" \
 	  $$(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
 
+# Setup and hold by path class of a saved stage, such as
+# make gdm_top-class-timing CLASS_STAGE=5_1_grt
+$(1)-class-timing:
+	$$($(1)_orfs) run RUN_SCRIPT=flow/class_timing.tcl RUN_LOG_NAME_STEM=class_timing \
+	  TIMING_STAGE=$$(CLASS_STAGE) TIMING_SDC=$$(CLASS_STAGE).sdc TIMING_PARASITICS=$$(class_parasitics_$$(CLASS_STAGE)) \
+	  CLASS_SLACK_PS=$$(CLASS_SLACK_PS) CLASS_REPORT=$$($(1)_DIR)/class_timing_$$(CLASS_STAGE).txt \
+	  > $$($(1)_DIR)/class_timing_$$(CLASS_STAGE).log 2>&1 || { tail -20 $$($(1)_DIR)/class_timing_$$(CLASS_STAGE).log; exit 1; }
+	cat $$($(1)_DIR)/class_timing_$$(CLASS_STAGE).txt
+
 $(1)-early: $(1)-place
-	signoff run signoff/$(1).toml --early $$($(1)_DIR)/place/$(1).def
+	signoff run $$(call signoff_config,$(1)) --early $$($(1)_DIR)/place/$(1).def
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
@@ -363,7 +399,7 @@ gdm_channel-views: $(gdm_top_VIEWS)/gdm_channel.lef
 # ---------------------------------------------------------------------------
 .PHONY: ci-flow ci-layout-checks ci-equivalence ci-early ci-check-floorplan check-floorplan-bad
 
-ci-flow: ci-layout-checks ci-equivalence ci-early ci-check-floorplan check-floorplan-bad
+ci-flow: ci-layout-checks ci-equivalence ci-early ci-early-20g ci-grade-designs ci-check-floorplan check-floorplan-bad
 
 # Unconstrained endpoints, constraints that match nothing, illegal macros and
 # open supplies, in each mode.
@@ -384,9 +420,18 @@ ci-equivalence: gdm_channel-global-place
 # Both levels run, and the target fails if either does.
 ci-early: gdm_channel-global-place gdm_top-synth
 	status=0; \
-	signoff run signoff/gdm_channel.toml --early $(gdm_channel_DIR)/global_place/gdm_channel.def || status=1; \
-	signoff run signoff/gdm_top.toml --early $(gdm_top_NETLIST) || status=1; \
+	signoff run $(call signoff_config,gdm_channel) --early $(gdm_channel_DIR)/global_place/gdm_channel.def || status=1; \
+	signoff run $(call signoff_config,gdm_top) --early $(gdm_top_NETLIST) || status=1; \
 	exit $$status
+
+# The 20 Gb/s levels, each in its own build folder, after the 18 Gb/s ones
+# so that the two flows do not share the cores.
+.PHONY: ci-early-20g ci-grade-designs
+ci-early-20g: ci-early
+	$(MAKE) --no-print-directory GRADE=20g ci-early
+
+ci-grade-designs:
+	$(PYTHON_EXE) scripts/grade_designs.py --check
 
 ci-check-floorplan: gdm_channel-global-place
 	status=0; \

@@ -40,10 +40,11 @@ HANDOFF_ROWS += netlist,$(1),-,$(1)/$(1).v,$($(1)_DIR)/final/$(1).v
 HANDOFF_ROWS += $(foreach corner,$(HANDOFF_CORNERS),spef,$(1),$(corner),$(1)/$(1)_$(corner).spef,$($(1)_DIR)/final/$(1).spef)
 HANDOFF_ROWS += $(foreach mode,$(HANDOFF_MODES),sdc,$(1),$(mode),$(1)/$(1).$(mode).sdc,constraints/$(1).$(mode).sdc)
 HANDOFF_ROWS += sdc,$(1),all,$(1)/$(1).ports.sdc,constraints/$(1).ports.sdc
+HANDOFF_ROWS += $(foreach file,$(GRADE_SDC),sdc,$(1),all,$(1)/$(notdir $(file)),$(file))
 HANDOFF_ROWS += hold_area,$(1),-,$(1)/hold_area.txt,$($(1)_DIR)/final/$(1).def
 endef
 
-HANDOFF_ROWS = skew_schedule,all,-,skew_schedule.tsv,constraints/skew_schedule.tsv
+HANDOFF_ROWS = skew_schedule,all,-,$(notdir $(GDM_SKEW_SCHEDULE)),$(GDM_SKEW_SCHEDULE)
 $(foreach level,$(LEVELS),$(eval $(call handoff_rows,$(level))))
 
 # ---------------------------------------------------------------------------
@@ -56,7 +57,7 @@ define handoff_copy
 	for corner in $(HANDOFF_CORNERS); do \
 	  cp $($(1)_DIR)/final/$(1).spef $(HANDOFF_DIR)/$(1)/$(1)_$$corner.spef || exit 1; \
 	done
-	cp $(foreach mode,$(HANDOFF_MODES) ports,constraints/$(1).$(mode).sdc) $(HANDOFF_DIR)/$(1)/
+	cp $(foreach mode,$(HANDOFF_MODES) ports,constraints/$(1).$(mode).sdc) $(GRADE_SDC) $(HANDOFF_DIR)/$(1)/
 endef
 
 # Each level's share of hold buffers, by the project's own check
@@ -95,7 +96,7 @@ handoff:
 	exit $$status
 	rm -rf $(HANDOFF_DIR)
 	mkdir -p $(HANDOFF_DIR)/logs
-	cp constraints/skew_schedule.tsv $(HANDOFF_DIR)/
+	cp $(GDM_SKEW_SCHEDULE) $(HANDOFF_DIR)/
 
 	@echo "== gdm_channel: hand-off views"
 	$(call handoff_copy,gdm_channel)

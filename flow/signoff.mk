@@ -220,8 +220,10 @@ signoff:
 	status=0; \
 	$(MAKE) --no-print-directory gdm_channel-final gdm_channel-views || status=1; \
 	$(MAKE) --no-print-directory gdm_top-final || status=1; \
-	signoff run signoff/gdm_channel.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff/gdm_channel || status=1; \
-	signoff run signoff/gdm_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) --out build/signoff/gdm_top || status=1; \
+	signoff run $(call signoff_config,gdm_channel) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) \
+	  --out $(call signoff_out,gdm_channel) || status=1; \
+	signoff run $(call signoff_config,gdm_top) -j $(SIGNOFF_CORES) $(SIGNOFF_RUN_ARGS) \
+	  --out $(call signoff_out,gdm_top) || status=1; \
 	$(MAKE) --no-print-directory checks CHECK_STAGE=final || status=1; \
 	$(MAKE) --no-print-directory check-floorplan-final || status=1; \
 	$(MAKE) --no-print-directory flat-timing clock-tree || status=1; \

@@ -5,7 +5,7 @@
 # An offset is the group's mean arrival less that of the level's sinks
 # outside the schedule, over SS and FF. A negative one is earlier.
 set skew_table [expr {[info exists ::env(GDM_SKEW_SCHEDULE)] && $::env(GDM_SKEW_SCHEDULE) ne "" ?
-  $::env(GDM_SKEW_SCHEDULE) : "constraints/skew_schedule.tsv"}]
+  $::env(GDM_SKEW_SCHEDULE) : "constraints/skew_schedule_18g.tsv"}]
 set skew_level $::env(DESIGN_NAME)
 # Closer than this to its row, a group is left as it is.
 set skew_margin 4.0

@@ -68,7 +68,7 @@ define scan_shift
 	$(PYTHON_EXE) scripts/scan_shift.py prepare --level $(1) --out $(2)/scan_shift \
 	  --netlist $($(1)_CHECK_NETLIST) --blocks $($(1)_CHECK_BLOCKS) \
 	  --models $(CHECK_CELL_MODELS) $($(1)_CHECK_MODELS) \
-	  --design designs/$(1).json --sdc constraints/$(1).shift.sdc \
+	  --design $(call design_json,$(1)) --sdc constraints/$(1).shift.sdc \
 	  --expect $($(1)_SCAN_CHAINS) > $(2)/scan_shift.log 2>&1 \
 	  || { cat $(2)/scan_shift.log; exit 1; }; \
 	$(call run_gate_simulation,scan_shift_tb,$(2)/scan_shift/files.f,,$(2)/scan_shift/sim.log); \
@@ -82,7 +82,7 @@ define reset_state
 	$(PYTHON_EXE) scripts/reset_state.py prepare --level $(1) --out $(2)/reset_state \
 	  --netlist $($(1)_CHECK_NETLIST) --blocks $($(1)_CHECK_BLOCKS) \
 	  --models $(CHECK_CELL_MODELS) $($(1)_CHECK_MODELS) \
-	  --design designs/$(1).json --sdc constraints/$(1).func.sdc \
+	  --design $(call design_json,$(1)) --sdc constraints/$(1).func.sdc \
 	  --outputs $($(1)_CONTROL_OUTPUTS) > $(2)/reset_state.log 2>&1 \
 	  || { cat $(2)/reset_state.log; exit 1; }; \
 	$(call run_gate_simulation,reset_state_tb,$(2)/reset_state/files.f,,$(2)/reset_state/sim.log); \

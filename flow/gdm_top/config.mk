@@ -9,7 +9,7 @@ export PLATFORM        = asap7
 # ---------------------------------------------------------------------------
 # Libraries and corners
 # ---------------------------------------------------------------------------
-GDM_BUILD         ?= build
+GDM_BUILD         ?= build/18g
 PARTITION_VIEWS    = $(GDM_BUILD)/gdm_channel/views
 
 export ASAP7_USE_VT    = LVT RVT SLVT
