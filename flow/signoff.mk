@@ -19,8 +19,14 @@ CHECKS_DIR = $(GDM_BUILD)/checks
 CLOCK_INSERTION_gdm_channel = 230
 CLOCK_INSERTION_gdm_top     = 600
 CLOCK_SPREAD_LIMIT_PS       = 100
-# A measured offset may differ from its row by this much.
-CLOCK_OFFSET_TOLERANCE_PS   = 25
+# A measured offset may differ from its row by this much. An 18 Gb/s row is
+# the mean of SS and FF. A 20 Gb/s row is the SS value, where its setup is
+# judged, and the FF offset that results is only recorded.
+CLOCK_OFFSET_TOLERANCE_18g_slow = 25
+CLOCK_OFFSET_TOLERANCE_18g_fast = 25
+CLOCK_OFFSET_TOLERANCE_20g_slow = 5
+CLOCK_OFFSET_TOLERANCE_20g_fast = record
+CLOCK_OFFSET_TOLERANCE_PS       = $(CLOCK_OFFSET_TOLERANCE_$(GRADE)_slow)
 
 # $(1) level
 flat_inputs = FLAT_LEVEL=$(1) \
@@ -57,7 +63,7 @@ $(CHECKS_DIR)/clock_tree_$(1)_$(2).txt: FORCE
 	@$$(call flat_inputs,$(1)) FLAT_CORNER=$(2) FLAT_LIBS="$$(FLAT_LIBS_$(2))" \
 	  FLAT_SDC=constraints/$(1).func.sdc CLOCK_SCHEDULE=$(GDM_SKEW_SCHEDULE) CLOCK_REPORT=$$@ \
 	  CLOCK_INSERTION_LIMIT_PS=$$(CLOCK_INSERTION_$(1)) CLOCK_SPREAD_LIMIT_PS=$$(CLOCK_SPREAD_LIMIT_PS) \
-	  CLOCK_OFFSET_TOLERANCE_PS=$$(CLOCK_OFFSET_TOLERANCE_PS) \
+	  CLOCK_OFFSET_TOLERANCE_PS=$$(CLOCK_OFFSET_TOLERANCE_$(GRADE)_$(2)) \
 	  $$(PNR_EXE) -exit -no_init -threads $$(FLOW_THREADS) scripts/clock_tree.tcl > $$(@:.txt=.log) 2>&1 || \
 	  { tail -20 $$(@:.txt=.log); echo "FAIL clock tree $(1) $(2): the script stopped"; exit 1; }
 	@sed 's/^/$(1) $(2): /' $$@

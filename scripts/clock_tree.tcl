@@ -15,7 +15,11 @@ set_timing_derate -late 1.0
 
 set insertion_limit  [expr {double($::env(CLOCK_INSERTION_LIMIT_PS))}]
 set spread_limit     [expr {double($::env(CLOCK_SPREAD_LIMIT_PS))}]
-set offset_tolerance [expr {double($::env(CLOCK_OFFSET_TOLERANCE_PS))}]
+# A tolerance of "record" reports each group's offset without judging it.
+set offset_tolerance $::env(CLOCK_OFFSET_TOLERANCE_PS)
+if {$offset_tolerance ne "record"} {
+  set offset_tolerance [expr {double($offset_tolerance)}]
+}
 
 # ---------------------------------------------------------------------------
 # Sinks
@@ -163,7 +167,9 @@ foreach row $rows {
     }
     set measured [expr {[mean $group_arrivals] - [mean $other_arrivals]}]
     set status PASS
-    if {abs($measured - $offset) > $offset_tolerance} {
+    if {$offset_tolerance eq "record"} {
+      set status RECORD
+    } elseif {abs($measured - $offset) > $offset_tolerance} {
       set status FAIL
       set pass 0
     }
