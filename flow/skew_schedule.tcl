@@ -19,8 +19,8 @@ proc skew_rows {path level limit} {
       continue
     }
     set fields [split $line "\t"]
-    if {[llength $fields] != 6} {
-      error "clock: schedule line has [llength $fields] fields, not 6: $line"
+    if {[llength $fields] != 7} {
+      error "clock: schedule line has [llength $fields] fields, not 7: $line"
     }
     lassign $fields group row_level query offset
     if {$group eq "group"} {

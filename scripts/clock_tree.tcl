@@ -73,8 +73,8 @@ while {[gets $schedule line] >= 0} {
     continue
   }
   set fields [split $line "\t"]
-  if {[llength $fields] != 6} {
-    error "clock tree: schedule line has [llength $fields] fields, not 6: $line"
+  if {[llength $fields] != 7} {
+    error "clock tree: schedule line has [llength $fields] fields, not 7: $line"
   }
   lassign $fields group level query offset
   if {$group eq "group"} {
