@@ -470,6 +470,166 @@ R5-1 to R5-5. The following table gives them in the same form.
      - Electrical check of the top's whole sign-off run.
 
 
+Release 2.0 adds the 20 Gb/s grade (Ohio-GDM Specification, section 10).
+The plan's budget for it, each path class of release 1.1 less 88.9 ps, was
+reviewed against the trial at 800 ps. The rows SG-1 to SG-5 give what that
+review found, in the same form. Each fix was judged on the trial's routed
+levels (run record "The 20 Gb/s grade").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - SG-1
+     - An RR row of about 80 ps, set as the mean of SS and FF, is about
+       105 ps at SS. The macro read into the partition, +184.2 ps at 18g
+       and +95.3 ps at 20g by the estimate, then fails by 9.5 ps, and the
+       macros, near the level's mean of about 530 ps, pass the 600 ps
+       insertion limit at about 70 ps.
+     - high
+     - A 20 Gb/s row is given at SS, with its FF offset recorded, and the
+       clock tree check holds it within 5 ps at SS. No RR offset is taken:
+       the commit write data into ``wd_in`` keeps +51.3 ps at global route
+       and the RR group +52.0 ps into it, routed and flat, at SS.
+     - ``make GRADE=20g clock-tree skew-slack``; sign-off slack of
+       ``gdm_top_20g``.
+   * - SG-2
+     - Two classes were missing from the budget: the write CRC tree into
+       ``crc_delay``, estimated at about -60 ps, and the top's load select
+       into ``wd_in`` at -0.6 ps, inside the RR group where no offset
+       reaches it.
+     - high
+     - The budget is built from every endpoint under +88.9 ps at SS at both
+       levels, by class (``make LEVEL-class-timing``). At 800 ps synthesis
+       and repair leave the write CRC at +10.6 ps and the load select at
+       +52.9 ps at global route, with no change.
+     - Class tables at placement and global route of both grades; sign-off
+       slack of both 20 Gb/s levels.
+   * - SG-3
+     - STG at -20.1 ps out and -7.2 ps in by the estimate can only be
+       balanced at -13.7 ps on both sides by an offset, and the fallback of
+       a later staging read is used up.
+     - high
+     - None needed at 800 ps. The routed 20 Gb/s partition gives STG
+       +49.6 ps out and +103.4 ps in at SS, so the compare keeps its form
+       and the row stays at 0 ps.
+     - ``make GRADE=20g skew-slack``; sign-off slack of
+       ``gdm_channel_20g``.
+   * - SG-4
+     - BANK at 0 ps is +21.9 ps out and +82.7 ps in by the estimate. A
+       30 ps row takes its hold out from +16.7 to about -0.7 ps on the
+       decode that drives all 16 banks.
+     - medium
+     - BANK stays at 0 ps. Routed at 20 Gb/s it has +101.6 ps out and
+       +165.6 ps in at SS, and +12.4 ps of hold out at FF.
+     - ``make GRADE=20g skew-slack``.
+   * - SG-5
+     - The shared constraints carried 18 Gb/s figures, and the partition's
+       ``rr_`` budgets assume RR at 0 ps, so an RR offset would leave the
+       partition signed off against budgets that the top does not give.
+     - medium
+     - The period, the crossing and reset bounds and the ``rr_`` budgets
+       stand in a grade file of their own, read through ``GDM_GRADE``. With
+       RR at 0 ps the budgets of both grades are equal.
+     - Sign-off port check of ``gdm_channel_20g``; early runs of both
+       grades in CI.
+
+A review of the changed specification, with the requirements and the
+changed specification alone, worked cases through both grades and found the
+faults R6-1 to R6-10. The following table gives them in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R6-1
+     - The power targets of 33 mW a partition and 260 mW for the top were
+       given without a grade. Release 1.1 scaled to 1.25 GHz is 33.6 to
+       34.7 mW a partition, over the first.
+     - high
+     - Targets are given per grade: 33 mW and 260 mW at 18 Gb/s, 36.5 mW
+       and 287 mW at 20 Gb/s (section 7.1).
+     - Sign-off power of the 20 Gb/s levels on the workload.
+   * - R6-2
+     - The 20 Gb/s closure was stated with setup, hold and the clock tree
+       only, without hold-buffer area, SLVT share, shift mode or the
+       floorplan check.
+     - high
+     - Section 10.2 gives the own checks' figures of the trial and marks
+       the macro figures as estimates.
+     - ``make GRADE=20g checks check-floorplan-final flat-timing``.
+   * - R6-3
+     - The schedule's rules disagreed between the grades. The clock tree
+       step aims at the mean of SS and FF, while a 20 Gb/s row is its SS
+       value. A +100 ps row would move about 54 ps at FF, and the FF spread,
+       counted less the row, would reach about 111 ps.
+     - high
+     - Section 6.2 gives the rules of each grade. Every row is 0 ps, where
+       the step's two aims agree. Aiming the step at the SS value for a
+       non-zero 20 Gb/s row, and counting the FF spread less the FF offset,
+       stay open.
+     - Clock tree check of both grades, which records the FF offset.
+   * - R6-4
+     - Latencies that cross into ``ck_host`` change in core cycles. At
+       20 Gb/s a row takes 512 cycles on the link, as many as the engine,
+       so the engine no longer sets the pace alone.
+     - medium
+     - Section 4.3 gives the 20 Gb/s figures, and section 10.1 limits
+       the claim of unchanged latencies to ``ck_core`` cycles.
+     - Bench runs of the 20 Gb/s levels at 0.8 ns (``test=rows``,
+       ``test=workload``).
+   * - R6-5
+     - At 0.8 ns a ``ck_host`` cycle is exactly four core cycles, so the
+       testbench meets the crossings at one phase only.
+     - medium
+     - None in the locked testbench. Section 10.1 says so, and the 20 Gb/s
+       crossings rest on the sign-off command's crossing check and on the
+       18 Gb/s runs.
+     - Open while the testbench is locked.
+   * - R6-6
+     - The port budgets did not say which are absolute and which share the
+       period.
+     - medium
+     - Section 10.1 names them. Only the ``rr_`` budgets and the bounds are
+       per grade.
+     - Sign-off port check and flat timing of both grades.
+   * - R6-7
+     - The requirements give the PHY delays, uncertainty, macro power
+       allowances and cooling for 18 Gb/s only.
+     - medium
+     - Section 10.1 lists them as assumed unchanged at 20 Gb/s.
+     - Reading of the text.
+   * - R6-8
+     - ``GDM_GRADE`` fell back to 18g, so a 20 Gb/s layout timed with it
+       unset passed at 888.9 ps.
+     - medium
+     - The constraints have no default and stop without it. The make files
+       and every sign-off configuration set it.
+     - The constraints stop with it unset (``constraints/grade.sdc``).
+   * - R6-9
+     - The 20 Gb/s top's global route has 9,310 tracks over capacity, 5.5
+       times the 18 Gb/s one, with fewer cells, and no cause is given.
+     - medium
+     - Open. The detailed router cleared it with no violation.
+     - Run record "The 20 Gb/s grade", section 4.
+   * - R6-10
+     - Wording: the design section named one clock and one data rate, and
+       the schedule one file.
+     - low
+     - Sections 1 and 6.2 name both grades.
+     - Reading of the text.
+
+
 2. Status
 =========
 

@@ -6,7 +6,8 @@ Ohio-GDM Specification
 =========
 
 Ohio-GDM is a four-channel GDDR6 device model for an emulator speed bridge,
-built in ASAP7 for a core clock of 1.125 GHz. A memory controller under test
+built in ASAP7 in two speed grades, with a core clock of 1.125 GHz or
+1.25 GHz (section 10). A memory controller under test
 drives four x16 channels through an abutting PHY, and an emulator holds the
 memory image. The device keeps the open row of every bank in a resident-row
 macro. It fetches a row over the host link when another row is activated and
@@ -16,7 +17,8 @@ dropped before it can reach the row.
 
 Each channel accepts one 40-bit command word and one 256-bit burst in every
 ``ck_core`` cycle. One burst a cycle is 18 Gb/s on each of the 16 pins, or
-288 Gb/s a channel. What is seen at the ports and registers is given in the
+288 Gb/s a channel, in the 18 Gb/s grade, and 20 Gb/s a pin, or 320 Gb/s a
+channel, in the 20 Gb/s grade. What is seen at the ports and registers is given in the
 Ohio-GDM Interface Specification. This document gives the structure, the
 budgets and the physical plan behind it.
 
@@ -54,6 +56,10 @@ Clock          Frequency   Period      Source
 ``ck_host``    312.5 MHz   3.2 ns      emulator cable, with ``rst_host_n``
 ``ck_apb``     100 MHz     10 ns       APB master
 =============  ==========  ==========  ========================================
+
+The table gives the 18 Gb/s grade. The 20 Gb/s grade runs ``ck_core`` at
+800.0 ps (1.25 GHz) on the same RTL, with every latency in cycles unchanged
+(section 10).
 
 Clock uncertainty is 27 ps for setup and 8 ps for hold in every mode. Setup
 and hold are signed off at SS (0.63 V, 100 C), and hold again at FF. Cells and
@@ -489,6 +495,14 @@ the word and the two of the word before it. A load word leaves the receive
 FIFO as four beats after the grant of the word before it.
 
 Each further ``ck_host`` cycle of emulator latency adds 3.6 cycles to a swap.
+In the 20 Gb/s grade a ``ck_host`` cycle is exactly four ``ck_core``
+cycles, so a row takes 512 cycles on the link, as many as the engine takes
+for it, and the link and the engine set the pace together. The emulator's
+answer then takes about 40 cycles, each further ``ck_host`` cycle adds 4.0,
+and a swap of a dirty row takes about 1,125 cycles (900 ns, against 978 ns
+in the 18 Gb/s grade). The transmit FIFO's rule of at most three held
+entries still leaves room for both halves of two words, because it does
+not rest on the link being faster than the engine.
 A row that is not dirty is loaded without the unload and takes about half as
 long. The receive and transmit FIFOs between ``ck_host`` and ``ck_core`` are
 asynchronous FIFOs with Gray-coded pointers. A reset of either domain clears
@@ -791,8 +805,9 @@ commit-first staging", section 5).
 
 A few groups of sinks are clocked earlier or later on purpose, to move time
 to the paths that need it. Every such offset is a row of
-``constraints/skew_schedule.tsv`` with its group, its clock pins found by
-query, the offset, the paths that it serves and the reason. The offset is
+``constraints/skew_schedule_18g.tsv`` or ``constraints/skew_schedule_20g.tsv``
+with its group, its clock pins found by query, the offset, the offset
+measured at FF, the paths that it serves and the reason. The offset is
 the group's mean clock arrival less the mean arrival of the level's sinks
 outside the schedule. The following rules apply.
 
@@ -809,8 +824,8 @@ outside the schedule. The following rules apply.
   hold-buffer area stays within its limit.
 
 The schedule has the groups in the following table. A negative offset clocks
-a group earlier and a positive one later. Every group is at 0 ps at this
-revision, for the reason that the routed slack below shows.
+a group earlier and a positive one later. Every group is at 0 ps in both
+grades, for the reason that the routed slack below shows.
 
 =======  =================================  =================================  ==============================
 Group    Sinks                              Paths served                       Cost
@@ -840,11 +855,25 @@ STG      +68.8 ps    +81.7 ps    +12.0 ps    +9.1 ps     +16.1 ps (partition)
 BANK     +110.8 ps   +171.6 ps   +16.7 ps    +23.7 ps    +16.1 ps (partition)
 =======  ==========  ==========  ==========  ==========  ====================
 
-No offset in either direction raises the worst setup slack of its level, so
-every group stays at 0 ps. Each level's worst paths end at the partition's
+The routed levels of the 20 Gb/s grade give the slack in the following
+table, measured in the same way on the final layouts of that grade
+(``make GRADE=20g skew-slack``, run record "The 20 Gb/s grade", section
+2.3).
+
+=======  ==========  ==========  ==========  ==========  ====================
+Group    Setup out   Setup in    Hold out    Hold in     Worst setup of level
+=======  ==========  ==========  ==========  ==========  ====================
+RR       +159.0 ps   +52.0 ps    +161.8 ps   +18.8 ps    +22.9 ps (top)
+STG      +49.6 ps    +103.4 ps   +11.7 ps    +9.0 ps     +22.9 ps (partition)
+BANK     +101.6 ps   +165.6 ps   +12.4 ps    +14.2 ps    +22.9 ps (partition)
+=======  ==========  ==========  ==========  ==========  ====================
+
+In either grade no offset in either direction raises the worst setup slack
+of its level, so every group stays at 0 ps. Each level's worst paths end at the partition's
 read CRC registers (+19.2 ps at the top and +16.1 ps in the partition,
-flat), which no group launches or
-captures. In release 1.1 the top's load select is registered beside the
+flat, in the 18 Gb/s grade, and +22.9 ps in the 20 Gb/s grade), which no
+group launches or captures. The resident-row figures rest on the macros'
+typical-only view and are estimates. In release 1.1 the top's load select is registered beside the
 macros and the read data is captured beside them, so both sides of the RR
 group have setup to spare, and a later RR clock would take from the hold of
 the registered load select into the write data (+15.5 ps at FF). In release 1.0 the top's worst
@@ -870,8 +899,13 @@ sink driven straight from a gate that also feeds other sinks stops the step.
   SS past the level's insertion limit is taken out, and the group is left
   short of its row with a warning.
 
-The clock tree check measures each group against its row at SS and at FF,
-within 25 ps. Its insertion counts every sink at its real arrival, and its
+In the 18 Gb/s grade the clock tree check measures each group against its
+row at SS and at FF, within 25 ps. In the 20 Gb/s grade a row is the SS
+value, the check holds each group within 5 ps of it at SS, and the FF offset
+is recorded beside the row (section 10.1). The clock tree step aims at the
+mean of SS and FF in both grades. Every row is 0 ps, where the two aims
+agree. A non-zero 20 Gb/s row needs the step to aim at its SS value, which
+it does not do yet. Its insertion counts every sink at its real arrival, and its
 spread every sink at its arrival less its row's offset, so a group's own
 spread is bounded too.
 
@@ -958,7 +992,9 @@ total                                                          373.9 mW
 
 In release 1.1 each macro is clocked through its own gate (section 6.4),
 with targets of at most 33 mW a partition and 260 mW for the top on the
-workload. The top draws 246.2 mW on its final layout, against 373.9 mW in
+workload in the 18 Gb/s grade. The 20 Gb/s grade is held within 5% of
+release 1.1 scaled to its clock, at most 36.5 mW a partition and 287 mW for
+the top (section 10.3). The top draws 246.2 mW on its final layout, against 373.9 mW in
 release 1.0 (sign-off run of the clean-checkout build, run record "Release
 1.1", section 6): 104.3 mW in the sixteen resident-row macros (6.52 mW
 each), 125.2 mW in the four partitions and 16.7 mW in the top's own logic
@@ -1131,15 +1167,18 @@ top scan port to a top chain                4       +3.4 ps
 9. Sign-off
 ===========
 
-The installed command ``signoff`` signs off each level against the locked
-limits in ``signoff/gdm_channel.limits.toml`` and
-``signoff/gdm_top.limits.toml``. The partition runs first, because the top's
-run needs the partition's pass on the same layout and RTL. The design is
-signed off when one full build gives SIGNOFF PASS at both levels with the
-skew schedule unchanged and the project's own checks pass. Until then each
+The installed command ``signoff`` signs off each level of each grade
+against its locked limits: ``gdm_channel`` and ``gdm_top`` in the 18 Gb/s
+grade, ``gdm_channel_20g`` and ``gdm_top_20g`` in the 20 Gb/s grade, each
+with a limits file of its name in ``signoff/``. In each grade the partition
+runs first, because the top's run needs the partition's pass of the same
+grade on the same layout and RTL. A grade is signed off when one full build
+gives SIGNOFF PASS at both its levels with its skew schedule unchanged and
+the project's own checks pass (``make signoff GRADE=18g`` or
+``GRADE=20g``). Until then each
 miss stands in ``signoff/pending`` with its figure. CI runs the command's
 lock, design, bench, mutant and coverage checks and its early check of each
-level's constraints on every landing.
+level's constraints, in both grades, on every landing.
 
 In the partition's final run the mutant check catches 28 of 30 mutants in
 the full draw and 18 of 20 in the control draw, within its bars. All four
@@ -1287,7 +1326,115 @@ obstructions before it writes the DEF. The scan shift, reset state,
 hold-buffer area and SLVT share checks are the targets of
 ``scripts/checks.mk``. A check that cannot run fails.
 
-10. References
+10. Speed grades
+================
+
+10.1 Grades
+-----------
+
+One RTL serves two speed grades of the device. They differ only in the
+``ck_core`` period and in the constraints and views that follow from it, as
+the following table gives.
+
+==================================  ==============================  ==============================
+Item                                18 Gb/s grade (``18g``)         20 Gb/s grade (``20g``)
+==================================  ==============================  ==============================
+data rate per pin                   18 Gb/s                         20 Gb/s
+``ck_core`` period                  888.9 ps (1.125 GHz)            800.0 ps (1.25 GHz)
+channel bandwidth                   288 Gb/s                        320 Gb/s
+sign-off configurations             ``gdm_channel``, ``gdm_top``    ``gdm_channel_20g``,
+                                                                    ``gdm_top_20g``
+period-dependent constraints        ``constraints/grade_18g.sdc``   ``constraints/grade_20g.sdc``
+skew schedule                       ``skew_schedule_18g.tsv``       ``skew_schedule_20g.tsv``
+build folder                        ``build/18g``                   ``build/20g``
+==================================  ==============================  ==============================
+
+The grade file sets the ``ck_core`` period of ``func``, the bound of every
+crossing and of the core reset (one ``ck_core`` period, in both modes), and
+the budgets of the partition's ``rr_`` ports, which assume the RR row of
+that grade's skew schedule. ``shift`` keeps every clock at 10 ns in both
+grades. The constraints read the grade from ``GDM_GRADE``, which the make
+files and each sign-off configuration set. It has no default, so the
+constraints stop where it is missing. Every other constraint, the
+floorplan, the flow settings and the testbench are shared.
+
+The other port budgets are absolute and shared. The PHY's input and output
+delays (330 ps and 350 ps, with 50 ps and 40 ps of hold) are the PHY's own,
+and the host and APB budgets belong to their own clocks. The budgets of the
+``ld_``, ``row_``, ``cfg_``, ``sts_`` and ``rst_core_n`` ports split a core
+cycle between the partition and the top with margin at both grades, and
+the 88.9 ps that the 20 Gb/s grade takes falls on the partition's side. The
+sign-off command's port check and flat timing across both levels hold each
+pair at each grade.
+
+Every target of the requirements applies to both grades. The requirements
+give the PHY delays, the clock uncertainty, the macro power allowances and
+the cooling behind the SLVT limit for the 18 Gb/s grade, and they are
+assumed unchanged at 20 Gb/s. The workload's throughput goal of 1000 bursts
+a kcycle and every latency in ``ck_core`` cycles hold at both grades.
+Latencies that cross into ``ck_host`` change in core cycles (section 4.3).
+The testbench runs the 20 Gb/s levels at a core period of 0.8 ns. There a
+``ck_host`` cycle is exactly four core cycles, so the crossings are
+exercised at one phase of the two clocks, where the 18 Gb/s runs let the
+phase drift. The testbench is locked, so the 20 Gb/s crossings rest on the
+crossing check of the sign-off command and on the 18 Gb/s runs.
+
+A skew schedule row of the 18 Gb/s grade is the mean offset over SS and FF,
+held within 25 ps at both corners. A row of the 20 Gb/s grade is its SS
+value, where its setup is judged, held within 5 ps at SS, and the offset at
+FF that results is recorded beside it, because a delay stage moves a group
+by about 1.3 times as much at SS as the mean of the two corners.
+
+10.2 Closure at 20 Gb/s
+-----------------------
+
+The budget of the 20 Gb/s grade was first estimated from the routed slack
+of release 1.1 less 88.9 ps on every path. That estimate put the partition's
+read and write CRC paths, the commit write data into the resident-row
+macros, the top's load select into the macros' write data and both sides of
+the staging tag compare under zero (Ohio-GDM Design Review, rows SG-1 to
+SG-5). A trial with the flow of release 1.1 unchanged, synthesized and laid
+out at 800 ps, closed both levels with every schedule row at 0 ps and no
+change of RTL, because synthesis and the flow's repair rebuild each path for
+the shorter period. The following table gives the trial's routed figures
+against release 1.1 (run record "The 20 Gb/s grade", section 2).
+
+===================================  ================  ================
+Figure                               Release 1.1, 18g  Trial, 20g
+===================================  ================  ================
+partition setup / hold, sign-off     +19.7 / +6.1 ps   +23.2 / +4.3 ps
+top setup / hold, sign-off           +29.6 / +6.2 ps   +29.3 / +5.2 ps
+top flat setup SS / hold FF          +19.2 / +6.2 ps   +22.9 / +5.2 ps
+ck_core insertion, SS / FF           563.0 / 364.9 ps  534.2 / 354.8 ps
+ck_core spread, SS / FF              84.1 / 65.3 ps    83.2 / 65.1 ps
+partition cells after routing        35,779            36,172
+top cells after routing              77,606            73,461
+top global-route overflow            1,698 tracks      9,310 tracks
+===================================  ================  ================
+
+The 20 Gb/s top's global route ends with 9,310 tracks over capacity, in the
+same places as the 18 Gb/s one's 1,698 (the pin edges of the resident-row
+macros and the mouths of their pin channels under partitions 1 and 2), and
+the detailed router leaves no violation. The cause of the rise is not yet
+read.
+
+The project's own checks passed on the trial's layouts. The following table
+gives their figures.
+
+===================================  ================  ================
+Figure                               Release 1.1, 18g  Trial, 20g
+===================================  ================  ================
+hold-buffer area, partition / top    7.34% / 7.06%     7.01% / 6.46%
+SLVT share, partition / top          4.85% / 2.27%     7.83% / 2.97%
+partition clock insertion, SS        204.9 ps          197.0 ps
+top flat shift setup / hold          --                +346.5 / +5.2 ps
+scan shift, reset state, floorplan   pass              pass
+===================================  ================  ================
+
+Figures that touch the resident-row or staging macros rest on their
+typical-only views and are estimates.
+
+11. References
 ==============
 
 - EE382 Processor Design, Chapter 2 Lectures: Clocking and Pipelining.
