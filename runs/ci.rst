@@ -38,17 +38,17 @@ came third, ended last.
 The following table gives the first run's steps in minutes from its start,
 read from the times of the files in ``build/signoff/*.function``.
 
-==============================  ==================  ==================
-Step                            gdm_channel         gdm_top
-==============================  ==================  ==================
-first two models                0.3 to 15.6         0.3 to 15.8
-                                (coverage, mutants) (coverage, bench)
-third model                     15.0 to 29.5        16.2 to 30.4
-                                (bench)             (mutants)
-mutant simulations              15.0 to 23.0        30.4 to 37.0
-coverage and bench simulations  under a minute      under a minute
-end of the run                  29.5                37.0
-==============================  ==================  ==================
+==============================  ====================  ====================
+Step                            gdm_channel           gdm_top
+==============================  ====================  ====================
+first two models                0.3 to 15.6           0.3 to 15.8
+                                (coverage, mutants)   (coverage, bench)
+third model                     15.0 to 29.5          16.2 to 30.4
+                                (bench)               (mutants)
+mutant simulations              15.0 to 23.0          30.4 to 37.0
+coverage and bench simulations  under a minute        under a minute
+end of the run                  29.5                  37.0
+==============================  ====================  ====================
 
 The simulations themselves are short. After their models the mutant checks
 spend 8.0 minutes (partition) and 6.6 minutes (top) in them, the bench and
@@ -119,7 +119,36 @@ The project's CI, on a clean checkout of main at the landing of commit
 on this machine. That figure is the CI service's own record of the run;
 its output was not kept, so the split of the time was not read.
 
-5. Not checked
+5. The 20 Gb/s levels
+---------------------
+
+Release 2.0 adds the early sign-off run of both 20 Gb/s levels and the
+check that their design descriptions follow the 18 Gb/s ones
+(``ci-early-20g`` and ``ci-grade-designs`` in ``ci-flow``). The 20 Gb/s
+partition is synthesized and placed in its own build folder, after the
+18 Gb/s early runs, so that the two flows do not share the cores. One run of
+``.ci/run`` on a fresh clone of commit 4e00a71 beside the lock, with an
+empty environment and HOME, passed in about 25 minutes while a whole
+sign-off run at eight cores shared the machine. The following table gives
+the times of its steps in minutes from the start, read from the times of
+the reports in ``build/signoff``.
+
+=====================================  ==========
+Step                                   End
+=====================================  ==========
+18 Gb/s partition placed               0.9
+18 Gb/s early runs                     5.3
+20 Gb/s early runs                     8.4
+gdm_channel function checks            18.1
+gdm_top function checks                21.0
+``.ci/run``, whole                     about 25
+=====================================  ==========
+
+The 20 Gb/s early runs add about three minutes to the flow's branch, which
+ends long before the top's mutant run, so the length of CI is still set by
+that run. Its time on an idle machine was not measured for this commit.
+
+6. Not checked
 --------------
 
 No run was made on an idle machine, nor in a fresh clone with the shared

@@ -125,6 +125,16 @@ detailed router cleared it with no violation. The issue asks for no
 overflow before detailed routing, so this route was taken as a trial, and
 the cause of the rise from 1,698 is not yet read.
 
+A first count points at the scan connections. At the clock-tree stage the
+macro band holds 13,602 buffers at 20 Gb/s and 13,348 at 18 Gb/s, about the
+same, but 1,344 of the 20 Gb/s ones drive a scan input among their loads,
+against 195 at 18 Gb/s, many of them into the unload capture registers in
+the pin channels (count of the final loads through each buffer in the
+clock-tree stage's netlist and DEF). Setup repair holds the scan enables
+low and hold repair frees them, so these buffers come from hold repair of
+shift paths or from setup repair of the functional loads beside them. This
+was not followed further.
+
 5. Open
 =======
 

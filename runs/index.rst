@@ -31,13 +31,15 @@ gdm_top, congestion pass      routed  +49.8      0         -24.7 FF    186 GR   
 gdm_channel, release 1.1      routed  +19.7 SO   0         +6.1 SO     795 GR     0       5,426
 gdm_top, release 1.1, top6    routed  +62.4 SO   0         +2.6 SO     1,486 GR   5       --
 gdm_top, release 1.1, top11   routed  +29.6 SO   0         +6.2 SO     1,698 GR   0       11,116
+gdm_channel, 20g trial        routed  +23.2 SO   0         +4.3 SO     1,039 GR   0       5,476
+gdm_top, 20g trial            routed  +29.3 SO   0         +5.2 SO     9,310 GR   0       10,770
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``staging_depth.rst``, ``gdm_channel_route.rst``, ``gdm_top_route.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
 ``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``,
-``macro_clock_gates.rst``, ``ci.rst``, ``gdm_top_congestion.rst`` and
-``release_1_1.rst``; the sign-off excerpts are in
+``macro_clock_gates.rst``, ``ci.rst``, ``gdm_top_congestion.rst``,
+``release_1_1.rst`` and ``grade_20g.rst``; the sign-off excerpts are in
 ``signoff/``. The derived grid's run is the top's drop run
 (``gdm_top_ir.rst``), which was not timed by the sign-off command.
