@@ -15,6 +15,22 @@ gdm_channel,setup_slack_ns,0.019734
 gdm_channel,synth_cells,25962
 gdm_channel,timed_endpoints,31490
 gdm_channel,wire_length_um,318388
+gdm_channel_20g,bench_bursts_per_kcycle,1000
+gdm_channel_20g,bench_cycles,22580
+gdm_channel_20g,bench_window_end_ns,16518
+gdm_channel_20g,bench_window_start_ns,9910
+gdm_channel_20g,cell_area_um2,5476.22
+gdm_channel_20g,core_area_um2,10716.9
+gdm_channel_20g,die_area_um2,11232
+gdm_channel_20g,excepted_endpoints,0
+gdm_channel_20g,exceptions,4
+gdm_channel_20g,hold_slack_ns,0.004279
+gdm_channel_20g,period_ns,0.8
+gdm_channel_20g,power_mw,33.9619
+gdm_channel_20g,setup_slack_ns,0.023164
+gdm_channel_20g,synth_cells,26369
+gdm_channel_20g,timed_endpoints,31490
+gdm_channel_20g,wire_length_um,324250
 gdm_top,bench_bursts_per_kcycle,1000
 gdm_top,bench_cycles,22516
 gdm_top,bench_window_end_ns,18446
