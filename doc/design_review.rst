@@ -633,6 +633,14 @@ faults R6-1 to R6-10. The following table gives them in the same form.
 2. Status
 =========
 
+In release 2.0, which is in progress, SG-1 to SG-5 are settled by the
+20 Gb/s trial, in which both levels closed with the flow and RTL of
+release 1.1 and every schedule row at 0 ps, and the partition's whole
+sign-off run of that grade ended SIGNOFF PASS. R6-1, R6-2, R6-4, R6-6 to
+R6-8 and R6-10 are fixed in the text or the constraints. R6-3 is fixed for
+rows of 0 ps and open for a non-zero 20 Gb/s row, R6-5 stays open while the
+testbench is locked, and R6-9 is open.
+
 In release 1.1 (commit 0bb1d10) both levels are routed to GDS and pass the
 whole sign-off command and the project's own checks on the same layouts,
 in a ``make signoff`` from a clean checkout (Ohio-GDM Specification,

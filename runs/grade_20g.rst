@@ -44,6 +44,10 @@ register blocks (status capture to the ``sts_`` counters of ``u_regs_c3``,
 -202.4 ps through a chain of 20 buffers) and the row table's ready bit into
 ``u_ch1`` (-111.5 ps). The clock tree step's repair mended all of them.
 
+A second build of both levels from the inputs of commit 515a222, in a
+folder of its own, gave the same final DEF at both levels and the same
+partition views, so the figures below stand for that commit.
+
 The ECO step on the routed layouts, which reads OpenROAD's extraction as
 sign-off does, ended at +22.9 / +4.3 ps in the partition and +29.1 /
 +5.2 ps at the top, with no router violation at either level.
@@ -93,6 +97,10 @@ hold-buffer area, partition / top  7.34% / 7.06%       7.01% / 6.46%
 SLVT share, partition / top        4.85% / 2.27%       7.83% / 2.97%
 =================================  ==================  ==================
 
+The hand-off of the 20 Gb/s grade (``make GRADE=20g handoff``) ended
+``PASS handoff: 31 files in build/20g/handoff``, with the grade's skew
+schedule and grade file of constraints among them.
+
 The flat routed slack of each schedule group (``make GRADE=20g
 skew-slack``) is +159.0 / +52.0 ps out / in for RR, +49.6 / +103.4 ps for
 STG and +101.6 / +165.6 ps for BANK at SS, with hold at FF of +161.8 /
@@ -132,8 +140,16 @@ against 195 at 18 Gb/s, many of them into the unload capture registers in
 the pin channels (count of the final loads through each buffer in the
 clock-tree stage's netlist and DEF). Setup repair holds the scan enables
 low and hold repair frees them, so these buffers come from hold repair of
-shift paths or from setup repair of the functional loads beside them. This
-was not followed further.
+shift paths or from setup repair of the functional loads beside them. Over
+the whole top the scan hops from flip-flop to flip-flop carry 4,140 buffers
+and inverters at 20 Gb/s against 2,821 at 18 Gb/s, on 49.4 mm and 47.8 mm of
+hop length, which points at hold repair of the shift paths. This was not
+followed further.
+
+The pictures ``gdm_top_20g_routed.png`` (``make GRADE=20g
+gdm_top-final-image``) and ``gdm_top_congestion_20g.png`` (``make GRADE=20g
+gdm_top-congestion-image``, the overflow over the clock-tree stage's
+layout) show the routed 20 Gb/s top and its global-route overflow.
 
 5. Open
 =======

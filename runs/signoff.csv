@@ -48,3 +48,20 @@ gdm_top,setup_slack_ns,0.029557
 gdm_top,synth_cells,26737
 gdm_top,timed_endpoints,61582
 gdm_top,wire_length_um,1.82566e+06
+gdm_top_20g,bench_bursts_per_kcycle,1000
+gdm_top_20g,bench_cycles,22580
+gdm_top_20g,bench_window_end_ns,16518
+gdm_top_20g,bench_window_start_ns,9910
+gdm_top_20g,cell_area_um2,10769.5
+gdm_top_20g,core_area_um2,142430
+gdm_top_20g,die_area_um2,144320
+gdm_top_20g,excepted_endpoints,1288
+gdm_top_20g,exceptions,8
+gdm_top_20g,hold_slack_ns,0.005217
+gdm_top_20g,max_delays_ns,14
+gdm_top_20g,period_ns,0.8
+gdm_top_20g,power_mw,259.384
+gdm_top_20g,setup_slack_ns,0.029321
+gdm_top_20g,synth_cells,26771
+gdm_top_20g,timed_endpoints,61582
+gdm_top_20g,wire_length_um,1.71668e+06
