@@ -54,10 +54,11 @@ resident-row macros against  +0.3 ps         +4.6 ps         schedule 0,
 the mean (group RR)                                          within 25 ps
 ===========================  ==============  ==============  ===========
 
-Every row of the skew schedule (``skew_schedule.tsv`` in the hand-off) is
-0 ps, each with the routed figures that show that an offset gains nothing
-(Ohio-GDM Specification, section 6.2). The clock scripts read the table, so
-a changed offset changes the built tree.
+Every row of the skew schedule (``skew_schedule_18g.tsv`` or
+``skew_schedule_20g.tsv`` in the hand-off of each grade) is 0 ps, each with
+the routed figures that show that an offset gains nothing (Ohio-GDM
+Specification, section 6.2). The clock scripts read the table, so a changed
+offset changes the built tree.
 
 The port budgets that the integrator must meet are given in the following
 table. Each counts from the mean clock arrival of its domain at the block's
@@ -231,8 +232,10 @@ netlist         --                    ``<level>.v``                   final netl
 SPEF            slow, typical, fast   ``<level>_<corner>.spef``       OpenROAD's extraction of the final DEF
 SDC             ``func``, ``shift``   ``<level>.<mode>.sdc``          committed constraints
 SDC, shared     both modes            ``<level>.ports.sdc``           committed constraints
+SDC, grade      both modes            ``grade.sdc``,                  committed constraints; set GDM_GRADE
+                                      ``grade_<grade>.sdc``
 hold buffers    --                    ``hold_area.txt``               final DEF (section 6.2)
-skew schedule   ``ck_core``           ``skew_schedule.tsv``           committed schedule, both levels
+skew schedule   ``ck_core``           ``skew_schedule_<grade>.tsv``   committed schedule, both levels
 ==============  ====================  ==============================  ======================================
 
 The partition's LEF and Liberty are the views that the top is built on. The

@@ -1434,6 +1434,29 @@ scan shift, reset state, floorplan   pass              pass
 Figures that touch the resident-row or staging macros rest on their
 typical-only views and are estimates.
 
+10.3 Targets of the 20 Gb/s grade
+---------------------------------
+
+Every target of the requirements holds at 800 ps, and power is held within
+5% of release 1.1 scaled to the clock. The whole sign-off runs of both
+20 Gb/s levels on the trial's layouts ended SIGNOFF PASS (run record "The
+20 Gb/s grade", section 5). The following table gives their figures.
+Power and drop are estimates.
+
+===============================  ================  ==============  ==============
+Figure                           Release 1.1, 18g  20g             20g limit
+===============================  ================  ==============  ==============
+partition power, workload, TT    31.29 mW          33.96 mW        36.5 mW
+top power, workload, TT          246.2 mW          259.4 mW        287 mW
+partition drop, VDD / VSS        0.30% / 0.28%     0.32% / 0.30%   1.0%
+top drop, VDD / VSS              1.00% / 0.98%     1.39% / 1.52%   2.0%
+throughput, lowest channel       1000 / kcycle     1000 / kcycle   1000 / kcycle
+===============================  ================  ==============  ==============
+
+A partition at 20 Gb/s draws 2.62 mW in its clock tree, 6.93 mW in its
+flip-flops, 3.11 mW in combinational logic and 21.31 mW in its staging
+macros, and the top's own logic 18.4 mW.
+
 11. References
 ==============
 

@@ -151,10 +151,55 @@ gdm_top-final-image``) and ``gdm_top_congestion_20g.png`` (``make GRADE=20g
 gdm_top-congestion-image``, the overflow over the clock-tree stage's
 layout) show the routed 20 Gb/s top and its global-route overflow.
 
-5. Open
+5. Whole sign-off runs
+======================
+
+Both 20 Gb/s levels passed the whole sign-off command on the trial's
+layouts, the partition first. Its first run failed only the record check,
+which had no row for the new configuration, and the second, with
+``--record``, passed. The top's run was made with ``--record`` and passed,
+its ``levels`` check reading the partition's second run. The excerpts are
+``runs/signoff/gdm_channel_20g.txt`` and ``runs/signoff/gdm_top_20g.txt``.
+
+::
+
+    SIGNOFF PASS gdm_channel_20g: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gdm_top_20g: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The following table gives the figures of these runs against release 1.1
+and the limits of the 20 Gb/s grade. Power and drop are estimates, since
+they rest on the macros' typical-only views.
+
+===============================  ================  ==============  ==============
+Figure                           Release 1.1, 18g  20g             20g limit
+===============================  ================  ==============  ==============
+partition power, workload, TT    31.29 mW          33.96 mW        36.5 mW
+partition drop, VDD / VSS        0.30% / 0.28%     0.32% / 0.30%   1.0%
+top power, workload, TT          246.2 mW          259.4 mW        287 mW
+top drop, VDD / VSS              1.00% / 0.98%     1.39% / 1.52%   2.0%
+top mutants, all / control       28/30, 19/20      28/30, 19/20    85%, 70%
+partition mutants                29/30, 20/20      29/30, 20/20    85%, 70%
+throughput, lowest channel       1000 / kcycle     1000 / kcycle   1000 / kcycle
+===============================  ================  ==============  ==============
+
+The partition's power divides into 2.62 mW of clock tree, 6.93 mW of
+flip-flops, 3.11 mW of combinational logic and 21.31 mW of staging macros
+(2.33, 6.20, 2.71 and 20.05 mW in release 1.1), each with its leakage, and
+scales with the clock as expected (31.29 mW times 1.111 is 34.8 mW). The
+top's own logic draws 18.4 mW (4.38 mW clock, 3.96 mW flip-flops, 10.06 mW
+combinational), and its macros and partitions 241.0 mW. The top's drop
+rose from 1.00% to 1.52%, more than the current, at a clock buffer in the
+middle of the macro band, and its cause was not read. The mutant
+survivors are those of release 1.1 (16, 29 and 92 at the top, 15 in the
+partition).
+
+6. Open
 =======
 
-- Whole sign-off runs of the 20 Gb/s levels (section 6, when run).
+- ``make signoff GRADE=20g`` and ``GRADE=18g`` from a clean checkout, and
+  the release runs of all four levels. The 18 Gb/s levels were not run
+  whole under the configurations of this revision; their layouts are those
+  of release 1.1, and their own checks pass on them.
 - The global-route overflow of both grades' tops.
 - The clock tree step applies a row as the mean of SS and FF at both grades.
   Every row is 0 ps, so this does not matter yet, but a non-zero 20 Gb/s row
