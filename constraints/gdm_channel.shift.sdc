@@ -12,7 +12,7 @@ create_clock -name ck_core -period 10000 [get_ports ck_core]
 # ---------------------------------------------------------------------------
 # Shift: every scan flip-flop loads its scan input.
 set_case_analysis 1 [get_ports scan_en]
-# Test mode holds the clock gates open for the shift.
+# Test mode is held for the shift. The clock gates are opened by scan_en.
 set_case_analysis 1 [get_ports scan_mode]
 
 # Scan ports in shift take 30% of the 10 ns shift cycle outside the level.

@@ -96,8 +96,11 @@ module gdm_channel_regs (
   // ---------------------------------------------------------------------------
 
   // The strip stage and the partition stage stand in for the last two
-  // synchronizer stages, so the partition sees the reset on the same edge
-  // as the units in the strip.
+  // synchronizer stages, so the partition leaves reset on the same edge as
+  // the units in the strip. The strip samples the synchronizer's
+  // asynchronously cleared stage, so on assertion the partition can enter
+  // reset one edge before or after the top's units and the other
+  // partitions.
   always_ff @(posedge clk) begin
     reset_strip_n <= reset_sync_n;
     rst_core_n <= reset_strip_n;

@@ -80,8 +80,41 @@ module gdm_row_table (
   // swap control
   // ---------------------------------------------------------------------------
 
-  // One bank is looked at per cycle in round-robin order. The pointer stays
-  // on the bank for the whole swap.
+  // Between swaps the pointer moves to the first bank in need at or after
+  // it, so a swap starts a cycle after its need and the banks are still
+  // served in round-robin order. The pointer stays on the bank for the
+  // whole swap.
+  logic [63:0] need_ahead;
+  logic        ahead_found;
+  logic [5:0]  ahead_bank;
+  logic        any_found;
+  logic [5:0]  any_bank;
+  logic [5:0]  next_bank;
+
+  always_comb begin
+    for (int b = 0; b < 64; b++) begin
+      need_ahead[b] = need[b] & (6'(b) >= pointer);
+    end
+  end
+
+  always_comb begin
+    ahead_found = 1'b0;
+    ahead_bank = 6'd0;
+    any_found = 1'b0;
+    any_bank = 6'd0;
+    for (int b = 63; b >= 0; b--) begin
+      if (need_ahead[b]) begin
+        ahead_found = 1'b1;
+        ahead_bank = 6'(b);
+      end
+      if (need[b]) begin
+        any_found = 1'b1;
+        any_bank = 6'(b);
+      end
+    end
+    next_bank = ahead_found ? ahead_bank : any_bank;
+  end
+
   assign scanning = (phase == SCAN) & link_active;
   assign start = scanning & need[pointer];
   assign unload_finished = (phase == WAIT_UNLOAD) & link_active & unload_done;
@@ -101,8 +134,8 @@ module gdm_row_table (
           if (start) begin
             phase <= SELECT;
             transfer_unload <= dirty[pointer];
-          end else begin
-            pointer <= pointer + 6'd1;
+          end else if (any_found) begin
+            pointer <= next_bank;
           end
         end
         SELECT: begin

@@ -448,14 +448,14 @@ module gdm_staging #(
 
   // The source was seen three cycles ago. It may have been issued or freed
   // since, and its place taken again, so only an unissued entry of the same
-  // pointer value is retired, and none of the three next to issue.
+  // pointer value is retired.
   logic [6:0] source_distance;
   logic [6:0] waiting_distance;
   logic       retire;
 
   assign source_distance  = pointer_distance(issue_pointer, hit_pointer);
   assign waiting_distance = pointer_distance(issue_pointer, allocate_pointer);
-  assign retire           = hit_fold && source_distance >= 7'd4 && source_distance < waiting_distance;
+  assign retire           = hit_fold && source_distance < waiting_distance;
 
   // --------------------------------------------------------------------------
   // Issue
