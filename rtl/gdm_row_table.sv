@@ -81,38 +81,58 @@ module gdm_row_table (
   // ---------------------------------------------------------------------------
 
   // Between swaps the pointer moves to the first bank in need at or after
-  // it, so a swap starts a cycle after its need and the banks are still
-  // served in round-robin order. The pointer stays on the bank for the
-  // whole swap.
-  logic [63:0] need_ahead;
-  logic        ahead_found;
-  logic [5:0]  ahead_bank;
-  logic        any_found;
-  logic [5:0]  any_bank;
-  logic [5:0]  next_bank;
+  // it, so a swap starts two cycles after its need and the banks are still
+  // served in round-robin order. The search reads the need of the cycle
+  // before and runs in groups of eight banks to stay within the cycle. A
+  // stale need only moves the pointer, since a swap starts on the bank's
+  // own need. The pointer stays on the bank for the whole swap.
+  logic [63:0]      need_q;
+  logic [63:0]      need_ahead;
+  logic [7:0]       ahead_group;
+  logic [7:0]       any_group;
+  logic [7:0][2:0]  ahead_offset;
+  logic [7:0][2:0]  any_offset;
+  logic             ahead_found;
+  logic             any_found;
+  logic [2:0]       ahead_first;
+  logic [2:0]       any_first;
+  logic [5:0]       next_bank;
 
-  always_comb begin
-    for (int b = 0; b < 64; b++) begin
-      need_ahead[b] = need[b] & (6'(b) >= pointer);
+  function automatic logic [2:0] first_of_eight(input logic [7:0] bits);
+    logic [2:0] first;
+    first = 3'd0;
+    for (int i = 7; i >= 0; i--) begin
+      if (bits[i]) begin
+        first = 3'(i);
+      end
+    end
+    return first;
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      need_q <= 64'd0;
+    end else begin
+      need_q <= need;
     end
   end
 
   always_comb begin
-    ahead_found = 1'b0;
-    ahead_bank = 6'd0;
-    any_found = 1'b0;
-    any_bank = 6'd0;
-    for (int b = 63; b >= 0; b--) begin
-      if (need_ahead[b]) begin
-        ahead_found = 1'b1;
-        ahead_bank = 6'(b);
-      end
-      if (need[b]) begin
-        any_found = 1'b1;
-        any_bank = 6'(b);
-      end
+    for (int b = 0; b < 64; b++) begin
+      need_ahead[b] = need_q[b] & (6'(b) >= pointer);
     end
-    next_bank = ahead_found ? ahead_bank : any_bank;
+    for (int g = 0; g < 8; g++) begin
+      ahead_group[g] = |need_ahead[8 * g +: 8];
+      any_group[g] = |need_q[8 * g +: 8];
+      ahead_offset[g] = first_of_eight(need_ahead[8 * g +: 8]);
+      any_offset[g] = first_of_eight(need_q[8 * g +: 8]);
+    end
+    ahead_found = |ahead_group;
+    any_found = |any_group;
+    ahead_first = first_of_eight(ahead_group);
+    any_first = first_of_eight(any_group);
+    next_bank = ahead_found ? {ahead_first, ahead_offset[ahead_first]}
+                            : {any_first, any_offset[any_first]};
   end
 
   assign scanning = (phase == SCAN) & link_active;
