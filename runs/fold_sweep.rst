@@ -166,13 +166,13 @@ The same testbench was built on the RTL before the fix (``5d654a5``) in a
 second build folder. The following table gives the results at both
 periods.
 
-==================================  ===============  ============================================
-Run or sweep                        Old RTL          Fixed RTL
-==================================  ===============  ============================================
-staging, 0.8889 and 0.8 ns          FAIL, 24 errors  PASS
-overflow, 0.8889 and 0.8 ns         FAIL, 208 errors PASS
-fold sweep, 70 points               28 fail          70 pass
-==================================  ===============  ============================================
+===========================  ================  =========
+Run or sweep                 Old RTL           Fixed RTL
+===========================  ================  =========
+staging, 0.8889 and 0.8 ns   FAIL, 24 errors   PASS
+overflow, 0.8889 and 0.8 ns  FAIL, 208 errors  PASS
+fold sweep, 70 points        28 fail           70 pass
+===========================  ================  =========
 
 In run staging every pair without older entries ahead fails with two
 commit writes, and the two pairs behind four and six entries pass::
