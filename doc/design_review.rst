@@ -239,8 +239,14 @@ covers it.
        different edges, so part of a pipeline ran while the rest was in reset
        and could launch a macro access with half its registers cleared.
      - high
-     - Two plain flip-flops follow each reset synchronizer, so assertion and
-       release are both synchronous and timed.
+     - Two plain flip-flops follow each reset synchronizer, so release is
+       synchronous and timed in every domain, and so is assertion within
+       each unit. A partition's strip register samples the synchronizer's
+       asynchronously cleared stage, so on assertion a partition can enter
+       reset one ``ck_core`` edge before or after the top's units and the
+       other partitions. Within a channel every register takes the same
+       copy, and a macro write across that edge reaches only a row that the
+       reset marks empty (Ohio-GDM Specification, section 9, mutant 26).
      - ``test=reset_core``, ``test=reset_host`` and ``test=reset_apb``
        pass. The reset is a timed input in the partition's passing sign-off,
        and the per-channel reset copies pass the top's sign-off timing on
@@ -309,8 +315,9 @@ following table gives them in the same form.
      - high
      - The claim limit is 3 in 16 cycles (Ohio-GDM Interface Specification,
        section 5.5). The margin derivation of the Ohio-GDM Specification,
-       section 3.5, counts the claimed cycles and gives W·3/13+6 cycles,
-       13.4 at W = 32. The occupancy assertion and the bench's claim rule
+       section 3.5, counts the claimed cycles and the folds that retire
+       nothing, and gives 14 cycles at every window up to 32. The
+       occupancy assertion and the bench's claim rule
        use the new limit, and traffic beyond it stays excluded.
      - ``pipeline_claims_16`` and ``pipeline_claims_32`` pass with margins
        of 9 and 11 with the claimed cycles counted, and

@@ -160,6 +160,10 @@ tRCD and row swaps       ``TRCD`` must cover, for every activate to a row that i
                          resident, the swaps queued ahead of it and its own. One
                          engine serves all four channels, one transfer at a time, so
                          swaps of different channels queue behind each other.
+                         For every ACT, tRCD or the controller's wait must also
+                         cover the old-row drain of the bank after its PRE (the
+                         bound of the Ohio-GDM Interface Specification, section
+                         5.5), which ``ROWSTATE`` does not show.
 tCCDL                    column commands to one bank group at least tCCDL cycles
                          apart, as programmed in ``TBANK``
 masked-write spacing     WRMs to one bank group at least tWRM cycles apart, as
@@ -169,7 +173,7 @@ replay on EDC mismatch   a write whose EDC disagrees with the controller's own C
 replay window            ``WINDOW`` set to the controller's replay window in cycles,
                          within the range of the Ohio-GDM Interface
                          Specification, section 5.1
-staging traffic          at most 8 claiming read hits or WRM folds in any 16
+staging traffic          at most 3 claiming read hits or WRM folds in any 16
                          cycles (Ohio-GDM Interface Specification, section 5.5).
                          More can overflow staging, which is counted in
                          ``OVERFLOW``

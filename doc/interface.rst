@@ -33,9 +33,14 @@ Clock         Period      Domain
 
 Each reset is active low, asserted asynchronously and released through a
 synchronizer in the top. The released reset passes two more flip-flops without
-asynchronous reset before it reaches the logic, so that both its assertion
-and its release reach every register on one clock edge. Every register behind
-it takes the reset through its data input.
+asynchronous reset before it reaches the logic, so that its release reaches
+every register of its domain on one clock edge. Its assertion does so in
+``ck_host`` and ``ck_apb``. In ``ck_core`` each partition's copy of the two
+flip-flops samples the synchronizer's asynchronously cleared stage, beside
+the synchronizer's own first plain stage, so on assertion a partition can
+enter reset one edge before or after the top's units and the other
+partitions. Within a channel every register takes the same copy. Every
+register behind a synchronizer takes the reset through its data input.
 
 2.1 Release latency
 -------------------
@@ -48,7 +53,8 @@ phase after ``rst_apb_n`` and to the first host beat after ``rst_host_n``.
 
 Assertion passes the same two flip-flops, so the logic of a domain enters
 reset at the third rising edge of its clock after its reset port falls, and
-its outputs are at their reset values from then on.
+its outputs are at their reset values from then on. A partition can enter
+reset one ``ck_core`` edge apart from the top's units (section 2).
 
 2.2 Reset of one domain alone
 -----------------------------
@@ -148,6 +154,11 @@ WRM in slot 1                                          the WRM
 reserved opcode                                        that slot
 ACT to an open bank                                    the ACT
 =====================================================  ===================
+
+For these cases a NOP or a reserved opcode is no command, and an ignored
+command still is one. A command that falls under several cases is counted
+once. An ignored WRM has no mask slots. Operand bits that the tables do not
+name, and bits [19:12] of the second mask slot, are ignored.
 
 3.2 Bursts
 ----------
@@ -293,14 +304,16 @@ Every cycle that no command claims is offered to the oldest due clean entry.
 Every poisoned or retired due entry ahead of it is dropped in the same cycle
 without the port, so drops never take a port cycle from a commit. A commit then waits
 only for claiming commands, for a read of its own macro and for older commits
-on the shared write bus. A load or unload access never holds a commit back.
+of its macro on the shared write bus. Commits of one macro keep age order. A
+commit of another macro may pass one that waits for a read of its macro. A
+load or unload access never holds a commit back.
 It takes a macro cycle that reads and commits leave (section 6.2).
 
 The bound on the commit delay needs one rule beyond the timings of section
 4.1: at most 3 of any 16 consecutive cycles carry a command that claims the
 port (the claim limit). Under traffic that keeps the timings and the claim
-limit, an entry is committed or dropped within W·3/13+6 cycles of its window
-closing, which is at most 14 cycles at the largest window of 32. Staging
+limit, an entry is committed or dropped, and its place freed, within 14
+cycles of its window closing at every window. Staging
 then holds at most W+16 entries, where W is the largest window in use since
 occupancy was last within that bound (section 5.7), and no write overflows.
 This includes WR and WRM to new addresses in every cycle, to any bank groups,
@@ -329,7 +342,8 @@ When a PRE in cycle n is executed, every entry of that bank allocated before
 cycle n+4 is marked old-row. Old-row entries no longer fold or hit, and still
 commit or drop into the row that was open when they were written. The row
 table starts no unload or load of that bank until all of them are freed
-(``row_old_busy``).
+(``row_old_busy``). A PRE to a closed bank is no violation. It restarts tRP
+and marks the bank's entries like any PRE.
 
 5.7 Outcomes where requests meet
 --------------------------------
@@ -430,11 +444,16 @@ least 8 cycles apart.
 ===================  =====  =====  =================================================
 Port                 Dir    Width  Function
 ===================  =====  =====  =================================================
-``row_open``         out    16     bank is open
-``row_open_row``     out    192    open row of bank b in bits [12b+11:12b]
+``row_open``         out    16     bank is open, from cycle n+3 for an ACT or PRE
+                                   in cycle n
+``row_open_row``     out    192    open row of bank b in bits [12b+11:12b], from
+                                   cycle n+3 for an ACT in cycle n
 ``row_wr``           out    1      a clean write was staged in this cycle
 ``row_wr_bank``      out    4      its bank
-``row_old_busy``     out    16     bank has old-row entries in staging
+``row_old_busy``     out    16     bank has old-row entries in staging, set from
+                                   cycle n+3 for a PRE in cycle n (for at least two
+                                   cycles) and cleared one cycle after the bank's
+                                   last old-row entry is freed
 ``row_ready``        in     16     the open row of bank b is resident and usable
 ===================  =====  =====  =================================================
 
@@ -487,14 +506,20 @@ swap that outlasts the programmed tRCD leaves the bank not ready. A column
 command that reaches the bank before ``row_ready`` is counted in
 ``NOTREADY``, a read returns error data and a write is staged poisoned
 (section 4.2). The controller can avoid this by holding back traffic to the
-group, or by waiting for ``ROWSTATE`` to show the bank ready.
+group, or by waiting for ``ROWSTATE`` to show the bank ready. For every ACT,
+tRCD or the controller's wait must also cover the old-row drain of the bank
+after its PRE (the bound of section 5.5), which ``ROWSTATE`` does not show.
 
 6.4 Configuration and status
 ----------------------------
 
 The ``cfg_`` inputs carry the fields of section 7 to every partition, and the
 ``sts_`` outputs carry each partition's counters. Counters are 16 bits and
-saturate. ``cfg_clear`` clears them for one cycle.
+saturate. ``cfg_clear`` clears them for one cycle, and each counter reads
+zero from cycle n+2 for ``cfg_clear`` high in cycle n. The upper byte of a
+counter follows a carry of its lower byte one cycle later.
+``sts_occupancy`` shows an entry allocated in cycle a from cycle a+2, and an
+entry freed in cycle f from cycle f+1.
 
 7. Host link
 ============
@@ -533,11 +558,12 @@ Type   Name             Direction    Content
 =====  ===============  ===========  ==============================================
 0x01   LOAD_DATA        to device    header and 128 data beats of the row
 0x02   UNLOAD_ACK       to device    header only
-0x03   RESTART_ACK      to device    header only
+0x03   RESTART_ACK      to device    header only, sequence number alone
 0x81   LOAD_REQ         to emulator  header only
 0x82   UNLOAD           to emulator  header and 128 data beats of the row
-0x83   RESTART          to emulator  header only
-0x84   UNLOAD_END       to emulator  header only, after a complete UNLOAD
+0x83   RESTART          to emulator  header only, sequence number alone
+0x84   UNLOAD_END       to emulator  header only, after a complete UNLOAD, with
+                                     the channel, bank and row of that UNLOAD
 =====  ===============  ===========  ==============================================
 
 The header fields are channel in [119:118], bank in [117:114] and row in
@@ -549,6 +575,7 @@ high. Data beat j carries row bytes 16j to 16j+15, with byte 16j+k in
 bits [8k+7:8k]. A device message that the engine does not expect (a
 LOAD_DATA for another bank or row, an UNLOAD_ACK for another row, or an
 unknown type) is discarded with its data beats and counted in ``LINKERR``.
+A message of unknown type is taken as a header alone.
 
 7.3 Start and restart
 ---------------------
@@ -586,7 +613,8 @@ channel is corrupted: bit B of the received burst is inverted before DBI
 decoding and before its EDC is computed, and the write is poisoned. P and B
 come from ``INJECT``, and a P of zero injects nothing. The count restarts
 while injection is disabled and whenever P or B changes. Each corrupted write
-is counted in ``INJECTED``.
+is counted in ``INJECTED``. Every write that is not ignored counts toward
+P, including writes to a bank that is not ready and writes that overflow.
 
 8. APB4 registers
 =================
@@ -602,7 +630,10 @@ takes wait states. An access to an unmapped address, or a write to a
 read-only register, completes with ``apb_pslverr`` and has no effect. While
 the core domain is in reset, an access to a core register completes with
 ``apb_pslverr`` and ``apb_prdata`` of zero, and a request raised before a core
-reset is never performed after it.
+reset is never performed after it. After ``rst_core_n`` rises, a setup
+phase sampled before edge 4 of ``ck_apb``, counted as in section 2.1,
+completes with ``apb_pslverr``. A read of CLEAR returns zero, and
+``apb_paddr[1:0]`` is ignored.
 
 8.2 Register map
 ----------------

@@ -505,8 +505,9 @@ due drops across the      issue that finds no lower entry at      BENCH FAIL, as
 staging wrap, runs of 23  entry 5 when it follows the wrap
 due drops across the      issue of entry 1 in place of a clean    no error, the dropped entry's commit into a
 staging wrap, runs of 23  entry 5 after the wrap                  closed bank is not seen on its resident row
-due drops across the      due range across the wrap that ends     no error, the run of drops is not due in front
-staging wrap, runs of 29  before entry 28 from due index 29 to 31 of the issue pointer when the reads stop
+due drops across the      due range across the wrap from due      no error, the run of drops is not due in front
+staging wrap, runs of 29  index 29 to 31 that ends before entry   of the issue pointer when the reads stop
+                          28
 due drops around all of   the same due range                      BENCH FAIL, the last entry of the pass is never
 staging                                                           committed, 40 read errors
 due drops around all of   issue that finds no lower entry at      BENCH FAIL, as above

@@ -80,8 +80,13 @@ each flip-flop loads its scan input. Both modes are timed at both corners.
 ``rst_core_n``, ``rst_host_n`` and ``rst_apb_n`` are asserted asynchronously
 and released through a synchronizer (``gdm_reset_sync``) in the top, one for
 each domain that the reset clears. The two release flip-flops are followed by
-two plain flip-flops, so that assertion and release both reach every register
-on one edge and are timed paths of their domain. Every other register takes
+two plain flip-flops, so that release reaches every register of a domain on
+one edge and is a timed path of its domain. Assertion does the same in
+``ck_host`` and ``ck_apb``. In ``ck_core`` each partition's strip register
+samples the synchronizer's asynchronously cleared stage, beside the
+synchronizer's own first plain stage, so on assertion a partition can enter
+reset one edge before or after the top's units and the other partitions.
+Within a channel every register takes the same copy. Every other register takes
 its reset through its data input, because ASAP7 has no scan flip-flop with an
 asynchronous reset. Only the synchronizers' own flip-flops have an
 asynchronous reset, and they stay off the scan chains.
@@ -328,10 +333,24 @@ cycles, counting the claimed cycles in it. With the claim limit of 3 in 16
 of the Ohio-GDM Interface Specification, section 5.5, this is W·3/13+6, or
 13.4 cycles at W = 32. The pipeline model measures 9 cycles at W = 16 and
 11 at W = 32 for this stream, with the claimed cycles counted, and a run of
-retired entries among writes in every cycle needs 5 at W = 8. The margin of
-16 keeps 2.6 cycles over the derived figure at the largest window. A limit
+retired entries among writes in every cycle needs 5 at W = 8. A limit
 of 8 in 16 would give W+6, which the margin covers only up to W = 10, and
 the pipeline model overflows a depth of 48 with it at W = 32.
+
+A fold does not always retire an entry. An entry stays visible until the
+cycle after its commit reaches the macro, so a WRM can fold an entry whose
+commit is already issued. That fold claims the port and retires nothing,
+so it adds a commit. While such folds come at the claim limit the backlog
+grows, which delays the next sources until they are again unissued when
+folded, so the delay follows the fold distance. The testbench's sweep of
+claimed folds (fold distances W-2 to W+10 at windows 8 to 32) measures the
+delay rising by one cycle for each cycle of fold distance from W to W+6, to
+13 cycles from the close of a window to the commit write and 14 to the
+free, at every window. From a distance of W+8 on the source is already
+freed when the WRM is compared, the WRM claims nothing, and the delay is 5
+cycles. The bound is therefore the larger of W·3/13+6 and 14 cycles, which
+is 14 cycles at every window up to 32, and the margin of 16 keeps 2 cycles
+over it. Occupancy peaked at W+15 in the sweep.
 
 A load or unload access of macro g waits while every cycle carries a read or
 a commit of g. Take a stretch of L such cycles under traffic within the
@@ -1225,9 +1244,12 @@ restarted, long after the core reset ends, and a host reset leaves the core
 reset high. Only the first cycle of a core reset therefore changes. In that
 cycle the unload word clears a cycle late and the load word can shift in one
 more beat. The engine is already in reset then and captures zeros instead of
-the unload beat. The partition's registers are reset on the same edge, so no
-macro write takes the changed load word, and every later load word takes
-four new beats before its macro write.
+the unload beat. The partition can enter reset one edge before or after the
+top's units (section 2.3), so a load access granted in that cycle may still
+write the changed load word. It writes only a row of a bank that the core
+reset marks empty, and the bank is ready again only after a new load has
+written all 64 words of its row. Every later load word takes four new beats
+before its macro write.
 
 In mutant 92 the boundary registers of the staging read in channel 1 take
 the macro's output in every cycle of reset and in the first cycle after it,
@@ -1359,8 +1381,10 @@ constraints stop where it is missing. Every other constraint, the
 floorplan, the flow settings and the testbench are shared.
 
 The other port budgets are absolute and shared. The PHY's input and output
-delays (330 ps and 350 ps, with 50 ps and 40 ps of hold) are the PHY's own,
-and the host and APB budgets belong to their own clocks. The budgets of the
+delays (330 ps and 350 ps) are the PHY's own. The partition's hold figures
+of -50 ps on its PHY inputs and -40 ps on its PHY outputs are its allowance
+for the top's clock spread, because the top has no room for hold buffers on
+the PHY nets. The host and APB budgets belong to their own clocks. The budgets of the
 ``ld_``, ``row_``, ``cfg_``, ``sts_`` and ``rst_core_n`` ports split a core
 cycle between the partition and the top with margin at both grades, and
 the 88.9 ps that the 20 Gb/s grade takes falls on the partition's side. The
