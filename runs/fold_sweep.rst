@@ -17,29 +17,27 @@ retired at any distance from the issue pointer.
 2. Testbench cases
 ------------------
 
-The testbench watches the partition ports of ch0 (``rr_ce``, ``rr_we``,
-``rr_addr`` and ``rr_ld_sel``) and counts a write whose ``rr_ld_sel`` was
-low in the cycle before as a commit write. It also samples
-``sts_occupancy`` of ch0 in every cycle. Both cases below are steps of
-existing sign-off runs, and the sweep is a separate test.
+The cases drive the top's PHY ports and read the top's registers only. Each
+is a step of an existing sign-off run, and the sweep is a separate test.
 
 =============================================  =========  ==============================================
 Step or test                                   Run        Check
 =============================================  =========  ==============================================
-folds of the entry at the head of staging      staging    one commit write to the word of each pair
-claimed folds of entries at the head of        overflow   ``OVERFLOW`` 0, occupancy within W+16, every
-staging                                                   word read back
-``+test=fold_sweep``                           none       peak occupancy, ``OVERFLOW``, commit delay
+folds of the entry at the head of staging      staging    occupancy assertion, ``STAGE_OCCUPANCY``
+                                                          below W+16, ``OVERFLOW`` 0, every word read
+                                                          back
+claimed folds of entries at the head of        overflow   the same checks at W = 32
+staging
+``+test=fold_sweep``                           none       ``STAGE_OCCUPANCY`` sampled through the
+                                                          stream, ``OVERFLOW``, occupancy assertion
 =============================================  =========  ==============================================
 
-The pairs start with staging empty, so the older write is at the head of
-staging when it is folded. They cover the issue's pair (two WR at 2 cycles)
-at W = 32 and 8, two more pairs at W = 8, every distance from 1 to 20 at
-W = 32 with WR and WRM in each order and 0 to 5 writes to other groups
-between, and two pairs behind four and six older entries. The claimed folds
-are a write in every cycle to banks 0, 4, 8 and 12, with a WRM in cycles 0,
-5 and 10 of every 16 from cycle 64 on to the word written 36 cycles before,
-at W = 32 on every channel for 1,500 cycles.
+Both steps send a write in every cycle, with a WRM in cycles 0, 5 and 10 of
+every 16 from cycle 64 on to the word written a fold distance before, on
+every channel. The WRM's source has just reached the head of staging when
+it is folded. The first step runs at W = 8 with fold distances of 10 (two
+bank groups) and 12 (four bank groups) for 900 cycles each, the second at
+W = 32 with a distance of 36 for 1,500 cycles, the issue's example.
 
 3. Sweep
 --------
@@ -48,94 +46,104 @@ at W = 32 on every channel for 1,500 cycles.
 windows 8 to 32 in steps of 4 and at every fold distance from W-2 to W+10
 that reaches the same bank, which is every multiple of 4 over four bank
 groups (banks 0, 4, 8 and 12) and every even distance over two (banks 0
-and 4). The commit delay is the cycle of the commit write less the cycle in
-which the entry's window closed, which is W cycles after its allocation in
-cycle n+3. The free of the entry follows one cycle after the write.
+and 4). It reads ``STAGE_OCCUPANCY`` of ch0 back to back through the stream
+and reports the largest value, while the staging's occupancy assertion
+judges every cycle.
 
-The sweep was run on commit ``a705c8a`` (RTL of ``02afbc9``) with
-``scripts/fold_sweep.py --out build/fold_sweep_fixed.rst``, four points at a
-time, and again at a period of 0.8 ns with the same figures. Every one of
-the 70 points passes. The following table gives each point.
+The sweep was run with the bench of the commit that adds this table, on
+the RTL of release 2.0, with ``scripts/fold_sweep.py --out
+build/fold_sweep_fixed.rst``, four points at a time. Every one of the 70
+points passes. The following table gives each point.
 
-======  ========  ======  ====  =====  ========  =====  =======
-window  distance  groups  peak  bound  overflow  delay  verdict
-======  ========  ======  ====  =====  ========  =====  =======
-8       8         4       17    24     0         7      PASS
-8       12        4       21    24     0         11     PASS
-8       16        4       15    24     0         5      PASS
-8       6         2       15    24     0         5      PASS
-8       8         2       17    24     0         7      PASS
-8       10        2       19    24     0         9      PASS
-8       12        2       21    24     0         11     PASS
-8       14        2       23    24     0         13     PASS
-8       16        2       15    24     0         5      PASS
-8       18        2       15    24     0         5      PASS
-12      12        4       21    28     0         7      PASS
-12      16        4       25    28     0         11     PASS
-12      20        4       19    28     0         5      PASS
-12      10        2       19    28     0         5      PASS
-12      12        2       21    28     0         7      PASS
-12      14        2       23    28     0         9      PASS
-12      16        2       25    28     0         11     PASS
-12      18        2       27    28     0         13     PASS
-12      20        2       19    28     0         5      PASS
-12      22        2       19    28     0         5      PASS
-16      16        4       25    32     0         7      PASS
-16      20        4       29    32     0         11     PASS
-16      24        4       23    32     0         5      PASS
-16      14        2       23    32     0         5      PASS
-16      16        2       25    32     0         7      PASS
-16      18        2       27    32     0         9      PASS
-16      20        2       29    32     0         11     PASS
-16      22        2       31    32     0         13     PASS
-16      24        2       23    32     0         5      PASS
-16      26        2       23    32     0         5      PASS
-20      20        4       29    36     0         7      PASS
-20      24        4       33    36     0         11     PASS
-20      28        4       27    36     0         5      PASS
-20      18        2       27    36     0         5      PASS
-20      20        2       29    36     0         7      PASS
-20      22        2       31    36     0         9      PASS
-20      24        2       33    36     0         11     PASS
-20      26        2       35    36     0         13     PASS
-20      28        2       27    36     0         5      PASS
-20      30        2       27    36     0         5      PASS
-24      24        4       33    40     0         7      PASS
-24      28        4       37    40     0         11     PASS
-24      32        4       31    40     0         5      PASS
-24      22        2       31    40     0         5      PASS
-24      24        2       33    40     0         7      PASS
-24      26        2       35    40     0         9      PASS
-24      28        2       37    40     0         11     PASS
-24      30        2       39    40     0         13     PASS
-24      32        2       31    40     0         5      PASS
-24      34        2       31    40     0         5      PASS
-28      28        4       37    44     0         7      PASS
-28      32        4       41    44     0         11     PASS
-28      36        4       35    44     0         5      PASS
-28      26        2       35    44     0         5      PASS
-28      28        2       37    44     0         7      PASS
-28      30        2       39    44     0         9      PASS
-28      32        2       41    44     0         11     PASS
-28      34        2       43    44     0         13     PASS
-28      36        2       35    44     0         5      PASS
-28      38        2       35    44     0         5      PASS
-32      32        4       41    48     0         7      PASS
-32      36        4       45    48     0         11     PASS
-32      40        4       39    48     0         5      PASS
-32      30        2       39    48     0         5      PASS
-32      32        2       41    48     0         7      PASS
-32      34        2       43    48     0         9      PASS
-32      36        2       45    48     0         11     PASS
-32      38        2       47    48     0         13     PASS
-32      40        2       39    48     0         5      PASS
-32      42        2       39    48     0         5      PASS
-======  ========  ======  ====  =====  ========  =====  =======
+======  ========  ======  ====  =====  ========  =======
+window  distance  groups  peak  bound  overflow  verdict
+======  ========  ======  ====  =====  ========  =======
+8       8         4       17    24     0         PASS
+8       12        4       21    24     0         PASS
+8       16        4       15    24     0         PASS
+8       6         2       15    24     0         PASS
+8       8         2       17    24     0         PASS
+8       10        2       19    24     0         PASS
+8       12        2       21    24     0         PASS
+8       14        2       23    24     0         PASS
+8       16        2       15    24     0         PASS
+8       18        2       15    24     0         PASS
+12      12        4       21    28     0         PASS
+12      16        4       25    28     0         PASS
+12      20        4       19    28     0         PASS
+12      10        2       19    28     0         PASS
+12      12        2       21    28     0         PASS
+12      14        2       23    28     0         PASS
+12      16        2       25    28     0         PASS
+12      18        2       27    28     0         PASS
+12      20        2       19    28     0         PASS
+12      22        2       19    28     0         PASS
+16      16        4       25    32     0         PASS
+16      20        4       29    32     0         PASS
+16      24        4       23    32     0         PASS
+16      14        2       23    32     0         PASS
+16      16        2       25    32     0         PASS
+16      18        2       27    32     0         PASS
+16      20        2       29    32     0         PASS
+16      22        2       31    32     0         PASS
+16      24        2       23    32     0         PASS
+16      26        2       23    32     0         PASS
+20      20        4       29    36     0         PASS
+20      24        4       33    36     0         PASS
+20      28        4       27    36     0         PASS
+20      18        2       27    36     0         PASS
+20      20        2       29    36     0         PASS
+20      22        2       31    36     0         PASS
+20      24        2       33    36     0         PASS
+20      26        2       35    36     0         PASS
+20      28        2       27    36     0         PASS
+20      30        2       27    36     0         PASS
+24      24        4       33    40     0         PASS
+24      28        4       37    40     0         PASS
+24      32        4       31    40     0         PASS
+24      22        2       31    40     0         PASS
+24      24        2       33    40     0         PASS
+24      26        2       35    40     0         PASS
+24      28        2       37    40     0         PASS
+24      30        2       39    40     0         PASS
+24      32        2       31    40     0         PASS
+24      34        2       31    40     0         PASS
+28      28        4       37    44     0         PASS
+28      32        4       41    44     0         PASS
+28      36        4       35    44     0         PASS
+28      26        2       35    44     0         PASS
+28      28        2       37    44     0         PASS
+28      30        2       39    44     0         PASS
+28      32        2       41    44     0         PASS
+28      34        2       43    44     0         PASS
+28      36        2       35    44     0         PASS
+28      38        2       35    44     0         PASS
+32      32        4       41    48     0         PASS
+32      36        4       45    48     0         PASS
+32      40        4       39    48     0         PASS
+32      30        2       39    48     0         PASS
+32      32        2       41    48     0         PASS
+32      34        2       43    48     0         PASS
+32      36        2       45    48     0         PASS
+32      38        2       47    48     0         PASS
+32      40        2       39    48     0         PASS
+32      42        2       39    48     0         PASS
+======  ========  ======  ====  =====  ========  =======
 
-The following table gives the largest figures of each window against the
-bounds of the Ohio-GDM Interface Specification, section 5.5. Both maxima
-come from two bank groups at a fold distance of W+6. Over four bank groups
-the peak is W+13 and the delay 11 cycles, both at W+4.
+The sampled peaks equal, at every point, the peaks that an earlier build
+read from the partition's ``sts_occupancy`` in every cycle (section 4).
+Occupancy stays within W+16, at most W+15, and nothing overflows.
+
+4. Commit delay
+---------------
+
+The commit delay was measured on an earlier build of the bench (commit
+``a705c8a``, RTL of ``02afbc9``, whose staging equals release 2.0's), which
+watched the partition ports of ch0 (``rr_ce``, ``rr_we``, ``rr_addr``,
+``rr_ld_sel`` and ``sts_occupancy``). The delay is the cycle of the commit
+write less the cycle in which the entry's window closed, W cycles after its
+allocation in cycle n+3. The free of the entry follows one cycle after the
+write. The following table gives the largest figures of each window.
 
 ======  ==============  =====  ==============  ===========
 Window  Peak occupancy  W+16   Largest delay   W·3/13+6
@@ -149,81 +157,48 @@ Window  Peak occupancy  W+16   Largest delay   W·3/13+6
 32      47              48     13              13.4
 ======  ==============  =====  ==============  ===========
 
-Occupancy stays within W+16 and nothing overflows at any point. The delay
-of 13 cycles is the same at every window, so it exceeds the documented
-W·3/13+6 at every window below 32, and the free one cycle later exceeds it
-at 32 as well. From a fold distance of W to W+6 the delay grows by one
-cycle for each cycle of distance, which fits a source that waits in the
-commit backlog after its window closes and is committed when it issues
-before its WRM's retire. From W+8 on the delay is 5 cycles, the figure of
-a commit with no backlog, since the source is committed before its WRM
-arrives and the WRM then folds nothing.
+The delay of 13 cycles is the same at every window, and 14 to the free.
+Both maxima come from two bank groups at a fold distance of W+6. From a
+fold distance of W to W+6 the delay grows by one cycle for each cycle of
+distance. From W+8 on it is 5 cycles, since the source is freed before its
+WRM arrives and the WRM then folds nothing.
 
-4. Old RTL
+The sign-off command's design check refused that bench, because it reached
+into the design at ``dut.u_ch0``, so the monitor was taken out. The first
+step's check of one commit write for each pair of writes went with it,
+since no port of the top shows a commit write, and the step became the
+claimed folds at W = 8 above. The delay figures are not measured by the
+committed bench.
+
+5. Old RTL
 ----------
 
-The same testbench was built on the RTL before the fix (``5d654a5``) in a
-second build folder. The following table gives the results at both
-periods.
+The committed bench was built on the RTL before the fix (``5d654a5``) in a
+second build folder. The following table gives the results.
 
-===========================  ================  =========
-Run or sweep                 Old RTL           Fixed RTL
-===========================  ================  =========
-staging, 0.8889 and 0.8 ns   FAIL, 24 errors   PASS
-overflow, 0.8889 and 0.8 ns  FAIL, 208 errors  PASS
-fold sweep, 70 points        28 fail           70 pass
-===========================  ================  =========
+===========================  ========================  =========
+Run or sweep                 Old RTL                   Fixed RTL
+===========================  ========================  =========
+staging, 0.8889 and 0.8 ns   stopped by the occupancy  PASS
+                             assertion
+overflow, 0.8889 and 0.8 ns  FAIL, 40 errors           PASS
+fold sweep, 70 points        28 fail                   70 pass
+===========================  ========================  =========
 
-In run staging every pair without older entries ahead fails with two
-commit writes, and the two pairs behind four and six entries pass::
-
-    ERROR run=staging cycle=33371 port=commit writes of ch0 to bank 0 column 0
-      (W 32,  WR then  WR at 2 cycles, 0 between, 0 ahead) expected=1 seen=2 (section 5.2)
-    ERROR run=staging cycle=33628 port=commit writes of ch0 to bank 0 column 1
-      (W 8,  WR then  WR at 2 cycles, 0 between, 0 ahead) expected=1 seen=2 (section 5.2)
-
-In run overflow ch0 reaches 48 entries, every channel counts 88 overflows
-(the figure of the issue) and 16 words of each channel read back wrong::
-
-    NOTE run=overflow cycle=30913 ch0 staging peaked at 48 entries under claimed folds
-    ERROR run=overflow cycle=30940 port=phy0_rdata (ch0 bank 0 row 10 column 3, ...) (section 5.4)
-    ERROR run=overflow cycle=31423 port=OVERFLOW of ch0 (claimed folds at the head of staging)
-      expected=0 seen=88 (section 5.1)
-
-The counter is not cleared after the step, so the later checks of the run
-report the same 88 again. In the sweep, 24 points from W = 8 to 28 at fold
-distances from W+2 to W+6 stop at the staging assertion
-``occupancy_bound``. Four points at W = 32 overflow instead, since W+16
-is the whole staging there and the assertion cannot fire: 88 writes at a
-distance of 36 over four groups, and 48, 88 and 115 at 34, 36 and 38 over
-two. The reads of the STAGE_OCCUPANCY register in the
-overflow step did not catch staging full, so the step fails on
-``OVERFLOW`` and the read data.
-
-5. Other runs
--------------
-
-Every run of the sign-off list passes on the fixed RTL at 0.8889 ns, and
-at 0.8 ns except reset_core, which still fails as before::
-
-    ERROR run=reset_core cycle=10716 port=apb_prdata of WINDOW (after a core reset of 2 cycles)
-      (0x008) expected=00000010 seen=00000021 (section 8.2)
-
-The new staging step adds about 9,000 cycles and the overflow step about
-3,800. Run staging ends at 92 us and run overflow at 40 us, within their
-limits of 120 and 60 us, so no limit was raised. Each run takes 6 s or less
-in Verilator.
+In run staging the new step stops at the staging assertion
+``occupancy_bound`` with no verdict. In run overflow every channel counts
+88 overflows (the figure of the issue) and words read back wrong. In the
+sweep, the 24 points from W = 8 to 28 at fold distances W+2 to W+6 stop at
+the assertion, and four points at W = 32 overflow instead, since W+16 is
+the whole staging there: 88 writes at a distance of 36 over four groups,
+and 48, 88 and 115 at 34, 36 and 38 over two.
 
 6. What was not checked
 ------------------------
 
-The runs were made in Verilator only. Neither new step was run in the
-four-state simulator or on the partition's gate netlist, which the
-sign-off command substitutes at ``dut.u_ch0``. The monitor reads only
-ports of that instance. No sweep point was run with row swaps, and the
-sweep covers the top's windows of 8 to 32 only, not the partition at a
-depth of 64. The bench build with the split options and ``-O1`` took 18.6
-minutes for the fixed RTL and 18.3 for the old, no faster than the quarter
-hour given for the default build, which was not timed here. Nearly all of
-it is the compile of one generated file of 11 MB, the testbench module,
-which the split options leave whole.
+The runs were made in Verilator only, and neither step was run in the
+four-state simulator or on a gate netlist outside the sign-off command. No
+sweep point was run with row swaps, and the sweep covers the top's windows
+of 8 to 32 only, not the partition at a depth of 64. A bench build takes
+about 16 minutes, nearly all of it the compile of one generated file of
+11 MB, the testbench module.

@@ -15,10 +15,9 @@ GROUPS = (4, 2)
 
 SWEEP_LINE = re.compile(
     r"^SWEEP window (?P<window>\d+) distance (?P<distance>\d+) groups (?P<groups>\d+) "
-    r"peak (?P<peak>-?\d+) bound (?P<bound>-?\d+) overflow (?P<overflow>-?\d+) delay (?P<delay>-?\d+) "
-    r"commits (?P<commits>\d+) unmatched (?P<unmatched>\d+)$", re.MULTILINE)
+    r"peak (?P<peak>-?\d+) bound (?P<bound>-?\d+) overflow (?P<overflow>-?\d+)$", re.MULTILINE)
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)$", re.MULTILINE)
-COLUMNS = ("window", "distance", "groups", "peak", "bound", "overflow", "delay", "verdict")
+COLUMNS = ("window", "distance", "groups", "peak", "bound", "overflow", "verdict")
 
 
 def points(windows, groups_list):
@@ -45,7 +44,7 @@ def run_point(binary, period, log_dir, margin, point):
         handle.write(output)
 
     row = {"window": window, "distance": distance, "groups": groups, "peak": "-",
-           "bound": window + margin, "overflow": "-", "delay": "-", "log": log}
+           "bound": window + margin, "overflow": "-", "log": log}
     line = SWEEP_LINE.search(output)
     verdicts = VERDICT.findall(output)
     if line is None or not verdicts:
@@ -55,7 +54,7 @@ def run_point(binary, period, log_dir, margin, point):
     if (figures["window"], figures["distance"], figures["groups"]) != point:
         row["verdict"] = "FAIL (wrong point)"
         return row
-    row.update(peak=figures["peak"], overflow=figures["overflow"], delay=figures["delay"])
+    row.update(peak=figures["peak"], overflow=figures["overflow"])
     reasons = []
     if verdicts[-1] != "PASS":
         reasons.append("bench")
@@ -63,8 +62,6 @@ def run_point(binary, period, log_dir, margin, point):
         reasons.append("peak")
     if figures["overflow"] != 0:
         reasons.append("overflow")
-    if figures["unmatched"] != 0:
-        reasons.append("unmatched commits")
     row["verdict"] = "PASS" if not reasons else "FAIL (" + ", ".join(reasons) + ")"
     return row
 
@@ -112,8 +109,7 @@ def main():
     for window in sorted({row["window"] for row in rows}):
         group = [row for row in rows if row["window"] == window and isinstance(row["peak"], int)]
         peak = max((row["peak"] for row in group), default="-")
-        delay = max((row["delay"] for row in group), default="-")
-        print(f"W {window}: peak {peak} (bound {window + args.margin}), largest commit delay {delay}")
+        print(f"W {window}: sampled peak {peak} (bound {window + args.margin})")
     for row in failed:
         print(f"FAIL W {row['window']} distance {row['distance']} groups {row['groups']}: "
               f"{row['verdict']} ({row['log']})")
