@@ -599,10 +599,10 @@ faults R6-1 to R6-10. The following table gives them in the same form.
      - At 0.8 ns a ``ck_host`` cycle is exactly four core cycles, so the
        testbench meets the crossings at one phase only.
      - medium
-     - None in the locked testbench. Section 10.1 says so, and the 20 Gb/s
+     - None in the testbench. Section 10.1 says so, and the 20 Gb/s
        crossings rest on the sign-off command's crossing check and on the
        18 Gb/s runs.
-     - Open while the testbench is locked.
+     - Open.
    * - R6-6
      - The port budgets did not say which are absolute and which share the
        period.
@@ -645,8 +645,11 @@ In release 2.0, which is in progress, SG-1 to SG-5 are settled by the
 release 1.1 and every schedule row at 0 ps, and the partition's whole
 sign-off run of that grade ended SIGNOFF PASS. R6-1, R6-2, R6-4, R6-6 to
 R6-8 and R6-10 are fixed in the text or the constraints. R6-3 is fixed for
-rows of 0 ps and open for a non-zero 20 Gb/s row, R6-5 stays open while the
-testbench is locked, and R6-9 is open.
+rows of 0 ps and open for a non-zero 20 Gb/s row, and R6-5 and R6-9 are
+open. Release 2.0 also mends the retire of a fold source near the head of
+staging and the start of a swap in the row table. Its partition passes the
+whole sign-off command at 18 Gb/s, and its top fails the supply-drop and
+clock-slew checks on the new layout (run record "Release 2.0", section 5).
 
 In release 1.1 (commit 0bb1d10) both levels are routed to GDS and pass the
 whole sign-off command and the project's own checks on the same layouts,
@@ -659,4 +662,4 @@ and FF by the clock step, the capture select at a fan-out of 64, the
 corrected text, and the electrical check passing. DR-13 keeps the
 tree builder's tree in place of the central tap, with the partitions
 reached within 15.1 ps of each other at SS. Partition mutant 15 has no
-catching test, since the testbench is locked in release 1.1.
+catching test.

@@ -180,11 +180,24 @@ staging traffic          at most 3 claiming read hits or WRM folds in any 16
 =======================  ============================================================
 
 The swap queue sets the tRCD that a controller needs. A swap takes about
-1,100 cycles, and it starts only once the old row's staged writes are
-committed, which takes at most the window plus 16 cycles after the precharge
-under the traffic that the commit bound covers. With the reset value of
-1,200 and the largest window of 32, tRCD covers one row miss outstanding in
-the whole device. The largest value, 2,047, still covers only one, so a
+1,100 cycles, and it starts two cycles after the old row's staged writes are
+freed, which takes at most the window plus 16 cycles after the precharge
+under the traffic that the commit bound covers. The following table gives
+the worst time from an ACT to a ready bank that was measured for one swap of
+a dirty row, at tRP = 2 with the emulator answering within two ``ck_host``
+cycles and no other traffic to the group. The old-row drain of that
+measurement ended 40 cycles after the ACT, and the bound of W+16 at W = 32
+allows 6 cycles more, which the table adds.
+
+=========  =====================  ======================  =====================
+Grade      Measured ACT to ready  With the longest drain  Reset tRCD of 1,200
+=========  =====================  ======================  =====================
+18 Gb/s    1,147 cycles           1,153 cycles            covers one swap
+20 Gb/s    1,155 cycles           1,161 cycles            covers one swap
+=========  =====================  ======================  =====================
+
+The reset value therefore covers one row miss outstanding in the whole
+device at both grades. The largest value, 2,047, still covers only one, so a
 controller that leaves row misses outstanding on two channels at once will
 read banks that are not ready. Such reads are counted in
 ``NOTREADY`` and return error data.

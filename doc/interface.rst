@@ -494,8 +494,10 @@ cycles at W = 32, plus the old-row drain and the messages, which is taken as
 =====================================  ================  =======================
 Traffic to the swapping bank's group   Worst swap        Covered by tRCD
 =====================================  ================  =======================
-none during the swap                   about 1,100       one outstanding swap in
-                                                         the device
+none during the swap                   1,153 at 18 Gb/s  one outstanding swap in
+                                       and 1,161 at      the device, from 1,161
+                                       20 Gb/s, from     (the reset value of
+                                       the ACT           1,200 covers it)
 within the commit bound (section 5.5)  15,000 at W = 32  none, tRCD is at most
                                                          2,047
 =====================================  ================  =======================

@@ -1463,9 +1463,11 @@ typical-only views and are estimates.
 
 Every target of the requirements holds at 800 ps, and power is held within
 5% of release 1.1 scaled to the clock. The whole sign-off runs of both
-20 Gb/s levels on the trial's layouts ended SIGNOFF PASS (run record "The
-20 Gb/s grade", section 5). The following table gives their figures.
-Power and drop are estimates.
+20 Gb/s levels on the trial's layouts, on the RTL of release 1.1, ended
+SIGNOFF PASS (run record "The 20 Gb/s grade", section 5). The following
+table gives their figures. Power and drop are estimates. The 20 Gb/s
+levels of release 2.0's RTL are given in the run record "Release 2.0",
+section 5.
 
 ===============================  ================  ==============  ==============
 Figure                           Release 1.1, 18g  20g             20g limit

@@ -33,6 +33,10 @@ gdm_top, release 1.1, top6    routed  +62.4 SO   0         +2.6 SO     1,486 GR 
 gdm_top, release 1.1, top11   routed  +29.6 SO   0         +6.2 SO     1,698 GR   0       11,116
 gdm_channel, 20g trial        routed  +23.2 SO   0         +4.3 SO     1,039 GR   0       5,476
 gdm_top, 20g trial            routed  +29.3 SO   0         +5.2 SO     9,310 GR   0       10,770
+gdm_channel, release 2.0      routed  +42.7 SO   0         +6.3 SO     272 GR     0       5,403
+gdm_top, release 2.0          routed  +13.6 SO   0         +5.2 SO     9,594 GR   0       11,319
+gdm_channel, 2.0, 20g         routed  +14.3 SO   0         +4.9 SO     860 GR     0       5,454
+gdm_top, 2.0, 20g             routed  +4.2 SO    0         +6.4 SO     2,967 GR   0       --
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
@@ -40,6 +44,7 @@ Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
 ``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``,
 ``macro_clock_gates.rst``, ``ci.rst``, ``gdm_top_congestion.rst``,
-``release_1_1.rst``, ``grade_20g.rst`` and ``fold_sweep.rst``; the
+``release_1_1.rst``, ``grade_20g.rst``, ``fold_sweep.rst`` and
+``release_2_0.rst``; the
 sign-off excerpts are in ``signoff/``. The derived grid's run is the top's
 drop run (``gdm_top_ir.rst``), which was not timed by the sign-off command.

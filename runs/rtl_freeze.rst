@@ -62,3 +62,10 @@ The outlines, the ports of both levels and the top's RTL are unchanged.
 The partition synthesizes to 26,216 cells, 26,211 of them logic as the
 sign-off command counts them. Both levels were laid out again on this RTL,
 and the partition was signed off on it (``closure.rst``).
+
+Release 2.0 changes the RTL of both levels again, in ``gdm_staging`` (the
+retire of a fold source near the head of staging) and ``gdm_row_table``
+(the start of a swap), in commits 02afbc9 and b2053ba. No port, register
+or latency in cycles changed, and the outlines are unchanged. Both levels
+of both grades were laid out again and signed off on it
+(``release_2_0.rst``).

@@ -1,53 +1,53 @@
 name,figure,value
 gdm_channel,bench_bursts_per_kcycle,1000
-gdm_channel,bench_cycles,22516
-gdm_channel,bench_window_end_ns,18446
-gdm_channel,bench_window_start_ns,11263
-gdm_channel,cell_area_um2,5425.84
+gdm_channel,bench_cycles,21097
+gdm_channel,bench_window_end_ns,17185
+gdm_channel,bench_window_start_ns,10183
+gdm_channel,cell_area_um2,5403.25
 gdm_channel,core_area_um2,10716.9
 gdm_channel,die_area_um2,11232
 gdm_channel,excepted_endpoints,0
 gdm_channel,exceptions,4
-gdm_channel,hold_slack_ns,0.006122
+gdm_channel,hold_slack_ns,0.006257
 gdm_channel,period_ns,0.8889
-gdm_channel,power_mw,31.2891
-gdm_channel,setup_slack_ns,0.019734
-gdm_channel,synth_cells,25962
+gdm_channel,power_mw,31.7838
+gdm_channel,setup_slack_ns,0.042719
+gdm_channel,synth_cells,26170
 gdm_channel,timed_endpoints,31490
-gdm_channel,wire_length_um,318388
+gdm_channel,wire_length_um,317359
 gdm_channel_20g,bench_bursts_per_kcycle,1000
-gdm_channel_20g,bench_cycles,22580
-gdm_channel_20g,bench_window_end_ns,16518
-gdm_channel_20g,bench_window_start_ns,9910
-gdm_channel_20g,cell_area_um2,5476.22
+gdm_channel_20g,bench_cycles,21330
+gdm_channel_20g,bench_window_end_ns,15527
+gdm_channel_20g,bench_window_start_ns,9190
+gdm_channel_20g,cell_area_um2,5454.39
 gdm_channel_20g,core_area_um2,10716.9
 gdm_channel_20g,die_area_um2,11232
 gdm_channel_20g,excepted_endpoints,0
 gdm_channel_20g,exceptions,4
-gdm_channel_20g,hold_slack_ns,0.004279
+gdm_channel_20g,hold_slack_ns,0.004917
 gdm_channel_20g,period_ns,0.8
-gdm_channel_20g,power_mw,33.9619
-gdm_channel_20g,setup_slack_ns,0.023164
-gdm_channel_20g,synth_cells,26369
+gdm_channel_20g,power_mw,34.0491
+gdm_channel_20g,setup_slack_ns,0.014272
+gdm_channel_20g,synth_cells,26186
 gdm_channel_20g,timed_endpoints,31490
-gdm_channel_20g,wire_length_um,324250
+gdm_channel_20g,wire_length_um,318222
 gdm_top,bench_bursts_per_kcycle,1000
-gdm_top,bench_cycles,22516
-gdm_top,bench_window_end_ns,18446
-gdm_top,bench_window_start_ns,11263
-gdm_top,cell_area_um2,11115.8
+gdm_top,bench_cycles,21097
+gdm_top,bench_window_end_ns,17185
+gdm_top,bench_window_start_ns,10183
+gdm_top,cell_area_um2,11318.6
 gdm_top,core_area_um2,142430
 gdm_top,die_area_um2,144320
 gdm_top,excepted_endpoints,1288
 gdm_top,exceptions,8
-gdm_top,hold_slack_ns,0.006201
+gdm_top,hold_slack_ns,0.005165
 gdm_top,max_delays_ns,14.0889
 gdm_top,period_ns,0.8889
-gdm_top,power_mw,246.159
-gdm_top,setup_slack_ns,0.029557
-gdm_top,synth_cells,26737
-gdm_top,timed_endpoints,61582
-gdm_top,wire_length_um,1.82566e+06
+gdm_top,power_mw,249.651
+gdm_top,setup_slack_ns,0.013604
+gdm_top,synth_cells,27323
+gdm_top,timed_endpoints,61838
+gdm_top,wire_length_um,1.84004e+06
 gdm_top_20g,bench_bursts_per_kcycle,1000
 gdm_top_20g,bench_cycles,22580
 gdm_top_20g,bench_window_end_ns,16518
