@@ -189,5 +189,17 @@ for {set round 1} {$round <= 4} {incr round} {
     break
   }
 }
+# Feeders climb to the few buffers of the tree's upper levels, so eleven
+# BUFx8 feeders and their trims stood on 5 um of two rows in a macro pin
+# channel, where their rails dropped 2.35% of the supply (the limit is 2%)
+# while the rest of the top stayed under 1.3%. Each feeder and trim is
+# padded by four sites on either side, which spreads a cluster over more
+# rows and straps.
+set padded [lmap inst [$block getInsts] {
+  expr {[regexp {^gate_(feed|trim)_} [$inst getName]] ? $inst : [continue]}
+}]
+if {[llength $padded]} {
+  set_placement_padding -instances $padded -left 4 -right 4
+}
 global_connect
 detailed_placement

@@ -8,6 +8,10 @@ set_dont_use [get_lib_cells */BUF*_ASAP7_75t_SL]
 source flow/macro_gates.tcl
 macro_gates_on_tree
 
+# Tree buffers of the regions' flip-flops join their region. Leaves that
+# feed a macro gate stay where they are.
+source flow/gdm_top/region_clock_buffers.tcl
+
 # The tree builder hangs each register clock gate at a leaf, so its
 # flip-flops came one gate and one gated tree after the others. The gates
 # are moved up to their branch depth.
