@@ -685,7 +685,10 @@ halo joins the top rows of the strip. The channels between partitions carry a
 placement blockage. The flip-flops of the shared logic, the gates that feed
 only them and the buffers that placement puts between them are held in the
 middle 460 um of the strip, while the words, captures and select registers of
-each channel settle by its macros.
+each channel settle by its macros. The buffers of the clock trees that reach
+only flip-flops and clock gates of one region join that region at the mean
+of their sinks once the tree is built, since the legalizer would otherwise
+push them out over its edge (section 6.1).
 
 Every port of the top meets a buffer of its own at the port, because the
 sign-off command asks for one at each port that switches. The PHY ports,
@@ -802,6 +805,18 @@ all on the final layout, one or two a partition; run
 record "Release 1.1", section 3). The latest sink is a top register, the
 row table's, at 563.0 ps, so the insertion limit of 600 ps is met with
 37 ps to spare at SS.
+
+The top's flip-flops stand in placement regions (section 5), and the tree
+builder's buffers join none, so the legalizer pushed each buffer that the
+builder had placed among a region's flip-flops out over the region's edge,
+tens of microns from its sinks. On the first layout of release 2.0 that gave a
+clock slew of 69.7 ps at TT at the receive FIFO's gated leaves and a spread
+of 113.7 ps at SS. Since then a tree buffer whose sinks all lie in one
+region joins that region at the mean of its sinks, from the leaves up, and
+the gate balance's feeders are padded so that they do not crowd one stretch
+of rail. On the routed 18 Gb/s top of release 2.0 (commit bdd17ea) the
+insertion delay is 558.3 ps at SS and 372.3 ps at FF, and the spread
+87.2 ps and 85.3 ps (run record "Release 2.0", section 6).
 
 The floorplan was drawn for a trunk along the south strip to a central tap,
 with branches of equal wire length to the four partitions, so that wire
@@ -941,7 +956,8 @@ edge-triggered flip-flops on a conventional tree.
 6.3 Other clocks
 ----------------
 
-``ck_host`` and ``ck_apb`` have small trees in the south strip. The port
+``ck_host`` and ``ck_apb`` have small trees in the south strip, whose
+buffers join the strip as section 5 gives. The port
 budgets of every clock count from the mean clock arrival of its domain and
 are given in the Ohio-GDM Integration Notes, section 2. In ``shift`` every
 clock runs at 10 ns from its own port, and ``scan_en`` has a buffer tree of

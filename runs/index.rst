@@ -37,6 +37,8 @@ gdm_channel, release 2.0      routed  +42.7 SO   0         +6.3 SO     272 GR   
 gdm_top, release 2.0          routed  +13.6 SO   0         +5.2 SO     9,594 GR   0       11,319
 gdm_channel, 2.0, 20g         routed  +14.3 SO   0         +4.9 SO     860 GR     0       5,454
 gdm_top, 2.0, 20g             routed  +4.2 SO    0         +6.4 SO     2,967 GR   0       --
+gdm_top, 2.0, region buffers  routed  +23.1 SO   0         +7.0 SO     11,807 GR  0       10,991
+gdm_top, 2.0, 20g, regions    routed  +6.4 SO    0         +7.7 SO     2,152 GR   --      --
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,

@@ -3,9 +3,9 @@ Release 2.0
 =============
 
 Release 2.0 mends two RTL defects that lost writes under traffic that keeps
-every documented rule, and is laid out again and signed off at both speed
-grades. The testbench, which was locked since release 1.0, gains a case for
-each defect.
+every documented rule, and is laid out again at both speed grades and
+signed off at 18 Gb/s. The testbench, which was locked since release 1.0,
+gains a case for each defect.
 
 1. RTL changes
 ==============
@@ -67,7 +67,7 @@ occupancy peaks at W+15, nothing overflows, and the commit delay is 13
 cycles to the commit write and 14 to the free at every window.
 
 Every sign-off run of the bench passes at 0.8889 ns, and at 0.8 ns except
-reset_core (section 6).
+reset_core (section 7).
 
 3. Swap times and the tRCD cover
 ================================
@@ -104,16 +104,19 @@ six threads. The following table gives the layout tool's own stage reports
 at SS (setup) and FF (hold) in ps. They read the tool's extraction and are
 used only to compare stages (``tools/README.rst``).
 
-==================  ===============  ===============  ===============  ===============
-Stage               Partition 18g    Partition 20g    Top 18g          Top 20g
-==================  ===============  ===============  ===============  ===============
-placed              +41.5 / -44.9    +21.0 / -46.5    -75.1 / -4.9     -95.5 / -1.8
-clock tree          +21.2 / +0.5     +15.5 / +10.0    +33.3 / +6.1     -128.5 / +3.5
-global route        +28.4 / +2.1     +12.3 / +1.3     -0.1 / -2.5      -88.4 / -0.1
-routed              +75.2 / -10.1    +49.8 / -14.7    +35.8 / -32.1    +10.9 / -22.2
-cells after route   35,597           36,031           81,040           80,837
-GR overflow         272              860              9,594            2,967
-==================  ===============  ===============  ===============  ===============
+==================  ===============  ===============  ===============  ===============  ===============
+Stage               Partition 18g    Partition 20g    Top 18g          Top 18g, second  Top 20g
+==================  ===============  ===============  ===============  ===============  ===============
+placed              +41.5 / -44.9    +21.0 / -46.5    -75.1 / -4.9     -75.1 / -4.9     -95.5 / -1.8
+clock tree          +21.2 / +0.5     +15.5 / +10.0    +33.3 / +6.1     +26.1 / +10.1    -128.5 / +3.5
+global route        +28.4 / +2.1     +12.3 / +1.3     -0.1 / -2.5      -2.6 / +9.7      -88.4 / -0.1
+routed              +75.2 / -10.1    +49.8 / -14.7    +35.8 / -32.1    +9.3 / -15.4     +10.9 / -22.2
+cells after route   35,597           36,031           81,040           77,138           80,837
+GR overflow         272              860              9,594            11,807           2,967
+==================  ===============  ===============  ===============  ===============  ===============
+
+The second 18 Gb/s top is the layout of the flow of commit bdd17ea, which
+changes the top's clock-tree step only (section 6), on the same placement.
 
 The 20 Gb/s top's misses after the tree were the partitions' commit write
 data into the resident-row macros (``u_ch2`` into ``u_rr_c2_g2``, -128.5 ps)
@@ -122,11 +125,13 @@ and the ECO on the extracted routes mended. The ECO ended its rounds at
 +3.9 ps setup and +6.4 ps hold at the 20 Gb/s top. The router left no
 violation at any level. Global routing of both tops still ends over
 capacity, 9,594 tracks at 18 Gb/s (1,718 with the first form of the
-search) and 2,967 at 20 Gb/s (8,105 with it), so the overflow moves with
-small netlist changes and its cause is still not found.
+search, 11,807 on the second layout) and 2,967 at 20 Gb/s (8,105 with it),
+so the overflow moves with small netlist changes and its cause is still not
+found. The router reports every edge over its adjusted capacity as still
+having free tracks, and the detailed router leaves no violation.
 
-5. Sign-off
-===========
+5. First sign-off run
+=====================
 
 ``make signoff GRADE=18g SIGNOFF_RUN_ARGS=--record`` ran from a clean clone
 of commit 8964c08 (the build folder held only that clone's layouts of the
@@ -170,9 +175,8 @@ flip-flops. Among the own checks the top's ``ck_core`` spread at SS is
 sit behind the row table's per-bank clock gates. The same top has 81,040
 cells after routing against 77,606 in release 1.1, 9,594 tracks of
 global-route overflow against 1,698, and 8.50% of its area in hold buffers
-against 7.06%. The three misses come with this layout of the top, which the
-new row-table search moved. Their cause was not read further in this
-release.
+against 7.06%. Section 6 gives the cause of the three misses and the
+second layout of the top.
 
 Every other own check passed on the same layouts: flat timing of both
 levels in both modes at SS and FF (top +22.4 ps setup at SS, +5.1 ps hold at
@@ -191,7 +195,7 @@ SS against its tolerance of 5 ps and fails on it, with the spread at
 
 The 20 Gb/s partition's whole run, with ``--record`` in the same clone,
 failed only through run reset_core, which the sign-off command runs at the
-grade's period of 0.8 ns, where seed 1 meets the defect of section 6::
+grade's period of 0.8 ns, where seed 1 meets the defect of section 7::
 
     SIGNOFF FAIL gdm_channel_20g (not signed off): 24 passed; failed: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
@@ -200,7 +204,96 @@ mutants fail with it. Its slack, electrical, drop (within 1%), DRC, LVS and
 every other check passed. The excerpt is ``signoff/gdm_channel_20g_2_0.txt``.
 The 20 Gb/s top was not run whole.
 
-6. Defect found and left open
+6. The top's clock tree and the second run
+==========================================
+
+The top keeps its flip-flops in regions: the south strip, one region by
+each partition and one in each macro pair's pin channel. A region keeps out
+every cell that is not its member, and the tree builder's buffers joined
+none, so the legalizer of the clock-tree step pushed each buffer that the
+tree builder had placed among a region's flip-flops out over the region's
+edge. On the first layout the receive FIFO's gated ``ck_host`` leaves stood
+at (209, 51) um, 40 um north of the strip and 45 um west of their
+flip-flops at (252, 11) um, behind a ``BUFx4`` at (291, 48) um, and the
+gated branch of a row-table bank's resident-row registers hung on a buffer
+43 um east of them. The long leaf wires gave the clock slew of 69.7 ps at TT
+and the late row-table sinks of the spread. The gate balance then hung 11
+of its ``BUFx8`` feeders, with 9 ``BUFx2`` trims in front of them, on one
+upper buffer of the tree in the pin channel at x 200 to 214 um, where they
+stood within 5 um of it on a few rows, and the drop peaked there. These were read from the routed database
+and the sign-off command's drop report of the first run.
+
+Commit bdd17ea changes the flow only (``flow/gdm_top/region_clock_buffers.tcl``
+and ``flow/gdm_top/gate_balance.tcl``). After the macro gates are hung on
+the tree, a tree buffer whose sinks all lie in one region, directly or
+through other such buffers, joins that region at the mean of its sinks,
+from the leaves up, and the legalizer finds it a site inside: 419 buffers
+joined the strip and 4 to 11 each channel and pair region. Each feeder and
+trim of the gate balance is padded by four sites on either side. The top
+was laid out again from the clock-tree step at six threads, and the
+partition's layout is the one of section 5. The following table gives the
+two layouts of the 18 Gb/s top. Sign-off figures of the second layout come
+from the runs below, own-check figures from ``make checks``,
+``check-floorplan-final``, ``flat-timing``, ``clock-tree``, ``checks-bad``
+and ``own-checks-bad`` on the same layouts at commit bdd17ea, all of which
+passed.
+
+=================================  ====================  ====================  ============
+Figure                             First layout          Second layout         Limit
+=================================  ====================  ====================  ============
+setup / hold, sign-off             +13.6 / +5.2 ps       +23.1 / +7.0 ps       not negative
+drop, VDD / VSS                    2.35% / 2.39%         1.49% / 1.60%         2%
+clock slew at TT, worst            69.7 ps               30.3 ps               60 ps
+power, workload, TT                249.7 mW              249.5 mW              260 mW
+flat setup SS / hold FF            +22.4 / +5.1 ps       +29.2 / +7.0 ps       not negative
+``ck_core`` insertion, SS / FF     577.0 / 373.4 ps      558.3 / 372.3 ps      600 ps
+``ck_core`` spread, SS / FF        113.7 / 71.5 ps       87.2 / 85.3 ps        100 ps
+schedule RR / STG / BANK, FF       +5.4 / -0.2 / +2.7    +11.7 / -0.2 / +2.7   25 ps
+hold-buffer area                   8.50%                 5.85%                 under 10%
+SLVT share                         2.10%                 1.77%                 at most 28%
+mutants, all / control             28/30, 19/20          28/30, 19/20          85%, 70%
+cells after routing                81,040                77,138                --
+=================================  ====================  ====================  ============
+
+The drop now peaks at 10.4 mV on VDD at ``gate_feed_20`` (211.6, 94.2 um),
+in the same pin channel as before, and 11.2 mV on VSS at ``gate_trim_32``
+(534.5, 94.0 um). The latest ``ck_core`` sink is
+``u_regs_c3.load_select[10]`` at 558.3 ps and the earliest
+``u_transmit_fifo.g_entry[4].entry[29]`` at 471.0 ps, at SS.
+
+The first whole run of the top at commit bdd17ea, with ``--record``, used
+the partition's run of section 5, copied from the clean clone's build. It
+failed only the check ``levels``, since the partition's GDS of this build
+has another digest than the clone's (the DEFs are the same, and the GDS
+carries the date it was written), so no run of the partition had judged
+it, and its power left the partitions out (122.3 mW). The partition was
+then run whole on this build, and the top after it, both with
+``--record``::
+
+    SIGNOFF PASS gdm_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The excerpts are ``signoff/gdm_channel_2_0_run2.txt`` and
+``signoff/gdm_top_2_0_run2.txt``, and the figures are recorded in
+``signoff.csv``. The partition's figures are those of
+section 5 (setup +42.7 ps, hold +6.3 ps, 31.78 mW). The top run took
+58 minutes at 13 jobs, and its check ``drc`` passed on the deck's 258
+rules.
+
+The 20 Gb/s top was laid out again with the same flow at commit bdd17ea on
+the partition of section 5, and run in the sign-off command's slack,
+clocks and ir checks alone. Slack and clocks passed (setup +6.4 ps, hold
++7.7 ps), and ir failed at 2.14% on VDD and 2.31% on VSS, at
+``gate_feed_26`` and ``gate_feed_29`` (459.9, 94.2 um): eleven feeders
+stand on 4.2 um of three rows in the pin channel under ``u_ch2``, ten of
+them upsized by repair to ``BUFx24``, so the padding of four sites is not
+enough there.
+The own clock check of that top fails the STG and RR offsets at SS,
+-5.0 ps and -6.6 ps against the 5 ps tolerance, with the spread at 71.7 ps
+and the insertion at 542.9 ps. Cells after routing are 78,340, and global
+routing ends 2,152 tracks over capacity.
+
+7. Defect found and left open
 =============================
 
 In run reset_core, step "APB write across a short core reset", the APB
@@ -220,12 +313,14 @@ Ohio-GDM Interface Specification, section 8.1, that a request raised before
 a core reset is never performed after it. It is not mended in this
 release.
 
-7. Open
+8. Open
 =======
 
-- The defect of section 6, which fails the 20 Gb/s partition's sign-off.
-- The top's supply drop, clock slew and ``ck_core`` spread at 18 Gb/s, the
-  20 Gb/s top's STG offset, and the whole sign-off of the 20 Gb/s top.
+- The defect of section 7, which fails the 20 Gb/s partition's sign-off.
+- The 20 Gb/s top's supply drop on the flow of commit bdd17ea, its STG and
+  RR offsets against the 5 ps tolerance, and its whole sign-off run.
+- A feeder of the gate balance may still be upsized and crowd a pin
+  channel's rails; at 18 Gb/s the drop keeps 0.4 points of margin.
 - The sign-off command's release runs of the four levels.
 - The global-route overflow of both tops (section 4).
 - Partition mutant 15 and top mutants 29 and 92, whose arguments are in the
