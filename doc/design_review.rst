@@ -316,7 +316,7 @@ following table gives them in the same form.
      - The claim limit is 3 in 16 cycles (Ohio-GDM Interface Specification,
        section 5.5). The margin derivation of the Ohio-GDM Specification,
        section 3.5, counts the claimed cycles and the folds that retire
-       nothing, and gives 14 cycles at every window up to 32. The
+       nothing, and gives 16 cycles to the free at every window up to 34. The
        occupancy assertion and the bench's claim rule
        use the new limit, and traffic beyond it stays excluded.
      - ``pipeline_claims_16`` and ``pipeline_claims_32`` pass with margins

@@ -250,8 +250,8 @@ Every executed write takes one staging entry in cycle n+3, for a command in
 cycle n. Staging holds ``STAGING_DEPTH`` (D) entries, 48 in this design. An
 entry stays uncommitted for a replay window of W cycles, programmed in
 ``WINDOW``. The value in use is ``WINDOW`` limited to the range 8 to D-16,
-which is 8 to 32 for D = 48. The margin of 16 cycles covers the worst commit
-delay (section 5.5).
+which is 8 to 32 for D = 48. The margin of 16 cycles covers the worst delay
+from the close of a window to the free of its entry (section 5.5).
 
 A write that finds every entry in use is an overflow. It is counted in
 ``OVERFLOW``, takes no entry and changes no row. Its EDC is returned as
@@ -290,10 +290,11 @@ around the close of a window.
 
 Windows close in age order: only the oldest entry is compared with W. A
 clean entry is committed into its bank's row (its enabled bytes replace the
-row's bytes) and a poisoned or retired one is dropped. An entry stays visible
-to later reads and writes until the cycle after its commit reaches the
-macro, and its place is freed only then. A change of ``WINDOW`` in
-mid-traffic keeps the order of commits.
+row's bytes) and a poisoned or retired one is dropped. A committed entry
+stays visible to later reads and writes until its place is freed, in cycle
+c+3 for its commit write on ``rr_we`` in cycle c: the macro samples the
+write at the end of cycle c, and a write allocated in cycle c+3 can take the
+place. A change of ``WINDOW`` in mid-traffic keeps the order of commits.
 
 Staging has one read port. A command claims it only when its compare hits,
 it needs the older bytes (a read hit or the fold of a WRM), and the entry it
@@ -312,10 +313,12 @@ It takes a macro cycle that reads and commits leave (section 6.2).
 The bound on the commit delay needs one rule beyond the timings of section
 4.1: at most 3 of any 16 consecutive cycles carry a command that claims the
 port (the claim limit). Under traffic that keeps the timings and the claim
-limit, an entry is committed or dropped, and its place freed, within 14
-cycles of its window closing at every window. Staging
-then holds at most W+16 entries, where W is the largest window in use since
-occupancy was last within that bound (section 5.7), and no write overflows.
+limit, an entry's place is freed within the larger of W·3/13+8 and 16
+cycles of its window closing, which is 16 cycles at every window up to 34
+and so at every window of the depth of 48. Up to a window of 34 staging
+then holds at most W+16 entries, the one allocated in the cycle included,
+where W is the largest window in use since occupancy was last within that
+bound (section 5.7), and no write overflows.
 This includes WR and WRM to new addresses in every cycle, to any bank groups,
 while row swaps run, and a window-long burst of writes followed by claims at
 the limit. The derivation is given in the Ohio-GDM Specification, section
@@ -518,8 +521,7 @@ after its PRE (the bound of section 5.5), which ``ROWSTATE`` does not show.
 The ``cfg_`` inputs carry the fields of section 7 to every partition, and the
 ``sts_`` outputs carry each partition's counters. Counters are 16 bits and
 saturate. ``cfg_clear`` clears them for one cycle, and each counter reads
-zero from cycle n+2 for ``cfg_clear`` high in cycle n. The upper byte of a
-counter follows a carry of its lower byte one cycle later.
+zero from cycle n+2 for ``cfg_clear`` high in cycle n.
 ``sts_occupancy`` shows an entry allocated in cycle a from cycle a+2, and an
 entry freed in cycle f from cycle f+1.
 

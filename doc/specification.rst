@@ -247,9 +247,10 @@ slot. The issue pointer passes every such entry up to the oldest due clean
 entry in one cycle, so a run of drops never costs a port slot, and an entry
 that a fold retires in that cycle counts as retired. A due clean entry,
 old-row entries included, takes the next free slot and enters the commit
-queue of ``gdm_rr_port``. An entry is freed in the cycle after the macro has
-sampled its commit write, or once it is dropped and every older entry is
-free. Two entries are freed a cycle.
+queue of ``gdm_rr_port``. A committed entry is freed three cycles after its
+commit write is driven to the macro (the completion is registered twice, and
+the free pointer moves in the third cycle), and a dropped one once every
+older entry is free. Two entries are freed a cycle.
 
 The rules that the ports show (fold, poisoning, read results, commit order,
 precharge and every case where two requests meet) are given in the Ohio-GDM
@@ -313,13 +314,14 @@ executed a cycle, so at most one macro is read in a cycle, and the write bus
 idles while commits wait only when every waiting commit belongs to the macro
 being read. Writes to one bank group come due at most one in two cycles, so
 such a backlog drains faster than it fills and the lost cycle is made up,
-even with WR and WRM in every cycle. A commit takes 6 cycles from its issue
+even with WR and WRM in every cycle. A commit takes 8 cycles from its issue
 to the free of its entry (staging read, capture, the choice two cycles ahead
-of the write, the write, and the free in the next cycle). The pipeline model
-measures a worst delay of 6 cycles from the close of a window to the free,
-for every command stream that it generates at tCCDL and tWRM with load and
-unload requests at any legal time, and a margin of 5 overflows (section
-3.6).
+of the write, the write, and the free three cycles after it). The pipeline
+model, which frees an entry in the cycle after its commit write, measures a
+worst delay of 6 cycles from the close of a window to that free, for every
+command stream that it generates at tCCDL and tWRM with load and unload
+requests at any legal time, and a margin of 5 overflows in it (section 3.6).
+The design's free comes two cycles after the model's.
 
 Claiming commands take port cycles that no later cycle gives back, because
 the port serves at most one commit a cycle. With at most k claims in any 16
@@ -328,29 +330,34 @@ addresses, windows close at one a cycle for W cycles while claims come at
 the limit, so about W·k/(16-k) due entries pile up. If a write then comes
 in every unclaimed cycle and each fold retires one entry for each entry that
 it allocates, due entries arrive as fast as the port takes them and the
-backlog never drains. The worst delay is therefore about W·k/(16-k)+6
-cycles, counting the claimed cycles in it. With the claim limit of 3 in 16
-of the Ohio-GDM Interface Specification, section 5.5, this is W·3/13+6, or
-13.4 cycles at W = 32. The pipeline model measures 9 cycles at W = 16 and
-11 at W = 32 for this stream, with the claimed cycles counted, and a run of
-retired entries among writes in every cycle needs 5 at W = 8. A limit
-of 8 in 16 would give W+6, which the margin covers only up to W = 10, and
-the pipeline model overflows a depth of 48 with it at W = 32.
+backlog never drains. The worst delay to the free is therefore about
+W·k/(16-k)+8 cycles, counting the claimed cycles in it. With the claim limit
+of 3 in 16 of the Ohio-GDM Interface Specification, section 5.5, this is
+W·3/13+8, or 15.4 cycles at W = 32. The pipeline model measures 9 cycles to
+its free at W = 16 and 11 at W = 32 for this stream, with the claimed cycles
+counted, and a run of retired entries among writes in every cycle needs 5
+at W = 8. A limit of 8 in 16 would give W+8, which the margin covers only up
+to W = 8, and the pipeline model overflows a depth of 48 with it at W = 32.
 
-A fold does not always retire an entry. An entry stays visible until the
-cycle after its commit reaches the macro, so a WRM can fold an entry whose
-commit is already issued. That fold claims the port and retires nothing,
+A fold does not always retire an entry. A committed entry stays visible
+until its place is freed, so a WRM can fold an entry whose commit is already
+issued. That fold claims the port and retires nothing,
 so it adds a commit. While such folds come at the claim limit the backlog
 grows, which delays the next sources until they are again unissued when
 folded, so the delay follows the fold distance. The testbench's sweep of
 claimed folds (fold distances W-2 to W+10 at windows 8 to 32) measures the
 delay rising by one cycle for each cycle of fold distance from W to W+6, to
-13 cycles from the close of a window to the commit write and 14 to the
+13 cycles from the close of a window to the commit write, and so 16 to the
 free, at every window. From a distance of W+8 on the source is already
 freed when the WRM is compared, the WRM claims nothing, and the delay is 5
-cycles. The bound is therefore the larger of W·3/13+6 and 14 cycles, which
-is 14 cycles at every window up to 32, and the margin of 16 keeps 2 cycles
-over it. Occupancy peaked at W+15 in the sweep.
+cycles. The bound is therefore the larger of W·3/13+8 and 16 cycles from
+the close of a window to the free, which is 16 cycles at every window up to
+34. An entry allocated in cycle a is then free from cycle a+W+16 on, so at
+most W+16 entries are in use in a cycle, the one allocated in it included:
+the margin of 16 covers the bound with no cycle to spare, and occupancy
+(``sts_occupancy``) peaked at W+15 in the sweep. Above a window of 34, which
+depths above 50 allow, W·3/13+8 exceeds the margin, and this derivation no
+longer shows that staging never overflows.
 
 A load or unload access of macro g waits while every cycle carries a read or
 a commit of g. Take a stretch of L such cycles under traffic within the
