@@ -633,8 +633,9 @@ and is reached through a request and acknowledge handshake, so its access
 takes wait states. An access to an unmapped address, or a write to a
 read-only register, completes with ``apb_pslverr`` and has no effect. While
 the core domain is in reset, an access to a core register completes with
-``apb_pslverr`` and ``apb_prdata`` of zero, and a request raised before a core
-reset is never performed after it. After ``rst_core_n`` rises, a setup
+``apb_pslverr`` and ``apb_prdata`` of zero, and an access whose setup phase
+was sampled before a core reset is never performed after it, however short
+the reset and wherever it falls in the ``ck_apb`` cycle. After ``rst_core_n`` rises, a setup
 phase sampled before edge 4 of ``ck_apb``, counted as in section 2.1,
 completes with ``apb_pslverr``. A read of CLEAR returns zero, and
 ``apb_paddr[1:0]`` is ignored.

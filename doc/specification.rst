@@ -115,6 +115,17 @@ reset release            reset synchronizer   one for each reset in each domain
                                               that it clears
 =======================  ===================  =====================================
 
+The APB side ends every access that is waiting for the core with an error
+while its own copy of ``rst_core_n`` (the ``ck_apb`` synchronizer) is low,
+and drops the request. A core reset can end before that copy falls, and a
+request can rise after the core has left reset, so the core registers take
+no request after a reset until they have seen that copy, through a
+two-stage synchronizer, low and then high again. The copy stays low until
+the fourth ``ck_apb`` edge after the reset ends, long after the core leaves
+reset, and rises two ``ck_apb`` edges before the first request of a new
+access, so an access set up before a core reset is never performed after it
+and no later access waits longer.
+
 3. Channel partition
 ====================
 

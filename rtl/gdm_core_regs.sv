@@ -6,6 +6,7 @@ module gdm_core_regs (
   input  logic               clk,
   input  logic               rst_n,
   input  logic               apb_active,
+  input  logic               apb_core_ready,
 
   // register handshake, fields held by the APB side
   input  logic               request,
@@ -43,11 +44,13 @@ module gdm_core_regs (
   output logic               cfg_clear
 );
 
-  localparam logic [2:0] WAIT_LOW = 3'd0;
-  localparam logic [2:0] IDLE     = 3'd1;
-  localparam logic [2:0] EXECUTE  = 3'd2;
-  localparam logic [2:0] RESPOND  = 3'd3;
-  localparam logic [2:0] HOLD     = 3'd4;
+  localparam logic [2:0] WAIT_LOW     = 3'd0;
+  localparam logic [2:0] IDLE         = 3'd1;
+  localparam logic [2:0] EXECUTE      = 3'd2;
+  localparam logic [2:0] RESPOND      = 3'd3;
+  localparam logic [2:0] HOLD         = 3'd4;
+  localparam logic [2:0] WAIT_REFUSE  = 3'd5;
+  localparam logic [2:0] WAIT_RELEASE = 3'd6;
 
   localparam logic [9:0] WINDOW_WORD = 10'd2;
   localparam logic [9:0] TRCD_WORD   = 10'd3;
@@ -56,6 +59,7 @@ module gdm_core_regs (
   localparam logic [9:0] CLEAR_WORD  = 10'd6;
 
   logic        request_seen;
+  logic        apb_ready_seen;
   logic [2:0]  state;
   logic [9:0]  address;
   logic        write;
@@ -85,13 +89,37 @@ module gdm_core_regs (
     .q   (request_seen)
   );
 
-  // After a reset the request must first be seen low, because a request
-  // raised before the reset is answered with an error by the APB side. An
-  // APB reset, seen here straight from its pin, abandons the access.
+  gdm_sync u_apb_ready_sync (
+    .clk (clk),
+    .d   (apb_core_ready),
+    .q   (apb_ready_seen)
+  );
+
+  // After a core reset no request is taken until the APB side has shown
+  // that it saw this reset: its copy of the core reset, apb_core_ready,
+  // must be seen low and then high again. The APB side answers every access
+  // that is waiting while its copy is low with an error and drops the
+  // request, so an access set up before the reset, even one whose request
+  // rises only after a short reset has ended, is never performed. Its copy
+  // stays low until the fourth ck_apb edge after the reset ends, long after
+  // this side leaves reset, and it rises two ck_apb edges before the first
+  // request of a new access. The request must then be seen low. An APB
+  // reset, seen here straight from its pin, abandons the access.
   assign rowstate_wait = address[7] & ~rowstate_valid;
 
   always_ff @(posedge clk) begin
-    if (!rst_n || !apb_active) begin
+    if (!rst_n) begin
+      state <= WAIT_REFUSE;
+      acknowledge <= 1'b0;
+    end else if (state == WAIT_REFUSE) begin
+      if (!apb_ready_seen) begin
+        state <= WAIT_RELEASE;
+      end
+    end else if (state == WAIT_RELEASE) begin
+      if (apb_ready_seen) begin
+        state <= WAIT_LOW;
+      end
+    end else if (!apb_active) begin
       state <= WAIT_LOW;
       acknowledge <= 1'b0;
     end else begin

@@ -1035,6 +1035,7 @@ module gdm_top (
     .clk             (ck_core),
     .rst_n           (core_regs_reset_n),
     .apb_active      (apb_active_core),
+    .apb_core_ready  (core_ready_apb),
     .request         (request),
     .request_address (request_address),
     .request_write   (request_write),
