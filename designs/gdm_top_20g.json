@@ -79,7 +79,6 @@
       "+test=apb",
       "+test=timing",
       "+test=reset_core",
-      "+test=reset_core_apb",
       "+test=reset_host",
       "+test=reset_apb",
       "+test=overflow"
