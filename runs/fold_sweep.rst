@@ -142,22 +142,24 @@ The commit delay was measured on an earlier build of the bench (commit
 watched the partition ports of ch0 (``rr_ce``, ``rr_we``, ``rr_addr``,
 ``rr_ld_sel`` and ``sts_occupancy``). The delay is the cycle of the commit
 write less the cycle in which the entry's window closed, W cycles after its
-allocation in cycle n+3. The free of the entry follows one cycle after the
-write. The following table gives the largest figures of each window.
+allocation in cycle n+3. The entry is freed three cycles after the write
+(Ohio-GDM Interface Specification, section 5.5). The following table gives
+the largest figures of each window, with the claim-limit estimate of the
+Ohio-GDM Specification, section 3.5, counted to the commit write.
 
 ======  ==============  =====  ==============  ===========
-Window  Peak occupancy  W+16   Largest delay   W·3/13+6
+Window  Peak occupancy  W+16   Largest delay   W·3/13+5
 ======  ==============  =====  ==============  ===========
-8       23              24     13              7.8
-12      27              28     13              8.8
-16      31              32     13              9.7
-20      35              36     13              10.6
-24      39              40     13              11.5
-28      43              44     13              12.5
-32      47              48     13              13.4
+8       23              24     13              6.8
+12      27              28     13              7.8
+16      31              32     13              8.7
+20      35              36     13              9.6
+24      39              40     13              10.5
+28      43              44     13              11.5
+32      47              48     13              12.4
 ======  ==============  =====  ==============  ===========
 
-The delay of 13 cycles is the same at every window, and 14 to the free.
+The delay of 13 cycles is the same at every window, and 16 to the free.
 Both maxima come from two bank groups at a fold distance of W+6. From a
 fold distance of W to W+6 the delay grows by one cycle for each cycle of
 distance. From W+8 on it is 5 cycles, since the source is freed before its

@@ -64,7 +64,7 @@ the ACT and the RD at ACT+1200 returned error data, against 1,122 to 1,139
 on this release. The fold streams and their sweep over every fold distance
 from W-2 to W+10 at windows 8 to 32 are recorded in ``fold_sweep.rst``:
 occupancy peaks at W+15, nothing overflows, and the commit delay is 13
-cycles to the commit write and 14 to the free at every window.
+cycles to the commit write and 16 to the free at every window.
 
 Every sign-off run of the bench passes at 0.8889 ns, and at 0.8 ns except
 reset_core (section 7).
