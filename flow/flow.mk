@@ -171,7 +171,7 @@ $(1)_FLOORPLAN_HOOKS = flow/pins.tcl flow/scan.tcl flow/$(1)/pins.tcl flow/$(1)/
   $(wildcard flow/$(1)/regions.tcl flow/$(1)/pdn_ends.tcl flow/$(1)/fastroute.tcl)
 $(1)_PLACE_HOOKS = flow/scan.tcl flow/$(1)/scan_stitch.tcl $(wildcard flow/$(1)/global_place.tcl)
 $(1)_CTS_HOOKS   = flow/pre_cts.tcl flow/post_cts.tcl flow/skew_schedule.tcl $(GDM_SKEW_SCHEDULE) \
-  $(wildcard flow/$(1)/gate_balance.tcl flow/$(1)/region_clock_buffers.tcl flow/$(1)/pre_cts.tcl \
+  $(wildcard flow/$(1)/gate_balance.tcl flow/$(1)/gate_placement.tcl flow/$(1)/region_clock_buffers.tcl flow/$(1)/pre_cts.tcl \
   flow/$(1)/post_cts.tcl)
 $(1)_ROUTE_HOOKS = flow/port_buffers.tcl $(wildcard flow/$(1)/fastroute.tcl flow/$(1)/global_route_repair.tcl)
 $(1)_FINAL_HOOKS = $(wildcard flow/$(1)/final.tcl) $($(1)_FINAL_SCRIPT)
@@ -279,7 +279,7 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_DIR)/stamps/global_route
 
 # detailed route
 $$(eval $$(call stamp_rule,$$($(1)_DIR)/stamps/route,$$($(1)_RESULTS)/5_1_grt.odb \
-  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl flow/extract.tcl $$(wildcard flow/$(1)/partition_balance.tcl)) $$($(1)_BUILT_VIEWS),\
+  $$($(1)_RESULTS)/5_1_grt.sdc $$($(1)_DETAIL_ROUTE_SCRIPT) $$(if $$($(1)_DETAIL_ROUTE_SCRIPT),flow/eco.tcl flow/extract.tcl $$(wildcard flow/$(1)/clock_balance_routed.tcl flow/$(1)/partition_balance.tcl flow/$(1)/gate_trim_routed.tcl)) $$($(1)_BUILT_VIEWS),\
   $$(call section,$$($(1)_CONFIG),Routing)))
 
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_DIR)/stamps/route

@@ -91,8 +91,9 @@ export ECO_SETUP_MARGIN   = 5
 export ECO_HOLD_MARGIN    = 5
 # Repair rounds, each on a fresh extraction of the routes
 export ECO_ROUNDS         = 3
-# The partitions' clock pins are balanced on the routes' first extraction.
-export ECO_CLOCK_BALANCE  = flow/gdm_top/partition_balance.tcl
+# The partitions' clock pins and the early register clock gates are
+# balanced on the routes' first extraction.
+export ECO_CLOCK_BALANCE  = flow/gdm_top/clock_balance_routed.tcl
 # The cells' slew limit in their Liberty, in ps
 export ECO_MAX_TRANSITION = 320
 export PRE_GLOBAL_ROUTE_TCL = flow/port_buffers.tcl

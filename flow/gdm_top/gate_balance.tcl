@@ -43,6 +43,16 @@ proc gate_driver {net} {
   return ""
 }
 
+# The feeder of a gate, behind the repeaters of its wire, or what drives
+# the gate when it has no feeder
+proc gate_feeder {gate} {
+  set driver [gate_driver [[$gate findITerm CLK] getNet]]
+  while {$driver ne "" && [string match gate_rep_* [$driver getName]]} {
+    set driver [gate_driver [[$driver findITerm A] getNet]]
+  }
+  return $driver
+}
+
 proc gate_arrival {name} {
   set pin [get_pins $name]
   return [expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_min_rise]) / 2.0}]
@@ -149,6 +159,49 @@ for {set round 1} {$round <= 6} {incr round} {
     break
   }
 }
+# A feeder stands beside the tree buffer that it taps, and the gates of the
+# row table climbed to buffers up to 320 um away. Their BUFx8 feeders drove
+# those wires with slews of 0.27 to 0.39 ns at SS (the limit is 0.32 ns),
+# and repair upsized them to BUFx24. A feed wire longer than 100 um gets
+# repeaters at even steps along it. The trims below measure the gates
+# again with them.
+set repeat_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set repeat_length [ord::microns_to_dbu 100.0]
+set repeats 0
+foreach feeder [$block getInsts] {
+  if {![string match gate_feed_* [$feeder getName]]} {
+    continue
+  }
+  set feed_net [[$feeder findITerm Y] getNet]
+  set loads [lmap iterm [$feed_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1} {
+    error "clock: feeder [$feeder getName] drives [llength $loads] pins"
+  }
+  set clock_pin [lindex $loads 0]
+  lassign [$feeder getLocation] from_x from_y
+  lassign [[$clock_pin getInst] getLocation] to_x to_y
+  set length [expr {abs($to_x - $from_x) + abs($to_y - $from_y)}]
+  set count [expr {int(ceil(double($length) / $repeat_length)) - 1}]
+  set net $feed_net
+  for {set index 1} {$index <= $count} {incr index} {
+    set name gate_rep_$repeats
+    set repeater [odb::dbInst_create $block $repeat_master $name]
+    set repeat_net [odb::dbNet_create $block ${name}_ck_core]
+    $repeat_net setSigType CLOCK
+    $clock_pin disconnect
+    [$repeater findITerm A] connect $net
+    [$repeater findITerm Y] connect $repeat_net
+    $clock_pin connect $repeat_net
+    set step [expr {double($index) / ($count + 1)}]
+    $repeater setLocation [expr {int($from_x + ($to_x - $from_x) * $step)}] \
+      [expr {int($from_y + ($to_y - $from_y) * $step)}]
+    $repeater setPlacementStatus PLACED
+    set net $repeat_net
+    incr repeats
+  }
+}
+utl::info FLW 938 "clock: $repeats repeaters on feed wires longer than 100 um"
+
 # Gates that climbed past the mean are trimmed with small buffers in series
 # with their feed, one round at a time.
 set trim_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
@@ -162,7 +215,7 @@ for {set round 1} {$round <= 4} {incr round} {
   set added 0
   foreach gate $gates {
     set gated [gate_sinks [[$gate findITerm GCLK] getNet]]
-    set feeder [gate_driver [[$gate findITerm CLK] getNet]]
+    set feeder [gate_feeder $gate]
     if {![dict exists $gated pins] || ![string match gate_feed_* [$feeder getName]]} {
       continue
     }
@@ -192,11 +245,11 @@ for {set round 1} {$round <= 4} {incr round} {
 # Feeders climb to the few buffers of the tree's upper levels, so eleven
 # BUFx8 feeders and their trims stood on 5 um of two rows in a macro pin
 # channel, where their rails dropped 2.35% of the supply (the limit is 2%)
-# while the rest of the top stayed under 1.3%. Each feeder and trim is
-# padded by four sites on either side, which spreads a cluster over more
-# rows and straps.
+# while the rest of the top stayed under 1.3%. Each feeder, trim and
+# repeater is padded by four sites on either side, which spreads a cluster
+# over more rows and straps.
 set padded [lmap inst [$block getInsts] {
-  expr {[regexp {^gate_(feed|trim)_} [$inst getName]] ? $inst : [continue]}
+  expr {[regexp {^gate_(feed|trim|rep)_} [$inst getName]] ? $inst : [continue]}
 }]
 if {[llength $padded]} {
   set_placement_padding -instances $padded -left 4 -right 4

@@ -12,6 +12,9 @@ macro_gates_on_tree
 # feed a macro gate stay where they are.
 source flow/gdm_top/region_clock_buffers.tcl
 
+# Register clock gates move beside their gated trees.
+source flow/gdm_top/gate_placement.tcl
+
 # The tree builder hangs each register clock gate at a leaf, so its
 # flip-flops came one gate and one gated tree after the others. The gates
 # are moved up to their branch depth.
