@@ -647,11 +647,12 @@ sign-off run of that grade ended SIGNOFF PASS. R6-1, R6-2, R6-4, R6-6 to
 R6-8 and R6-10 are fixed in the text or the constraints. R6-3 is fixed for
 rows of 0 ps and open for a non-zero 20 Gb/s row, and R6-5 and R6-9 are
 open. Release 2.0 also mends the retire of a fold source near the head of
-staging and the start of a swap in the row table. At 18 Gb/s both of its
-levels pass the whole sign-off command and the project's own checks, the
-top after a mend of the flow's clock-tree step, and its 20 Gb/s partition
-fails the command's bench through an APB defect that is not mended (run
-record "Release 2.0", sections 6 and 7).
+staging, the start of a swap in the row table, and a register write that
+the core registers performed after a short core reset. At 18 Gb/s both of
+its levels pass the whole sign-off command and the project's own checks,
+the top laid out again on the mended RTL after further mends of the flow's
+clock-tree step; the 20 Gb/s levels have not been run whole on this RTL
+(run record "Release 2.0", sections 6 to 8).
 
 In release 1.1 (commit 0bb1d10) both levels are routed to GDS and pass the
 whole sign-off command and the project's own checks on the same layouts,

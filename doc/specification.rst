@@ -830,11 +830,21 @@ builder had placed among a region's flip-flops out over the region's edge,
 tens of microns from its sinks. On the first layout of release 2.0 that gave a
 clock slew of 69.7 ps at TT at the receive FIFO's gated leaves and a spread
 of 113.7 ps at SS. Since then a tree buffer whose sinks all lie in one
-region joins that region at the mean of its sinks, from the leaves up, and
-the gate balance's feeders are padded so that they do not crowd one stretch
-of rail. On the routed 18 Gb/s top of release 2.0 (commit bdd17ea) the
-insertion delay is 558.3 ps at SS and 372.3 ps at FF, and the spread
-87.2 ps and 85.3 ps (run record "Release 2.0", section 6).
+region joins that region at the mean of its sinks, from the leaves up.
+
+The placer puts a register clock gate beside the logic of its enable, up to
+185 um from its gated tree, so the tree step moves each register gate to
+the first buffer of its gated tree. The gate balance then feeds a gate that
+comes late from higher up the tree, through a feeder beside the buffer that
+it taps, and a feed wire longer than 100 um gets repeaters at even steps.
+Feeders, repeaters and trims are padded so that they do not crowd one
+stretch of rail. On the first extraction of the routes, after the partition
+balance, a gate whose registers start more than 88 ps before the top's
+latest register takes a small buffer in front of it, since the tree step's
+estimates read the tree's long upper wires short and the row table's gated
+groups came out up to 33 ps early. On the routed 18 Gb/s top of release
+2.0 the insertion delay is 546.5 ps at SS and 371.3 ps at FF, and the
+spread 86.2 ps and 72.0 ps (run record "Release 2.0", section 8).
 
 The floorplan was drawn for a trunk along the south strip to a central tap,
 with branches of equal wire length to the four partitions, so that wire

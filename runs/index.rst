@@ -39,6 +39,9 @@ gdm_channel, 2.0, 20g         routed  +14.3 SO   0         +4.9 SO     860 GR   
 gdm_top, 2.0, 20g             routed  +4.2 SO    0         +6.4 SO     2,967 GR   0       --
 gdm_top, 2.0, region buffers  routed  +23.1 SO   0         +7.0 SO     11,807 GR  0       10,991
 gdm_top, 2.0, 20g, regions    routed  +6.4 SO    0         +7.7 SO     2,152 GR   --      --
+gdm_top, 2.0, mended RTL      routed  +17.2 SO   0         +5.0 SO     --         --      10,679
+gdm_top, 2.0, gates by trees  routed  +29.7 SO   0         +7.6 SO     8,933 GR   --      --
+gdm_top, 2.0, routed trims    routed  +29.7 SO   0         +7.2 SO     8,933 GR   0       10,521
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,

@@ -293,34 +293,144 @@ The own clock check of that top fails the STG and RR offsets at SS,
 and the insertion at 542.9 ps. Cells after routing are 78,340, and global
 routing ends 2,152 tracks over capacity.
 
-7. Defect found and left open
-=============================
+7. Defect found after the second run
+=====================================
 
 In run reset_core, step "APB write across a short core reset", the APB
 write of 33 to ``WINDOW`` is performed after a core reset of 2 cycles for
 some phases of ``ck_apb`` against ``ck_core``, and the later read returns
 0x21 where the reset value 0x10 is expected. It fails on the RTL of release
 1.1 as well, at seed 4 at 0.8889 ns and at seeds 2 and 5 to 9 at 0.8 ns, and
-on this release at seeds 2 and 8 at 0.8889 ns and seed 1 at 0.8 ns. The
-sign-off runs use seed 1 at 0.8889 ns, which passes. Reading the RTL, the
-APB side raises its request one ``ck_apb`` cycle after the setup phase and
-drops it only once its own copy of the core reset, two ``ck_apb`` edges
-late, shows the core in reset. A core reset that starts inside that cycle
-and ends within it lets the core leave reset, see the request low, and then
-take the request that rises next, so the write is performed after the reset
-and the access ends with ``apb_pslverr``. This breaks the rule of the
-Ohio-GDM Interface Specification, section 8.1, that a request raised before
-a core reset is never performed after it. It is not mended in this
-release.
+on the RTL of commit bdd17ea at seeds 2 and 8 at 0.8889 ns and seed 1 at
+0.8 ns. The sign-off runs use seed 1 at 0.8889 ns, which passes. Reading
+the RTL, the APB side raises its request one ``ck_apb`` cycle after the
+setup phase and drops it only once its own copy of the core reset, two
+``ck_apb`` edges late, shows the core in reset. A core reset that starts
+inside that cycle and ends within it lets the core leave reset, see the
+request low, and then take the request that rises next, so the write is
+performed after the reset and the access ends with ``apb_pslverr``. This
+breaks the rule of the Ohio-GDM Interface Specification, section 8.1, that
+a request raised before a core reset is never performed after it. Section 8
+gives the mend.
 
-8. Open
+8. The core-register mend and the third top layout
+==================================================
+
+The mend is in ``gdm_core_regs`` and its port in ``gdm_top`` (commit
+cd3369c); the partition does not change. After a reset the core registers
+take no request until they have seen the APB side's copy of the core reset
+(the output of the ``ck_apb`` reset synchronizer of ``rst_core_n``), through
+a new two-stage synchronizer, low and then high again. The APB side answers
+every waiting access with an error while that copy is low and drops the
+request; the copy stays low until the fourth ``ck_apb`` edge after the
+reset ends and rises two edges before the first request of a new access,
+so no latency in cycles changes.
+
+Run reset_core gains a last step (commits cd3369c and a1e0bb7): a write of
+``TRCD`` whose setup phase is sampled at one ``ck_apb`` edge, and a core
+reset of 1 to 4 ``ck_core`` cycles that falls at each falling ``ck_core``
+edge after that setup edge where the pulse still ends before the next
+``ck_apb`` edge, 44 cases, each followed by a read of ``TRCD`` once the link
+has restarted, and at the end a write that must be performed. The sweep
+was first a run of its own, which the sign-off command's design check
+refused, since it allows 12 runs. The following table gives the results in
+Verilator.
+
+==========================================  ===================  ==============
+Run and seeds                               RTL before the mend  Mended RTL
+==========================================  ===================  ==============
+reset_core, default seed, 0.8889 ns         FAIL, 25 of 44       PASS
+reset_core, seeds 1 to 30, 0.8889 ns        FAIL at all 30       PASS at all 30
+reset_core, seeds 1 to 10, 0.8 ns           FAIL at all 10       PASS at all 10
+all 12 sign-off runs, 0.8889 ns             --                   PASS
+==========================================  ===================  ==============
+
+The top was then laid out again from synthesis with the flow of commit
+bdd17ea, on the partition of section 5 (first layout below). The sign-off
+command's slack check passed it, but its electrical check failed 5 clock
+pins over the 0.32 ns slew limit at SS, and the own clock check read a
+``ck_core`` spread of 106.1 ps at SS. Read from the routed database: the
+placer had put each register clock gate beside its enable logic, a
+row-table gate 176 um east of its flip-flops, so its ``ICGx1`` drove that
+wire at 0.44 ns; such gates came late, and the gate balance fed 65 of them
+from upper tree buffers up to 320 um away, twelve of them from one buffer
+in the pin channel under ``u_ch2``, with slews of 0.27 to 0.39 ns on the
+feed wires.
+
+Commit 2c12626 changes the flow's clock-tree and ECO steps: each register
+gate moves to the first buffer of its gated tree before the gate balance
+(100 gates, the farthest 185 um), a feed wire longer than 100 um gets
+repeaters (12), and on the first extraction of the routes a ``ck_core``
+gate whose registers start more than 88 ps before the top's latest register
+takes a ``BUFx2`` in front of it while its own latest stays before the
+top's latest (6 gates). The gate balance then fed 19 gates, with the worst
+41 ps from the ungated mean, in place of 65 and 128 ps. The second layout
+has the first two changes, the third all three; both were laid out from the
+clock-tree step at eight threads.
+
+=================================  ==============  ==============  ==============  ============
+Figure                             First layout    Second layout   Third layout    Limit
+=================================  ==============  ==============  ==============  ============
+setup / hold, sign-off             +17.2 / +5.0    +29.7 / +7.6    +29.7 / +7.2    not negative
+slew misses, sign-off, SS          5               0               0               0.32 ns
+clock slew at TT, worst            33.0 ps         29.0 ps         29.0 ps         60 ps
+drop, VDD / VSS                    --              --              1.02% / 1.01%   2%
+power, workload, TT                --              --              248.3 mW        260 mW
+mutants, all / control             --              --              28/30, 19/20    85%, 70%
+``ck_core`` spread, SS / FF        106.1 / 85.0    99.5 / 72.0     86.2 / 72.0     100 ps
+``ck_core`` insertion, SS / FF     572.4 / 376.9   546.5 / 371.3   546.5 / 371.3   600 ps
+flat setup SS / hold FF            +21.4 / +5.0    --              +37.7 / +7.2    not negative
+hold-buffer area                   5.58%           --              4.56%           under 10%
+cells after routing                73,873          --              72,627          --
+global-route overflow              --              8,933           8,933           --
+=================================  ==============  ==============  ==============  ============
+
+Sign-off figures of the first two layouts come from the command's slack,
+electrical and clocks checks alone, those of the third from its whole run
+below; own-check figures come from ``make checks CHECK_STAGE=final``,
+``check-floorplan-final``, ``flat-timing`` and ``clock-tree`` at two or
+three threads on the same layouts, and on the third layout these and
+``make checks-bad own-checks-bad``, run apart as ``make signoff`` runs them,
+all passed. Given ``CHECK_STAGE=final`` in the same call, the hold-area
+case pads the final partition, whose fillers leave no room for hold cells,
+so that case fails there; it refuses its padded layout when run apart. In the third layout
+the earliest ``ck_core`` sink is ``u_ch3/u_staging.entry_old[39]`` at
+460.3 ps and the latest ``u_regs_c1.config_strip[48]`` at 546.5 ps, at SS.
+
+The partition's layout is that of section 5, and its bench, mutants and
+gate-level checks now run the testbench of commit a1e0bb7, so it was run
+whole first, then the top, both with ``--record`` on this build at commit
+2c12626::
+
+    SIGNOFF PASS gdm_channel: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS gdm_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The excerpts are ``signoff/gdm_channel_2_0_run3.txt`` and
+``signoff/gdm_top_2_0_run3.txt``, and the figures are recorded in
+``signoff.csv``. The partition's figures equal those of section 5 (setup
++42.7 ps, hold +6.3 ps, 31.78 mW, drop 0.31% and 0.29%, mutants 29 of 30 and
+20 of 20). The partition run took 72 minutes at six jobs beside other runs,
+the top run 52 minutes at 13 jobs. The top's drop peaks at 7.11 mV on VDD
+over ``u_ch2`` and 7.05 mV on VSS at ``gate_feed_3`` (254.3, 46.4 um); the
+pin channel under ``u_ch2`` that held twelve feeders no longer stands out.
+The top's surviving mutants are 16, 29 and 92, as before.
+
+The 20 Gb/s top was laid out with the same flow from synthesis on the
+20 Gb/s partition of section 5. The gate placement moved 100 gates (the
+farthest 149 um), the gate balance moved 16, 3 and 1 gates in three rounds
+and put 12 repeaters on their feed wires, and the routed trim found no gate
+below its goal. The flow's ECO ended at
++10.5 ps setup and +5.2 ps hold on its own timer. The own clock check gives
+a spread of 82.0 ps and an insertion of 529.6 ps at SS and passes the RR
+offset (+1.4 ps), but the STG offset of ``u_ch1`` to ``u_ch3`` reads
+-5.0 ps, just over the 5 ps tolerance of that grade. Neither 20 Gb/s level
+was run in the sign-off command on this RTL.
+
+9. Open
 =======
 
-- The defect of section 7, which fails the 20 Gb/s partition's sign-off.
-- The 20 Gb/s top's supply drop on the flow of commit bdd17ea, its STG and
-  RR offsets against the 5 ps tolerance, and its whole sign-off run.
-- A feeder of the gate balance may still be upsized and crowd a pin
-  channel's rails; at 18 Gb/s the drop keeps 0.4 points of margin.
+- The 20 Gb/s levels on this RTL: the partition's whole run, and the top's
+  layout with the flow of commit 2c12626 and its whole run.
 - The sign-off command's release runs of the four levels.
 - The global-route overflow of both tops (section 4).
 - Partition mutant 15 and top mutants 29 and 92, whose arguments are in the

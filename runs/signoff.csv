@@ -35,19 +35,19 @@ gdm_top,bench_bursts_per_kcycle,1000
 gdm_top,bench_cycles,21097
 gdm_top,bench_window_end_ns,17185
 gdm_top,bench_window_start_ns,10183
-gdm_top,cell_area_um2,10990.6
+gdm_top,cell_area_um2,10521.3
 gdm_top,core_area_um2,142430
 gdm_top,die_area_um2,144320
-gdm_top,excepted_endpoints,1288
+gdm_top,excepted_endpoints,1292
 gdm_top,exceptions,8
-gdm_top,hold_slack_ns,0.007005
+gdm_top,hold_slack_ns,0.007188
 gdm_top,max_delays_ns,14.0889
 gdm_top,period_ns,0.8889
-gdm_top,power_mw,249.481
-gdm_top,setup_slack_ns,0.023092
-gdm_top,synth_cells,27323
-gdm_top,timed_endpoints,61838
-gdm_top,wire_length_um,1.84077e+06
+gdm_top,power_mw,248.263
+gdm_top,setup_slack_ns,0.029653
+gdm_top,synth_cells,27353
+gdm_top,timed_endpoints,61846
+gdm_top,wire_length_um,1.8173e+06
 gdm_top_20g,bench_bursts_per_kcycle,1000
 gdm_top_20g,bench_cycles,22580
 gdm_top_20g,bench_window_end_ns,16518
