@@ -57,14 +57,47 @@ module gdm_staging #(
   output logic [7:0]        sts_occupancy
 );
 
+  // --------------------------------------------------------------------------
+  // Window range
+  // --------------------------------------------------------------------------
+
+  // Claims that delay an entry's commit and still allocate an entry, which
+  // the claim limit fits at 3 in every 13 cycles of window beyond 18: each
+  // such claim takes a port cycle and also moves the commit a cycle later.
+  function automatic int late_claims(input int window);
+    int stretch;
+    stretch = window - 18;
+    if (stretch <= 0) begin
+      return 3;
+    end
+    return 3 + 3 * (stretch / 13) + ((stretch % 13) < 3 ? stretch % 13 : 3);
+  endfunction
+
+  // Entries in use beyond the window, at most
+  function automatic int commit_slack(input int window);
+    return (late_claims(window) + 9 > 16) ? late_claims(window) + 9 : 16;
+  endfunction
+
+  // Largest window whose entries in use fit the depth
+  function automatic int window_limit(input int depth);
+    int limit;
+    limit = 8;
+    for (int window = 8; window <= depth - 16; window++) begin
+      if (window + commit_slack(window) <= depth) begin
+        limit = window;
+      end
+    end
+    return limit;
+  endfunction
+
   localparam int         DEPTH       = STAGING_DEPTH;
   localparam logic [6:0] DEPTH_POINTER   = 7'(DEPTH);
   localparam logic [6:0] LAST_POINTER    = 7'(2 * DEPTH - 1);
   localparam logic [6:0] POINTER_WRAP    = 7'(2 * DEPTH);
+  localparam int         WINDOW_TOP  = window_limit(DEPTH);
   localparam logic [5:0] WINDOW_MIN  = 6'd8;
-  localparam logic [5:0] WINDOW_MAX  = 6'(DEPTH - 16);
-  localparam logic [5:0] WINDOW_INIT = 6'(DEPTH - 16 < 16 ? DEPTH - 16 : 16);
-  localparam int         WINDOW_TOP  = DEPTH - 16;
+  localparam logic [5:0] WINDOW_MAX  = 6'(WINDOW_TOP);
+  localparam logic [5:0] WINDOW_INIT = 6'(WINDOW_TOP < 16 ? WINDOW_TOP : 16);
 
   // --------------------------------------------------------------------------
   // Pointers
@@ -992,14 +1025,14 @@ module gdm_staging #(
   always @(posedge ck_core) begin
     if (rst_core_n !== 1'b1) begin
       window_peak <= WINDOW_INIT;
-    end else if (window >= window_peak || occupancy <= 7'(window) + 7'd16) begin
+    end else if (window >= window_peak || occupancy <= 7'(window) + 7'(commit_slack(int'(window)))) begin
       window_peak <= window;
     end
   end
 
   depth_in_range: assert property (@(posedge ck_core) DEPTH >= 24 && DEPTH <= 64);
   no_overwrite: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
-  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1 || !bound_armed) occupancy <= 7'(window_peak) + 7'd16);
+  occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1 || !bound_armed) occupancy <= 7'(window_peak) + 7'(commit_slack(int'(window_peak))));
 `endif
 
 endmodule

@@ -2,7 +2,9 @@
 // gdm_top.sv : four-channel GDDR6 device model, top level
 // ============================================================================
 
-module gdm_top (
+module gdm_top #(
+  parameter int STAGING_DEPTH = 48
+) (
   input  logic          ck_core,
   input  logic          ck_host,
   input  logic          ck_apb,
@@ -317,7 +319,9 @@ module gdm_top (
   // Channel partitions
   // ===========================================================================
 
-  gdm_channel u_ch0 (
+  gdm_channel #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ch0 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[0]),
     .phy_ca             (phy0_ca),
@@ -364,7 +368,9 @@ module gdm_top (
     .scan_out           (scan_out[3:0])
   );
 
-  gdm_channel u_ch1 (
+  gdm_channel #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ch1 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[1]),
     .phy_ca             (phy1_ca),
@@ -411,7 +417,9 @@ module gdm_top (
     .scan_out           (scan_out[7:4])
   );
 
-  gdm_channel u_ch2 (
+  gdm_channel #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ch2 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[2]),
     .phy_ca             (phy2_ca),
@@ -458,7 +466,9 @@ module gdm_top (
     .scan_out           (scan_out[11:8])
   );
 
-  gdm_channel u_ch3 (
+  gdm_channel #(
+    .STAGING_DEPTH (STAGING_DEPTH)
+  ) u_ch3 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[3]),
     .phy_ca             (phy3_ca),
