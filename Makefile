@@ -58,9 +58,21 @@ CI_TOP_MUTANT_CORES     ?= 9
 CI_FLOW_THREADS         ?= 4
 
 CI_GOALS = ci-function-top-mutants ci-function-channel-mutants ci-function-top-coverage \
-  ci-function-channel-coverage ci-function-top-bench ci-function-channel-bench ci-flow
+  ci-function-channel-coverage ci-function-top-bench ci-function-channel-bench ci-flow ci-staging
 
-.PHONY: test
+.PHONY: test ci-staging commit-bound commit-bound-bad
+
+# Staging at a depth of 64, and the commit bound's closed form against its
+# search, which must refuse a shifted form
+ci-staging: bench-deep commit-bound commit-bound-bad
+
+commit-bound:
+	$(PYTHON_EXE) scripts/commit_bound.py
+
+commit-bound-bad:
+	@if $(PYTHON_EXE) scripts/commit_bound.py --late-offset 1 > /dev/null; then \
+	  echo "FAIL commit bound: a shifted closed form was not refused"; exit 1; \
+	else echo "PASS commit bound: a shifted closed form is refused"; fi
 
 test:
 	$(MAKE) --no-print-directory -j 8 --output-sync=target SIGNOFF_CORES=$(CI_SIGNOFF_CORES) \
