@@ -181,19 +181,20 @@ staging traffic          at most 3 claiming read hits or WRM folds in any 16
 
 The swap queue sets the tRCD that a controller needs. A swap takes about
 1,100 cycles, and it starts two cycles after the old row's staged writes are
-freed, which takes at most the window plus 16 cycles after the precharge
-under the traffic that the commit bound covers. The following table gives
+freed, which takes at most the window plus F cycles after the precharge
+under the traffic that the commit bound covers (F is given in the Ohio-GDM
+Interface Specification, section 5.5). The following table gives
 the worst time from an ACT to a ready bank that was measured for one swap of
 a dirty row, at tRP = 2 with the emulator answering within two ``ck_host``
 cycles and no other traffic to the group. The old-row drain of that
-measurement ended 40 cycles after the ACT, and the bound of W+16 at W = 32
-allows 6 cycles more, which the table adds.
+measurement ended 40 cycles after the ACT, and the bound of W+18 at W = 32
+allows 8 cycles more, which the table adds.
 
 =========  =====================  ======================  =====================
 Grade      Measured ACT to ready  With the longest drain  Reset tRCD of 1,200
 =========  =====================  ======================  =====================
-18 Gb/s    1,147 cycles           1,153 cycles            covers one swap
-20 Gb/s    1,155 cycles           1,161 cycles            covers one swap
+18 Gb/s    1,147 cycles           1,155 cycles            covers one swap
+20 Gb/s    1,155 cycles           1,163 cycles            covers one swap
 =========  =====================  ======================  =====================
 
 The reset value therefore covers one row miss outstanding in the whole
@@ -206,7 +207,7 @@ A word access of a swap takes only the macro cycles that reads and commits
 leave. Steady traffic leaves at least one cycle in four of each macro,
 which the engine's spacing of 8 cycles absorbs, but a stretch in which the
 swapped bank group is read at the full rate while an earlier burst of
-writes to it commits can hold one access for up to 2(W+16)+12 cycles
+writes to it commits can hold one access for up to 2(W+F)+12 cycles
 (Ohio-GDM Interface Specification, section 6.2). A controller that keeps
 such traffic on the group of a swap needs the margin in tRCD.
 

@@ -249,9 +249,21 @@ and never reaches a row.
 Every executed write takes one staging entry in cycle n+3, for a command in
 cycle n. Staging holds ``STAGING_DEPTH`` (D) entries, 48 in this design. An
 entry stays uncommitted for a replay window of W cycles, programmed in
-``WINDOW``. The value in use is ``WINDOW`` limited to the range 8 to D-16,
-which is 8 to 32 for D = 48. The margin of 16 cycles covers the worst delay
-from the close of a window to the free of its entry (section 5.5).
+``WINDOW``. The value in use is ``WINDOW`` limited to the range 8 to the
+largest window W for which the bound of section 5.5 on the entries in use,
+W+S, is at most D. The margin of S entries covers the writes that arrive
+while the entries of closed windows wait for their commits and frees. The
+following table gives the range at some depths.
+
+=====  =============  ====================
+D      Window range   Entries in use, most
+=====  =============  ====================
+32     8 to 16        32
+40     8 to 24        40
+48     8 to 32        48
+56     8 to 38        56
+64     8 to 45        64
+=====  =============  ====================
 
 A write that finds every entry in use is an overflow. It is counted in
 ``OVERFLOW``, takes no entry and changes no row. Its EDC is returned as
@@ -313,16 +325,39 @@ It takes a macro cycle that reads and commits leave (section 6.2).
 The bound on the commit delay needs one rule beyond the timings of section
 4.1: at most 3 of any 16 consecutive cycles carry a command that claims the
 port (the claim limit). Under traffic that keeps the timings and the claim
-limit, an entry's place is freed within the larger of W·3/13+8 and 16
-cycles of its window closing, which is 16 cycles at every window up to 34
-and so at every window of the depth of 48. Up to a window of 34 staging
-then holds at most W+16 entries, the one allocated in the cycle included,
-where W is the largest window in use since occupancy was last within that
-bound (section 5.7), and no write overflows.
-This includes WR and WRM to new addresses in every cycle, to any bank groups,
-while row swaps run, and a window-long burst of writes followed by claims at
-the limit. The derivation is given in the Ohio-GDM Specification, section
-3.5.
+limit, apart from the stream of the open defect below, an entry's place is
+freed within F cycles of its window closing, and staging holds at most W+S
+entries, the one allocated in the cycle included.
+W is the largest window in use since occupancy was last within that bound
+(section 5.7). The window range of section 5.1 keeps W+S within the depth,
+so no write overflows. This includes WR and WRM to new addresses in every
+cycle, to any bank groups, while row swaps run, and a window-long burst of
+writes followed by claims at the limit. The following table gives F and S
+for every window in use up to a depth of 64. The derivation is given in the
+Ohio-GDM Specification, section 3.5.
+
+=========  ========  ==========
+W          F         S
+=========  ========  ==========
+8 to 28    16        16 entries
+29 to 32   18        16 entries
+33         18        17 entries
+34 to 41   18        18 entries
+42 to 44   21        18 entries
+45         21        19 entries
+=========  ========  ==========
+
+The bound fails for one stream that keeps the timings and the claim limit,
+and this is an open defect of the design. A WRM that folds an entry whose
+commit is already issued, and whose place is not yet freed, claims the port
+and retires nothing. When every claiming command is such a WRM and a write
+comes in every other cycle, commits fall behind by three in every 16 cycles
+at any window. The testbench's run fold_chase, a listed miss, overflows
+staging so at windows of 16, 24 and 32 at the depth of 48. The backlog
+moves the span in which a source is in that state, so only a stream that
+follows it keeps the folds from retiring. Folds at a fixed distance stayed
+within the bound in the fold sweep at windows 8 to 32 (Ohio-GDM
+Specification, section 3.5).
 
 The bound does not cover the following traffic. Under it staging can fill,
 and a write that finds it full is an overflow, counted in ``OVERFLOW`` as
@@ -375,7 +410,7 @@ APB write to a field in use                     timings apply from the next comm
 decrease of ``WINDOW`` under a write in         the entries whose windows closed early
 every cycle                                     stay due until the writes leave free
                                                 port cycles, so occupancy stays up to
-                                                the old window plus 16 (37 entries
+                                                the old window plus its S (37 entries
                                                 after a write from 32 to 8), and
                                                 nothing overflows
 ==============================================  ============================================
@@ -436,9 +471,9 @@ the cycle after a grant. On each macro, reads are served first, then
 commits, then a load or unload access. The partition registers the request,
 so the grant comes 3 cycles after ``ld_req`` rises when the macro is free,
 and later by the cycles in which a read or a commit holds it. Under traffic
-within the commit bound of section 5.5, the access waits at most 2(W+16)+12
-cycles, so the grant comes at most 2(W+16)+15 cycles after ``ld_req`` rises
-(111 cycles at the largest window of 32). The engine spaces its requests at
+within the commit bound of section 5.5, the access waits at most 2(W+F)+12
+cycles, so the grant comes at most 2(W+F)+15 cycles after ``ld_req`` rises
+(115 cycles at the largest window of 32). The engine spaces its requests at
 least 8 cycles apart.
 
 6.3 Row table
@@ -489,16 +524,16 @@ taking banks in round-robin order.
 A swap moves 128 words (64 unloaded and 64 loaded). The engine spaces its
 word requests 8 cycles apart, so on a macro that no read or commit holds a
 swap takes about 1,100 cycles with its messages. Under legal traffic to the
-swapping bank's group each word access can wait up to 2(W+16)+15 cycles
-(section 6.2). The worst swap time is therefore 128 times that wait, 14,208
+swapping bank's group each word access can wait up to 2(W+F)+15 cycles
+(section 6.2). The worst swap time is therefore 128 times that wait, 14,720
 cycles at W = 32, plus the old-row drain and the messages, which is taken as
 15,000 cycles. The following table gives the tRCD coverage that follows.
 
 =====================================  ================  =======================
 Traffic to the swapping bank's group   Worst swap        Covered by tRCD
 =====================================  ================  =======================
-none during the swap                   1,153 at 18 Gb/s  one outstanding swap in
-                                       and 1,161 at      the device, from 1,161
+none during the swap                   1,155 at 18 Gb/s  one outstanding swap in
+                                       and 1,163 at      the device, from 1,163
                                        20 Gb/s, from     (the reset value of
                                        the ACT           1,200 covers it)
 within the commit bound (section 5.5)  15,000 at W = 32  none, tRCD is at most

@@ -182,11 +182,11 @@ Macros (bank groups)       2                   4
 Addresses                  3, and new ones     16 banks x 64 columns
 tCCDL, tWRM                2, 4                2, 4 (minimum)
 Load or unload requests    8 cycles apart      8 cycles apart
-Load or unload wait        8 (4 for flow)      2(W + 16) + 12
+Load or unload wait        8 (4 for flow)      2(W + F) + 12
 Forwarding history         3                   3
 Commit queue               4                   4
-Window W                   8 (1 for flow)      8 to D - 16 (8 to 32)
-Margin M                   6                   16
+Window W                   8 (1 for flow)      8 to 32
+Margin M                   6                   S, 16 at W = 32
 Depth D                    3, 2, or W + M      48
 =========================  ==================  ====================================
 
@@ -196,15 +196,16 @@ latency, by the slots that reads and WRM reads take from a macro and by the
 shared write bus. A load or unload access takes no slot that a commit asks
 for. Two macros at tCCDL 2 carry the same load per macro as four, and
 the write bus is shared in both, so the margin carries over in cycles, and
-D = W + M in the model as D = W + 16 in the design. The window cannot shrink
+D = W + M in the model as D = W + S in the design at its largest window. The window cannot shrink
 below 7 (section 5), so a depth of 6 cannot hold a window and its margin.
 Traffic with hits runs at W = 8 and D = 14. Traffic without hits runs at
 W = 1 and D = 7, because there a window is only a delay and nothing reads a
 staged word, and once more at W = 8 for the wait of a load or unload access,
 which grows with the window. The worst margin measured is 6 cycles (a margin
-of 5 overflows), within the 16 of the specification. The worst wait of a
+of 5 overflows), within the 16 that the specification gives the design at
+the depth of 48. The worst wait of a
 load or unload access is 4 cycles at W = 1 and 8 cycles at W = 8 (a bound of
-7 fails), within the design's bound of 2(W + 16) + 12 cycles.
+7 fails), within the design's bound of 2(W + F) + 12 cycles.
 
 3.3 Traffic
 -----------

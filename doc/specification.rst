@@ -244,7 +244,8 @@ the free and the issue pointers have commits in flight and stay visible to
 hits and folds. Occupancy is the count of allocated entries that are not yet
 freed.
 
-The window in use is ``WINDOW`` limited to the range 8 to D-16 cycles. Only
+The window in use is ``WINDOW`` limited to the range 8 to the largest window
+whose commit bound fits the depth (section 3.5), 8 to 32 cycles at D = 48. Only
 the entry at the issue pointer is compared with it, so windows close in age
 order even when ``WINDOW`` changes in mid-traffic. Entry ages must stay exact while the
 oldest entry is held back for a long time, because a short time stamp would
@@ -267,8 +268,8 @@ The rules that the ports show (fold, poisoning, read results, commit order,
 precharge and every case where two requests meet) are given in the Ohio-GDM
 Interface Specification, sections 5.1 to 5.7, and are not repeated here. The
 staging RTL asserts that no entry is overwritten before it is freed, and that
-occupancy never exceeds W+16 while the column commands keep tCCDL and tWRM
-at their minimums of 2 and 4 and the claim limit. W is the largest window in
+occupancy never exceeds W+S (section 3.5) while the column commands keep
+tCCDL and tWRM at their minimums of 2 and 4 and the claim limit. W is the largest window in
 use since occupancy was last within the bound of the window in use, because
 after a decrease of ``WINDOW`` under writes in every cycle the entries whose
 windows closed early stay due until the traffic leaves free port cycles. A
@@ -302,9 +303,10 @@ committed before the WRM's row read, so no byte is lost. Two commits to one
 word can be in flight together, because a younger clean entry to a word
 always carries every byte of the older one (the fold rule).
 
-The margin of 16 cycles between the deepest window and the staging depth
-covers the delay of a commit after its window closes. The following table
-gives the use of one macro in any 8 cycles.
+The margin between the largest window and the staging depth takes the
+writes that arrive while the entries of closed windows wait for their
+commits and frees. The following table gives the use of one macro in any 8
+cycles.
 
 ==============================  ======  ==========================================
 Use of one macro                Slots   Bound
@@ -335,55 +337,78 @@ requests at any legal time, and a margin of 5 overflows in it (section 3.6).
 The design's free comes two cycles after the model's.
 
 Claiming commands take port cycles that no later cycle gives back, because
-the port serves at most one commit a cycle. With at most k claims in any 16
-cycles the port offers 16-k cycles in 16. After a burst of W writes to new
-addresses, windows close at one a cycle for W cycles while claims come at
-the limit, so about W·k/(16-k) due entries pile up. If a write then comes
-in every unclaimed cycle and each fold retires one entry for each entry that
-it allocates, due entries arrive as fast as the port takes them and the
-backlog never drains. The worst delay to the free is therefore about
-W·k/(16-k)+8 cycles, counting the claimed cycles in it. With the claim limit
-of 3 in 16 of the Ohio-GDM Interface Specification, section 5.5, this is
-W·3/13+8, or 15.4 cycles at W = 32. The pipeline model measures 9 cycles to
-its free at W = 16 and 11 at W = 32 for this stream, with the claimed cycles
-counted, and a run of retired entries among writes in every cycle needs 5
-at W = 8. A limit of 8 in 16 would give W+8, which the margin covers only up
-to W = 8, and the pipeline model overflows a depth of 48 with it at W = 32.
+the port serves at most one commit a cycle. Take the entry allocated in
+cycle a, whose window closes in a+W, and the port cycles from the last one
+before the close that found no due clean entry up to the entry's issue. In
+them every unclaimed cycle issues a commit, of an entry allocated in a
+stretch as long as they are, less W, ending in a. A command of that stretch
+that claims the port either allocates nothing (a read hit) or retires an
+older entry (a fold), so it removes a commit for the cycle that it takes.
+The issue therefore waits only for claims of commands younger than the
+entry, which take port cycles from a+4 on, less those that retire an entry
+older than it. With the claim limit of 3 in 16 of the Ohio-GDM Interface
+Specification, section 5.5, the issue comes at most d cycles after the
+close, where d is the most claims that the limit places in the port cycles
+a+4 to a+W+d. Runs of three claims at the start of every 16 cycles give 3
+for windows of 8 to 15, 6 from 16, 9 from 29 and 12 from 42. A commit takes
+8 cycles from its issue to the free of its entry, and one more when it
+waits for a read of its macro, so the place is free within 9+d cycles of
+the close.
+
+The entries in use in a cycle were allocated since the oldest of them, at
+most W+9+d cycles earlier. A read hit among the claims above delays the
+oldest entry by a cycle but allocates nothing, and a fold of an older entry
+retires it, so neither adds to the count. Only a fold of an entry younger
+than the oldest one both delays it and allocates, and the first such WRM
+claims the port in a+8, four commands after its source. With x such claims
+staging holds at most W+9+x entries. Each of them takes a port cycle and
+also moves the free a cycle later, so x rises by 3 for every 13 cycles of
+window: x is 3 up to W = 18, and 3+3·⌊(W−18)/13⌋+min(3, (W−18) mod 13)
+above. ``scripts/commit_bound.py`` finds the same x by placing the claims in
+runs of three at every phase, for every window from 8 to 128, and writes
+the table of the Ohio-GDM Interface Specification, section 5.5. The
+pipeline model measures 9 cycles to its free at W = 16 and 11 at W = 32
+for a burst followed by claims at the limit, and a run of retired entries
+among writes in every cycle needs 5 at W = 8. A limit of 8 in 16 would give
+about W+8 cycles to the free, which a margin of 16 covers only up to W = 8,
+and the pipeline model overflows a depth of 48 with it at W = 32.
 
 A fold does not always retire an entry. A committed entry stays visible
 until its place is freed, so a WRM can fold an entry whose commit is already
-issued. That fold claims the port and retires nothing,
-so it adds a commit. While such folds come at the claim limit the backlog
-grows, which delays the next sources until they are again unissued when
-folded, so the delay follows the fold distance. The testbench's sweep of
-claimed folds (fold distances W-2 to W+10 at windows 8 to 32) measures the
-delay rising by one cycle for each cycle of fold distance from W to W+6, to
-13 cycles from the close of a window to the commit write, and so 16 to the
-free, at every window. From a distance of W+8 on the source is already
-freed when the WRM is compared, the WRM claims nothing, and the delay is 5
-cycles. The bound is therefore the larger of W·3/13+8 and 16 cycles from
-the close of a window to the free, which is 16 cycles at every window up to
-34. An entry allocated in cycle a is then free from cycle a+W+16 on, so at
-most W+16 entries are in use in a cycle, the one allocated in it included:
-the margin of 16 covers the bound with no cycle to spare, and occupancy
-(``sts_occupancy``) peaked at W+15 in the sweep. Above a window of 34, which
-depths above 50 allow, W·3/13+8 exceeds the margin, and this derivation no
-longer shows that staging never overflows.
+issued. That fold claims the port and retires nothing, so it adds a commit,
+which the count above leaves out. While such folds come at the claim limit
+the backlog grows, which delays the next sources until they are again
+unissued when folded, so the delay follows the fold distance. The
+testbench's sweep of claimed folds (fold distances W-2 to W+10 at windows 8
+to 32) measures the delay rising by one cycle for each cycle of fold
+distance from W to W+6, to 13 cycles from the close of a window to the
+commit write, and so 16 to the free, at every window, with occupancy
+(``sts_occupancy``) at most W+15. From a distance of W+8 on the source is
+already freed when the WRM is compared, the WRM claims nothing, and the
+delay is 5 cycles. The bound on the free, F, is therefore taken as the
+larger of 16 and 9+d cycles after the close, and the slack S, the entries
+in use beyond the window, as the larger of 16 and 9+x. A stream that aims
+every such WRM at an entry whose commit is issued and whose place is not yet
+free keeps the backlog growing, because each 16 cycles then ask 16 commits
+of 13 free port cycles. It overflows staging at windows of 16 to 32 at the
+depth of 48 (run fold_chase, a listed miss of the testbench), so F and S do
+not hold for it, and the design has no mend for it yet. The window range of section 3.4 is
+the largest W with W+S at most D: 32 at the depth of 48, where S is 16 and
+the margin has no entry to spare, and 45 at a depth of 64, where S is 19.
 
 A load or unload access of macro g waits while every cycle carries a read or
 a commit of g. Take a stretch of L such cycles under traffic within the
-commit bound, where no entry waits more than 16 cycles after its window
-closes. Every column command to the
-group in the stretch gives at most one of its busy cycles (its read, or the
-commit of its write), and a WRM two. Commands to the group are at least
+commit bound. Every column command to the group in the stretch gives at
+most one of its busy cycles (its read, or the commit of its write), and a
+WRM two. Commands to the group are at least
 tCCDL = 2 apart and WRMs tWRM = 4 apart, which gives at most L/2+1 and
 L/4+1 of them. The other busy cycles are commits of entries already staged
-when the stretch starts, which were allocated within the last W+16 cycles
-and number at most (W+16)/2+1. Then L is at most (W+16)/2 + L/2 + L/4 + 3,
-so L is at most 2(W+16)+12, which is 108 cycles at the largest window of 32. With the 3 cycles of the
-request and grant registers, the grant comes at most 2(W+16)+15 cycles after
-the request. The pipeline model measures a worst wait of 8 cycles at its
-window of 8, so the bound is far from tight. Over a long stretch reads and
+when the stretch starts, which were allocated within the last W+F cycles
+and number at most (W+F)/2+1. Then L is at most (W+F)/2 + L/2 + L/4 + 3,
+so L is at most 2(W+F)+12, which is 112 cycles at the largest window of 32.
+With the 3 cycles of the request and grant registers, the grant comes at
+most 2(W+F)+15 cycles after the request. The pipeline model measures a
+worst wait of 8 cycles at its window of 8, so the bound is far from tight. Over a long stretch reads and
 commits take at most three cycles in four of a macro, beyond the commits
 staged at its start, because a group has a column command at most every
 other cycle and at most every other one is a WRM. The engine's spacing of
