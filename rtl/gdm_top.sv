@@ -2,9 +2,7 @@
 // gdm_top.sv : four-channel GDDR6 device model, top level
 // ============================================================================
 
-module gdm_top #(
-  parameter int STAGING_DEPTH = 48
-) (
+module gdm_top (
   input  logic          ck_core,
   input  logic          ck_host,
   input  logic          ck_apb,
@@ -319,9 +317,15 @@ module gdm_top #(
   // Channel partitions
   // ===========================================================================
 
-  gdm_channel #(
-    .STAGING_DEPTH (STAGING_DEPTH)
-  ) u_ch0 (
+  // The bench may build the partitions at another staging depth. Synthesis
+  // never sets GDM_STAGING_DEPTH, and a partition's netlist has no parameter.
+`ifdef GDM_STAGING_DEPTH
+  `define GDM_CHANNEL_PARAMETERS #(.STAGING_DEPTH(`GDM_STAGING_DEPTH))
+`else
+  `define GDM_CHANNEL_PARAMETERS
+`endif
+
+  gdm_channel `GDM_CHANNEL_PARAMETERS u_ch0 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[0]),
     .phy_ca             (phy0_ca),
@@ -368,9 +372,7 @@ module gdm_top #(
     .scan_out           (scan_out[3:0])
   );
 
-  gdm_channel #(
-    .STAGING_DEPTH (STAGING_DEPTH)
-  ) u_ch1 (
+  gdm_channel `GDM_CHANNEL_PARAMETERS u_ch1 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[1]),
     .phy_ca             (phy1_ca),
@@ -417,9 +419,7 @@ module gdm_top #(
     .scan_out           (scan_out[7:4])
   );
 
-  gdm_channel #(
-    .STAGING_DEPTH (STAGING_DEPTH)
-  ) u_ch2 (
+  gdm_channel `GDM_CHANNEL_PARAMETERS u_ch2 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[2]),
     .phy_ca             (phy2_ca),
@@ -466,9 +466,7 @@ module gdm_top #(
     .scan_out           (scan_out[11:8])
   );
 
-  gdm_channel #(
-    .STAGING_DEPTH (STAGING_DEPTH)
-  ) u_ch3 (
+  gdm_channel `GDM_CHANNEL_PARAMETERS u_ch3 (
     .ck_core            (ck_core),
     .rst_core_n         (channel_reset_n[3]),
     .phy_ca             (phy3_ca),
