@@ -350,10 +350,10 @@ W          F         S
 The bound fails for one stream that keeps the timings and the claim limit,
 and this is an open defect of the design. A WRM that folds an entry whose
 commit is already issued, and whose place is not yet freed, claims the port
-and retires nothing. When every claiming command is such a WRM and a write
-comes in every other cycle, commits fall behind by three in every 16 cycles
-at any window. The testbench's run fold_chase, a listed miss, overflows
-staging so at windows of 16, 24 and 32 at the depth of 48. The backlog
+and retires nothing. When every claiming command is such a WRM and a WR
+comes in each of the remaining cycles, commits fall behind by three in every
+16 cycles at any window. The testbench's run fold_chase, a listed miss, overflows
+staging so at windows of 8, 16, 24 and 32 at the depth of 48. The backlog
 moves the span in which a source is in that state, so only a stream that
 follows it keeps the folds from retiring. Folds at a fixed distance stayed
 within the bound in the fold sweep at windows 8 to 32 (Ohio-GDM

@@ -390,11 +390,13 @@ larger of 16 and 9+d cycles after the close, and the slack S, the entries
 in use beyond the window, as the larger of 16 and 9+x. A stream that aims
 every such WRM at an entry whose commit is issued and whose place is not yet
 free keeps the backlog growing, because each 16 cycles then ask 16 commits
-of 13 free port cycles. It overflows staging at windows of 16 to 32 at the
+of 13 free port cycles. It overflows staging at windows of 8 to 32 at the
 depth of 48 (run fold_chase, a listed miss of the testbench), so F and S do
-not hold for it, and the design has no mend for it yet. The window range of section 3.4 is
-the largest W with W+S at most D: 32 at the depth of 48, where S is 16 and
-the margin has no entry to spare, and 45 at a depth of 64, where S is 19.
+not hold for it, and the design has no mend for it yet.
+
+The window range of section 3.4 is the largest W with W+S at most D: 32 at
+the depth of 48, where S is 16 and the margin has no entry to spare, and 45
+at a depth of 64, where S is 19.
 
 A load or unload access of macro g waits while every cycle carries a read or
 a commit of g. Take a stretch of L such cycles under traffic within the
