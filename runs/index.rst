@@ -49,7 +49,7 @@ Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``gdm_top_route2.rst``, ``rtl_freeze.rst``, ``gdm_top_clock.rst``,
 ``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``,
 ``macro_clock_gates.rst``, ``ci.rst``, ``gdm_top_congestion.rst``,
-``release_1_1.rst``, ``grade_20g.rst``, ``fold_sweep.rst`` and
-``release_2_0.rst``; the
+``release_1_1.rst``, ``grade_20g.rst``, ``fold_sweep.rst``,
+``release_2_0.rst`` and ``window_range.rst``; the
 sign-off excerpts are in ``signoff/``. The derived grid's run is the top's
 drop run (``gdm_top_ir.rst``), which was not timed by the sign-off command.
