@@ -151,6 +151,11 @@ with the machine otherwise idle, passed in 18.4 minutes: the 20 Gb/s early
 runs ended at 6.7 minutes, the partition's function checks at 15.3 and the
 top's mutant run, the last step, at 18.4.
 
+CI builds the bench a second time at a staging depth of 64 (``make
+bench-deep``) from commit 4d789f9 on. A fresh clone of commit cd0f34f with
+an empty HOME passed ``.ci/run`` in 20.6 minutes (``real 20m34.7s``) while
+nothing else ran, and the depth-64 build ended before the top's mutant run.
+
 6. Not checked
 --------------
 
