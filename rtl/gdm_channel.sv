@@ -174,6 +174,10 @@ module gdm_channel #(
   logic [255:0]      merge_data;
   logic              source_hit;
   logic [255:0]      source_data;
+  logic              chase_valid;
+  logic [5:0]        chase_index;
+  logic              chase_found;
+  logic [255:0]      chase_data;
   logic              commit_space;
   logic              commit_done;
   logic [5:0]        commit_done_index;
@@ -211,6 +215,10 @@ module gdm_channel #(
     .merge_data            (merge_data),
     .source_hit            (source_hit),
     .source_data           (source_data),
+    .chase_valid           (chase_valid),
+    .chase_index           (chase_index),
+    .chase_found           (chase_found),
+    .chase_data            (chase_data),
     .commit_space          (commit_space),
     .commit_done           (commit_done),
     .commit_done_index     (commit_done_index),
@@ -281,6 +289,10 @@ module gdm_channel #(
     .commit_space          (commit_space),
     .commit_done           (commit_done),
     .commit_done_index     (commit_done_index),
+    .chase_valid           (chase_valid),
+    .chase_index           (chase_index),
+    .chase_found           (chase_found),
+    .chase_data            (chase_data),
     .row_capture           (row_capture),
     .rr_addr               (rr_addr),
     .rr_ce                 (rr_ce),

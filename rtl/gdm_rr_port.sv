@@ -28,6 +28,12 @@ module gdm_rr_port (
   output logic                commit_done,
   output logic [5:0]          commit_done_index,
 
+  // a fold source's issued commit, looked up in the cycle before the merge
+  input  logic                chase_valid,
+  input  logic [5:0]          chase_index,
+  output logic                chase_found,
+  output logic [255:0]        chase_data,
+
   // resident-row words captured at the boundary
   output logic [3:0][255:0]   row_capture,
 
@@ -395,6 +401,70 @@ module gdm_rr_port (
   end
 
   // --------------------------------------------------------------------------
+  // Chased commit
+  // --------------------------------------------------------------------------
+
+  // A WRM whose fold source's commit is already issued takes the source's
+  // word from that commit. The commit was issued by the WRM's hit, three
+  // cycles after its check, so it has arrived by this lookup, two cycles
+  // later. It waits in the queue, arrives now, or was sent in the cycle
+  // before and is in the write register. Sent any earlier, it was written to
+  // the row ahead of the WRM's own row read (a send in the cycle of that
+  // read's slot is barred), and nothing is found. Each staged entry has one
+  // commit at most in flight, so at most one place matches.
+  logic [QUEUE-1:0] chase_entry;
+  logic             chase_arrival;
+  logic             chase_sent;
+  logic             chase_hit;
+  logic [255:0]     chase_word;
+
+  always_comb begin
+    for (int i = 0; i < QUEUE; i++) begin
+      chase_entry[i] = entry_valid[i] && entry_index[i] == chase_index;
+    end
+  end
+
+  assign chase_arrival = commit_arrive && commit_index == chase_index;
+  assign chase_sent    = written && written_index == chase_index;
+  assign chase_hit     = chase_valid && (chase_entry != '0 || chase_arrival || chase_sent);
+
+  always_comb begin
+    chase_word = '0;
+    for (int i = 0; i < QUEUE; i++) begin
+      if (chase_entry[i]) begin
+        chase_word = chase_word | entry_data[i];
+      end
+    end
+    if (chase_arrival) begin
+      chase_word = chase_word | stage_data;
+    end
+    if (chase_sent) begin
+      chase_word = chase_word | rr_wdata;
+    end
+  end
+
+  always_ff @(posedge ck_core) begin
+    if (!rst_core_n) begin
+      chase_found <= 1'b0;
+    end else begin
+      chase_found <= chase_hit;
+    end
+  end
+
+  logic chase_clock;
+
+  gdm_clock_gate u_chase_gate (
+    .clk         (ck_core),
+    .enable      (chase_hit),
+    .test_enable (scan_en),
+    .gated_clk   (chase_clock)
+  );
+
+  always_ff @(posedge chase_clock) begin
+    chase_data <= chase_word;
+  end
+
+  // --------------------------------------------------------------------------
   // Boundary capture
   // --------------------------------------------------------------------------
 
@@ -443,6 +513,7 @@ module gdm_rr_port (
 
   queue_never_full: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) enqueue |-> place != '0);
   one_access_a_macro: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) (read_slot & load_slot) == '0 && ((read_slot | load_slot) & write_slot) == '0);
+  chase_one_place: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) chase_valid |-> $onehot0({chase_entry, chase_arrival, chase_sent}));
   upcoming_arrives: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) send_upcoming |-> commit_arrive);
 `endif
 

@@ -36,6 +36,13 @@ module gdm_staging #(
   output logic              source_hit,
   output logic [255:0]      source_data,
 
+  // fold source whose commit is already issued, looked up at the port two
+  // cycles after the hit, and its word in the merge cycle
+  output logic              chase_valid,
+  output logic [5:0]        chase_index,
+  input  logic              chase_found,
+  input  logic [255:0]      chase_data,
+
   // commit issue, and its staged entry three cycles later
   input  logic              commit_space,
   input  logic              commit_done,
@@ -484,11 +491,25 @@ module gdm_staging #(
   // pointer value is retired.
   logic [6:0] source_distance;
   logic [6:0] waiting_distance;
+  logic       source_waiting;
   logic       retire;
 
   assign source_distance  = pointer_distance(issue_pointer, hit_pointer);
   assign waiting_distance = pointer_distance(issue_pointer, allocate_pointer);
-  assign retire           = hit_fold && source_distance < waiting_distance;
+  assign source_waiting   = source_distance < waiting_distance;
+  assign retire           = hit_fold && source_waiting;
+
+  // A WRM whose source's commit is already issued cannot retire it, so it
+  // claims no port cycle either: it chases that commit instead and takes the
+  // older bytes from the commit's word at the row port, or from its own row
+  // read once the commit has been written ahead of that read. A claim is
+  // then always a read hit, which allocates nothing, or a fold that retires
+  // an entry, so no claim adds a commit.
+  logic chase;
+  logic claim;
+
+  assign chase = hit_claim && hit_fold && !source_waiting;
+  assign claim = hit_claim && !chase;
 
   // --------------------------------------------------------------------------
   // Issue
@@ -556,7 +577,7 @@ module gdm_staging #(
     clean_pointer  = pointer_add(issue_pointer, clean_distance);
   end
 
-  assign port_free        = !hit_claim && commit_space;
+  assign port_free        = !claim && commit_space;
   assign issue_commit     = clean_found && port_free;
   assign issue_read_index = clean_index;
 
@@ -573,13 +594,13 @@ module gdm_staging #(
     if (!rst_core_n) begin
       read_enable <= 1'b0;
     end else begin
-      read_enable <= hit_claim || issue_commit;
+      read_enable <= claim || issue_commit;
     end
   end
 
   always_ff @(posedge ck_core) begin
-    if (hit_claim || issue_commit) begin
-      read_address <= hit_claim ? hit_index : issue_read_index;
+    if (claim || issue_commit) begin
+      read_address <= claim ? hit_index : issue_read_index;
     end
   end
 
@@ -861,6 +882,8 @@ module gdm_staging #(
   logic [2:0]      forward_next;
   logic [9:7]      source;
   logic [9:7][2:0] forward;
+  logic [9:7]      chased;
+  logic [8:7][5:0] chased_index;
 
   always_comb begin
     forward_next = 3'b000;
@@ -876,16 +899,28 @@ module gdm_staging #(
   always_ff @(posedge ck_core) begin
     if (!rst_core_n) begin
       source <= '0;
+      chased <= '0;
     end else begin
       source <= {source[8:7], hit_source};
+      chased <= {chased[8:7], chase};
     end
   end
+
+  always_ff @(posedge ck_core) begin
+    chased_index <= {chased_index[7], hit_index};
+  end
+
+  // The port looks for the chased commit in the cycle before the merge. If
+  // it has left the port, it was written before this WRM's row read, and the
+  // row word holds the older bytes.
+  assign chase_valid = chased[8];
+  assign chase_index = chased_index[8];
 
   always_ff @(posedge ck_core) begin
     forward <= {forward[8:7], forward_next};
   end
 
-  assign source_hit = source[9];
+  assign source_hit = source[9] && !(chased[9] && !chase_found);
 
   always_comb begin
     if (forward[9][0]) begin
@@ -894,6 +929,8 @@ module gdm_staging #(
       source_data = history1_data;
     end else if (forward[9][2]) begin
       source_data = history2_data;
+    end else if (chased[9]) begin
+      source_data = chase_data;
     end else begin
       source_data = stage_data;
     end
@@ -1031,6 +1068,9 @@ module gdm_staging #(
   end
 
   depth_in_range: assert property (@(posedge ck_core) DEPTH >= 24 && DEPTH <= 64);
+  // A chased commit was issued no later than the hit, so it reaches the port
+  // by the lookup: it is not issued in the three cycles before the lookup.
+  chase_issued_by_hit: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) chase_valid |-> !(issue_commit && issue_read_index == chase_index) && !(commit_stage[1] && commit_stage_index[1] == chase_index) && !(commit_stage[2] && commit_stage_index[2] == chase_index));
   no_overwrite: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1) allocate |-> !entry_valid[allocate_index]);
   occupancy_bound: assert property (@(posedge ck_core) disable iff (!reset_seen || rst_core_n !== 1'b1 || !bound_armed) occupancy <= 7'(window_peak) + 7'(commit_slack(int'(window_peak))));
 `endif
