@@ -62,9 +62,9 @@ CI_GOALS = ci-function-top-mutants ci-function-channel-mutants ci-function-top-c
 
 .PHONY: test ci-staging commit-bound commit-bound-bad
 
-# Staging at a depth of 64, and the commit bound's closed form against its
-# search, which must refuse a shifted form
-ci-staging: bench-deep commit-bound commit-bound-bad
+# Staging at a depth of 64, the chase runs at 48, and the commit bound's
+# closed form against its search, which must refuse a shifted form
+ci-staging: bench-deep bench-chase commit-bound commit-bound-bad
 
 commit-bound:
 	$(PYTHON_EXE) scripts/commit_bound.py
