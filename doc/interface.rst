@@ -276,7 +276,9 @@ A clean write finds the youngest older entry of the same bank and column
 that is clean, not retired and not of an old row. If there is one, the new
 entry holds that entry's bytes with its own enabled bytes on top, and its
 mask is the union of both masks. The older entry is retired: it is dropped
-when its window closes, because the younger entry carries its bytes.
+when its window closes, because the younger entry carries its bytes. An
+older entry whose commit is already issued is not retired, and both entries
+are committed in age order.
 
 5.3 Poisoned entries
 --------------------
@@ -308,12 +310,17 @@ c+3 for its commit write on ``rr_we`` in cycle c: the macro samples the
 write at the end of cycle c, and a write allocated in cycle c+3 can take the
 place. A change of ``WINDOW`` in mid-traffic keeps the order of commits.
 
-Staging has one read port. A command claims it only when its compare hits,
-it needs the older bytes (a read hit or the fold of a WRM), and the entry it
-matches was written at least four commands earlier. The bytes of the three
-youngest writes are forwarded from the fold pipeline, and a WR enables every
-byte, so neither of these reads the port.
-Every cycle that no command claims is offered to the oldest due clean entry.
+Staging has one read port. A command is a claiming command when its compare
+hits, it needs the older bytes (a read hit or the fold of a WRM), and the
+entry it matches was written at least four commands earlier. The bytes of
+the three youngest writes are forwarded from the fold pipeline, and a WR
+enables every byte, so neither of these is a claiming command. A claiming
+command takes a cycle of the port, except a WRM whose source's commit is
+already issued when the fold would retire the source. That WRM takes the
+older bytes from the commit, or from its own row read when the commit write
+came first, and retires nothing. Every port cycle that a claiming command
+takes therefore either allocates nothing (a read hit) or retires an entry.
+Every port cycle that no command takes is offered to the oldest due clean entry.
 Every poisoned or retired due entry ahead of it is dropped in the same cycle
 without the port, so drops never take a port cycle from a commit. A commit then waits
 only for claiming commands, for a read of its own macro and for older commits
@@ -323,16 +330,16 @@ load or unload access never holds a commit back.
 It takes a macro cycle that reads and commits leave (section 6.2).
 
 The bound on the commit delay needs one rule beyond the timings of section
-4.1: at most 3 of any 16 consecutive cycles carry a command that claims the
-port (the claim limit). Under traffic that keeps the timings and the claim
-limit, apart from the stream of the open defect below, an entry's place is
-freed within F cycles of its window closing, and staging holds at most W+S
+4.1: at most 3 of any 16 consecutive cycles carry a claiming command (the
+claim limit). Under traffic that keeps the timings and the claim
+limit, an entry's place is freed within F cycles of its window closing, and staging holds at most W+S
 entries, the one allocated in the cycle included.
 W is the largest window in use since occupancy was last within that bound
 (section 5.7). The window range of section 5.1 keeps W+S within the depth,
 so no write overflows. This includes WR and WRM to new addresses in every
-cycle, to any bank groups, while row swaps run, and a window-long burst of
-writes followed by claims at the limit. The following table gives F and S
+cycle, to any bank groups, while row swaps run, a window-long burst of
+writes followed by claims at the limit, and WRMs at the limit that fold
+entries whose commits are issued. The following table gives F and S
 for every window in use up to a depth of 64. The derivation is given in the
 Ohio-GDM Specification, section 3.5.
 
@@ -346,18 +353,6 @@ W          F         S
 42 to 44   21        18 entries
 45         21        19 entries
 =========  ========  ==========
-
-The bound fails for one stream that keeps the timings and the claim limit,
-and this is an open defect of the design. A WRM that folds an entry whose
-commit is already issued, and whose place is not yet freed, claims the port
-and retires nothing. When every claiming command is such a WRM and a WR
-comes in each of the remaining cycles, commits fall behind by three in every
-16 cycles at any window. The testbench's run fold_chase, a listed miss, overflows
-staging so at windows of 8, 16, 24 and 32 at the depth of 48. The backlog
-moves the span in which a source is in that state, so only a stream that
-follows it keeps the folds from retiring. Folds at a fixed distance stayed
-within the bound in the fold sweep at windows 8 to 32 (Ohio-GDM
-Specification, section 3.5).
 
 The bound does not cover the following traffic. Under it staging can fill,
 and a write that finds it full is an overflow, counted in ``OVERFLOW`` as

@@ -220,6 +220,19 @@ For d = 1 and 2 it is not yet written, and for d = 3 the read and the write
 fall on the same edge, on which the macro returns the old word. From d = 4 on
 the macro holds the new data.
 
+A WRM whose fold source's commit was issued before n+6 reads neither the
+staging macro nor the history. It takes the source's word from that commit,
+which has reached the row port by n+8. There ``gdm_rr_port`` looks the
+entry index up in the commit queue, in the commit arriving in that cycle
+and in the commit sent in n+7, whose word is still in the write-data
+register, and registers the word found for the merge in n+9. A commit sent
+in n+5 or earlier is written by the end of n+6, ahead of the WRM's own row
+read, which the macro samples at the end of n+7, and the read's slot bars a
+send to that macro in n+6. When the lookup finds nothing, the merge
+therefore lays the new bytes over the row word, which already holds the
+source's bytes. Each entry has at most one commit in flight, so at most one
+place matches.
+
 3.4 Staging
 -----------
 
@@ -252,8 +265,9 @@ oldest entry is held back for a long time, because a short time stamp would
 wrap for the younger entries. The staging RTL keeps them exact for a block of
 any length and says how in its comments.
 
-A command claims the staging read port at n+6 only when its compare hit, a
-read for its hit and a write for its fold source. Every other slot goes to the
+A RD claims the staging read port at n+6 when its compare hit, and a WRM
+when it folds an entry whose commit is not yet issued, unless that entry is
+one of the three youngest writes (section 3.3). Every other slot goes to the
 oldest due clean entry. A due entry that is retired or poisoned needs no
 slot. The issue pointer passes every such entry up to the oldest due clean
 entry in one cycle, so a run of drops never costs a port slot, and an entry
@@ -298,8 +312,9 @@ most one commit write a cycle. The macro has no byte mask, so a WRM to a
 ready bank reads its row word at its own read slot, like a RD, and its fold
 lays the new bytes over the older staged bytes over that word. Every staged
 entry then holds a full word and every commit is a single write. An older
-clean entry to the same word is either folded into the WRM's entry or
-committed before the WRM's row read, so no byte is lost. Two commits to one
+clean entry to the same word is folded into the WRM's entry, from staging or
+from its commit on the way to the row (section 3.3), or committed before the
+WRM's row read, so no byte is lost. Two commits to one
 word can be in flight together, because a younger clean entry to a word
 always carries every byte of the older one (the fold rule).
 
@@ -375,24 +390,21 @@ and the pipeline model overflows a depth of 48 with it at W = 32.
 
 A fold does not always retire an entry. A committed entry stays visible
 until its place is freed, so a WRM can fold an entry whose commit is already
-issued. That fold claims the port and retires nothing, so it adds a commit,
-which the count above leaves out. While such folds come at the claim limit
-the backlog grows, which delays the next sources until they are again
-unissued when folded, so the delay follows the fold distance. The
+issued. Such a fold cannot retire its source, and it claims no port cycle
+either, because it takes the older bytes from the source's commit (section
+3.3). It allocates one entry and takes no port cycle, as a WR to a new word
+does, so the count above holds for it, and every claim that the count takes
+is a read hit or a fold that retires an entry. The bound on the free, F, is
+taken as the larger of 16 and 9+d cycles after the close, and the slack S,
+the entries in use beyond the window, as the larger of 16 and 9+x. The
+floor of 16 keeps the margin of the window range, which the derivation
+alone would lower to 12 at windows of 8 to 15 and 15 at 16 to 28. The
 testbench's sweep of claimed folds (fold distances W-2 to W+10 at windows 8
-to 32) measures the delay rising by one cycle for each cycle of fold
-distance from W to W+6, to 13 cycles from the close of a window to the
-commit write, and so 16 to the free, at every window, with occupancy
-(``sts_occupancy``) at most W+15. From a distance of W+8 on the source is
-already freed when the WRM is compared, the WRM claims nothing, and the
-delay is 5 cycles. The bound on the free, F, is therefore taken as the
-larger of 16 and 9+d cycles after the close, and the slack S, the entries
-in use beyond the window, as the larger of 16 and 9+x. A stream that aims
-every such WRM at an entry whose commit is issued and whose place is not yet
-free keeps the backlog growing, because each 16 cycles then ask 16 commits
-of 13 free port cycles. It overflows staging at windows of 8 to 32 at the
-depth of 48 (run fold_chase, a listed miss of the testbench), so F and S do
-not hold for it, and the design has no mend for it yet.
+to 32) reads occupancy (``sts_occupancy``) of W+7 at every point. Run
+fold_chase aims each WRM at the claim limit at an entry whose commit is
+issued and not yet written, with a WR in every other cycle, and reads at
+most W+7 at windows of 8 to 32 at the depth of 48 and 45 at a depth of 64,
+with no overflow.
 
 The window range of section 3.4 is the largest W with W+S at most D: 32 at
 the depth of 48, where S is 16 and the margin has no entry to spare, and 45
@@ -1371,6 +1383,20 @@ enable low, and by reasoning from the macro's model only its power changes.
 The release runs at commit 0bb1d10 end ``SIGNOFF PASS gdm_channel: 29
 passed`` and ``SIGNOFF PASS gdm_top: 30 passed`` (run record "Release 1.1",
 section 7).
+
+In release 2.1, with the lookup of a chased commit (section 3.3), the
+whole runs give SIGNOFF PASS at both levels, 28 checks in the partition and
+29 at the top (run record "Folds of entries whose commit is issued",
+section 5). The partition's survivor, numbered 16 in that run, is mutant 15
+as above. The top catches 27 of 30 in the full draw and 19 of 20 in the
+control draw. Its survivors are the two of the table above and the
+resident-row gate's test enable (31, 93 and 16 in that run), and mutant 6,
+which holds one bit of the word that the lookup takes from the commit queue
+at 0 in one channel. No run of the testbench finds a chased commit waiting
+in the queue. It waits there only when two commits of the WRM's bank group
+are issued back to back and the WRM's own row read holds back the first,
+and the streams tried do not reach that state, so mutant 6 stays a
+survivor.
 
 Release 1.0 (commit abff3e6) was run with the command's release bars at
 both levels on the same layouts, with the bench that holds the steps above.
