@@ -42,6 +42,8 @@ gdm_top, 2.0, 20g, regions    routed  +6.4 SO    0         +7.7 SO     2,152 GR 
 gdm_top, 2.0, mended RTL      routed  +17.2 SO   0         +5.0 SO     --         --      10,679
 gdm_top, 2.0, gates by trees  routed  +29.7 SO   0         +7.6 SO     8,933 GR   --      --
 gdm_top, 2.0, routed trims    routed  +29.7 SO   0         +7.2 SO     8,933 GR   0       10,521
+gdm_channel, 2.1, chase       routed  +43.1 SO   0         +5.6 SO     --         0       5,658
+gdm_top, 2.1, chase           routed  +10.4 SO   0         +10.0 SO    4,362 GR   0       11,294
 ============================  ======  =========  ========  ==========  =========  ======  ========
 
 Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
@@ -50,6 +52,6 @@ Records: ``gdm_channel_placement.rst``, ``gdm_top_placement.rst``,
 ``gdm_top_ir.rst``, ``closure.rst``, ``release.rst``,
 ``macro_clock_gates.rst``, ``ci.rst``, ``gdm_top_congestion.rst``,
 ``release_1_1.rst``, ``grade_20g.rst``, ``fold_sweep.rst``,
-``release_2_0.rst`` and ``window_range.rst``; the
+``release_2_0.rst``, ``window_range.rst`` and ``fold_chase.rst``; the
 sign-off excerpts are in ``signoff/``. The derived grid's run is the top's
 drop run (``gdm_top_ir.rst``), which was not timed by the sign-off command.

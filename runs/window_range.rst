@@ -124,6 +124,9 @@ mutant survivors           15            16, 29 and 92
 5. Folds of committed entries
 -----------------------------
 
+Release 2.1 mends this defect (``fold_chase.rst``). The section stands as
+found at commit 04fe92e.
+
 A WRM that folds an entry whose commit is already issued claims the port
 and retires nothing, so it adds a commit. The count of section 2 leaves
 such folds out. With a write in every cycle and three such WRMs in every 16
