@@ -629,6 +629,8 @@ at most 54% on the floorplan, with the scan flip-flops in and before any
 placement buffer, and at most 65% at every later stage. Both targets hold to
 a whole percent, because the estimate behind them is no finer, so the check
 rounds the measured figure to a whole percent before it compares.
+Release 2.1's partition, with the lookup of chased commits (section 3.3),
+starts at 56.6% and misses the first target, which CI lists as a miss.
 
 The five staging macros are placed in one row, not rotated, 8.1 um (30 rows)
 above the core's south edge, so the band below them holds the registers at

@@ -156,6 +156,15 @@ bench-deep``) from commit 4d789f9 on. A fresh clone of commit cd0f34f with
 an empty HOME passed ``.ci/run`` in 20.6 minutes (``real 20m34.7s``) while
 nothing else ran, and the depth-64 build ended before the top's mutant run.
 
+From commit 013c1d4 on, CI also builds the bench at the delivered depth for
+the chase runs (``make bench-chase``). A fresh clone of commit 2b8c9bf with
+an empty HOME passed ``.ci/run`` in 32.8 minutes (``real 32m49.5s``) while
+nothing else ran. The two bench builds ended after the top's mutant run and
+now set the length of CI, 13 minutes over the aim of 20. The run before it,
+on commit 5ef80dc, failed the floorplan check on the partition's starting
+utilization, which commit 2b8c9bf lists as a miss (``fold_chase.rst``,
+section 6).
+
 6. Not checked
 --------------
 
